@@ -30,6 +30,8 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 # 0.55 leaves room without pulling the pin registers away from the macros.
 global_placement -timing_driven -routability_driven -density 0.55
 
+source [file join [file dirname [info script]] scan.tcl]
+
 # The clock multiplexers and the test controller are fixed for global
 # placement only. Repair may resize them, so the legaliser may move them.
 foreach inst [$block getInsts] {
@@ -103,6 +105,7 @@ report_design_area
 
 write_db $build/3_place.odb
 write_def $build/3_place.def
+write_verilog $build/3_place.v
 
 # first look at the static drop
 # Layer resistances go back to the kit's values, which sign-off uses. Power

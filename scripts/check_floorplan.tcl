@@ -371,6 +371,7 @@ proc next_links {net} {
 }
 set stitched 0
 set lengths {}
+set synchronizer_ends {}
 for {set chain 0} {$chain < 16} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -383,6 +384,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     incr stitched
     set length 0
     set visited [dict create]
+    set flop NULL
     while {[llength $links] == 1 && ![dict exists $visited [lindex $links 0]]} {
         set flop [lindex $links 0]
         dict set visited $flop 1
@@ -390,9 +392,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set links [next_links [output_net $flop]]
     }
     lappend lengths $length
+    if {$flop ne "NULL" && [string match "*first_stage*" [$flop getName]]} {
+        lappend synchronizer_ends "$chain ([$flop getName])"
+    }
+}
+if {[llength $synchronizer_ends] > 0} {
+    report MISS chain_ends "chains end on a synchronizer's first stage: [join $synchronizer_ends {, }]"
+} elseif {$stitched > 0} {
+    report PASS chain_ends "no chain ends on a synchronizer's first stage"
 }
 if {$stitched == 0} {
-    report WAIT chains "not stitched yet: no scan_in port reaches a scan input, so the chain lengths wait for stitching"
+    report MISS chains "no scan_in port reaches a scan input: the chains are not stitched"
 } else {
     set sorted [lsort -integer $lengths]
     set spread [expr {[lindex $sorted 0] > 0 ? 100.0 * ([lindex $sorted end] - [lindex $sorted 0]) / [lindex $sorted 0] : 100.0}]

@@ -65,7 +65,7 @@ reason = "synthesis maps every flop of the scan groups to a mux-D scan flop, who
 stage = "layout"
 hold = { scan_en = 0, "sg13g2_sdfrbpq_*/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
-reason = "the chains are stitched after placement, and only then do scan_in and scan_out reach the flops"
+reason = "the chains are stitched after global placement, and only then do scan_in and scan_out reach the flops; scan_out takes the last flop through an AND gate with test_mode"
 
 # resets
 [[crossing]]
