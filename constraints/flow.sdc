@@ -45,6 +45,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # selected by test_mode, which changes only while every clock is stopped.
 set_clock_groups -logically_exclusive -group {clk hclk} -group $test_clocks
 
+# shift against capture
+# Shift and capture are separate modes, selected by the controller from
+# scan_en, so no path runs from a shift clock to the capture clock.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_clock_groups -logically_exclusive -group {shift_clk0 shift_clk1 shift_clk2 shift_clk3} -group capture_clk
+}
+
 # ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -251,6 +251,21 @@ on cells and nets. The placement script stops with an error on an
 unconstrained endpoint, an illegal macro or an unconnected supply pin,
 after writing its database.
 
+Scan chains
+-----------
+
+The chains are stitched right after global placement, while the flops
+already sit where their logic pulls them. Each group's flops are sorted
+by height into eight bands of equal count. The bands are joined into one
+path, westward through the even bands and eastward through the odd ones,
+and the path is cut into the group's four chains, so chain ``4g+c`` runs
+from its ``scan_in`` pin on the east edge through bands ``2c`` and
+``2c+1`` and back to its ``scan_out`` pin. A synchronizer's second stage
+always follows its first stage, so the first stage drives nothing else and
+no chain ends on it. ``scan_out`` takes the last flop of its chain through
+an AND gate with ``test_mode``, which keeps the port low in functional
+mode. The chains hold 436 to 448 flops (2.8%).
+
 Checks
 ------
 
@@ -275,6 +290,6 @@ layers               nothing above TopMetal1, no signal pin above Metal5, signal
 groups               each scan group 23 to 27% of the scan flops, chains of a quarter
                      group within 5% of each other, the group report's total equal to
                      the scan flops placed
-chains               16 chains within 5% of each other holding every scan flop; before
-                     stitching this item prints WAIT and is not counted as passed
+chains               16 chains within 5% of each other holding every scan flop
+chain_ends           no chain ends on a synchronizer's first stage
 ==================== ================================================================

@@ -12,19 +12,28 @@ CELL_LEF ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MACRO_LEFS ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 CELL_LIB ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+CELL_LIB_FAST ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIBS_FAST ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+KIT_GDS ?= $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+ROUTE_THREADS ?= 8
 
 OPENROAD ?= openroad -exit -no_init
 KLAYOUT ?= klayout
 
 PNR_ENV = BUILD_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) GROUPS=$(GROUPS) \
 	TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEFS="$(MACRO_LEFS)" \
-	CELL_LIB="$(CELL_LIB)" MACRO_LIBS="$(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
+	CELL_LIB="$(CELL_LIB)" MACRO_LIBS="$(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	CELL_LIB_FAST="$(CELL_LIB_FAST)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" THREADS=$(ROUTE_THREADS) \
+	KIT_GDS="$(KIT_GDS)"
 
-.PHONY: floorplan pdn place picture check-floorplan
+.PHONY: floorplan pdn place cts route final picture check-floorplan
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 
 # a constraint that matches nothing fails the stage
 define unmatched
@@ -39,7 +48,22 @@ $(PNR_DIR)/pdn.sha256: $(PNR_DIR)/floorplan.sha256 FORCE
 	$(call stamp,flow/pdn.tcl $(PNR_DIR)/floorplan.sha256,)
 
 $(PNR_DIR)/place.sha256: $(PNR_DIR)/pdn.sha256 FORCE
-	$(call stamp,flow/place.tcl $(FLOW_SDC) $(PNR_DIR)/pdn.sha256,$(CELL_LIB) $(MACRO_LIBS) $(PLATFORM_DIR))
+	$(call stamp,flow/place.tcl flow/scan.tcl $(FLOW_SDC) $(PNR_DIR)/pdn.sha256,$(CELL_LIB) $(MACRO_LIBS) $(PLATFORM_DIR))
+
+$(PNR_DIR)/tree.sha256: $(PNR_DIR)/place.sha256 FORCE
+	$(call stamp,flow/cts.tcl $(FLOW_SDC) $(PNR_DIR)/place.sha256,$(ROUTE_THREADS))
+
+$(PNR_DIR)/balance.sha256: $(PNR_DIR)/tree.sha256 FORCE
+	$(call stamp,flow/cts_balance.tcl constraints/shift.sdc $(PNR_DIR)/tree.sha256,$(ROUTE_THREADS))
+
+$(PNR_DIR)/cts.sha256: $(PNR_DIR)/balance.sha256 FORCE
+	$(call stamp,flow/cts_repair.tcl $(FLOW_SDC) $(PNR_DIR)/balance.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
+
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.sha256 FORCE
+	$(call stamp,flow/route.tcl $(PNR_DIR)/cts.sha256,$(ROUTE_THREADS))
+
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/route.sha256 FORCE
+	$(call stamp,flow/final.tcl flow/gds.py $(PNR_DIR)/route.sha256,)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256 $(NETLIST)
 	@mkdir -p $(PNR_DIR)
@@ -52,6 +76,28 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/pdn.sha256 $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.sha256 $(PNR_DIR)/2_pdn.odb
 	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/3_place.log flow/place.tcl
 	$(call unmatched,$(PNR_DIR)/3_place.log)
+
+$(PNR_DIR)/4_1_tree.odb: $(PNR_DIR)/tree.sha256 $(PNR_DIR)/3_place.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/4_1_tree.log flow/cts.tcl
+	$(call unmatched,$(PNR_DIR)/4_1_tree.log)
+
+$(PNR_DIR)/4_2_balance.odb: $(PNR_DIR)/balance.sha256 $(PNR_DIR)/4_1_tree.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/4_2_balance.log flow/cts_balance.tcl
+	$(call unmatched,$(PNR_DIR)/4_2_balance.log)
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.sha256 $(PNR_DIR)/4_2_balance.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/4_cts.log flow/cts_repair.tcl
+	$(call unmatched,$(PNR_DIR)/4_cts.log)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/4_cts.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_route.log flow/route.tcl
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/5_route.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
+	$(PNR_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ \
+		> $(PNR_DIR)/6_gds.log 2>&1 || { tail -20 $(PNR_DIR)/6_gds.log; exit 1; }
 
 check-floorplan: $(PNR_DIR)/3_place.odb
 	$(PNR_ENV) DATABASE=$(PNR_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

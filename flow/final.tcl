@@ -1,0 +1,33 @@
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $build/5_route.odb
+global_connect
+check_placement
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
+
+# extracted timing at both corners
+define_corners slow fast
+read_liberty -corner slow $::env(CELL_LIB)
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(CELL_LIB_FAST)
+foreach lib $::env(MACRO_LIBS_FAST) {
+    read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+report_tns -max
+report_tns -min
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,66 @@
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $build/4_cts.odb
+
+define_corners slow fast
+read_liberty -corner slow $::env(CELL_LIB)
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(CELL_LIB_FAST)
+foreach lib $::env(MACRO_LIBS_FAST) {
+    read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# routing layers
+# Signals use Metal2 to Metal5. TopMetal1 carries only the grid. Metal2 and
+# Metal3 lose more of their tracks than the upper layers, because the cell
+# pins crowd them and the detailed router then needs room to reach the pins.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# global route
+global_route -congestion_iterations 100 -congestion_report_file $build/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route"
+report_tns -max
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global routes
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 15
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "after repair"
+report_tns -max
+report_tns -min
+report_worst_slack -max
+report_worst_slack -min
+write_db $build/5_1_grt.odb
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas
+
+# Fill goes in before detailed routing, so that the router sees it. The
+# kit's decap cells break Metal1 spacing and are not used.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# detailed route
+detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+check_antennas
+
+write_db $build/5_route.odb
