@@ -346,6 +346,7 @@ module kokyu_fst #(
     ) warp (
         .clk_group   (clk_group),
         .rst         (unit_reset),
+        .test_mode   (test_mode),
         .start       (warp_start),
         .tag         (tag),
         .span_cap    (frame_span_cap),

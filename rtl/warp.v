@@ -7,6 +7,7 @@ module warp #(
 ) (
     input  wire [3:0]  clk_group,
     input  wire        rst,
+    input  wire        test_mode,
     input  wire        start,
     input  wire [1:0]  tag,
     input  wire [8:0]  span_cap,
@@ -61,6 +62,7 @@ module warp #(
     wire        clk_arithmetic;
     wire        clk_search;
     wire        clk_merge;
+    wire        clk_advance;
 
     reg         busy;
     reg  [1:0]  frame_tag;
@@ -75,10 +77,8 @@ module warp #(
     wire        grant_search;
     wire        grant_fetch;
 
-    wire        flush;
-    wire [8:0]  replay_column;
-    wire        replay_adjacent;
-    wire        hold;
+    wire        stall;
+    wire        advance;
 
     wire        source_valid;
     wire [15:0] source_depth;
@@ -92,7 +92,6 @@ module warp #(
     wire [21:0] record_x;
     wire [21:0] record_y;
     wire [15:0] record_variance;
-    wire [8:0]  record_column;
     wire        record_adjacent;
 
     wire        result_valid;
@@ -101,7 +100,6 @@ module warp #(
     wire        result_in_range;
     wire [15:0] result_depth;
     wire [15:0] result_variance;
-    wire [8:0]  result_column;
     wire        result_adjacent;
 
     wire        target_valid;
@@ -128,6 +126,17 @@ module warp #(
     assign clk_arithmetic = clk_group[GROUP_ARITHMETIC];
     assign clk_search = clk_group[GROUP_SEARCH];
     assign clk_merge = clk_group[GROUP_MERGE];
+
+    // The projection and the divider stand still while the search queue
+    // cannot take the divider's result, so that no record is ever dropped.
+    assign advance = rst | start | ~stall;
+
+    clock_gate advance_gate (
+        .clk       (clk_arithmetic),
+        .enable    (advance),
+        .test_mode (test_mode),
+        .gated_clk (clk_advance)
+    );
 
     // sequencing
     always @(posedge clk_fetch) begin
@@ -203,9 +212,6 @@ module warp #(
         .clk             (clk_fetch),
         .rst             (rst),
         .start           (start),
-        .flush           (flush),
-        .replay_column   (replay_column),
-        .replay_adjacent (replay_adjacent),
         .previous_tag    (previous_tag),
         .fetch_request   (fetch_request),
         .fetch_address   (fetch_address),
@@ -225,10 +231,10 @@ module warp #(
     );
 
     warp_project project (
-        .clk             (clk_arithmetic),
+        .clk             (clk_advance),
         .rst             (rst),
         .start           (start),
-        .flush           (flush),
+        .advance         (advance),
         .ego_cos         (ego_cos),
         .ego_sin         (ego_sin),
         .ego_forward     (ego_forward),
@@ -237,29 +243,24 @@ module warp #(
         .source_depth    (source_depth),
         .source_variance (source_variance),
         .source_bearing  (source_bearing),
-        .source_column   (source_column),
         .source_adjacent (source_adjacent),
-        .hold            (hold),
         .source_pop      (source_pop),
         .record_valid    (record_valid),
         .record_x        (record_x),
         .record_y        (record_y),
         .record_variance (record_variance),
-        .record_column   (record_column),
         .record_adjacent (record_adjacent),
         .idle            (project_idle)
     );
 
     warp_divide divide (
-        .clk             (clk_arithmetic),
+        .clk             (clk_advance),
         .rst             (rst),
         .start           (start),
-        .flush           (flush),
         .record_valid    (record_valid),
         .record_x        (record_x),
         .record_y        (record_y),
         .record_variance (record_variance),
-        .record_column   (record_column),
         .record_adjacent (record_adjacent),
         .result_valid    (result_valid),
         .result_quotient (result_quotient),
@@ -267,7 +268,6 @@ module warp #(
         .result_in_range (result_in_range),
         .result_depth    (result_depth),
         .result_variance (result_variance),
-        .result_column   (result_column),
         .result_adjacent (result_adjacent),
         .idle            (divide_idle)
     );
@@ -282,7 +282,6 @@ module warp #(
         .record_in_range      (result_in_range),
         .record_depth         (result_depth),
         .record_variance      (result_variance),
-        .record_column        (result_column),
         .record_adjacent      (result_adjacent),
         .hint_valid           (source_pop),
         .hint_column          (source_column),
@@ -293,10 +292,7 @@ module warp #(
         .request_even_address (search_even_address),
         .request_odd_address  (search_odd_address),
         .grant                (grant_search),
-        .flush                (flush),
-        .replay_column        (replay_column),
-        .replay_adjacent      (replay_adjacent),
-        .hold                 (hold),
+        .stall                (stall),
         .out_valid            (target_valid),
         .out_target           (target_column),
         .out_depth            (target_depth),

@@ -2,12 +2,10 @@ module warp_divide (
     input  wire        clk,
     input  wire        rst,
     input  wire        start,
-    input  wire        flush,
     input  wire        record_valid,
     input  wire [21:0] record_x,
     input  wire [21:0] record_y,
     input  wire [15:0] record_variance,
-    input  wire [8:0]  record_column,
     input  wire        record_adjacent,
     output reg         result_valid,
     output reg  [17:0] result_quotient,
@@ -15,7 +13,6 @@ module warp_divide (
     output reg         result_in_range,
     output reg  [15:0] result_depth,
     output reg  [15:0] result_variance,
-    output reg  [8:0]  result_column,
     output reg         result_adjacent,
     output wire        idle
 );
@@ -29,11 +26,9 @@ module warp_divide (
     reg  [15:0] pre_depth;
     reg  [17:0] pre_triple;
     reg  [15:0] pre_variance;
-    reg  [8:0]  pre_column;
     reg         pre_adjacent;
     reg  [2:0]  load_pointer;
 
-    wire        clear;
     wire        overflow;
 
     wire [ENGINES-1:0] engine_busy;
@@ -45,7 +40,6 @@ module warp_divide (
     wire [ENGINES-1:0] engine_overflow;
     wire [ENGINES-1:0] engine_in_range;
     wire [15:0] engine_variance [0:ENGINES-1];
-    wire [8:0]  engine_column [0:ENGINES-1];
     wire [ENGINES-1:0] engine_adjacent;
 
     reg  [15:0] final_remainder;
@@ -55,7 +49,6 @@ module warp_divide (
     reg         final_overflow;
     reg         final_in_range;
     reg  [15:0] final_variance;
-    reg  [8:0]  final_column;
     reg         final_adjacent;
 
     reg         finished_valid;
@@ -66,7 +59,6 @@ module warp_divide (
     reg         finished_overflow;
     reg         finished_in_range;
     reg  [15:0] finished_variance;
-    reg  [8:0]  finished_column;
     reg         finished_adjacent;
     wire        exact;
     wire [16:0] quotient;
@@ -77,11 +69,9 @@ module warp_divide (
 
     integer i;
 
-    assign clear = start | flush;
-
     // |Y| and the depth range check
     always @(posedge clk) begin
-        if (rst | clear) begin
+        if (rst | start) begin
             pre_valid <= 1'b0;
         end else begin
             pre_valid <= record_valid;
@@ -95,7 +85,6 @@ module warp_divide (
         pre_depth <= record_x[15:0];
         pre_triple <= {2'b00, record_x[15:0]} + {1'b0, record_x[15:0], 1'b0};
         pre_variance <= record_variance;
-        pre_column <= record_column;
         pre_adjacent <= record_adjacent;
     end
 
@@ -104,7 +93,7 @@ module warp_divide (
     assign overflow = (pre_magnitude[21:18] != 4'd0) | (pre_magnitude[17:2] >= pre_depth);
 
     always @(posedge clk) begin
-        if (rst | clear) begin
+        if (rst | start) begin
             load_pointer <= 3'd0;
         end else if (pre_valid) begin
             if (load_pointer == ENGINES - 1) begin
@@ -123,7 +112,7 @@ module warp_divide (
             warp_divider_engine unit (
                 .clk            (clk),
                 .rst            (rst),
-                .clear          (clear),
+                .clear          (start),
                 .load           (pre_valid & (load_pointer == engine)),
                 .load_remainder (pre_magnitude[17:2]),
                 .load_dividend  (pre_magnitude[1:0]),
@@ -133,7 +122,6 @@ module warp_divide (
                 .load_overflow  (overflow),
                 .load_in_range  (pre_in_range),
                 .load_variance  (pre_variance),
-                .load_column    (pre_column),
                 .load_adjacent  (pre_adjacent),
                 .busy           (engine_busy[engine]),
                 .finishing      (engine_finishing[engine]),
@@ -144,7 +132,6 @@ module warp_divide (
                 .overflow       (engine_overflow[engine]),
                 .in_range       (engine_in_range[engine]),
                 .variance       (engine_variance[engine]),
-                .column         (engine_column[engine]),
                 .adjacent       (engine_adjacent[engine])
             );
         end
@@ -159,7 +146,6 @@ module warp_divide (
         final_overflow = 1'b0;
         final_in_range = 1'b0;
         final_variance = 16'd0;
-        final_column = 9'd0;
         final_adjacent = 1'b0;
         for (i = 0; i < ENGINES; i = i + 1) begin
             final_remainder = final_remainder | ({16{engine_finishing[i]}} & engine_remainder[i]);
@@ -169,13 +155,12 @@ module warp_divide (
             final_overflow = final_overflow | (engine_finishing[i] & engine_overflow[i]);
             final_in_range = final_in_range | (engine_finishing[i] & engine_in_range[i]);
             final_variance = final_variance | ({16{engine_finishing[i]}} & engine_variance[i]);
-            final_column = final_column | ({9{engine_finishing[i]}} & engine_column[i]);
             final_adjacent = final_adjacent | (engine_finishing[i] & engine_adjacent[i]);
         end
     end
 
     always @(posedge clk) begin
-        if (rst | clear) begin
+        if (rst | start) begin
             finished_valid <= 1'b0;
         end else begin
             finished_valid <= |engine_finishing;
@@ -190,7 +175,6 @@ module warp_divide (
         finished_overflow <= final_overflow;
         finished_in_range <= final_in_range;
         finished_variance <= final_variance;
-        finished_column <= final_column;
         finished_adjacent <= final_adjacent;
     end
 
@@ -205,7 +189,7 @@ module warp_divide (
     assign low_bit = finished_negative ? (last_digit ? half_exact : ~exact) : last_digit;
 
     always @(posedge clk) begin
-        if (rst | clear) begin
+        if (rst | start) begin
             result_valid <= 1'b0;
         end else begin
             result_valid <= finished_valid;
@@ -218,7 +202,6 @@ module warp_divide (
         result_in_range <= finished_in_range;
         result_depth <= finished_divisor;
         result_variance <= finished_variance;
-        result_column <= finished_column;
         result_adjacent <= finished_adjacent;
     end
 

@@ -11,7 +11,6 @@ module warp_divider_engine (
     input  wire        load_overflow,
     input  wire        load_in_range,
     input  wire [15:0] load_variance,
-    input  wire [8:0]  load_column,
     input  wire        load_adjacent,
     output reg         busy,
     output wire        finishing,
@@ -22,7 +21,6 @@ module warp_divider_engine (
     output reg         overflow,
     output reg         in_range,
     output reg  [15:0] variance,
-    output reg  [8:0]  column,
     output reg         adjacent
 );
 
@@ -89,7 +87,6 @@ module warp_divider_engine (
             overflow <= load_overflow;
             in_range <= load_in_range;
             variance <= load_variance;
-            column <= load_column;
             adjacent <= load_adjacent;
         end else if (busy) begin
             step <= step + 3'd1;

@@ -2,7 +2,7 @@ module warp_project (
     input  wire        clk,
     input  wire        rst,
     input  wire        start,
-    input  wire        flush,
+    input  wire        advance,
     input  wire [15:0] ego_cos,
     input  wire [15:0] ego_sin,
     input  wire [15:0] ego_forward,
@@ -11,15 +11,12 @@ module warp_project (
     input  wire [15:0] source_depth,
     input  wire [15:0] source_variance,
     input  wire [15:0] source_bearing,
-    input  wire [8:0]  source_column,
     input  wire        source_adjacent,
-    input  wire        hold,
     output wire        source_pop,
     output reg         record_valid,
     output wire [21:0] record_x,
     output wire [21:0] record_y,
     output reg  [15:0] record_variance,
-    output reg  [8:0]  record_column,
     output reg         record_adjacent,
     output wire        idle
 );
@@ -50,23 +47,20 @@ module warp_project (
     reg                slot0_valid;
     reg  [15:0]        slot0_depth;
     reg  [15:0]        slot0_variance;
-    reg  [8:0]         slot0_column;
     reg                slot0_adjacent;
     reg                slot1_valid;
     reg  [15:0]        slot1_depth;
     reg  [15:0]        slot1_variance;
-    reg  [8:0]         slot1_column;
     reg                slot1_adjacent;
     reg                slot2_valid;
     reg  [15:0]        slot2_variance;
-    reg  [8:0]         slot2_column;
     reg                slot2_adjacent;
 
     // schedule: a source issues on an even cycle, and both multipliers take
     // one product of a new source on even cycles and one of the source
     // issued three cycles before on odd cycles
     assign even = start | ~odd;
-    assign source_pop = ~odd & ~start & source_valid & ~hold;
+    assign source_pop = advance & ~odd & ~start & source_valid;
 
     assign cos = $signed(ego_cos);
     assign sin = $signed(ego_sin);
@@ -134,7 +128,7 @@ module warp_project (
 
     // source slots, advanced every even cycle
     always @(posedge clk) begin
-        if (rst | start | flush) begin
+        if (rst | start) begin
             slot0_valid <= 1'b0;
             slot1_valid <= 1'b0;
             slot2_valid <= 1'b0;
@@ -153,17 +147,13 @@ module warp_project (
         if (even) begin
             slot0_depth <= source_depth;
             slot0_variance <= source_variance;
-            slot0_column <= source_column;
             slot0_adjacent <= source_adjacent;
             slot1_depth <= slot0_depth;
             slot1_variance <= slot0_variance;
-            slot1_column <= slot0_column;
             slot1_adjacent <= slot0_adjacent;
             slot2_variance <= slot1_variance;
-            slot2_column <= slot1_column;
             slot2_adjacent <= slot1_adjacent;
             record_variance <= slot2_variance;
-            record_column <= slot2_column;
             record_adjacent <= slot2_adjacent;
         end
     end

@@ -8,7 +8,6 @@ module warp_search (
     input  wire        record_in_range,
     input  wire [15:0] record_depth,
     input  wire [15:0] record_variance,
-    input  wire [8:0]  record_column,
     input  wire        record_adjacent,
     input  wire        hint_valid,
     input  wire [8:0]  hint_column,
@@ -19,10 +18,7 @@ module warp_search (
     output reg  [7:0]  request_even_address,
     output reg  [7:0]  request_odd_address,
     input  wire        grant,
-    output reg         flush,
-    output reg  [8:0]  replay_column,
-    output reg         replay_adjacent,
-    output reg         hold,
+    output wire        stall,
     output wire        out_valid,
     output wire [8:0]  out_target,
     output wire [15:0] out_depth,
@@ -121,25 +117,16 @@ module warp_search (
     assign space = (count != DEPTH);
     assign write = record_valid & in_view & space;
 
-    // a record that finds the queue full is dropped with every record
-    // behind it, and the sources are fetched again from its column
-    always @(posedge clk) begin
-        if (rst | start) begin
-            flush <= 1'b0;
-            last_in_view <= 1'b0;
-        end else begin
-            flush <= record_valid & in_view & ~space;
-            if (record_valid & ~in_view) begin
-                last_in_view <= 1'b0;
-            end else if (write) begin
-                last_in_view <= 1'b1;
-            end
-        end
-    end
+    // a record that finds the queue full stays in the divider, whose
+    // stages stand still with the projection until the queue has room
+    assign stall = record_valid & ~space;
 
     always @(posedge clk) begin
-        replay_column <= record_column;
-        replay_adjacent <= record_adjacent;
+        if (rst | start) begin
+            last_in_view <= 1'b0;
+        end else if (record_valid & space) begin
+            last_in_view <= in_view;
+        end
     end
 
     // record queue
@@ -148,7 +135,6 @@ module warp_search (
             read_pointer <= 2'd0;
             write_pointer <= 2'd0;
             count <= 3'd0;
-            hold <= 1'b0;
         end else begin
             if (write) begin
                 write_pointer <= write_pointer + 2'd1;
@@ -157,7 +143,6 @@ module warp_search (
                 read_pointer <= read_pointer + 2'd1;
             end
             count <= count + {2'b00, write} - {2'b00, pop};
-            hold <= (count >= 3'd2);
         end
     end
 

@@ -2,9 +2,6 @@ module warp_source (
     input  wire        clk,
     input  wire        rst,
     input  wire        start,
-    input  wire        flush,
-    input  wire [8:0]  replay_column,
-    input  wire        replay_adjacent,
     input  wire [1:0]  previous_tag,
     output wire        fetch_request,
     output wire [7:0]  fetch_address,
@@ -29,7 +26,6 @@ module warp_source (
     reg  [7:0]  next_pair;
     reg  [1:0]  in_flight;
     reg  [7:0]  arrival_pair;
-    reg         skip_even;
     reg         odd_written;
 
     reg  [15:0] entry_depth [0:DEPTH-1];
@@ -41,9 +37,6 @@ module warp_source (
     reg  [1:0]  write_pointer;
     reg  [2:0]  count;
 
-    wire        restart;
-    wire [8:0]  restart_column;
-    wire        restart_adjacent;
     wire [1:0]  pending;
     wire [3:0]  reserved;
     wire        arriving;
@@ -54,23 +47,19 @@ module warp_source (
     wire [1:0]  odd_slot;
     wire [2:0]  written;
 
-    assign restart = start | flush;
-    assign restart_column = start ? 9'd0 : replay_column;
-    assign restart_adjacent = ~start & replay_adjacent;
-
     // fetch one pair of sources when the queue has room for it and for
     // every pair still in flight; the pair counter follows the registered
     // request at the macro port, so requests are at least two cycles apart
     assign pending = {1'b0, fetch_presented} + {1'b0, in_flight[0]} + {1'b0, in_flight[1]};
     assign reserved = {1'b0, count} + {1'b0, pending, 1'b0} + 4'd2;
-    assign fetch_request = remaining & ~flush & ~fetch_presented & (reserved <= DEPTH);
+    assign fetch_request = remaining & ~fetch_presented & (reserved <= DEPTH);
     assign fetch_address = next_pair;
 
     // source filter: valid and written in the previous frame
     assign arriving = in_flight[1];
     assign even_present = even_entry[34] & (even_entry[33:32] == previous_tag);
     assign odd_present = odd_entry[34] & (odd_entry[33:32] == previous_tag);
-    assign write_even = arriving & even_present & ~skip_even;
+    assign write_even = arriving & even_present;
     assign write_odd = arriving & odd_present;
     assign odd_slot = write_pointer + {1'b0, write_even};
     assign written = {2'b00, write_even} + {2'b00, write_odd};
@@ -79,7 +68,7 @@ module warp_source (
         if (rst) begin
             remaining <= 1'b0;
             in_flight <= 2'b00;
-        end else if (restart) begin
+        end else if (start) begin
             remaining <= 1'b1;
             in_flight <= 2'b00;
         end else begin
@@ -91,18 +80,16 @@ module warp_source (
     end
 
     always @(posedge clk) begin
-        if (restart) begin
-            next_pair <= restart_column[8:1];
-            arrival_pair <= restart_column[8:1];
-            skip_even <= restart_column[0];
-            odd_written <= restart_adjacent;
+        if (start) begin
+            next_pair <= 8'd0;
+            arrival_pair <= 8'd0;
+            odd_written <= 1'b0;
         end else begin
             if (fetch_presented) begin
                 next_pair <= next_pair + 8'd1;
             end
             if (arriving) begin
                 arrival_pair <= arrival_pair + 8'd1;
-                skip_even <= 1'b0;
                 odd_written <= odd_present;
             end
         end
@@ -110,7 +97,7 @@ module warp_source (
 
     // source queue
     always @(posedge clk) begin
-        if (rst | restart) begin
+        if (rst | start) begin
             read_pointer <= 2'd0;
             write_pointer <= 2'd0;
             count <= 3'd0;
@@ -136,7 +123,7 @@ module warp_source (
             entry_variance[odd_slot] <= odd_entry[31:16];
             entry_bearing[odd_slot] <= odd_bearing;
             entry_column[odd_slot] <= {arrival_pair, 1'b1};
-            entry_adjacent[odd_slot] <= skip_even ? odd_written : even_present;
+            entry_adjacent[odd_slot] <= even_present;
         end
     end
 

@@ -59,8 +59,7 @@ module tb_warp;
     integer      pass;
     integer      column;
     integer      issued;
-    integer      replays;
-    integer      held;
+    integer      stalled;
     integer      starved;
     integer      fetches;
     integer      slides;
@@ -70,6 +69,7 @@ module tb_warp;
     warp dut (
         .clk_group   ({4{clk}}),
         .rst         (rst),
+        .test_mode   (1'b0),
         .start       (start),
         .tag         (config_word[0][1:0]),
         .span_cap    (config_word[1][8:0]),
@@ -154,8 +154,7 @@ module tb_warp;
             end
             if (running) begin
                 issued = issued + dut.source_pop;
-                replays = replays + dut.flush;
-                held = held + (dut.hold && dut.source_valid && !dut.project.odd);
+                stalled = stalled + dut.stall;
                 starved = starved + (!dut.source_valid && !dut.project.odd && !dut.source.idle);
                 fetches = fetches + dut.grant_fetch;
                 slides = slides + dut.grant_search;
@@ -191,8 +190,7 @@ module tb_warp;
         input integer pass_number;
         begin
             issued = 0;
-            replays = 0;
-            held = 0;
+            stalled = 0;
             starved = 0;
             fetches = 0;
             slides = 0;
@@ -214,7 +212,7 @@ module tb_warp;
                 errors = errors + 1;
             end
             $display("scene %0s pass %0d cycles %0d", scene, pass_number, finished_at - started_at);
-            $display("  sources %0d, replays %0d, issue held %0d, issue starved %0d, fetches %0d, bearing reads %0d, candidates %0d", issued, replays, held, starved, fetches, slides, candidates);
+            $display("  sources %0d, stalled %0d, issue starved %0d, fetches %0d, bearing reads %0d, candidates %0d", issued, stalled, starved, fetches, slides, candidates);
             repeat (20) @(negedge clk);
         end
     endtask
