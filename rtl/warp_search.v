@@ -52,11 +52,11 @@ module warp_search (
     reg  [1:0]         write_pointer;
     reg  [2:0]         count;
 
-    reg  signed [16:0] window_sum [0:7];
-    reg  signed [15:0] window_odd [0:3];
+    reg  signed [16:0] window_sum [0:15];
+    reg  signed [15:0] window_odd [0:7];
     reg  signed [15:0] below;
     reg  [7:0]         next_right;
-    reg  [2:0]         filled;
+    reg  [3:0]         filled;
     reg                full;
     reg                started;
     reg  [1:0]         pending_right;
@@ -84,7 +84,7 @@ module warp_search (
     wire [7:0]         right_address;
     wire [7:0]         left_address;
     wire [7:0]         left_odd_address;
-    wire [7:0]         not_above;
+    wire [15:0]        not_above;
     wire signed [16:0] even_value;
     wire signed [16:0] odd_value;
     wire signed [16:0] pair_sum;
@@ -92,7 +92,7 @@ module warp_search (
     wire signed [16:0] left_sum;
     wire               resolved;
     wire               pop;
-    reg  [2:0]         offset;
+    reg  [3:0]         offset;
     wire               filling;
     wire               need_right;
     wire               need_left;
@@ -162,46 +162,46 @@ module warp_search (
     assign head_outer = entry_outer[read_pointer];
     assign head_top = entry_top[read_pointer];
 
-    // window of four bearing pairs from column 2*bottom, held as the eight
+    // window of eight bearing pairs from column 2*bottom, held as the 16
     // sums T(t-1) + T(t) of its columns; the target is the largest column
     // whose sum does not exceed the quotient
-    assign bottom = next_right - 8'd4;
+    assign bottom = next_right - 8'd8;
 
     genvar position;
     generate
-        for (position = 0; position < 8; position = position + 1) begin : compare
+        for (position = 0; position < 16; position = position + 1) begin : compare
             assign not_above[position] = (window_sum[position] <= head_quotient);
         end
     endgenerate
 
     always @(*) begin
-        offset = 3'd0;
-        for (i = 1; i < 7; i = i + 1) begin
+        offset = 4'd0;
+        for (i = 1; i < 15; i = i + 1) begin
             if (not_above[i]) begin
                 offset = i;
             end
         end
     end
 
-    assign resolved = head_valid & (head_outer | (full & not_above[0] & ~not_above[7]));
+    assign resolved = head_valid & (head_outer | (full & not_above[0] & ~not_above[15]));
     assign pop = resolved & out_ready;
 
     assign out_valid = resolved;
-    assign out_target = head_outer ? (head_top ? 9'd479 : 9'd0) : ({bottom, 1'b0} + {6'd0, offset});
+    assign out_target = head_outer ? (head_top ? 9'd479 : 9'd0) : ({bottom, 1'b0} + {5'd0, offset});
     assign out_depth = entry_depth[read_pointer];
     assign out_variance = entry_variance[read_pointer];
     assign out_link = entry_link[read_pointer];
 
     // window slides: urgent for the head record, ahead of time otherwise
-    assign filling = started & ~full & ({1'b0, filled} + {2'b00, pending_right} < 4'd5);
-    assign need_right = filling | (head_valid & ~head_outer & not_above[7]);
+    assign filling = started & ~full & ({1'b0, filled} + {3'b000, pending_right} < 5'd9);
+    assign need_right = filling | (head_valid & ~head_outer & not_above[15]);
     assign need_left = head_valid & ~head_outer & full & ~not_above[0];
     assign right_address = next_right + {6'd0, pending_right};
     assign left_address = bottom - 8'd1 - {6'd0, pending_left};
     assign left_odd_address = (left_address == 8'd0) ? 8'd0 : (left_address - 8'd1);
     assign right_open = (pending_left == 2'd0) & (pending_right != 2'd3) & (right_address <= 8'd239);
     assign left_open = (pending_right == 2'd0) & (pending_left != 2'd3) & (bottom > {6'd0, pending_left});
-    assign prefetch = full & (~head_valid | pop) & ({1'b0, last_target[8:1]} + 9'd2 >= {1'b0, right_address});
+    assign prefetch = full & (~head_valid | pop) & ({1'b0, last_target[8:1]} + 9'd4 >= {1'b0, right_address});
 
     assign request_kind = first_pending ? FIRST : (last_pending ? LAST : (need_left ? LEFT : RIGHT));
 
@@ -261,22 +261,22 @@ module warp_search (
     // that the window is loaded before the first record arrives; the fill
     // starts one pair below the window for the odd bearing under its first
     // sum, except at column 0
-    assign hint = (hint_column[8:1] < 8'd2) ? 8'd0 : ((hint_column[8:1] > 8'd237) ? 8'd235 : (hint_column[8:1] - 8'd2));
+    assign hint = (hint_column[8:1] < 8'd2) ? 8'd0 : ((hint_column[8:1] > 8'd233) ? 8'd231 : (hint_column[8:1] - 8'd2));
 
     always @(posedge clk) begin
         if (rst | start) begin
             started <= 1'b0;
-            filled <= 3'd0;
+            filled <= 4'd0;
             full <= 1'b0;
         end else begin
             if (hint_valid) begin
                 started <= 1'b1;
             end
             if (hint_valid & ~started) begin
-                filled <= {2'b00, (hint_column[8:1] < 8'd2)};
+                filled <= {3'b000, (hint_column[8:1] < 8'd2)};
             end else if (arrival & (arrival_kind == RIGHT) & ~full) begin
-                filled <= filled + 3'd1;
-                full <= (filled == 3'd4);
+                filled <= filled + 4'd1;
+                full <= (filled == 4'd8);
             end
         end
     end
@@ -312,30 +312,30 @@ module warp_search (
     // across a pair boundary, and a left slide reads the odd bearing one
     // pair lower, T(2b-3) with T(2b-2). Column 0 has no sum of its own and
     // holds T(0) + T(1), which every record in the window passes.
-    assign right_sum = (next_right == 8'd0) ? pair_sum : (window_odd[3] + even_value);
+    assign right_sum = (next_right == 8'd0) ? pair_sum : (window_odd[7] + even_value);
     assign left_sum = even_value + below;
 
     always @(posedge clk) begin
         if (arrival & (arrival_kind == RIGHT)) begin
-            for (i = 0; i < 6; i = i + 1) begin
+            for (i = 0; i < 14; i = i + 1) begin
                 window_sum[i] <= window_sum[i + 2];
             end
-            window_sum[6] <= right_sum;
-            window_sum[7] <= pair_sum;
+            window_sum[14] <= right_sum;
+            window_sum[15] <= pair_sum;
             below <= window_odd[0];
-            for (i = 0; i < 3; i = i + 1) begin
+            for (i = 0; i < 7; i = i + 1) begin
                 window_odd[i] <= window_odd[i + 1];
             end
-            window_odd[3] <= odd_bearing;
+            window_odd[7] <= odd_bearing;
         end
         if (arrival & (arrival_kind == LEFT)) begin
-            for (i = 2; i < 8; i = i + 1) begin
+            for (i = 2; i < 16; i = i + 1) begin
                 window_sum[i] <= window_sum[i - 2];
             end
             window_sum[0] <= pair_sum;
             window_sum[1] <= left_sum;
             below <= odd_bearing;
-            for (i = 1; i < 4; i = i + 1) begin
+            for (i = 1; i < 8; i = i + 1) begin
                 window_odd[i] <= window_odd[i - 1];
             end
             window_odd[0] <= below;
