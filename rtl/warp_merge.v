@@ -74,10 +74,11 @@ module warp_merge #(
     wire        lose_even;
     wire        lose_odd;
 
-    // a read is issued only while the queue of its macro has room for the
-    // write of every candidate already in flight to that macro
+    // A read is issued only while at most QUEUE_DEPTH candidates of its
+    // macro wait for their write. Their queue still has room for all of
+    // them, because the newest is in the pipeline until a write leaves.
     assign parity = candidate_target[0];
-    assign candidate_accept = candidate_valid & (parity ? (reserved_odd != QUEUE_DEPTH) : (reserved_even != QUEUE_DEPTH));
+    assign candidate_accept = candidate_valid & (parity ? (reserved_odd <= QUEUE_DEPTH) : (reserved_even <= QUEUE_DEPTH));
     assign accept_even = candidate_accept & ~parity;
     assign accept_odd = candidate_accept & parity;
 
