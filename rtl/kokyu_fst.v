@@ -45,10 +45,11 @@ module kokyu_fst #(
     localparam GROUP_WARP_ARITHMETIC  = 1;
     localparam GROUP_BEARING_PINS     = 1;
     localparam GROUP_WARP_SEARCH      = 2;
+    localparam GROUP_WARP_FILL        = 1;
     localparam GROUP_KALMAN_FRONT     = 2;
-    localparam GROUP_KALMAN_DIVIDE    = 2;
+    localparam GROUP_KALMAN_DIVIDE    = 0;
     localparam GROUP_KALMAN_BACK      = 2;
-    localparam GROUP_STATE_PINS       = 0;
+    localparam GROUP_STATE_PINS       = 2;
     localparam GROUP_OBUF_PINS        = 3;
     localparam GROUP_ARRAY_POINTER    = 3;
     localparam GROUP_ARRAY_CONTROL    = 3;
@@ -342,6 +343,7 @@ module kokyu_fst #(
         .GROUP_FETCH      (GROUP_WARP_FETCH),
         .GROUP_ARITHMETIC (GROUP_WARP_ARITHMETIC),
         .GROUP_SEARCH     (GROUP_WARP_SEARCH),
+        .GROUP_FILL       (GROUP_WARP_FILL),
         .GROUP_MERGE      (GROUP_WARP_MERGE)
     ) warp (
         .clk_group   (clk_group),

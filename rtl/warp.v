@@ -2,6 +2,7 @@ module warp #(
     parameter GROUP_FETCH = 0,
     parameter GROUP_ARITHMETIC = 0,
     parameter GROUP_SEARCH = 0,
+    parameter GROUP_FILL = 0,
     parameter GROUP_MERGE = 0,
     parameter QUEUE_DEPTH = 2
 ) (
@@ -61,6 +62,7 @@ module warp #(
     wire        clk_fetch;
     wire        clk_arithmetic;
     wire        clk_search;
+    wire        clk_fill;
     wire        clk_merge;
     wire        clk_advance;
 
@@ -125,6 +127,7 @@ module warp #(
     assign clk_fetch = clk_group[GROUP_FETCH];
     assign clk_arithmetic = clk_group[GROUP_ARITHMETIC];
     assign clk_search = clk_group[GROUP_SEARCH];
+    assign clk_fill = clk_group[GROUP_FILL];
     assign clk_merge = clk_group[GROUP_MERGE];
 
     // The projection and the divider stand still while the search queue
@@ -303,7 +306,7 @@ module warp #(
     );
 
     warp_fill fill (
-        .clk                (clk_search),
+        .clk                (clk_fill),
         .rst                (rst),
         .start              (start),
         .span_cap           (span_cap),
