@@ -150,3 +150,17 @@ the test or run that covers it. A row whose test is still missing says so.
        only. Two cycles a column are kept.
      - array unit bench (enables only ever one parity's three macros);
        placement run of commit 61da991, slack -0.04 ns
+   * - R17
+     - The workload run's frame overhead was 1,238 cycles against 1,100,
+       and 1,470 in the motion case. The warp outlasted the backtrack
+       because a full search queue dropped records and fetched them again,
+       the window of four bearing pairs slid back and forth over noisy
+       targets, and the merge took at most two candidates in five cycles
+       per state macro.
+     - serious
+     - The projection and the divider stand still on a clock gate while the
+       search queue is full, so no record is dropped. The window holds eight
+       pairs, and the merge reserves three writes per macro with the same
+       two-entry write queues.
+     - bench workload run of commit f9181d0 (overhead 1,003 cycles), motion
+       runs (worst 1,074); warp unit bench

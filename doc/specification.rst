@@ -204,7 +204,7 @@ A frame passes through these phases:
 Phase          Cycles (L = 8)               Work
 ============== ============================ =====================================================
 ego wait       until a set is committed     none
-warp           about 500 to 900             warp reads bank n-1, writes bank n
+warp           about 490 to 1,100           warp reads bank n-1, writes bank n
 forward pass   480 x 96/L = 5,760           meas_in, kalman on bank n, cost_array, one column
                                             each 96/L cycles
 drain          about 40                     last column through kalman, the lanes and the minimum

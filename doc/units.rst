@@ -104,3 +104,61 @@ holds them in reset while CTRL.enable is 0, so a disable abandons their work
 at once. cost_array and backtrack take ``enable`` directly. The warp learns
 its banks from the top, which maps its source and destination ports to the
 state macros by the frame's bank.
+
+Warp
+----
+
+The warp is a pipeline of six stages, each in its own file. Sources enter in
+column order and leave as z-tested writes to the destination bank.
+
+============= ================ ===========================================================
+Stage         Clock group      Work
+============= ================ ===========================================================
+warp_source   GROUP_WARP_FETCH reads a source pair and its bearings every second cycle at
+                               most, keeps valid entries of the previous tag, queue of 4
+warp_project  gated arithmetic y, x1, y1 and the rotation, one source every two cycles on
+                               two 17x19 multipliers
+warp_divide   gated arithmetic ``2Y*2^14 / X`` and the in-view limits, four radix-4 engines
+                               of eight cycles in turn
+warp_search   GROUP_WARP_SEARCH target by the bearing window, queue of 4 records
+warp_fill     GROUP_WARP_FILL  span test and the interior columns, one candidate a cycle
+warp_merge    GROUP_WARP_MERGE read, z-test and write per parity, write queues of 2
+============= ================ ===========================================================
+
+The projection and the divider run on their own clock gate (``advance_gate``)
+from the arithmetic group's clock. The gate is closed while the divider
+holds a result that the search queue cannot take, so both stages stand still
+and no record is lost. Reset and ``start`` open it. The source stage is not
+gated and stops issuing while the gate is closed.
+
+The search keeps a window of eight bearing pairs, held as the 16 sums
+``T(t-1) + T(t)`` of their columns, and resolves a record when its quotient
+lies between the first and the last sum. A record outside the window slides
+it by one pair per bearing read, at most three reads in flight, and these
+reads go ahead of source fetches. While no record waits, the window is
+moved ahead of time until it reaches four pairs beyond the last target.
+
+The merge accepts a candidate for a state macro while at most two earlier
+candidates of that macro wait for their write. The newest of three is then
+still in the read pipeline when the oldest write leaves, so the write queue
+of two entries never overflows.
+
+With all 480 sources valid the projection sets the pace at two cycles a
+source, about 985 cycles in all. Target jumps at depth edges and span fills
+wait in the queues and add up to about 120 cycles in the bench cases. A warp
+that ends within about 1,010 cycles of its start is hidden by the drain and
+the backtrack, which give a frame overhead of 992 cycles at L = 6. The bench
+runs of commit f9181d0 give the longest frame of each case:
+
+============================ =============== ===============
+Run                          Overhead        Before, 00d38f5
+============================ =============== ===============
+workload (FIGURE)            1,003           1,238
+stream motion, stall 50      1,074           1,470
+stream fold                  1,017           1,068
+stream order, stream empty   992             1,072, 1,026
+stream reversed, stream gate 992             1,019, 992
+============================ =============== ===============
+
+The overhead is the frame time less 480 x 96/L. The backpressure run's
+longest frame comes from its output stall, not from the warp.
