@@ -269,15 +269,6 @@ though ``dout`` no longer holds until the next read as the Units document
      - The write enable is unchanged, so the extra accesses are reads at the
        backtrack address in cycles without a request. Their data reaches
        ``dout`` in cycles that backtrack does not use.
-   * - ``1 < count`` inverted in the forwarded depth of the even write queue
-     - ``warp_write_queue.v`` line 98
-     - A candidate is accepted only while the queue has room for the write of
-       every candidate in flight, its own included, so a write always enters
-       entry 0 and entry 1 keeps its power-up value. The mutant forwards that
-       value when the lookup address matches it. From the all-ones start the
-       address is 255, which no target column reaches. From a start of zeros
-       a candidate for column 0 that finds an earlier one still queued would
-       meet depth 0 and lose.
    * - ``stage[2]`` inverted as the load condition of ``a_column``
      - ``kalman.v`` line 130
      - ``a_column`` then copies ``in_column`` in every cycle except stage 2.
