@@ -278,9 +278,13 @@ though ``dout`` no longer holds until the next read as the Units document
    * - ``gate_enable[3]`` stuck at 1 at the test clock gate of group 3
      - ``clock_gate.v`` line 8 (``test_clocks.group[3]``)
      - Group 3 then takes every ``test_clk`` edge, but only while
-       ``test_mode`` is high. The Interface document gives the test clocks
-       but not what the functional ports show in capture, nor the state after
-       a return to functional mode, so a capture run would check behaviour
-       that nothing specifies. ``scan_out`` is tied low until the chains are
-       stitched, so only a shift simulation of the stitched netlist can see
-       group 3 shift four bits a period.
+       ``test_mode`` is high. The block does not work functionally in capture,
+       so a capture run has no reference to compare with. The memory
+       wrappers hold A_MEN low while ``test_mode`` is high (Units, Memory
+       wrappers), and the clock gates of the cost array take ``test_mode``
+       as their test enable, so they stay open in both scan modes (Clocks
+       and modes, Clock structure). The Interface document gives no other
+       behaviour of the functional ports in capture, nor the state after a
+       return to functional mode. ``scan_out`` is tied low until the chains
+       are stitched, so only a shift simulation of the stitched netlist can
+       see group 3 shift four bits a period.
