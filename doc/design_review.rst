@@ -65,9 +65,9 @@ the test or run that covers it. A row whose test is still missing says so.
      - A core reset clears the bridge's read data after acknowledge, and an
        hresetn alone after an odd transfer count makes a false request.
      - serious
-     - Toggles and held registers are not reset. Each half copies the
-       synchronized toggle on the other side's reset indication, and a
-       pending access ends with ERROR.
+     - Held registers are not reset. The acknowledge copies the
+       synchronized request on either side's reset, and a pending access
+       ends with ERROR. The request toggle clears on ``hresetn`` (R18).
      - bench run with rst_n asserted in each cycle of a bridge read and write,
        and hresetn after odd and even transfer counts
    * - R7
@@ -164,3 +164,17 @@ the test or run that covers it. A row whose test is still missing says so.
        two-entry write queues.
      - bench workload run of commit f9181d0 (overhead 1,003 cycles), motion
        runs (worst 1,074); warp unit bench
+   * - R18
+     - A four-state simulation of the netlist, started with every flop
+       unknown, still had ``irq`` and ``meas_ready`` unknown 1.8 us after
+       both resets. Neither bridge toggle was reset, so the comparison of
+       request and acknowledge stayed unknown and reached CTRL.enable and
+       IRQ_STATUS once the clear ended. Silicon would settle, because the
+       acknowledge follows the request during a reset.
+     - moderate
+     - The request toggle clears on ``hresetn``. The acknowledge copies the
+       synchronized request in every cycle of either reset, not only when
+       they differ, and a reset of either side alone still makes or loses no
+       request.
+     - four-state reset simulation on the netlist; bench runs ahb_reset,
+       core_reset and reset_sweep; control unit bench

@@ -134,12 +134,19 @@ module ahb_slave (
             access_write <= hwrite;
     end
 
-    // The request toggle and the held registers have no reset. They change
-    // only while the bridge is idle, so a reset of either side alone never
-    // makes or loses a request.
+    // The request toggle clears on hresetn, and the core half's acknowledge
+    // follows it for as long as the core sees the reset, so a reset of
+    // either side alone never makes or loses a request. The held registers
+    // have no reset and change only while the bridge is idle.
+    always @(posedge hclk) begin
+        if (!hresetn)
+            bridge_request <= 1'b0;
+        else if ((state == ISSUE) & ~busy_synced & bridge_idle)
+            bridge_request <= ~bridge_request;
+    end
+
     always @(posedge hclk) begin
         if (hresetn & (state == ISSUE) & ~busy_synced & bridge_idle) begin
-            bridge_request <= ~bridge_request;
             bridge_address <= access_address;
             bridge_write <= access_write;
             bridge_wdata <= hwdata;

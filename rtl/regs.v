@@ -181,12 +181,14 @@ module regs #(
 
     // The acknowledge toggle, read data and error flag have no reset. During
     // either reset the acknowledge follows the request, which ends a request
-    // caught in the reset without acting on it and lines up unequal toggles
-    // after power-up.
+    // caught in the reset without acting on it and lines up the toggles after
+    // power-up. It is loaded in every cycle of the reset, so that it is known
+    // once the request is.
     always @(posedge bridge_clk) begin
-        if (abandon & (request_synced != bridge_acknowledge)) begin
+        if (abandon) begin
             bridge_acknowledge <= request_synced;
-            bridge_error <= 1'b1;
+            if (request_synced != bridge_acknowledge)
+                bridge_error <= 1'b1;
         end else if (accepted & (refused | ~bearing)) begin
             bridge_acknowledge <= request_synced;
             bridge_error <= refused;
