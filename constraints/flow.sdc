@@ -103,6 +103,16 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports test_mode]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 
+# The flops' scan enable is a controller register on test_clk that moves
+# only in the middle of an empty 20 ns period, 10 ns or more before the next
+# group pulse and 25 ns after the last one. It is bounded by two test_clk
+# periods and has no hold check, which would otherwise pad its whole tree
+# against the 4 to 6 ns of group clock latency. Sign-off's shift and capture
+# modes hold it constant. The control unit bench and the gate-level scan_en
+# test move scan_en at every phase and check each group's pulses.
+set_max_delay 10.0 -ignore_clock_latency -from [get_pins {*scan_enable_flop*/CLK}]
+set_false_path -hold -from [get_pins {*scan_enable_flop*/CLK}]
+
 # The flow's check counts an endpoint that only a set_max_delay from an
 # unclocked port reaches as unconstrained, so these ports also get a clock.
 # Their set_max_delay still sets the bound.

@@ -41,7 +41,7 @@ define unmatched
 endef
 
 # each stage is redone when the content of its inputs changes
-$(PNR_DIR)/floorplan.sha256: FORCE
+$(PNR_DIR)/floorplan.sha256: $(NETLIST) FORCE
 	$(call stamp,flow/floorplan.tcl $(NETLIST) $(FLOW_SDC),$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB))
 
 $(PNR_DIR)/pdn.sha256: $(PNR_DIR)/floorplan.sha256 FORCE

@@ -159,7 +159,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     # the port's driver loses its tie cell and takes the gate
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set port_driver [driver_inst $port_net]
-    set gate_net [odb::dbNet_create $block "scan_out_gate_$chain"]
+    set gate_net [odb::dbNet_create $block "scan_out_net_$chain"]
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $test_mode_net
