@@ -67,6 +67,42 @@ The gated test clocks have 20 ns periods and run from the controller at the
 east edge to the multiplexers. Their distribution is balanced, because
 capture mode times paths between groups on one edge.
 
+Clock trees
+-----------
+
+The tree builder makes one tree for each group below its multiplexer, one
+below every unit clock gate, one for ``hclk`` below its multiplexer and one
+for ``test_clk`` at the east edge. Leaf clusters hold at most 8 sinks, the
+kit's fanout limit, and trunk buffers stand at most 100 um apart. The test
+controller, the test clock gates and the multiplexers are fixed, so that
+the builder neither moves nor clones them. It may move and clone the unit
+clock gates.
+
+The builder balances each group's trees in functional mode only, so a
+second step (``flow/cts_balance.tcl``) balances them for the scan modes,
+with the shift clocks of ``constraints/shift.sdc`` propagated:
+
+#. Each memory's clock pin moves up its chain of tree buffers to the first
+   net that arrives 0.5 ns or more before the mean of its group's flops.
+   The builder had padded the memories to the latency of the flops or
+   beyond, which costs the read path setup and the memories' inputs hold
+   (0.84 ns of hold time at the slow corner).
+#. The AHB slave's flops join group 0 in test mode through the ``hclk``
+   multiplexer at the west edge, whose tree is about 3 ns shorter than
+   group 0's. Buffers on that multiplexer's test input make up the
+   difference and delay only the test clock.
+#. Gated branches and leaf drivers whose flops arrive early are trimmed
+   in rounds of one buffer against targets taken before the first round:
+   a gate whose flops arrive 0.15 ns or more before the group's ungated
+   flops gets a buffer ahead of its clock pin, which also gives its enable
+   more time, and a leaf whose earliest flop is 0.4 ns or more before the
+   group's latest gets one ahead of its input.
+#. Buffers on the test inputs of the group multiplexers bring the four
+   groups to one mean latency in test mode, since capture times paths
+   between groups on one edge.
+
+Setup and hold are then repaired at both corners against ``flow.sdc``.
+
 Timing exceptions
 -----------------
 
@@ -79,6 +115,12 @@ clk to hclk and back              the register bridge holds address, data and re
 rst_n                             asynchronous at the port, bounded into the first synchronizer stage
 between different shift clocks    no chain crosses a group and scan_en selects the scan input, so
                                   a functional path between groups is never captured in shift (R8)
+scan enable register (flow only)  it moves only in the middle of an empty period, 10 ns or more
+                                  before the next group pulse and 25 ns after the last, so the
+                                  flow bounds it by 10 ns with no hold check; sign-off's scan
+                                  modes hold it constant, and the control unit bench and the
+                                  gate-level scan_en test move scan_en at every phase
+shift clocks and capture (flow)   separate modes, kept apart as logically exclusive groups
 ================================= ===================================================================
 
 The kit's scan flop checks setup and hold on D without a condition, so case

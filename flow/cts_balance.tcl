@@ -98,41 +98,132 @@ proc spread {flops} {
     return [list [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
 }
 
+# Buffers ahead of a clock input until the shortfall that a measure script
+# returns is below half a buffer. The first round adds one buffer to learn
+# its delay.
+proc make_up {inst pin measure label} {
+    set inserted 0
+    set step 0.1
+    set added 0
+    for {set round 0} {$round < 10} {incr round} {
+        set shortfall [uplevel #0 $measure]
+        if {$round == 0} {
+            set first $shortfall
+        } elseif {$added > 0} {
+            set step [expr {max(0.02, ($previous - $shortfall) / $added)}]
+        }
+        set added [expr {$round == 0 ? 1 : int($shortfall / $step)}]
+        if {$shortfall < $step / 2.0 || $added < 1} {
+            break
+        }
+        set previous $shortfall
+        delay_input $inst $pin $added
+        incr inserted $added
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %.3f ns short, %d buffers, %.3f ns left" $label $first $inserted $shortfall]
+}
+
+set delay_index 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set ahb_mux [$block findInst test_clocks.ahb_clock_select.mux]
+for {set group 0} {$group < 4} {incr group} {
+    set mux($group) [$block findInst "test_clocks.group\\\[$group\\\].clock_select.mux"]
+}
+set gated [dict create]
+set gate_flops [dict create]
+set sources [flops_by_source]
+for {set group 0} {$group < 4} {incr group} {
+    set flops($group) [dict get $sources [$mux($group) getName]]
+}
+set ahb_flops [dict get $sources [$ahb_mux getName]]
+
+# memories
+# The tree builder pads each memory's clock to its group's latency or
+# beyond, which costs the read path setup and the memory's inputs hold
+# (0.84 ns of hold time at the slow corner). Each memory's clock pin moves
+# up its chain of tree buffers to the first net that arrives 0.5 ns or more
+# before the mean of its group's flops, and buffers left without a load go.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set macro_moves {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm A_CLK]
+    set net [$clock_pin getNet]
+    set group -1
+    set walk $net
+    set chain {}
+    while {$walk ne "NULL"} {
+        set driver [driver_of $walk]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set source [$driver getInst]
+        lappend chain [list $walk [arrival "[$source getName]/[[$driver getMTerm] getName]"]]
+        if {![string match "sg13g2_buf_*" [[$source getMaster] getName]]} {
+            for {set candidate 0} {$candidate < 4} {incr candidate} {
+                if {$source eq $mux($candidate)} {
+                    set group $candidate
+                }
+            }
+            break
+        }
+        set walk [[$source findITerm A] getNet]
+    }
+    if {$group < 0} {
+        error "[$inst getName]: clock reaches no group multiplexer"
+    }
+    set target [expr {[lindex [spread $flops($group)] 1] - 0.5}]
+    set chosen $net
+    foreach entry $chain {
+        lassign $entry chain_net chain_arrival
+        set chosen $chain_net
+        if {$chain_arrival <= $target} {
+            break
+        }
+    }
+    if {$chosen ne $net} {
+        set before [arrival "[$inst getName]/A_CLK"]
+        $clock_pin disconnect
+        $clock_pin connect $chosen
+        while {[llength [$net getITerms]] == 1} {
+            set driver [driver_of $net]
+            set source [$driver getInst]
+            if {![string match "sg13g2_buf_*" [[$source getMaster] getName]]} {
+                break
+            }
+            set upstream [[$source findITerm A] getNet]
+            odb::dbInst_destroy $source
+            odb::dbNet_destroy $net
+            set net $upstream
+        }
+        lappend macro_moves [list [$inst getName] $before]
+    }
+}
+estimate_parasitics -placement
+foreach move $macro_moves {
+    lassign $move name before
+    puts [format "%s: clock %.3f ns, was %.3f" $name [arrival "$name/A_CLK"] $before]
+}
+
 # AHB slave in test mode
 # The AHB slave's flops join group 0 in test mode through the hclk
 # multiplexer at the west edge, whose tree is much shorter than group 0's
 # tree below the multiplexer at the die centre. Buffers on the
 # multiplexer's test input make up the difference, so that they delay only
 # the test clock.
-set delay_index 0
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-set group_mux [$block findInst {test_clocks.group\[0\].clock_select.mux}]
-set ahb_mux [$block findInst test_clocks.ahb_clock_select.mux]
-set gated [dict create]
-set gate_flops [dict create]
-set sources [flops_by_source]
-set group_flops [dict get $sources [$group_mux getName]]
-set ahb_flops [dict get $sources [$ahb_mux getName]]
-
-set inserted 0
-set step 0.1
-for {set round 0} {$round < 10} {incr round} {
-    set shortfall [expr {[lindex [spread $group_flops] 1] - [lindex [spread $ahb_flops] 1]}]
-    if {$round == 0} {
-        puts [format "AHB flops %.3f ns ahead of group 0 in shift mode" $shortfall]
-    } elseif {$added > 0} {
-        set step [expr {max(0.02, ($previous - $shortfall) / $added)}]
-    }
-    set added [expr {$round == 0 ? 1 : int($shortfall / $step)}]
-    if {$shortfall < $step / 2.0 || $added < 1} {
-        break
-    }
-    set previous $shortfall
-    delay_input $ahb_mux A1 $added
-    incr inserted $added
-    estimate_parasitics -placement
-}
-puts [format "AHB test clock: %d buffers, AHB flops %.3f ns ahead of group 0" $inserted $shortfall]
+make_up $ahb_mux A1 {expr {[lindex [spread $flops(0)] 1] - [lindex [spread $ahb_flops] 1]}} "AHB test clock"
 
 # early branches
 # The tree builder balances a gated branch against the rest of its group
@@ -160,11 +251,17 @@ proc group_flops {} {
     return $groups
 }
 
+# The group's latest arrival and the mean of its ungated flops are taken
+# once, before the first round, so that the targets do not move.
+foreach group {0 1 2 3} entry [group_flops] {
+    lassign $entry members gates
+    set fixed_latest($group) [lindex [spread $members] 2]
+}
 for {set round 0} {$round < 12} {incr round} {
     set added 0
     foreach group {0 1 2 3} entry [group_flops] {
-        lassign $entry flops gates
-        set group_latest [lindex [spread $flops] 2]
+        lassign $entry members gates
+        set group_latest $fixed_latest($group)
         set gated_flops [dict create]
         foreach gate $gates {
             foreach inst [dict get $gate_flops [$gate getName]] {
@@ -172,12 +269,15 @@ for {set round 0} {$round < 12} {incr round} {
             }
         }
         set ungated {}
-        foreach inst $flops {
+        foreach inst $members {
             if {![dict exists $gated_flops $inst]} {
                 lappend ungated $inst
             }
         }
-        set target [lindex [spread $ungated] 1]
+        if {$round == 0} {
+            set ungated_mean($group) [lindex [spread $ungated] 1]
+        }
+        set target $ungated_mean($group)
         set moved [dict create]
         foreach gate $gates {
             set branch [dict get $gate_flops [$gate getName]]
@@ -191,7 +291,7 @@ for {set round 0} {$round < 12} {incr round} {
             }
         }
         set leaves [dict create]
-        foreach inst $flops {
+        foreach inst $members {
             if {[dict exists $moved $inst]} {
                 continue
             }
@@ -216,7 +316,28 @@ for {set round 0} {$round < 12} {incr round} {
     if {$added == 0} {
         break
     }
+    detailed_placement
     estimate_parasitics -placement
+}
+
+# groups in test mode
+# In capture every group takes the same test_clk edge, so the four test
+# clock paths from the controller's gates to the group multiplexers are
+# brought to the latest group's mean latency, once the groups are trimmed.
+# Shift clock k rises 5k ns after shift clock 0.
+proc test_latency {group} {
+    set members $::flops($group)
+    if {$group == 0} {
+        lappend members {*}$::ahb_flops
+    }
+    return [expr {[lindex [spread $members] 1] - 5.0 * $group}]
+}
+set latest 0.0
+for {set group 0} {$group < 4} {incr group} {
+    set latest [expr {max($latest, [test_latency $group])}]
+}
+for {set group 0} {$group < 4} {incr group} {
+    make_up $mux($group) A1 "expr {$latest - \[test_latency $group\]}" "group $group test clock"
 }
 detailed_placement
 estimate_parasitics -placement
@@ -226,13 +347,13 @@ set gated [dict create]
 set gate_flops [dict create]
 set sources [flops_by_source]
 foreach group {0 1 2 3} {
-    set flops [dict get $sources [[$block findInst "test_clocks.group\\\[$group\\\].clock_select.mux"] getName]]
+    set members [dict get $sources [$mux($group) getName]]
     if {$group == 0} {
-        set flops [concat $flops [dict get $sources [$ahb_mux getName]]]
+        lappend members {*}[dict get $sources [$ahb_mux getName]]
     }
-    lassign [spread $flops] earliest mean latest
+    lassign [spread $members] earliest mean latest
     puts [format "shift_clk%d: %d flops, arrival %.3f to %.3f ns, mean %.3f, skew %.3f ns" \
-        $group [llength $flops] $earliest $latest $mean [expr {$latest - $earliest}]]
+        $group [llength $members] $earliest $latest $mean [expr {$latest - $earliest}]]
 }
 
 global_connect

@@ -35,11 +35,15 @@ final.dbu = layout.dbu
 top = final.create_cell(top_name)
 top.copy_tree(layout.cell(top_name))
 
+# Every cell that the DEF places needs a layout. Cells deeper down come
+# from the kit's own files, some of which are empty there.
 errors = 0
-for cell in final.each_cell():
-    if cell.is_empty() and cell.name != top_name:
+for index in top.each_child_cell():
+    cell = final.cell(index)
+    if cell.is_empty() and not cell.name.startswith("VIA_"):
         print(f"error: cell {cell.name} has no layout")
         errors += 1
+for cell in final.each_cell():
     if cell.name != top_name and cell.parent_cells() == 0:
         print(f"error: orphan cell {cell.name}")
         errors += 1

@@ -15,7 +15,7 @@ MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow
 CELL_LIB_FAST ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_LIBS_FAST ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 KIT_GDS ?= $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 6
 
 OPENROAD ?= openroad -exit -no_init
 KLAYOUT ?= klayout
