@@ -27,7 +27,7 @@ FLOW_SDC := constraints/flow.sdc
 GROUPS := $(SYNTH_DIR)/groups.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command taps FORCE
+.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim taps FORCE
 
 all: synth
 
@@ -129,10 +129,16 @@ early: $(PNR_DIR)/3_place.odb
 
 check: check-floorplan
 
+# scan shift, scan_en at every test_clk phase, and four-state reset on a netlist
+SCAN_NETLIST ?= $(PNR_DIR)/6_final.v
+
+scan-sim:
+	$(MAKE) -k -C tests/scan NETLIST=$(abspath $(SCAN_NETLIST)) BUILD=$(abspath $(BUILD))/scansim THREADS=3 all
+
 # The full sign-off rebuilds the block to GDS, runs the command on it with
 # every check and records its figures, then runs the project's own checks.
 # Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-command
+SIGNOFF_STEPS := signoff-command scan-sim
 SIGNOFF_THREADS ?= 8
 
 signoff-command: $(NETLIST) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds

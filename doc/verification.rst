@@ -288,3 +288,52 @@ though ``dout`` no longer holds until the next read as the Units document
        return to functional mode. ``scan_out`` is tied low until the chains
        are stitched, so only a shift simulation of the stitched netlist can
        see group 3 shift four bits a period.
+
+Scan and reset simulation
+-------------------------
+
+The benches in ``tests/scan`` run on a netlist given as ``NETLIST`` (``make
+scan-sim``, by default on the final netlist) with the PDK's cell and SRAM
+models. The chains are first traced from each ``scan_out`` back to
+``scan_in`` through the scan data inputs, buffers and the ``test_mode``
+gate. Every flop of chain ``c`` must be clocked through the test clock gate
+of group ``c / 4``, and every scan flop must lie on exactly one chain.
+
+=========== ========== ================================================================
+Check       Simulator  Rule
+=========== ========== ================================================================
+shift       Verilator  ``test_mode`` and ``scan_en`` high, twice the longest chain plus
+                       100 random bits into all 16 chains at once. Each ``scan_out``
+                       returns its ``scan_in`` delayed by exactly the traced length.
+scan_en     Verilator  40 shift and capture sequences with ``scan_en`` moved 0.25 to
+                       19.75 ns after the sampling edge in 0.5 ns steps, in both
+                       directions. The ``scan_out`` stream of every period, captured
+                       bits included, equals that of a run that moves ``scan_en``
+                       10.25 ns after the edge, and each shift sequence returns
+                       ``scan_in`` after the chain lengths (design review, R4).
+reset       Icarus     Every flop, latch, memory and data input unknown, ``rst_n`` and
+                       ``hresetn`` together for 8 ``clk`` and 8 ``hclk`` cycles.
+                       ``meas_ready``, ``bound_valid``, ``hreadyout``, ``hresp``,
+                       ``irq`` and ``scan_out`` are known at every clock edge for 400
+                       ``clk`` cycles after the release.
+=========== ========== ================================================================
+
+Verilator does not drive the delayed signals of ``$recrem``, which would hold
+every flop in reset, so the cell models are compiled from a copy in the build
+folder in which each ``$recrem`` is written as a ``$setuphold``. Icarus gives
+every flop 100 ps from clock to Q through SDF, because a flop behind a longer
+clock path would otherwise take its neighbour's new value.
+
+The scan_en check compares every offset with one fixed offset, so a fault
+that shows at every offset alike would pass it. The control unit bench
+remains the check of the controller's rules. No check compares each flop's
+captured bit with its D input.
+
+Each check was seen to fail once: the shift check with one chain's expected
+length raised by one, the chain trace with one scan input rewired in a
+netlist copy, and the reset check on the netlist before the change of design
+review R18, where ``irq`` was unknown from 1,794 ns and ``meas_ready`` from
+1,853 ns after the release.
+
+On the placed netlist of commit 0dd3825 the chains hold 439 to 449 flops
+and all three checks pass.
