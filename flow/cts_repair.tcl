@@ -1,17 +1,24 @@
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $build/4_2_balance.odb
-
-# slow corner for setup, fast corner for hold
-define_corners slow fast
-read_liberty -corner slow $::env(CELL_LIB)
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $::env(CELL_LIB_FAST)
-foreach lib $::env(MACRO_LIBS_FAST) {
-    read_liberty -corner fast $lib
+# One corner is loaded at a time. With both corners in one session the
+# timer gives the generated shift and capture clocks the slow corner's
+# latency up to the test clock gates at the fast corner as well, and hold
+# repair then pads paths between groups that are not short at either
+# corner. The slow corner repairs setup, the fast corner hold.
+set corner $::env(REPAIR_CORNER)
+if {$corner eq "slow"} {
+    read_db $build/4_2_balance.odb
+    read_liberty $::env(CELL_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty $lib
+    }
+} else {
+    read_db $build/4_3_setup.odb
+    read_liberty $::env(CELL_LIB_FAST)
+    foreach lib $::env(MACRO_LIBS_FAST) {
+        read_liberty $lib
+    }
 }
 
 # The capture clock and the port budgets follow the tree.
@@ -21,25 +28,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 estimate_parasitics -placement
-puts "before repair"
+puts "before repair at the $corner corner"
 report_tns -max
+report_tns -min
 report_worst_slack -max
 report_worst_slack -min
 
 # timing repair
-# Hold is repaired at both corners against every mode at once, with 30 ps
-# of margin for the difference between placement and extracted parasitics.
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 15
+# Setup keeps 50 ps and hold 30 ps of margin for the difference between
+# placement and extracted parasitics.
+if {$corner eq "slow"} {
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+} else {
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+}
 detailed_placement
 global_connect
 check_placement -verbose
 
 # report
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+puts "after repair at the $corner corner"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 report_tns -max
 report_tns -min
 report_worst_slack -max
@@ -62,4 +75,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "hold buffers %.0f um2 of %.0f um2 cell area (%.2f%%)" $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 
-write_db $build/4_cts.odb
+write_db $build/[expr {$corner eq "slow" ? "4_3_setup.odb" : "4_cts.odb"}]

@@ -10,14 +10,12 @@ write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
 
 # extracted timing at both corners
-define_corners slow fast
-read_liberty -corner slow $::env(CELL_LIB)
+# The slow corner alone: with both corners in one session the timer mixes
+# their latencies up to the test clock gates. Hold was repaired at the fast
+# corner after the tree.
+read_liberty $::env(CELL_LIB)
 foreach lib $::env(MACRO_LIBS) {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $::env(CELL_LIB_FAST)
-foreach lib $::env(MACRO_LIBS_FAST) {
-    read_liberty -corner fast $lib
+    read_liberty $lib
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

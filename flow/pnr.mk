@@ -85,8 +85,12 @@ $(PNR_DIR)/4_2_balance.odb: $(PNR_DIR)/balance.sha256 $(PNR_DIR)/4_1_tree.odb
 	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/4_2_balance.log flow/cts_balance.tcl
 	$(call unmatched,$(PNR_DIR)/4_2_balance.log)
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.sha256 $(PNR_DIR)/4_2_balance.odb
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/4_cts.log flow/cts_repair.tcl
+$(PNR_DIR)/4_3_setup.odb: $(PNR_DIR)/cts.sha256 $(PNR_DIR)/4_2_balance.odb
+	$(PNR_ENV) REPAIR_CORNER=slow $(OPENROAD) -log $(PNR_DIR)/4_3_setup.log flow/cts_repair.tcl
+	$(call unmatched,$(PNR_DIR)/4_3_setup.log)
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_3_setup.odb
+	$(PNR_ENV) REPAIR_CORNER=fast $(OPENROAD) -log $(PNR_DIR)/4_cts.log flow/cts_repair.tcl
 	$(call unmatched,$(PNR_DIR)/4_cts.log)
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/4_cts.odb
