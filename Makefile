@@ -27,7 +27,7 @@ FLOW_SDC := constraints/flow.sdc
 GROUPS := $(SYNTH_DIR)/groups.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim taps FORCE
+.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop taps FORCE
 
 all: synth
 
@@ -135,10 +135,64 @@ SCAN_NETLIST ?= $(PNR_DIR)/6_final.v
 scan-sim:
 	$(MAKE) -k -C tests/scan NETLIST=$(abspath $(SCAN_NETLIST)) BUILD=$(abspath $(BUILD))/scansim THREADS=3 all
 
+# layout checks of the targets that sign-off does not measure
+CHECKS_DIR := $(BUILD)/checks
+CHECK_DATABASE ?= $(PNR_DIR)/6_final.odb
+SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
+SPEF_SLOW ?=
+SPEF_FAST ?=
+SPEF_TYPICAL ?=
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_ENV = DATABASE=$(CHECK_DATABASE) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
+
+layout-checks:
+	@failed=0; \
+	for check in clock-skew hold-buffers ir-drop; do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+# skew in shift and latency of every clock, one corner a session
+clock-skew:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then spef="$(SPEF_SLOW)"; else spef="$(SPEF_FAST)"; fi; \
+	  for mode in shift func capture; do \
+	    log=$(CHECKS_DIR)/clock_skew_$${mode}_$$corner.log; \
+	    $(CHECK_ENV) CORNER=$$corner MODE=$$mode SPEF=$$spef $(OPENROAD) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL)|^clock skew|^Error' $$log; \
+	  done; \
+	done; \
+	exit $$failed
+
+hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) $(OPENROAD) -log $(CHECKS_DIR)/hold_buffers.log scripts/hold_buffers.tcl
+
+# static drop and maps of both modes; the functional power is sign-off's
+ir-drop:
+	@mkdir -p $(CHECKS_DIR)/ir
+	$(CHECK_ENV) SPEF=$(SPEF_TYPICAL) SHIFT_POWER=$(CHECKS_DIR)/shift_power.tsv \
+		$(OPENROAD) -log $(CHECKS_DIR)/shift_power.log scripts/shift_power.tcl
+	@status=0; \
+	$(CHECK_ENV) TAPS_DIR=$(PNR_DIR) IR_DIR=$(CHECKS_DIR)/ir SHIFT_POWER=$(CHECKS_DIR)/shift_power.tsv \
+	  FUNC_POWER=$(SIGNOFF_DIR)/power/instances.tsv SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json \
+	  $(OPENROAD) -log $(CHECKS_DIR)/ir_drop.log scripts/ir_drop.tcl > /dev/null 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)|power:|^static drop|^Error' $(CHECKS_DIR)/ir_drop.log; \
+	for mode in func shift; do \
+	  for net in VDD VSS; do \
+	    nodes=$(CHECKS_DIR)/ir/ir_$${mode}_$$net.csv; \
+	    if [ -f $$nodes ]; then $(PYTHON) scripts/ir_map.py $$nodes $(CHECKS_DIR)/ir/ir_$${mode}_$$net.png "$$mode $$net" || status=1; \
+	    else echo "FAIL no node voltages for $$mode $$net, so no map"; status=1; fi; \
+	  done; \
+	done; \
+	exit $$status
+
 # The full sign-off rebuilds the block to GDS, runs the command on it with
 # every check and records its figures, then runs the project's own checks.
 # Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-command scan-sim
+SIGNOFF_STEPS := signoff-command scan-sim layout-checks
 SIGNOFF_THREADS ?= 8
 
 signoff-command: $(NETLIST) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds

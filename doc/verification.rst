@@ -337,3 +337,61 @@ review R18, where ``irq`` was unknown from 1,794 ns and ``meas_ready`` from
 
 On the placed netlist of commit 0dd3825 the chains hold 439 to 449 flops
 and all three checks pass.
+
+Layout checks
+-------------
+
+Three targets of the specification are not measured by sign-off: the skew
+within each shift group, the area of hold buffers and the static drop in
+shift mode. Scripts in ``scripts/`` measure them on the database named by
+``DATABASE`` (``make layout-checks`` takes ``6_final.odb``), print a PASS or
+FAIL line for each item and exit non-zero on a miss. A missing file, an
+unreadable table or a database without a clock tree also fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 14 44
+
+   * - Target
+     - Script
+     - Limit
+     - Measurement
+   * - Skew within each shift group
+     - ``clock_skew.tcl``
+     - 0.6 ns
+     - Shift constraints with propagated clocks, one session for each of the
+       slow and fast corners. The spread of the early and of the late
+       arrival at the clock pins of the group's flops, taken apart so that
+       the derates of the shared tree do not count as skew. The same script
+       prints the latency of every clock in each mode.
+   * - Hold buffers
+     - ``hold_buffers.tcl``
+     - 10% of the cell area
+     - Area of the instances that ``repair_timing -hold`` names ``hold*``
+       against every standard cell except fill and decap.
+   * - Static drop, functional and shift
+     - ``shift_power.tcl``, ``ir_drop.tcl``
+     - 24 mV per rail
+     - 1.25 times each mode's power per instance, fed at the five taps per
+       rail on TopMetal1, with the kit's layer resistances. Functional power
+       is the sign-off workload's per instance. Shift power is computed at
+       the typical corner with every scan flop's Q at 0.5 transitions per
+       20 ns shift period, carried by the timer through the logic behind
+       it, and with the functional inputs held.
+   * - IR maps
+     - ``ir_map.py``
+     - none
+     - The node voltages of each mode and rail as a table and a heat map,
+       for the hand-off.
+
+``analyze_power_grid`` adds the timer's own power to the power given for
+each instance, so each mode is run against a baseline with no power given
+and its drop is the difference at each node. The grid is linear, so the
+difference is the drop of that mode's power alone. OpenSTA's
+``set_power_activity -clock`` divides by the fastest clock's period
+whatever clock is named, so the shift activity is given as a density.
+
+The limits can be lowered by ``SKEW_LIMIT_NS``, ``HOLD_LIMIT_PCT`` and
+``IR_LIMIT_MV`` to see a check fail, and each was seen to fail that way. The
+skew check also failed for real on the first clock tree, where the AHB
+slave's flops arrived 3 ns before the rest of group 0.
