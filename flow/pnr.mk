@@ -62,8 +62,11 @@ $(PNR_DIR)/cts.sha256: $(PNR_DIR)/balance.sha256 FORCE
 $(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.sha256 FORCE
 	$(call stamp,flow/route.tcl $(PNR_DIR)/cts.sha256,$(ROUTE_THREADS))
 
-$(PNR_DIR)/final.sha256: $(PNR_DIR)/route.sha256 FORCE
-	$(call stamp,flow/final.tcl flow/gds.py $(PNR_DIR)/route.sha256,)
+$(PNR_DIR)/detail.sha256: $(PNR_DIR)/route.sha256 FORCE
+	$(call stamp,flow/detail.tcl $(PNR_DIR)/route.sha256,$(ROUTE_THREADS))
+
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/detail.sha256 FORCE
+	$(call stamp,flow/final.tcl flow/gds.py $(PNR_DIR)/detail.sha256,)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256 $(NETLIST)
 	@mkdir -p $(PNR_DIR)
@@ -93,8 +96,11 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_3_setup.odb
 	$(PNR_ENV) REPAIR_CORNER=fast $(OPENROAD) -log $(PNR_DIR)/4_cts.log flow/cts_repair.tcl
 	$(call unmatched,$(PNR_DIR)/4_cts.log)
 
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/4_cts.odb
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_route.log flow/route.tcl
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/4_cts.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_1_grt.log flow/route.tcl
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/detail.sha256 $(PNR_DIR)/5_1_grt.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_route.log flow/detail.tcl
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/5_route.odb
 	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl

@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is a run that decided something. Setup figures are the worst slack
-at the slow corner with 5% derates and ideal clocks, from the flow's SDC;
-hold, overflow and DRC wait for the clock tree and routing.
+at the slow corner with 5% derates, from the flow's SDC, with ideal clocks
+up to placement and propagated clocks after the tree; hold is the worst
+hold slack at the fast corner. Figures before routing rest on estimated
+parasitics.
 
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 Run                       Commit   Stage      WNS (ns)  TNS (ns)  Hold   Overflow DRC   Cell area (um²)
@@ -12,7 +14,11 @@ first synthesis, L = 8    513ba2c  synthesis  n/a       n/a       n/a    n/a    
 first synthesis, L = 6    513ba2c  synthesis  n/a       n/a       n/a    n/a      n/a   864,158
 first placement, L = 8    513ba2c  placement  -1.20     -18.5     n/a    n/a      n/a   916,472 (synthesis)
 placement, L = 6          61da991  placement  -0.04     -0.05     n/a    n/a      n/a   900,499 (synthesis), 55.5% placed
+first clock tree          00d38f5  tree       -10.7     -35,546   -4.5   n/a      n/a   AHB flops 3.06 ns early in test mode
+faster warp, R18          0dd3825  placement  -0.22     -0.74     n/a    n/a      n/a   913,899 (synthesis), 55.6% placed
+tree, balance, repair     14ebe5c  tree       +0.02     0         +0.03  n/a      n/a   1,129,426, hold buffers 1.38%
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
-placements).
+placements), clock-tree.rst (the tree, its balance for the scan modes and
+the repairs).
