@@ -139,9 +139,9 @@ scan-sim:
 CHECKS_DIR := $(BUILD)/checks
 CHECK_DATABASE ?= $(PNR_DIR)/6_final.odb
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
-SPEF_SLOW ?=
-SPEF_FAST ?=
-SPEF_TYPICAL ?=
+SPEF_SLOW ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+SPEF_FAST ?= $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+SPEF_TYPICAL ?= $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_ENV = DATABASE=$(CHECK_DATABASE) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
 

@@ -26,7 +26,7 @@ PNR_ENV = BUILD_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) GROUPS=$(
 	CELL_LIB_FAST="$(CELL_LIB_FAST)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" THREADS=$(ROUTE_THREADS) \
 	KIT_GDS="$(KIT_GDS)"
 
-.PHONY: floorplan pdn place cts route final picture check-floorplan
+.PHONY: floorplan pdn place cts route final picture picture-final check-floorplan
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -117,3 +117,9 @@ picture: $(PNR_DIR)/3_place.odb
 	LAYOUT=$(PNR_DIR)/3_place.odb PICTURE=$(RUNS_DIR)/kokyu_fst_place.png RESOLUTION=4 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -5 $(PNR_DIR)/picture.log; exit 1; }
+
+picture-final: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(RUNS_DIR)
+	LAYOUT=$(PNR_DIR)/6_final.odb PICTURE=$(RUNS_DIR)/kokyu_fst_route.png RESOLUTION=4 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture_final.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/picture_final.log; exit 1; }

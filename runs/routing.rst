@@ -44,3 +44,32 @@ The same scan path read +0.10 ns of hold on the global routes before any
 repair. The route stage now repairs slew and capacitance only, inside an
 incremental global route, and leaves timing to the extracted parasitics of
 the routed design.
+
+Detailed route
+--------------
+
+The antenna repair ran in a session of its own on the saved global routes
+(136 diodes, one jumper, no violation left by the global-route check), and
+``flow/detail.tcl`` then placed 146,244 fill cells and ran the detailed
+router on eight threads, where the stage's setting is six. It went from
+31,550 violations after the first pass and 12,157 after the second to one
+or two from the 23rd pass on, and stopped after the 64th with two Metal4
+spacing markers between the ``clk`` and ``rst_n`` pins on the north edge
+(x = 1,881.7 um), which the pin placement packs 0.48 um apart next to the
+clock's wider wire. Detailed routing used 5.75 m of wire and 547,670 vias,
+against a placed half-perimeter of 4.7 m. After detailed routing the
+antenna check found 37 nets over the ratio of 200, up to 287.
+
+Detours
+-------
+
+Sign-off's extraction of the routed design shows nets with far more
+capacitance than their span: net ``_37973_`` of the warp's projection, three
+pins within 484 um, carries 0.59 pF at the slow corner. Its route runs from
+the pins at x = 1,233 to 1,464 um west to x = 224 um and back on Metal4 and
+Metal5. Such detours give the slew, capacitance and setup misses of the
+sign-off run (runs/signoff.rst). The global router needed all 100 extra
+iterations to clear its overflow with the high adjustments on Metal2 and
+Metal3, and detours of this kind are the price of that. The next run lowers
+those adjustments and judges the global route by its detours (routed length
+against half-perimeter per net) as well as its overflow.

@@ -1,0 +1,98 @@
+First full sign-off
+===================
+
+The first routed layout was built from the RTL of commit 0dd3825 (faster
+warp, bridge toggles of design review R18) by the stages of commits 14ebe5c
+(placement to the repaired clock tree) and 42635f9 (global route, antenna
+repair, detailed route, final database and GDS), one stage at a time, and
+judged by ``signoff run signoff/kokyu_fst.toml --record`` with every check
+(figures in runs/signoff.csv). The project's own checks ran on the same
+database: ``make scan-sim`` on its netlist and ``make layout-checks``.
+
+Verdict
+-------
+
+================ ======= ==================================================================
+Check            Result  Figure
+================ ======= ==================================================================
+lock, design     pass
+bench, gatesim   pass    12 runs on the RTL, the synthesized and the final netlist
+coverage         pass
+mutants          pass
+equiv            pass    final against synthesized netlist, scan held off
+rtl              miss    690 of 7,140 registers and 85 of 3,180 memory inputs not paired
+                         with the RTL's; 35 RTL and 12 netlist registers without partner
+structure        pass
+crossings        pass
+placement, size  pass    59,165 synthesized cells
+macros, grid     pass
+routing          pass
+antenna          miss    37 nets over the ratio of 200, worst 287 on Metal3
+power            pass    102 mW in the workload
+ir               pass    3.47 mV VDD, 3.93 mV VSS (0.29%, 0.33%; limit 1.6% at the
+                         simulated power)
+lvs              pass    memories as the kit's black boxes
+corners,         pass
+parasitics
+sdc, constrained pass
+exceptions
+slack            miss    setup func slow -7.15 ns (1,270 of 15,406 endpoints), typical
+                         -1.40 ns; hold slow -2.99 ns, fast -2.10 ns (func and shift);
+                         shift output hold -0.88 ns; pulse width -0.91 ns
+clocks           miss    port registers up to 2.11 ns from the mean (limit 0.5 ns); clock
+                         slew up to 1,722 ps at the typical corner (limit 150 ps)
+electrical       miss    297 pins over the slew limit and 140 over capacitance at the slow
+                         corner, worst 6.25 ns and 943 fF; one clock buffer with fanout 16
+================ ======= ==================================================================
+
+============================= ======= =============================================
+Own check                     Result  Figure
+============================= ======= =============================================
+scan shift (16 chains)        pass    chains of 439 to 449 flops
+scan_en at every phase        pass
+four-state reset              pass
+shift skew, slow corner       miss    1.79, 2.80, 3.70, 2.93 ns (limit 0.6 ns)
+shift skew, fast corner       miss    1.02, 1.60, 2.38, 1.76 ns
+hold buffers                  pass    1.37% of the cell area (limit 10%)
+shift power                           101 mW at the typical corner
+static drop, functional       pass    8.77 mV VDD, 15.21 mV VSS at 1.25 times the
+                                      workload's per-instance power (limit 24 mV)
+static drop, shift            pass    10.42 mV VDD, 14.64 mV VSS at 1.25 times
+                                      101 mW (limit 24 mV)
+============================= ======= =============================================
+
+The functional drop of the own check is four times sign-off's at the same
+power. Both VSS figures peak at one node near (1,472, 733) um, where a
+filler cell's rail ends, which sign-off's reading of the grid does not
+show. That node is still to be looked at.
+
+Cause
+-----
+
+Before routing the same database met setup (+0.02 ns) and hold (+0.03 ns)
+on estimated parasitics, and its shift skew was 0.37 to 0.52 ns. After
+routing, nets that cross the middle macro row detour round it: net
+``_37973_`` of the warp's projection, three pins within 484 um, runs from
+x = 1,233 um west to x = 224 um and back and carries 0.59 pF (runs/routing.rst).
+The worst setup path is the warp's multiplier, the worst hold paths run
+between cost lanes on scan inputs, and the clock nets of several branches
+took the same detours, which gives the skew at the port registers and in
+the shift groups. The global route already showed it: its estimate read
+setup -9.35 ns against +0.02 ns after the tree. A global route with
+adjustments of 0.3 on Metal2 and Metal3 and 0.1 above, and one that also
+let signals use TopMetal1 above the memories, still read -6.56 and
+-7.08 ns.
+
+The middle row leaves few gaps for vertical wires (one of about 90 um near
+x = 930 um besides the row's ends), and the memories block Metal3 and most
+of Metal4. The next pass opens channels through the middle row and judges
+the global route by its timing estimate and its detours before detailed
+routing.
+
+Not run
+-------
+
+``make signoff`` has not yet run end to end from a clean checkout; this
+pass ran its stages one at a time while the flow was written, and its
+detailed route used eight threads where the stage's setting is six. No ECO
+stage exists yet.

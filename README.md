@@ -11,35 +11,43 @@ in IHP SG13G2 with 14 SRAM macros, timed at 137.5 MHz at the slow corner
 ![placed layout](runs/kokyu_fst_place.png)
 
 The picture is the placed database without its power grid: the three macro
-rows, the standard cells between them and the pins on all four edges.
+rows, the standard cells between them and the pins on all four edges. The
+routed layout is in runs/kokyu_fst_route.png.
 
-**Status: not signed off.** The block is at full size, placed on its
-floorplan and passes its testbench. Clock tree, scan stitching, routing and
-the GDS are not built yet, so most sign-off checks are open (signoff/pending).
+**Status: not signed off.** The first full pass has been taken to a routed
+database and a GDS and judged by the whole sign-off (runs/signoff.rst). The
+function, the logic checks, LVS, power and static drop pass. Timing,
+electrical rules, clock skew and antennas fail after routing, because the
+router detours nets around the middle macro row (runs/routing.rst). Every
+miss stands in signoff/pending with its figure. The RTL is not frozen yet.
 
 ## Targets
 
-Figures name the run and the commit that produced them. Placement figures
-come from the run recorded in runs/placement.rst.
+Figures name the run and the commit of the flow that produced them. The
+routed figures come from the sign-off run of the first routed layout, built
+by the flow of commit 42635f9 (runs/signoff.rst).
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock | 137.5 MHz at the slow corner | placed setup -0.04 ns (ideal clocks, 5% derates) | runs/placement.rst, 61da991 | open until routed |
-| Setup and hold, all modes, slow and fast corners | met | not measured on a routed database | none | open |
-| Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 174f8c3 | met |
-| Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,238 cycles (frame 8,918 at L = 6) | bench workload, 174f8c3 | missed |
-| Lanes L | 6 to 12, nearest 30,000 cells | 6 (55,577 cells; 60,672 at L = 8) | runs/synthesis-lanes.rst | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 58,107 | synthesis of 61da991 | within the ceiling, far from the plan |
-| Starting utilization | 52% | 51.91% (55.5% placed) | runs/placement.rst, 61da991 | met |
-| Scan groups | 23 to 27% each, within 2.4% of the mean | 24.81, 24.82, 25.42, 24.95% (worst +1.68%) | synthesis group report | met |
-| Scan chains | 16, lengths within 5% | not stitched yet | none | open |
-| Skew within each shift group | 0.6 ns | no clock tree yet | none | open |
-| Hold buffers | 10% of cell area | no hold repair yet | none | open |
-| Static IR drop, functional and shift | 24 mV at 1.25 x power | 2.42 / 2.67 mV functional, 1.77 / 1.94 mV shift (VDD / VSS), estimates from the plan's power | runs/placement.rst, 61da991 | estimate only |
-| Testbench | 12 runs pass | 12 of 12 pass | signoff bench, 174f8c3 | met |
-| Coverage | 90% of lines and branches | 96.9% lines, 94.6% branches | signoff coverage, 174f8c3 | met (not yet in CI, which adds it at RTL freeze) |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | signoff mutants, 174f8c3 | open |
-| Port budgets | stream 2.9 ns, AHB 5.5 ns, scan 9 ns | constraints pass the early sign-off | CI early run | constraints in place |
+| Setup, all modes, slow corner | met | func -7.15 ns (1,270 endpoints); met after the tree on estimates (+0.02 ns) | sign-off, 42635f9 | missed after routing |
+| Hold, all modes, slow and fast | met | -2.99 ns slow, -2.10 ns fast; met after the tree on estimates | sign-off, 42635f9 | missed after routing |
+| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port register skew up to 2.1 ns against 0.5 | sign-off, 42635f9 | missed after routing |
+| Skew within each shift group | 0.6 ns | 1.79 to 3.70 ns slow, 1.02 to 2.38 ns fast (0.37 to 0.52 ns before routing) | make layout-checks, 42635f9 | missed after routing |
+| Hold buffers | 10% of cell area | 1.37% | make layout-checks, 42635f9 | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 8.77 mV VDD, 15.21 mV VSS (own check); sign-off 3.47 / 3.93 mV at the simulated 102 mW | make layout-checks and sign-off ir, 42635f9 | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 10.42 mV VDD, 14.64 mV VSS at 1.25 x 101 mW | make layout-checks, 42635f9 | met |
+| Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 0dd3825 | met |
+| Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (frame 8,683 at L = 6) | bench workload, 0dd3825 | met |
+| Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
+| Cells | about 30,000 (locked ceiling 60,000) | 59,165 synthesized | sign-off size, 42635f9 | within the ceiling, far from the plan |
+| Starting utilization | 52% | 52.09% (55.6% placed) | placement, 0dd3825 | met |
+| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,787 / 1,793 / 1,756 flops; chains of 439 to 449 (2.3%) | placement, 0dd3825 | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist | make scan-sim, 42635f9 | met |
+| Testbench, gate-level runs | 12 runs pass on RTL and netlists | pass | sign-off bench and gatesim, 42635f9 | met |
+| Coverage | 90% of lines and branches | pass | sign-off coverage, 42635f9 | met (not yet in CI; added at RTL freeze) |
+| Mutants | 26 of 30, 14 of 20 in control | pass | sign-off mutants, 42635f9 | met |
+| LVS | clean | pass | sign-off lvs, 42635f9 | met |
+| DRC | clean | see runs/signoff.rst | sign-off drc, 42635f9 | see record |
 
 ## Using the repository
 
@@ -54,20 +62,28 @@ The test command is
     make ci
 
 which runs `signoff run signoff/kokyu_fst.toml --only lock,design,bench,mutants`,
-synthesis with the scan group report, the flow through global placement and
-legalisation, `signoff run --early` on the placed database, and the floorplan
+synthesis with the scan group report, the flow through placement and scan
+stitching, `signoff run --early` on the placed database, and the floorplan
 and scan check. CI calls it from `.ci/run`.
 
 | Target | What it builds |
 |---|---|
 | `make synth` | `build/synth/kokyu_fst.v`, reports per unit and scan group |
-| `make floorplan`, `make pdn`, `make place` | `build/kokyu_fst/1_floorplan.odb`, `2_pdn.odb`, `3_place.odb` |
+| `make floorplan`, `pdn`, `place` | `build/kokyu_fst/1_floorplan.odb`, `2_pdn.odb`, `3_place.odb` (scan chains stitched) |
+| `make cts` | `4_1_tree.odb`, `4_2_balance.odb` (trees balanced for the scan modes), `4_3_setup.odb`, `4_cts.odb` |
+| `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route) |
+| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds` |
 | `make check` | the floorplan and scan check on the placed database |
-| `make picture` | `runs/kokyu_fst_place.png` |
+| `make scan-sim` | scan shift, scan_en at every phase and four-state reset on the final netlist |
+| `make layout-checks` | shift skew, hold-buffer area, static drop of both modes and IR maps |
+| `make signoff` | all of the above from a clean checkout, then `signoff run --record`, `scan-sim` and `layout-checks` |
+| `make picture`, `picture-final` | `runs/kokyu_fst_place.png`, `runs/kokyu_fst_route.png` |
 | `make bench` | the testbench under Verilator, outside signoff |
-| `make signoff` | the whole sign-off; needs the final database, which the flow does not build yet |
 
-Each stage is redone when the content of its inputs changes.
+Each stage is redone when the content of its inputs changes. `make signoff`
+runs outside CI. It has not yet been run end to end from a clean checkout:
+the recorded pass ran its stages one at a time while the flow was written
+(runs/signoff.rst).
 
 ## Layout of the repository
 
@@ -78,21 +94,29 @@ Each stage is redone when the content of its inputs changes.
 | `model/` | the bit-accurate reference model and the generator of the bench's cases |
 | `tests/cases/` | case files written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches of the warp, the array, the Kalman path and the control units |
+| `tests/scan/` | scan shift, scan_en phase and four-state reset simulations on a netlist |
 | `constraints/` | one SDC per mode (func, shift, capture) and the flow's SDC |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | group report, floorplan check |
+| `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage |
+| `scripts/` | group report, floorplan check, layout checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, clocking, floorplan, units, model, verification, design review |
-| `runs/` | run table and records |
+| `runs/` | run table, records and layout pictures |
 
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Frame overhead is 1,238 cycles against 1,100, because the warp (about
-  1,060 to 1,140 cycles for ordinary motion) outlasts the 960-cycle backtrack.
-- Mutants: 25 of 30 caught over all modules (26 needed), 18 of 20 in
-  control logic. Six survivors cannot reach a port, as
-  doc/verification.rst explains; the seventh needs a scan simulation of the
-  stitched netlist.
-- Scan stitching, clock trees, routing, the GDS and every check on them.
+- Routing detours. Nets that cross the middle macro row go round it, some
+  by more than 2 mm, which breaks setup, slew, capacitance, clock skew at
+  the port registers and within the shift groups. The middle row needs
+  channels, and the global route is to be judged by its detours.
+- Hold misses at the memory inputs and across groups after routing, and
+  37 antenna violations; an ECO stage on the routed database is still to
+  be written.
+- The rtl check cannot pair 690 of the netlist's registers with the RTL's,
+  although the final netlist equals the synthesized one; synthesis is to
+  keep the RTL's register names.
+- Two Metal4 spacing markers of the router between the `clk` and `rst_n`
+  pins, which the pin placement packs too closely.
+- RTL freeze, coverage in CI and the hand-off views (LEF and Liberty per
+  corner, SPEF, pin order, IR maps) follow once the routed design closes.
