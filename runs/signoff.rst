@@ -83,9 +83,10 @@ adjustments of 0.3 on Metal2 and Metal3 and 0.1 above, and one that also
 let signals use TopMetal1 above the memories, still read -6.56 and
 -7.08 ns.
 
-The middle row leaves few gaps for vertical wires (one of about 90 um near
-x = 930 um besides the row's ends), and the memories block Metal3 and most
-of Metal4. The next pass opens channels through the middle row and judges
+The middle row (bear_1 and ptr_3 to ptr_5, y = 521.6 to 640.4 um) spans
+x = 426.7 to 3,337.1 um and leaves one gap of 100 um and two of 20 um for
+vertical wires, and the memories block Metal3 and parts of Metal4. 534 of
+the 78,131 signal nets have pins both above and below the row. The next pass opens channels through the middle row and judges
 the global route by its timing estimate and its detours before detailed
 routing.
 
