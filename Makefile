@@ -119,7 +119,7 @@ bench:
 	exit $$failed
 
 # sign-off
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)

@@ -251,6 +251,18 @@ on cells and nets. The placement script stops with an error on an
 unconstrained endpoint, an illegal macro or an unconnected supply pin,
 after writing its database.
 
+Routing
+-------
+
+Signals use Metal2 to Metal5. Global routing reduces the capacity of
+Metal2 by 65%, of Metal3 by 50% and of the upper layers by 15%, because the
+cells' pins crowd the lower layers, and must end without overflow. Slew and
+capacitance are repaired once more on the global routes, and antennas are
+repaired with the kit's diode. Fill cells (no decap cells) go in before
+detailed routing, so that the router sees them. The first routed layout
+showed that nets crossing the middle macro row detour round it
+(runs/routing.rst), so the row's gaps are not yet wide enough.
+
 Scan chains
 -----------
 

@@ -66,6 +66,10 @@ power. Both VSS figures peak at one node near (1,472, 733) um, where a
 filler cell's rail ends, which sign-off's reading of the grid does not
 show. That node is still to be looked at.
 
+The IR maps of both modes and rails in runs/ir/ were drawn by
+``scripts/ir_map.py`` in this run of ``make layout-checks``. The drop rises
+towards the east edge, 400 um beyond the last tap.
+
 Cause
 -----
 

@@ -19,7 +19,11 @@ database and a GDS and judged by the whole sign-off (runs/signoff.rst). The
 function, the logic checks, LVS, power and static drop pass. Timing,
 electrical rules, clock skew and antennas fail after routing, because the
 router detours nets around the middle macro row (runs/routing.rst). Every
-miss stands in signoff/pending with its figure. The RTL is not frozen yet.
+miss stands in signoff/pending with its figure.
+
+**RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
+at that commit. A later change to it needs a reason from a report, a review
+or a failing test, written in its commit message.
 
 ## Targets
 
@@ -44,7 +48,7 @@ by the flow of commit 42635f9 (runs/signoff.rst).
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,787 / 1,793 / 1,756 flops; chains of 439 to 449 (2.3%) | placement, 0dd3825 | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist | make scan-sim, 42635f9 | met |
 | Testbench, gate-level runs | 12 runs pass on RTL and netlists | pass | sign-off bench and gatesim, 42635f9 | met |
-| Coverage | 90% of lines and branches | pass | sign-off coverage, 42635f9 | met (not yet in CI; added at RTL freeze) |
+| Coverage | 90% of lines and branches | pass | sign-off coverage, 42635f9 | met, in CI since the RTL freeze |
 | Mutants | 26 of 30, 14 of 20 in control | pass | sign-off mutants, 42635f9 | met |
 | LVS | clean | pass | sign-off lvs, 42635f9 | met |
 | DRC | clean | see runs/signoff.rst | sign-off drc, 42635f9 | see record |
@@ -61,7 +65,7 @@ The test command is
 
     make ci
 
-which runs `signoff run signoff/kokyu_fst.toml --only lock,design,bench,mutants`,
+which runs `signoff run signoff/kokyu_fst.toml --only lock,design,bench,mutants,coverage`,
 synthesis with the scan group report, the flow through placement and scan
 stitching, `signoff run --early` on the placed database, and the floorplan
 and scan check. CI calls it from `.ci/run`.
@@ -118,5 +122,6 @@ Every open item stands in `signoff/pending` with its figure. In short:
   keep the RTL's register names.
 - Two Metal4 spacing markers of the router between the `clk` and `rst_n`
   pins, which the pin placement packs too closely.
-- RTL freeze, coverage in CI and the hand-off views (LEF and Liberty per
-  corner, SPEF, pin order, IR maps) follow once the routed design closes.
+- The hand-off views (LEF and Liberty per corner, SPEF, pin order) follow
+  once the routed design closes. The IR maps of both modes from the first
+  routed layout are in runs/ir/.
