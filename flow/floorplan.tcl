@@ -334,6 +334,10 @@ proc place_edge {edge pins from to} {
     set index 0
     foreach pin $pins {
         set position [expr {$from + ($index + 0.5) * $step}]
+        incr index
+        if {$pin eq ""} {
+            continue
+        }
         switch $edge {
             north {
                 set location [list [snap $position 0.48 0.0] [expr {$::die_height - 0.5}]]
@@ -352,13 +356,15 @@ proc place_edge {edge pins from to} {
                 place_pin -pin_name $pin -layer Metal3 -location $location -pin_size {1.0 0.2} -force_to_die_boundary
             }
         }
-        incr index
     }
 }
 
 # north: over the gap between the bank 0 and bank 1 state macros, clk in the middle
+# An empty slot on each side of clk keeps its wider wire clear of the
+# neighbouring pins, which the router otherwise leaves a spacing error
+# against.
 set meas_data [bus meas_data]
-set north [concat [lrange $meas_data 0 23] meas_valid clk rst_n meas_ready [lrange $meas_data 24 end]]
+set north [concat [lrange $meas_data 0 23] meas_valid {{}} clk {{}} rst_n meas_ready [lrange $meas_data 24 end]]
 set gap_left [um [[[dict get $macros S0O] getBBox] xMax]]
 set gap_right [um [[[dict get $macros S1E] getBBox] xMin]]
 place_edge north $north [expr {$gap_left + $side_halo}] [expr {$gap_right - $side_halo}]

@@ -17,8 +17,12 @@ placement, L = 6          61da991  placement  -0.04     -0.05     n/a    n/a    
 first clock tree          00d38f5  tree       -10.7     -35,546   -4.5   n/a      n/a   AHB flops 3.06 ns early in test mode
 faster warp, R18          0dd3825  placement  -0.22     -0.74     n/a    n/a      n/a   913,899 (synthesis), 55.6% placed
 tree, balance, repair     14ebe5c  tree       +0.02     0         +0.03  n/a      n/a   1,129,426, hold buffers 1.38%
+global route, adj. 0.65   14ebe5c  global     -9.35     -1,322    -5.98  0        n/a   estimate on global routes, 7.36 m
+routed, sign-off          42635f9  final      -7.15     -1,573    -2.10  0        0     1,135,770; detours round the middle row
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
 placements), clock-tree.rst (the tree, its balance for the scan modes and
-the repairs).
+the repairs), routing.rst (global and detailed routing), signoff.rst (the
+first full sign-off; its figures are in signoff.csv, written by
+``signoff run --record``).

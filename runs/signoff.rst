@@ -32,8 +32,11 @@ power            pass    102 mW in the workload
 ir               pass    3.47 mV VDD, 3.93 mV VSS (0.29%, 0.33%; limit 1.6% at the
                          simulated power)
 lvs              pass    memories as the kit's black boxes
-corners,         pass
-parasitics
+drc              pass    memories as the kit's black boxes; density not checked (62 min)
+record           first   17 figures written to runs/signoff.csv
+goals            pass    frame overhead 1,003 cycles, latency 1,070 cycles
+corners,         pass    the kit's extraction rules are nominal only: max and min RC
+parasitics               are their capacitance times 1.12 and 0.88
 sdc, constrained pass
 exceptions
 slack            miss    setup func slow -7.15 ns (1,270 of 15,406 endpoints), typical
