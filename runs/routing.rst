@@ -70,6 +70,22 @@ the pins at x = 1,233 to 1,464 um west to x = 224 um and back on Metal4 and
 Metal5. Such detours give the slew, capacitance and setup misses of the
 sign-off run (runs/signoff.rst). The global router needed all 100 extra
 iterations to clear its overflow with the high adjustments on Metal2 and
-Metal3, and detours of this kind are the price of that. The next run lowers
-those adjustments and judges the global route by its detours (routed length
-against half-perimeter per net) as well as its overflow.
+Metal3, and detours of this kind are the price of that. Two global routes of the same
+database then tried the adjustments alone:
+
+======================================= ========= ========== ============== ==============
+Global route                            Extra     Wire (m)   Setup estimate Hold estimate
+                                        passes               (ns)           (ns)
+======================================= ========= ========== ============== ==============
+0.65 / 0.5 / 0.15, Metal2 to Metal5     100       7.36       -9.35          -5.98
+0.3 / 0.3 / 0.1, Metal2 to Metal5       17        6.83       -6.56          -3.83
+0.3 / 0.3 / 0.1, Metal2 to TopMetal1    17        6.76       -7.08          -4.38
+======================================= ========= ========== ============== ==============
+
+Lower adjustments clear the overflow sooner and shorten the wire, but the
+estimate stays far from the +0.02 ns after the tree, and TopMetal1 above
+the memories took only 1.7% of its tracks. The detours come from the
+middle macro row (runs/signoff.rst), which the next floorplan opens with
+wider channels. The global route is then judged by its timing estimate
+and by its detours (routed length against half-perimeter per net) as well
+as its overflow.
