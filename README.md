@@ -48,8 +48,8 @@ by the flow of commit 42635f9 (runs/signoff.rst).
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,787 / 1,793 / 1,756 flops; chains of 439 to 449 (2.3%) | placement, 0dd3825 | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist | make scan-sim, 42635f9 | met |
 | Testbench, gate-level runs | 12 runs pass on RTL and netlists | pass | sign-off bench and gatesim, 42635f9 | met |
-| Coverage | 90% of lines and branches | pass | sign-off coverage, 42635f9 | met, in CI since the RTL freeze |
-| Mutants | 26 of 30, 14 of 20 in control | pass | sign-off mutants, 42635f9 | met |
+| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, 42635f9 | met, in CI since the RTL freeze |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, 42635f9 | met |
 | LVS | clean | pass | sign-off lvs, 42635f9 | met |
 | DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, 42635f9 | met |
 
