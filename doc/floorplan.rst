@@ -260,8 +260,8 @@ cells' pins crowd the lower layers, and must end without overflow. Slew and
 capacitance are repaired once more on the global routes, and antennas are
 repaired with the kit's diode. Fill cells (no decap cells) go in before
 detailed routing, so that the router sees them. The first routed layout
-showed that nets crossing the middle macro row detour round it
-(runs/routing.rst), so the row's gaps are not yet wide enough.
+showed nets that detour round the middle macro row and long nets with weak
+drivers (runs/routing.rst).
 
 Scan chains
 -----------

@@ -84,8 +84,20 @@ Global route                            Extra     Wire (m)   Setup estimate Hold
 
 Lower adjustments clear the overflow sooner and shorten the wire, but the
 estimate stays far from the +0.02 ns after the tree, and TopMetal1 above
-the memories took only 1.7% of its tracks. The detours come from the
-middle macro row (runs/signoff.rst), which the next floorplan opens with
-wider channels. The global route is then judged by its timing estimate
-and by its detours (routed length against half-perimeter per net) as well
-as its overflow.
+the memories took only 1.7% of its tracks.
+
+A trial floorplan then widened the spaces between the pointer memories
+from 20 to 120 um, in the south and middle rows, and ran placement, the
+tree, its balance and the slow-corner repair unchanged (setup +0.01 ns,
+hold +0.03 ns, shift skew 0.40 to 0.56 ns on estimates), then the global
+route with the adjustments of the first run. It used 6.69 m of wire with
+no overflow, but its estimate still read setup -8.47 ns and hold -1.63 ns.
+Its worst paths are nets that run far with weak drivers, for example in
+the register read-back of the bridge a ``nor2_1`` driving 0.28 pF (2.96 ns),
+since the configuration registers sit next to the units that use them all
+along the die. The middle row is therefore not the only cause: the repair
+after the tree sees these nets on placement estimates, and the timing
+repair on global routes, which would see them, is the step that failed in
+the first run. That repair, made to work, and an ECO stage on the routed
+database are the next steps, with the global route judged by its timing
+estimate and its detours as well as its overflow.

@@ -93,9 +93,12 @@ let signals use TopMetal1 above the memories, still read -6.56 and
 The middle row (bear_1 and ptr_3 to ptr_5, y = 521.6 to 640.4 um) spans
 x = 426.7 to 3,337.1 um and leaves one gap of 100 um and two of 20 um for
 vertical wires, and the memories block Metal3 and parts of Metal4. 534 of
-the 78,131 signal nets have pins both above and below the row. The next pass opens channels through the middle row and judges
-the global route by its timing estimate and its detours before detailed
-routing.
+the 78,131 signal nets have pins both above and below the row. A trial
+with 120 um between the pointer memories still read setup -8.47 ns on its
+global routes (runs/routing.rst): long nets with weak drivers, which the
+repair after the tree judged on placement estimates, weigh as much as the
+detours. The next pass makes the timing repair on global routes work and
+adds an ECO stage on the routed database.
 
 Not run
 -------

@@ -17,8 +17,9 @@ routed layout is in runs/kokyu_fst_route.png.
 **Status: not signed off.** The first full pass has been taken to a routed
 database and a GDS and judged by the whole sign-off (runs/signoff.rst). The
 function, the logic checks, DRC, LVS, power and static drop pass. Timing,
-electrical rules, clock skew and antennas fail after routing, because the
-router detours nets around the middle macro row (runs/routing.rst). Every
+electrical rules, clock skew and antennas fail after routing, where nets
+detour round the middle macro row and long nets have weak drivers
+(runs/routing.rst). Every
 miss stands in signoff/pending with its figure.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
@@ -110,10 +111,12 @@ the recorded pass ran its stages one at a time while the flow was written
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Routing detours. Nets that cross the middle macro row go round it, some
-  by more than 2 mm, which breaks setup, slew, capacitance, clock skew at
-  the port registers and within the shift groups. The middle row needs
-  channels, and the global route is to be judged by its detours.
+- Routed timing. Nets that cross the middle macro row detour round it,
+  some by more than 2 mm, and long nets with weak drivers, which the repair
+  after the tree judged on placement estimates, break setup, slew,
+  capacitance, clock skew at the port registers and within the shift
+  groups. Timing repair on global routes (which failed in the first run)
+  and an ECO stage on the routed database are next.
 - Hold misses at the memory inputs and across groups after routing, and
   37 antenna violations; an ECO stage on the routed database is still to
   be written.
