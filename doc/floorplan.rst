@@ -8,8 +8,8 @@ boundary stream leaving on the south edge. The data flow runs north to
 south through three rows of SRAM macros laid along the long axis. The
 floorplan script (``flow/floorplan.tcl``) derives every size below from the
 synthesized netlist and finds the macros, clock multiplexers and pins by
-query. The figures in this document are those of the first full netlist
-(60,156 cells with 916,472 um² of standard cells, scan flops included); a new netlist
+query. The figures in this document are those of the netlist of commit
+0dd3825 (59,165 cells with 913,899 um² of standard cells, scan flops included); a new netlist
 moves the outline and the rows with it.
 
 Outline
@@ -22,9 +22,9 @@ the netlist after the scan flops are in place. The macro area is
 
 .. code-block:: text
 
-   core area  = (916,472 + 1,040,437) / 0.52 = 3,763,287 um²
+   core area  = (913,899 + 1,040,437) / 0.52 = 3,758,338 um²
    die        = W x H, W = 3.5 H, core = (W - 2 m) (H - 2 m), m = 30.24 um
-   H          = 1,076.9 um, W = 3,769.2 um before snapping
+   H          = 1,075.4 um, W = 3,763.7 um before snapping
 
 The core margin ``m`` is 30.24 um, the multiple of both the site width
 (0.48 um) and the row height (3.78 um) nearest to 30 um, so rows and tracks
@@ -34,10 +34,10 @@ and the core height to the row height.
 ========================== =================================
 Quantity                   Value
 ========================== =================================
-Die                        3,766.08 x 1,077.30 um (3.496:1)
-Core                       3,705.60 x 1,016.82 um
-Rows                       269 rows of 3.78 um
-Starting utilization       51.94%
+Die                        3,763.68 x 1,073.52 um (3.506:1)
+Core                       3,703.20 x 1,013.04 um
+Rows                       268 rows of 3.78 um
+Starting utilization       52.09%
 ========================== =================================
 
 Snapping moves the starting utilization by less than 0.3 points, so the
@@ -53,43 +53,55 @@ for pins facing north) so that its pins face the logic that uses them, and
 its data outputs meet their pin registers right across the keep-out.
 
 The north row is flush with the top of the core and the south row with its
-bottom. The middle row divides the remaining height between band N (43%),
-which holds the AHB slave, registers, input, frame control, warp and Kalman
-units, and band S (57%), which holds the cost array between the two
-pointer rows, the backtrack and the output. The larger share for band S
-gives room for the 768 pointer data bits that the array and the backtrack
-exchange with both pointer rows.
+bottom. The middle row divides the remaining height between band N, which
+holds the AHB slave, registers, input, frame control, warp and Kalman
+units, and band S, which holds the cost array between the two pointer rows,
+the backtrack and the output. Each band's share of the height is its units'
+share of the synthesized cell area, so that both bands fill to the same
+density. The netlist of commit 0dd3825 gives 545,195 um² to band N and
+351,339 um² to band S, so band N takes 60.8% of the height.
 
-Neighbours in a row stand at least 20 um apart. The north pin gap (60 um)
-is centred on the die, so the ``clk`` pin and the measurement pins above it
-sit over the middle of the state macros. The south row starts at the west
-edge with the output buffer, then the 60 um south pin gap, then the even
-pointer macros. The odd pointer macros stand directly above the even ones
-of the same bin group, so the backtrack loop spans three macro widths. The
-middle row has the crossing gap of 100 um between BT1 and BP3, through which
-the Kalman outputs reach the array.
+The plan's split of 43% for band N dated from a warp of about 5,000 cells.
+The warp synthesized to 23,700 cells, and in the first routed layout band N
+was 67% full at a placement density of 55%, so global placement spread
+11,000 warp cells, 1,500 Kalman cells and half the registers into band S.
+Their wires then crossed the middle row 534 times and detoured round it
+(runs/routing.rst). With the split by area, the same netlist places every
+warp cell in band N and all but 59 Kalman and 56 register cells, and 75
+nets cross the middle row.
+
+Neighbours in a row stand at least 20 um apart, and the pointer macros 60
+um apart, so that the wires between the bands have a crossing between each
+pair of pointer macros as well as the 100 um crossing gap between BT1 and
+BP3, through which the Kalman outputs reach the array. The north pin gap
+(60 um) is centred on the die, so the ``clk`` pin and the measurement pins
+above it sit over the middle of the state macros. The south row starts at
+the west edge with the output buffer, then the 60 um south pin gap, then
+the even pointer macros. The odd pointer macros stand directly above the
+even ones of the same bin group, so the backtrack loop spans three macro
+widths and two 60 um gaps.
 
 ==== ==================== ====== ===== ========== ========= ==========
 Role Instance             Row    Pins  Orient     x (um)    y (um)
 ==== ==================== ====== ===== ========== ========= ==========
-BT0  bear_0.macro         north  south R0            30.24    926.10
-S0E  state_0_0.macro      north  south R0           639.36    926.10
-S0O  state_0_1.macro      north  south R0         1,256.16    926.10
-S1E  state_1_0.macro      north  south R0         1,913.28    926.10
-S1O  state_1_1.macro      north  south R0         2,530.08    926.10
-BT1  bear_1.macro         middle north MX           426.72    525.42
-BP3  ptr_3.macro          middle south R0           943.68    525.42
-BP4  ptr_4.macro          middle south R0         1,748.16    525.42
-BP5  ptr_5.macro          middle south R0         2,552.64    525.42
+BT0  bear_0.macro         north  south R0            30.24    922.32
+S0E  state_0_0.macro      north  south R0           638.40    922.32
+S0O  state_0_1.macro      north  south R0         1,255.20    922.32
+S1E  state_1_0.macro      north  south R0         1,911.84    922.32
+S1O  state_1_1.macro      north  south R0         2,528.64    922.32
+BT1  bear_1.macro         middle north MX           426.72    404.46
+BP3  ptr_3.macro          middle south R0           943.68    404.46
+BP4  ptr_4.macro          middle south R0         1,788.48    404.46
+BP5  ptr_5.macro          middle south R0         2,633.28    404.46
 OB0  obuf_0.macro         south  north MX            30.24     30.24
 OB1  obuf_1.macro         south  north MX           467.04     30.24
 BP0  ptr_0.macro          south  north MX           943.68     30.24
-BP1  ptr_1.macro          south  north MX         1,748.16     30.24
-BP2  ptr_2.macro          south  north MX         2,552.64     30.24
+BP1  ptr_1.macro          south  north MX         1,788.48     30.24
+BP2  ptr_2.macro          south  north MX         2,633.28     30.24
 ==== ==================== ====== ===== ========== ========= ==========
 
 Positions are lower-left corners, on the site grid in x and on a row
-boundary in y. Band N is 281.9 um tall and band S 376.4 um.
+boundary in y. Band N is 399.1 um tall and band S 255.4 um.
 
 Keep-outs and channels
 ----------------------

@@ -34,6 +34,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# cell area by band
+source [file join [file dirname [info script]] bands.tcl]
+set band_area [dict create N 0.0 S 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set band [unit_band [$inst getName]]
+    if {![$master isBlock] && $band ne ""} {
+        dict set band_area $band [expr {[dict get $band_area $band] + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+
 # the check reads the starting area back from the database
 odb::dbDoubleProperty_create $block starting_area_um2 [expr {$cell_area + $macro_area}]
 
@@ -104,9 +115,12 @@ set macro_height [um [[[dict get $macros S0E] getMaster] getHeight]]
 # macro rows
 # x in um from the die origin, y of the row's lower edge. The north row sits
 # flush with the core top and the south row with the core bottom. The middle
-# row splits the rest between band N (43%) and band S (57%), which carries
-# the array and its two pointer rows.
+# row splits the rest between band N and band S in proportion to their
+# units' cell area, so that both bands fill to the same density. The
+# pointer memories stand 60 um apart, which leaves the wires between band N
+# and band S a crossing between each pair.
 set neighbour 20.0
+set pointer_gap 60.0
 set pin_gap 60.0
 set crossing_gap 100.0
 set core_left $margin
@@ -125,7 +139,10 @@ proc snap_down {value grid origin} {
 set north_y [snap_down [expr {$core_top - $macro_height}] $row_height $core_bottom]
 set south_y $core_bottom
 set free_height [expr {$north_y - $south_y - 2.0 * $macro_height}]
-set middle_y [snap [expr {$north_y - 0.43 * $free_height - $macro_height}] $row_height $core_bottom]
+set north_share [expr {[dict get $band_area N] / ([dict get $band_area N] + [dict get $band_area S])}]
+set middle_y [snap [expr {$north_y - $north_share * $free_height - $macro_height}] $row_height $core_bottom]
+puts [format "band N %.0f um2, band S %.0f um2, band N takes %.1f%% of the free height" \
+    [dict get $band_area N] [dict get $band_area S] [expr {100.0 * $north_share}]]
 
 # north row: state macros around the north pin gap at the die centre
 # Positions are snapped away from the neighbour already placed, so no space
@@ -143,8 +160,8 @@ set x(BT0) $core_left
 set x(OB0) $core_left
 set x(OB1) [snap_up [expr {$x(OB0) + [macro_width OB0] + $neighbour}] $site_width 0.0]
 set x(BP0) [snap_up [expr {$x(OB1) + [macro_width OB1] + $pin_gap}] $site_width 0.0]
-set x(BP1) [snap_up [expr {$x(BP0) + [macro_width BP0] + $neighbour}] $site_width 0.0]
-set x(BP2) [snap_up [expr {$x(BP1) + [macro_width BP1] + $neighbour}] $site_width 0.0]
+set x(BP1) [snap_up [expr {$x(BP0) + [macro_width BP0] + $pointer_gap}] $site_width 0.0]
+set x(BP2) [snap_up [expr {$x(BP1) + [macro_width BP1] + $pointer_gap}] $site_width 0.0]
 
 # middle row: odd pointers stacked over the even ones of their group
 set x(BP3) $x(BP0)
@@ -210,7 +227,7 @@ foreach role [dict keys $macros] {
 # Soft blockages keep global placement out of the spaces up to 120 um wide
 # between macros of one row, whose mouths overflow in routing once logic
 # fills them. The legaliser may still use them.
-foreach {first second} {BT0 S0E S0O S1E BT1 BP3 OB1 BP0} {
+foreach {first second} {BT0 S0E S0O S1E BT1 BP3 BP3 BP4 BP4 BP5 OB1 BP0 BP0 BP1 BP1 BP2} {
     set left_box [[dict get $macros $first] getBBox]
     set right_box [[dict get $macros $second] getBBox]
     set x0 [expr {[um [$left_box xMax]] + $side_halo}]
