@@ -84,6 +84,7 @@ groups: $(NETLIST)
 
 # floorplan, power grid and placement
 include flow/pnr.mk
+include flow/views.mk
 
 # power taps for sign-off, from the grid
 taps: $(PNR_DIR)/2_pdn.odb

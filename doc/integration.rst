@@ -52,7 +52,64 @@ as AHB-Lite requires. Both resets need at least 8 cycles of ``clk`` and 8 of
 Hand-off views
 --------------
 
-The GDS, the final netlist, SPEF, the LEF and Liberty abstract, the SDC of
-each mode and the IR maps of functional and shift mode are built by the flow
-once routing exists. At this stage only the constraints of each mode
-(``constraints/``) and the placed database exist.
+``make views`` writes the views of the block from the final database
+(``build/kokyu_fst/6_final.odb``) into ``build/kokyu_fst/views/``. The GDS
+is ``build/kokyu_fst/6_final.gds`` from ``make final``, and the IR maps of
+functional and shift mode come from ``make ir-drop``. ``make -j 4 views``
+runs the abstract and the three timing models side by side, one thread each.
+
+============================ ========================================================
+File                         Content and use
+============================ ========================================================
+``kokyu_fst.lef``            Abstract for placement and routing at the top: outline,
+                             signal pins, TopMetal1 supply pins and obstructions
+``pin_order.txt``            Edge, index along the edge, name, layer and centre (um)
+                             of every signal pin, for the top's floorplan
+``kokyu_fst_slow.lib``       Timing model, functional mode, slow corner (1.08 V,
+                             125 C), for setup
+``kokyu_fst_typ.lib``        Timing model, functional mode, typical corner (1.2 V,
+                             25 C)
+``kokyu_fst_fast.lib``       Timing model, functional mode, fast corner (1.32 V,
+                             -40 C, memories -55 C), for hold
+``kokyu_fst.v``              Final netlist without fill cells, for flat timing,
+                             gate-level simulation and LVS at the top
+``kokyu_fst.spef``           Parasitics extracted with the kit's nominal rules, for
+                             flat timing at every corner
+``kokyu_fst_func.sdc``       Constraints of the functional mode
+``kokyu_fst_shift.sdc``      Constraints of scan shift
+``kokyu_fst_capture.sdc``    Constraints of scan capture
+============================ ========================================================
+
+The abstract covers Metal1 to TopMetal1 whole, because the chip routes over
+the block only on TopMetal2. Signal pins lie on the die edge, on Metal4 at
+the north and south edges and on Metal3 at the west and east edges. Indices
+in ``pin_order.txt`` count from the west end of the north and south edges
+and from the south end of the west and east edges.
+
+Each timing model is written in a session of its own, with propagated clocks
+and parasitics extracted in that session. With several corners loaded, the
+fast model would take the slow corner's clock-to-output delays and hide hold
+at the top. The models are written from the functional constraints without
+``set_driving_cell``, since the driver of ``clk`` would otherwise be added
+to every arc. The clock-to-output arcs therefore start at the ``clk`` and
+``hclk`` pins and include the block's clock insertion delay, which the
+models also give as clock tree path arcs. Ports that are constant or unused
+in the functional mode carry no arcs. These are the reserved bits
+``bound_data[31:23]`` and ``bound_data[47:45]`` (tied low),
+``meas_data[47:42]``, ``htrans[0]``, ``scan_in``, ``scan_out``,
+``scan_en`` and ``test_mode``. ``VDD``
+and ``VSS`` appear in the models as inputs without arcs, and their use is
+given by the abstract. Scan shift and capture have no model and are timed
+flat, with the netlist, the SPEF and the mode's constraints.
+
+Every SDC sources ``/opt/signoff/sdc.tcl``, which sets the port budgets
+against the mean clock arrival at the port registers. A timer that reads
+these files needs that script, or the budgets written as plain delays.
+
+``make views`` fails when a file is missing or empty, when a signal pin is
+not on exactly one edge of the die, or when the abstract does not read back
+as a block of the die's size with every pin, with its supply pins on
+TopMetal1 alone and with obstructions on Metal1 to TopMetal1. It prints the
+slowest clock-to-output arc and the largest setup arc of each model, and it
+fails unless every clock-to-output delay falls from the slow to the typical
+and from the typical to the fast model.
