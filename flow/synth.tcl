@@ -30,7 +30,10 @@ foreach file $::env(RTL_FILES) {
 hierarchy -check -top kokyu_fst
 
 # coarse, with the hierarchy kept for the unit report
-synth -top kokyu_fst -booth -run :fine
+# -nordff keeps each read pointer of the small queues out of the read port.
+# Folded in, it comes back from memory_map as an unnamed copy of the
+# pointer, which equivalence cannot pair with the RTL.
+synth -top kokyu_fst -booth -nordff -run :fine
 chformal -remove
 delete {t:$print}
 opt -fast -full
@@ -40,9 +43,10 @@ techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast
 
 # Flops are named after their registers before mapping, so that equivalence
-# pairs them by name.
+# pairs them by name. A flop that drives no named net stops synthesis here.
 splitnets
 yosys rename -wire t:*DFF*
+select -assert-none t:*DFF* {c:$*} %i
 
 # flops
 # Every kit flop has a reset pin. Flops without an asynchronous reset get
