@@ -1,11 +1,13 @@
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# One corner is loaded at a time. With both corners in one session the
-# timer gives the generated shift and capture clocks the slow corner's
-# latency up to the test clock gates at the fast corner as well, and hold
-# repair then pads paths between groups that are not short at either
-# corner. The slow corner repairs setup, the fast corner hold.
+# Setup is repaired with the slow corner alone. Hold is repaired with both
+# corners loaded, so that no hold buffer goes onto a path that then misses
+# setup at the slow corner: a session with the fast corner alone put 662
+# hold buffers in and left setup 2.06 ns short at the slow corner. With two
+# corners the timer gives the generated test clocks the slow latency up to
+# their gates at the fast corner as well, which can only add hold buffers
+# in the scan modes, and those are bounded by setup as well.
 set corner $::env(REPAIR_CORNER)
 if {$corner eq "slow"} {
     read_db $build/4_2_balance.odb
@@ -15,9 +17,14 @@ if {$corner eq "slow"} {
     }
 } else {
     read_db $build/4_3_setup.odb
-    read_liberty $::env(CELL_LIB_FAST)
+    define_corners slow fast
+    read_liberty -corner slow $::env(CELL_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    read_liberty -corner fast $::env(CELL_LIB_FAST)
     foreach lib $::env(MACRO_LIBS_FAST) {
-        read_liberty $lib
+        read_liberty -corner fast $lib
     }
 }
 
@@ -28,7 +35,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 estimate_parasitics -placement
-puts "before repair at the $corner corner"
+puts "before repair ($corner)"
 report_tns -max
 report_tns -min
 report_worst_slack -max
@@ -50,7 +57,7 @@ check_placement -verbose
 
 # report
 estimate_parasitics -placement
-puts "after repair at the $corner corner"
+puts "after repair ($corner)"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 report_tns -max

@@ -1,7 +1,7 @@
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 global_connect
 check_placement
 

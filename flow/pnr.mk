@@ -26,13 +26,14 @@ PNR_ENV = BUILD_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) GROUPS=$(
 	CELL_LIB_FAST="$(CELL_LIB_FAST)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" THREADS=$(ROUTE_THREADS) \
 	KIT_GDS="$(KIT_GDS)"
 
-.PHONY: floorplan pdn place cts route final picture picture-final check-floorplan
+.PHONY: floorplan pdn place cts route eco final picture picture-final check-floorplan
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 
 # a constraint that matches nothing fails the stage
@@ -42,7 +43,7 @@ endef
 
 # each stage is redone when the content of its inputs changes
 $(PNR_DIR)/floorplan.sha256: $(NETLIST) FORCE
-	$(call stamp,flow/floorplan.tcl $(NETLIST) $(FLOW_SDC),$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB))
+	$(call stamp,flow/floorplan.tcl flow/bands.tcl $(NETLIST) $(FLOW_SDC),$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB))
 
 $(PNR_DIR)/pdn.sha256: $(PNR_DIR)/floorplan.sha256 FORCE
 	$(call stamp,flow/pdn.tcl $(PNR_DIR)/floorplan.sha256,)
@@ -65,8 +66,11 @@ $(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.sha256 FORCE
 $(PNR_DIR)/detail.sha256: $(PNR_DIR)/route.sha256 FORCE
 	$(call stamp,flow/detail.tcl $(PNR_DIR)/route.sha256,$(ROUTE_THREADS))
 
-$(PNR_DIR)/final.sha256: $(PNR_DIR)/detail.sha256 FORCE
-	$(call stamp,flow/final.tcl flow/gds.py $(PNR_DIR)/detail.sha256,)
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/detail.sha256 FORCE
+	$(call stamp,flow/eco.tcl $(FLOW_SDC) $(PNR_DIR)/detail.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
+
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/eco.sha256 FORCE
+	$(call stamp,flow/final.tcl flow/gds.py $(PNR_DIR)/eco.sha256,)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256 $(NETLIST)
 	@mkdir -p $(PNR_DIR)
@@ -93,7 +97,7 @@ $(PNR_DIR)/4_3_setup.odb: $(PNR_DIR)/cts.sha256 $(PNR_DIR)/4_2_balance.odb
 	$(call unmatched,$(PNR_DIR)/4_3_setup.log)
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_3_setup.odb
-	$(PNR_ENV) REPAIR_CORNER=fast $(OPENROAD) -log $(PNR_DIR)/4_cts.log flow/cts_repair.tcl
+	$(PNR_ENV) REPAIR_CORNER=both $(OPENROAD) -log $(PNR_DIR)/4_cts.log flow/cts_repair.tcl
 	$(call unmatched,$(PNR_DIR)/4_cts.log)
 
 $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/4_cts.odb
@@ -102,7 +106,15 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/detail.sha256 $(PNR_DIR)/5_1_grt.odb
 	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_route.log flow/detail.tcl
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/5_2_setup.odb: $(PNR_DIR)/eco.sha256 $(PNR_DIR)/5_route.odb
+	$(PNR_ENV) ECO_CORNER=slow $(OPENROAD) -log $(PNR_DIR)/5_2_setup.log flow/eco.tcl
+	$(call unmatched,$(PNR_DIR)/5_2_setup.log)
+
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_2_setup.odb
+	$(PNR_ENV) ECO_CORNER=both $(OPENROAD) -log $(PNR_DIR)/5_eco.log flow/eco.tcl
+	$(call unmatched,$(PNR_DIR)/5_eco.log)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/5_eco.odb
 	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb

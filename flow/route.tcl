@@ -34,10 +34,9 @@ report_worst_slack -min
 
 # electrical repair on global routes
 # Routed wires load some nets more than the placement estimate did, so
-# slew and capacitance are repaired once more. Timing was repaired after the
-# tree, and what the routed parasitics leave goes to the ECO stage: timing
-# repair on global-route estimates ended with hold 5.98 ns short and the
-# router's congestion limit exceeded (runs/routing.rst).
+# slew and capacitance are repaired once more. Timing waits for the
+# extracted parasitics of the ECO stage: repair_timing on global routes
+# stopped with GRT-0228, an edge usage of 65535 in the incremental router.
 global_route -start_incremental
 repair_design
 detailed_placement
