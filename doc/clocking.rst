@@ -101,7 +101,18 @@ with the shift clocks of ``constraints/shift.sdc`` propagated:
    groups to one mean latency in test mode, since capture times paths
    between groups on one edge.
 
-Setup and hold are then repaired at both corners against ``flow.sdc``.
+Setup is then repaired at the slow corner against ``flow.sdc``, and hold
+with the slow and fast corners loaded together. A hold repair with the fast
+corner alone cannot see setup at the slow corner: it put 662 delay cells
+into paths between the cost array's base registers and its lanes, which
+then missed setup by 2.06 ns at the slow corner. With both corners loaded,
+the repair leaves a hold buffer out where it would break setup. The timer
+then gives the generated scan clocks the slow corner's latency up to their
+gates at the fast corner too, so the scan modes can only get more hold
+buffers than they need, and those are bounded by setup as well. After
+routing, the ECO stage (``flow/eco.tcl``) extracts the routed design and
+repeats the repair of slew, capacitance, setup and hold in one two-corner
+session, then routes the design again along its global routes.
 
 Timing exceptions
 -----------------

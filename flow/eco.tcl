@@ -1,27 +1,17 @@
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# As after the tree, setup, slew and capacitance are repaired with the slow
-# corner alone, and hold with both corners loaded, so that hold buffers
-# stay off paths that would then miss setup at the slow corner.
-set corner $::env(ECO_CORNER)
-if {$corner eq "slow"} {
-    read_db $build/5_route.odb
-    read_liberty $::env(CELL_LIB)
-    foreach lib $::env(MACRO_LIBS) {
-        read_liberty $lib
-    }
-} else {
-    read_db $build/5_2_setup.odb
-    define_corners slow fast
-    read_liberty -corner slow $::env(CELL_LIB)
-    foreach lib $::env(MACRO_LIBS) {
-        read_liberty -corner slow $lib
-    }
-    read_liberty -corner fast $::env(CELL_LIB_FAST)
-    foreach lib $::env(MACRO_LIBS_FAST) {
-        read_liberty -corner fast $lib
-    }
+# Both corners are loaded, so that setup repair sees the slow corner and
+# hold buffers stay off paths that would then miss setup there.
+read_db $build/5_route.odb
+define_corners slow fast
+read_liberty -corner slow $::env(CELL_LIB)
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(CELL_LIB_FAST)
+foreach lib $::env(MACRO_LIBS_FAST) {
+    read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -41,98 +31,55 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc extract {name} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $name
-    if {$::corner eq "slow"} {
-        read_spef $name
-    } else {
-        read_spef -corner slow $name
-        read_spef -corner fast $name
-    }
+    read_spef -corner slow $name
+    read_spef -corner fast $name
 }
-extract $build/5_eco_${corner}_before.spef
-puts "routed design ($corner)"
+extract $build/5_eco_before.spef
+puts "routed design"
 report_tns -max
 report_tns -min
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
 
-# cells and their nets before the repair
-proc cell_state {} {
-    set state [dict create]
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isFiller]} {
-            continue
-        }
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                lappend nets [$net getName]
-            }
-        }
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-    }
-    return $state
-}
-set before [cell_state]
-
 # repair
 remove_fillers
 global_route -start_incremental
-if {$corner eq "slow"} {
-    repair_design
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100
-} else {
-    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 10
-}
+repair_design
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 10
 detailed_placement
 
-# Nets of every cell that was added, removed, resized or moved lose their
-# wires, so that the router connects them again. Other wires stay.
-set after [cell_state]
-set touched [dict create]
-dict for {name entry} $after {
-    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]} {
-        foreach net [lindex $entry 3] {
-            dict set touched $net 1
-        }
-    }
-}
-dict for {name entry} $before {
-    if {![dict exists $after $name]} {
-        foreach net [lindex $entry 3] {
-            dict set touched $net 1
-        }
-    }
-}
+# The detailed router takes some wires of a routed design for
+# non-orthogonal ones (DRT-1010) and stops, so every signal wire is removed
+# and the whole design is routed again along its global routes.
 set rewired 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rewired
     }
 }
-puts "[dict size $touched] nets touched, $rewired wires removed"
+puts "$rewired wires removed"
 global_route -end_incremental
 
 # route the changes
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $build/5_eco_${corner}_drc.rpt -verbose 1
+detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/5_eco_${corner}_drc.rpt -verbose 1
+    detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
 }
 check_antennas
 check_placement
 
 # result
-extract $build/5_eco_${corner}_after.spef
-puts "after repair ($corner)"
+extract $build/5_eco_after.spef
+puts "after repair"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 report_tns -max
@@ -142,4 +89,4 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_db $build/[expr {$corner eq "slow" ? "5_2_setup.odb" : "5_eco.odb"}]
+write_db $build/5_eco.odb

@@ -17,6 +17,10 @@ MACRO_LIBS_FAST ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)
 KIT_GDS ?= $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 ROUTE_THREADS ?= 6
 
+# The final database comes from the ECO stage. FINAL_FROM=5_route takes the
+# routed design as it is, to judge it before the ECO.
+FINAL_FROM ?= 5_eco
+
 OPENROAD ?= openroad -exit -no_init
 KLAYOUT ?= klayout
 
@@ -70,7 +74,7 @@ $(PNR_DIR)/eco.sha256: $(PNR_DIR)/detail.sha256 FORCE
 	$(call stamp,flow/eco.tcl $(FLOW_SDC) $(PNR_DIR)/detail.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/eco.sha256 FORCE
-	$(call stamp,flow/final.tcl flow/gds.py $(PNR_DIR)/eco.sha256,)
+	$(call stamp,flow/final.tcl flow/gds.py $(PNR_DIR)/eco.sha256,$(FINAL_FROM))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256 $(NETLIST)
 	@mkdir -p $(PNR_DIR)
@@ -106,16 +110,12 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/detail.sha256 $(PNR_DIR)/5_1_grt.odb
 	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_route.log flow/detail.tcl
 
-$(PNR_DIR)/5_2_setup.odb: $(PNR_DIR)/eco.sha256 $(PNR_DIR)/5_route.odb
-	$(PNR_ENV) ECO_CORNER=slow $(OPENROAD) -log $(PNR_DIR)/5_2_setup.log flow/eco.tcl
-	$(call unmatched,$(PNR_DIR)/5_2_setup.log)
-
-$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_2_setup.odb
-	$(PNR_ENV) ECO_CORNER=both $(OPENROAD) -log $(PNR_DIR)/5_eco.log flow/eco.tcl
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.sha256 $(PNR_DIR)/5_route.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_eco.log flow/eco.tcl
 	$(call unmatched,$(PNR_DIR)/5_eco.log)
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/5_eco.odb
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/$(FINAL_FROM).odb
+	$(PNR_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
 	$(PNR_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ \
