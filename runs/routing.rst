@@ -101,3 +101,80 @@ repair on global routes, which would see them, is the step that failed in
 the first run. That repair, made to work, and an ECO stage on the routed
 database are the next steps, with the global route judged by its timing
 estimate and its detours as well as its overflow.
+
+Second pass: bands sized by area
+--------------------------------
+
+The detours came first from the floorplan. Band N held 43% of the free
+height, planned for a warp of 5,000 cells, and the warp synthesized to
+23,700. Global placement filled band N to 67% and spread 11,000 warp
+cells, 1,500 Kalman cells and half the register file into band S, so their
+wires crossed the middle row 534 times. The floorplan script now sizes the
+bands by their units' synthesized cell area (band N 60.8%) and stands the
+pointer memories 60 um apart, which gives a crossing between each pair
+(doc/floorplan.rst). On the same netlist every warp cell stays in band N,
+and 75 nets cross the middle row.
+
+A hard placement region for the units of band N was tried first and
+dropped: global placement of the cells outside it diverged (HPWL from 1.4
+to 75 mm over 2,600 iterations with the overflow held at 0.33).
+
+The netlist of commit 1055727 (register names kept for the rtl check) then
+went through the flow of commit fdcb31d to the detailed route, and to the
+final stage with ``FINAL_FROM=5_route``, without the ECO stage:
+
+========================= =============================== ===============================
+Stage                     First pass (42635f9)            Second pass (fdcb31d)
+========================= =============================== ===============================
+placement setup           -0.22 ns                        -0.04 ns
+shift skew after balance  0.37 to 0.52 ns                 0.38 to 0.40 ns
+hold buffers after tree   1.38%                           6.27%
+global route passes       100 extra                       6 extra
+global route wire         7.36 m                          6.31 m
+setup on global routes    -9.35 ns                        -0.81 ns (TNS -83.9)
+detailed route wire       5.75 m, 547,670 vias            4.92 m, 548,033 vias
+antenna after routing     37 nets                         0 (14, then 3, in two rounds)
+setup, own extraction     n/a                             +0.18 ns slow
+hold, own extraction      n/a                             -0.92 ns slow (TNS -153.9)
+========================= =============================== ===============================
+
+The own extraction is that of ``flow/final.tcl`` (the platform's nominal
+rules, slow corner, ``flow.sdc``). Sign-off's figures for the same
+database are in runs/signoff.rst.
+
+Hold repair and setup
+~~~~~~~~~~~~~~~~~~~~~
+
+After the tree, hold had been repaired in a session with the fast corner
+alone. That session cannot see setup at the slow corner, and on the
+second-pass floorplan it put 662 delay cells onto paths from the cost
+array's base registers into its lanes, which then missed setup by 2.06 ns
+at the slow corner (placement estimates). The worst path at global route
+carried six of them. A session with both corners loaded leaves out a hold
+buffer that would break setup: on the same database it kept setup at
+-0.09 ns and left fast-corner hold at -0.18 ns (one-corner check). The
+flow repairs hold that way since commit 0199ebd. In the second pass it took
+6.27% of the cell area in hold buffers, more than the fast corner alone
+needs, because the timer gives the generated scan clocks the slow latency
+up to their gates in such a session.
+
+Timing repair on global routes was tried again and stopped with
+``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+(242, 2) usage=65535``, an underflow in the incremental router, after it
+had taken setup from -2.31 to -0.34 ns. It is left out of the route stage.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco.tcl`` was run on the routed design of a trial build (the older
+netlist, hold repaired with the fast corner alone). Its first form, which
+kept the wires of untouched nets, stopped in the detailed router with
+``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on nets it had not
+touched. The present form removes every signal wire and routes the design
+again along its global routes (32 minutes on six threads, then antenna
+rounds from 79 to 4 to 0 nets). Its setup repair at the slow corner took
+the extracted setup from -2.17 to -0.17 ns, but its hold repair then put
+delay cells onto nets that the resizer saw without parasitics
+(``EST-0027``), and after routing setup read -2.81 ns (TNS -325 ns). The
+stage is therefore left out of the sign-off run of this pass. The resizer
+needs estimates for the nets it creates before the stage can be used.
