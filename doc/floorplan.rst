@@ -112,8 +112,9 @@ against it. On the other edges it is 10 um, which closes the 20 um spaces
 between neighbours. Rows are cut at the keep-outs.
 
 Spaces between macros of one row that are up to 120 um wide get a soft
-blockage over their free part: the two pin gaps (40 um after the keep-outs)
-and the crossing gap (80 um). Global placement otherwise fills them with
+blockage over their free part: the two pin gaps and the four spaces between
+pointer memories (40 um each after the keep-outs) and the crossing gap
+(80 um). Global placement otherwise fills them with
 logic, and routing then overflows at their mouths. The legaliser may still
 use them. Wider spaces, such as the one between BT0 and S0E, stay open.
 

@@ -9,7 +9,7 @@ Interface document.
 Outline and pins
 ----------------
 
-The die is about 3,751 x 1,073 um (3.5:1, long edges north and south),
+The die is about 3,764 x 1,074 um (3.5:1, long edges north and south),
 computed by the floorplan script from 52% starting utilization. The exact
 figures follow each synthesis and are printed in the floorplan log.
 
@@ -113,3 +113,17 @@ TopMetal1 alone and with obstructions on Metal1 to TopMetal1. It prints the
 slowest clock-to-output arc and the largest setup arc of each model, and it
 fails unless every clock-to-output delay falls from the slow to the typical
 and from the typical to the fast model.
+
+On the second-pass layout (flow of commit fdcb31d, runs/signoff.rst) the
+three models gave these arcs, at the smallest load of each table:
+
+===== ======================= ===================== =========== ======
+Model clk to bound_data[21]   setup hresetn to hclk hold, same  Arcs
+===== ======================= ===================== =========== ======
+slow  3.842 ns                1.131 ns              0.157 ns    274
+typ   2.422 ns                0.723 ns              0.106 ns    274
+fast  1.663 ns                0.483 ns              0.069 ns    274
+===== ======================= ===================== =========== ======
+
+The layout is not signed off, so these models carry its open timing misses
+(signoff/pending).

@@ -19,10 +19,13 @@ faster warp, R18          0dd3825  placement  -0.22     -0.74     n/a    n/a    
 tree, balance, repair     14ebe5c  tree       +0.02     0         +0.03  n/a      n/a   1,129,426, hold buffers 1.38%
 global route, adj. 0.65   14ebe5c  global     -9.35     -1,322    -5.98  0        n/a   estimate on global routes, 7.36 m
 routed, sign-off          42635f9  final      -7.15     -1,573    -2.10  0        0     1,135,770; detours round the middle row
+bands by area             1a469e2  global     -2.31     -27.8     -0.33  0        n/a   older netlist, hold slow; 75 nets cross the middle row
+second pass               fdcb31d  global     -0.81     -83.9     -0.65  0        n/a   hold slow; 6.27% hold buffers (both corners)
+second pass               fdcb31d  final      +0.18     0         -0.92  0        0     1,180,857; own extraction, hold slow
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
 placements), clock-tree.rst (the tree, its balance for the scan modes and
 the repairs), routing.rst (global and detailed routing), signoff.rst (the
-first full sign-off; its figures are in signoff.csv, written by
+first full sign-off and the second pass; figures in signoff.csv, written by
 ``signoff run --record``).

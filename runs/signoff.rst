@@ -1,5 +1,105 @@
-First full sign-off
-===================
+Sign-off
+========
+
+Second pass
+-----------
+
+The second layout was built from the netlist of commit 1055727 (RTL of
+commit 6a110d5, synthesis keeping every register's name) by the flow of
+commit fdcb31d: the bands sized by their units' cell area, hold repaired
+with both corners loaded, antenna rounds after detailed routing, and the
+final stage taken from the routed design (``FINAL_FROM=5_route``) without
+the ECO stage (runs/routing.rst). ``signoff run signoff/kokyu_fst.toml
+--record`` judged it with every check and ended with ``SIGNOFF OPEN
+kokyu_fst (not signed off): 26 passed; open: slack, clocks, electrical``.
+The project's own checks ran on the same database (``make scan-sim`` and
+``make layout-checks``).
+
+================ ======= ==================================================================
+Check            Result  Figure
+================ ======= ==================================================================
+lock, design     pass
+bench, gatesim   pass    on the RTL, the synthesized and the final netlist
+coverage         pass
+mutants          pass    26 of 30 and 18 of 20 in control caught
+equiv, rtl       pass    rtl: 96 of 24,731 points (the warp's multiplier products) rest on
+                         random runs, as the check allows
+structure,       pass
+crossings
+placement, size  pass    59,177 synthesized cells
+macros, grid     pass
+routing          pass
+antenna          pass    was 37 nets in the first pass
+power, ir        pass    94.1 mW in the workload
+lvs              pass    memories as the kit's black boxes
+corners,         pass
+parasitics
+sdc, constrained pass
+exceptions
+slack            miss    setup func slow -1.51 ns (423 of 15,398 endpoints, TNS -111 ns);
+                         hold func -0.09 ns slow and -0.07 ns fast (4 and 29 endpoints),
+                         shift -0.37 ns slow, capture -0.19 ns slow
+clocks           miss    clock slew 389 ps at the typical corner on 52 pins (limit 150),
+                         one capture-mode port register 0.617 ns from the mean (limit 0.6)
+electrical       miss    40 pins over slew, 69 over capacitance at the slow corner, one
+                         clock buffer with fanout 16
+drc              pass    memories as the kit's black boxes; density not checked (55 min)
+goals            pass    frame overhead 1,003 cycles, latency 1,070 cycles
+record           n/a     17 figures written to runs/signoff.csv, not compared
+================ ======= ==================================================================
+
+============================= ======= =============================================
+Own check                     Result  Figure
+============================= ======= =============================================
+scan shift (16 chains)        pass
+scan_en at every phase        pass
+four-state reset              pass    control outputs known in 690 samples
+shift skew, slow corner       miss    0.587, 0.605, 0.378, 0.625 ns (limit 0.6 ns)
+shift skew, fast corner       pass    0.246, 0.235, 0.162, 0.226 ns
+hold buffers                  pass    6.26% of the cell area (limit 10%)
+shift power                           94.5 mW at the typical corner
+static drop, functional       pass    6.96 mV VDD, 8.17 mV VSS at 1.25 times the
+                                      workload's per-instance power (limit 24 mV)
+static drop, shift            pass    10.43 mV VDD, 13.66 mV VSS at 1.25 times
+                                      94.5 mW (limit 24 mV)
+============================= ======= =============================================
+
+Against the first pass, setup went from -7.15 to -1.51 ns and its failing
+endpoints from 1,270 to 423, hold from -2.99 to -0.37 ns, the clock slew
+from 1,722 to 389 ps and the slew misses from 297 to 40 pins. The nets no
+longer detour round the middle row.
+
+The worst setup path starts at ``cost_array.jump_3[0]`` (group 3, behind
+the stage 3 clock gate, clock at 4.83 ns) and ends at
+``cost_array.lanes[1].unit.data_jump[8]`` (group 0, behind the lane gate,
+clock at 3.97 ns). The two branches are 0.86 ns apart in functional mode,
+so the fast corner needs delay on that path, and the hold repair after the
+tree put two delay cells there, one of which drives 301 fF and takes
+2.14 ns at the slow corner:
+
+.. code-block:: text
+
+   3  172.3   1.088   1.070   5.902 ^ cost_array.jump_3[0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   1   95.9   0.617   1.427   7.329 ^ hold31460/X (sg13g2_dlygate4sd3_1)
+   4  163.5   0.277   0.554   7.883 ^ place28020/X (sg13g2_buf_4)
+   5  300.7   1.887   2.140  10.023 ^ hold31461/X (sg13g2_dlygate4sd3_1)
+   ...
+                                 -1.513   slack (VIOLATED)
+
+The repair judged the delay cell's net on placement estimates, which gave
+it far less load. The slew misses at the state memories' data inputs
+(up to 2.03 ns) are delay cells of the same kind driving long nets. The
+next pass balances the gated branches of the four groups in functional
+mode as well as in test mode, which removes the need for most of these
+delay cells, and keeps delay cells off nets with more than one load.
+
+The IR maps in runs/ir/ were drawn by ``make layout-checks`` in this pass.
+The drop peaks at the east edge, beyond the last tap, in both modes. The
+VSS peak of the first pass at a filler rail near (1,472, 733) um is gone;
+its cause was not found.
+
+First pass
+----------
 
 The first routed layout was built from the RTL of commit 0dd3825 (faster
 warp, bridge toggles of design review R18) by the stages of commits 14ebe5c
@@ -10,7 +110,7 @@ judged by ``signoff run signoff/kokyu_fst.toml --record`` with every check
 database: ``make scan-sim`` on its netlist and ``make layout-checks``.
 
 Verdict
--------
+~~~~~~~
 
 ================ ======= ==================================================================
 Check            Result  Figure
@@ -74,7 +174,7 @@ The IR maps of both modes and rails in runs/ir/ were drawn by
 towards the east edge, 400 um beyond the last tap.
 
 Cause
------
+~~~~~
 
 Before routing the same database met setup (+0.02 ns) and hold (+0.03 ns)
 on estimated parasitics, and its shift skew was 0.37 to 0.52 ns. After
@@ -101,7 +201,7 @@ detours. The next pass makes the timing repair on global routes work and
 adds an ECO stage on the routed database.
 
 Not run
--------
+~~~~~~~
 
 ``make signoff`` has not yet run end to end from a clean checkout; this
 pass ran its stages one at a time while the flow was written, and its

@@ -14,13 +14,13 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Status: not signed off.** The first full pass has been taken to a routed
-database and a GDS and judged by the whole sign-off (runs/signoff.rst). The
-function, the logic checks, DRC, LVS, power and static drop pass. Timing,
-electrical rules, clock skew and antennas fail after routing, where nets
-detour round the middle macro row and long nets have weak drivers
-(runs/routing.rst). Every
-miss stands in signoff/pending with its figure.
+**Status: not signed off.** The second routed layout has been judged by
+the whole sign-off (runs/signoff.rst). The function, the logic checks
+(rtl included), routing, antennas, DRC, LVS, power and static drop pass.
+Setup misses by 1.51 ns at the slow corner, hold by up to 0.37 ns, and
+clock slew, one port register's skew, slew and capacitance at some memory
+pins, and the shift skew of two groups at the slow corner are over their
+limits. Every miss stands in signoff/pending with its figure.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -29,30 +29,31 @@ or a failing test, written in its commit message.
 ## Targets
 
 Figures name the run and the commit of the flow that produced them. The
-routed figures come from the sign-off run of the first routed layout, built
-by the flow of commit 42635f9 (runs/signoff.rst).
+routed figures come from the sign-off run of the second pass, built from
+the netlist of commit 1055727 by the flow of commit fdcb31d without its
+ECO stage (runs/signoff.rst, runs/routing.rst).
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | func -7.15 ns (1,270 endpoints); met after the tree on estimates (+0.02 ns) | sign-off, 42635f9 | missed after routing |
-| Hold, all modes, slow and fast | met | -2.99 ns slow, -2.10 ns fast; met after the tree on estimates | sign-off, 42635f9 | missed after routing |
-| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port register skew up to 2.1 ns against 0.5 | sign-off, 42635f9 | missed after routing |
-| Skew within each shift group | 0.6 ns | 1.79 to 3.70 ns slow, 1.02 to 2.38 ns fast (0.37 to 0.52 ns before routing) | make layout-checks, 42635f9 | missed after routing |
-| Hold buffers | 10% of cell area | 1.37% | make layout-checks, 42635f9 | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 8.77 mV VDD, 15.21 mV VSS (own check); sign-off 3.47 / 3.93 mV at the simulated 102 mW | make layout-checks and sign-off ir, 42635f9 | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 10.42 mV VDD, 14.64 mV VSS at 1.25 x 101 mW | make layout-checks, 42635f9 | met |
+| Setup, all modes, slow corner | met | func -1.51 ns (423 endpoints); shift and capture met | sign-off, fdcb31d | missed |
+| Hold, all modes, slow and fast | met | func -0.09 ns slow, -0.07 ns fast; shift -0.37 ns slow; capture -0.19 ns slow | sign-off, fdcb31d | missed |
+| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port register skew within limits but one capture register (0.617 against 0.6 ns) | sign-off, fdcb31d | missed by one register |
+| Skew within each shift group | 0.6 ns | 0.587, 0.605, 0.378, 0.625 ns slow; 0.16 to 0.25 ns fast | make layout-checks, fdcb31d | missed in two groups at the slow corner |
+| Hold buffers | 10% of cell area | 6.26% | make layout-checks, fdcb31d | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 6.96 mV VDD, 8.17 mV VSS (own check); sign-off ir passes at the simulated power | make layout-checks and sign-off ir, fdcb31d | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 10.43 mV VDD, 13.66 mV VSS at 1.25 x 94.5 mW | make layout-checks, fdcb31d | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 0dd3825 | met |
 | Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (frame 8,683 at L = 6) | bench workload, 0dd3825 | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 59,165 synthesized | sign-off size, 42635f9 | within the ceiling, far from the plan |
-| Starting utilization | 52% | 52.09% (55.6% placed) | placement, 0dd3825 | met |
-| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,787 / 1,793 / 1,756 flops; chains of 439 to 449 (2.3%) | placement, 0dd3825 | met |
-| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist | make scan-sim, 42635f9 | met |
-| Testbench, gate-level runs | 12 runs pass on RTL and netlists | pass | sign-off bench and gatesim, 42635f9 | met |
-| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, 42635f9 | met, in CI since the RTL freeze |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, 42635f9 | met |
-| LVS | clean | pass | sign-off lvs, 42635f9 | met |
-| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, 42635f9 | met |
+| Cells | about 30,000 (locked ceiling 60,000) | 59,177 synthesized | sign-off size, fdcb31d | within the ceiling, far from the plan |
+| Starting utilization | 52% | 52.09% (55.6% placed) | placement, fdcb31d | met |
+| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, fdcb31d | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist | make scan-sim, fdcb31d | met |
+| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, fdcb31d | met |
+| Coverage | 90% of lines and branches | pass | sign-off coverage, fdcb31d | met, in CI since the RTL freeze |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, fdcb31d | met |
+| LVS | clean | pass | sign-off lvs, fdcb31d | met |
+| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, fdcb31d | met |
 
 ## Using the repository
 
@@ -76,8 +77,10 @@ and scan check. CI calls it from `.ci/run`.
 | `make synth` | `build/synth/kokyu_fst.v`, reports per unit and scan group |
 | `make floorplan`, `pdn`, `place` | `build/kokyu_fst/1_floorplan.odb`, `2_pdn.odb`, `3_place.odb` (scan chains stitched) |
 | `make cts` | `4_1_tree.odb`, `4_2_balance.odb` (trees balanced for the scan modes), `4_3_setup.odb`, `4_cts.odb` |
-| `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route) |
-| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds` |
+| `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route, antenna rounds) |
+| `make eco` | `5_eco.odb`: repair on the extracted routed design, both corners, and a new detailed route |
+| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_eco.odb` (or `FINAL_FROM=5_route`) |
+| `make views` | hand-off views in `build/kokyu_fst/views/`: LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin order |
 | `make check` | the floorplan and scan check on the placed database |
 | `make scan-sim` | scan shift, scan_en at every phase and four-state reset on the final netlist |
 | `make layout-checks` | shift skew, hold-buffer area, static drop of both modes and IR maps |
@@ -87,8 +90,9 @@ and scan check. CI calls it from `.ci/run`.
 
 Each stage is redone when the content of its inputs changes. `make signoff`
 runs outside CI. It has not yet been run end to end from a clean checkout:
-the recorded pass ran its stages one at a time while the flow was written
-(runs/signoff.rst).
+the recorded pass ran its stages from synthesis to the final database in
+one make run in a build folder of its own, the final stage with
+`FINAL_FROM=5_route` (runs/signoff.rst).
 
 ## Layout of the repository
 
@@ -111,20 +115,18 @@ the recorded pass ran its stages one at a time while the flow was written
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Routed timing. Nets that cross the middle macro row detour round it,
-  some by more than 2 mm, and long nets with weak drivers, which the repair
-  after the tree judged on placement estimates, break setup, slew,
-  capacitance, clock skew at the port registers and within the shift
-  groups. Timing repair on global routes (which failed in the first run)
-  and an ECO stage on the routed database are next.
-- Hold misses at the memory inputs and across groups after routing, and
-  37 antenna violations; an ECO stage on the routed database is still to
-  be written.
-- The rtl check cannot pair 690 of the netlist's registers with the RTL's,
-  although the final netlist equals the synthesized one; synthesis is to
-  keep the RTL's register names.
-- Two Metal4 spacing markers of the router between the `clk` and `rst_n`
-  pins, which the pin placement packs too closely.
-- The hand-off views (LEF and Liberty per corner, SPEF, pin order) follow
-  once the routed design closes. The IR maps of both modes from the first
-  routed layout are in runs/ir/.
+- Setup at the slow corner (-1.51 ns) and slew at the state memories'
+  inputs. The gated branches of clock groups 3 and 0 in the cost array are
+  0.86 ns apart in functional mode, and the hold repair after the tree
+  put delay cells there that drive long nets. The tree balance is to cover
+  functional mode as well as test mode.
+- Hold at some input ports in every mode (up to 0.37 ns in shift), clock
+  slew of 389 ps at the typical corner on 52 pins, and one capture-mode
+  port register 17 ps beyond its skew limit.
+- Capacitance at the pointer memories' outputs (97 fF against 64 fF) and
+  one clock buffer with a fanout of 16.
+- Shift skew of 0.605 and 0.625 ns in two groups at the slow corner.
+- The ECO stage (`make eco`) runs, but its hold repair sees the nets it
+  creates without parasitics and left setup worse on a trial database
+  (runs/routing.rst), so the recorded pass did not use it.
+- `make signoff` has not run end to end from a clean checkout.
