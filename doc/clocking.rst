@@ -131,11 +131,22 @@ in one session for each mode, since sign-off times each mode on its own:
   session with ``flow.sdc``, ended with 6.3% of its cell area in hold
   buffers. The scan modes' own setup has more than 3 ns to spare.
 
-The ECO stage (``flow/eco.tcl``, ``make eco``) extracts the routed design
-(``flow/extract.tcl``), repeats the repair of slew, capacitance, setup and
-hold in functional mode with both corners loaded, then routes the design
-again along its global routes. It is not in the default chain
-(``FINAL_FROM=5_route``); runs/routing.rst has its trials.
+The ECO stage (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``make eco``)
+repairs the routed design against parasitics extracted from its wires
+(``flow/extract.tcl``), one session a mode and corner, as sign-off times
+it. A first session makes the structural fixes that the estimates of the
+earlier stages missed: a buffer at the sinks of a clock leaf whose driver
+stands more than 300 um away, a split of clock nets over the fanout limit,
+a buffer at each port that meets logic, and a strong buffer on nets that
+``repair_design`` leaves too slow or too loaded. A functional session then
+lists the nets with less than 0.8 ns of setup slack at the slow corner,
+which the hold repairs of capture and shift, at the slow and then the fast
+corner alone, leave alone. The last session repairs functional setup and
+hold with both corners loaded and every hold buffer held. Each session
+legalizes only the cells that it adds or resizes and reroutes the changed
+nets globally; the detailed router then routes the whole design again along
+those global routes, since it cannot read back some of its own wires
+(runs/routing.rst). The final stage takes the ECO's database.
 
 Timing exceptions
 -----------------

@@ -1,88 +1,155 @@
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# Both corners are loaded, so that setup repair sees the slow corner and
-# hold buffers stay off paths that would then miss setup there. The
-# functional SDC alone: with both corners loaded the generated scan clocks
-# take the slow latency up to their gates at the fast corner too, which
-# shows hold misses in the scan modes that are not there.
-read_db $build/5_route.odb
-define_corners slow fast
-read_liberty -corner slow $::env(CELL_LIB)
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty -corner slow $lib
+# ECO on the routed design, one session a mode and corner, each against
+# parasitics extracted from the wires as they stand (flow/extract.tcl):
+#
+# - structure, first, functional mode at the slow corner: a buffer at the
+#   sinks of clock leaves far from their driver, clock nets over the
+#   fanout limit split, a buffer at each port that meets logic, a strong
+#   buffer on nets that repair_design leaves too slow or too loaded, then
+#   repair_design. These edits come ahead of the hold repairs, which then
+#   see them.
+# - guard: functional mode at the slow corner lists the nets whose driver
+#   has less than 0.8 ns of setup slack, a little more than a delay cell
+#   takes at that corner. The scan-mode sessions cannot see functional
+#   setup, and on the third pass's routed design their hold buffers took
+#   functional setup from -0.84 to -1.07 ns (TNS -10 to -114 ns) when
+#   nothing was held. They leave those nets alone; a scan hold miss that
+#   this leaves stays open in the sign-off.
+# - capture and shift, slow then fast corner, one corner alone, since with
+#   both loaded the timer gives the generated scan clocks the slow latency
+#   up to their gates at the fast corner too: hold repair only (the scan
+#   modes have more than 2.9 ns of setup to spare at 20 ns).
+# - func, last, both corners: slew and capacitance, setup, and hold, so
+#   that no hold buffer goes onto a functional path that would miss setup
+#   at the slow corner. The hold buffers of every mode stay as they are.
+#
+# Each session removes the fill, edits, legalizes the new and resized cells
+# with every other cell locked, reroutes the changed nets globally
+# (global_route -start_incremental and -end_incremental) and removes their
+# detailed wires; flow/eco_route.tcl then routes the design again along
+# those global routes and puts the fill back. Nets that a repair creates
+# have no extracted parasitics until that route; the session reports them
+# as the timer sees them.
+set step $::env(ECO_STEP)
+set steps {
+    structure    {5_route.odb             5_eco_structure.odb    slow func}
+    guard        {5_eco_structure.odb     5_eco_guard.txt        slow func}
+    capture_slow {5_eco_structure.odb     5_eco_capture_slow.odb slow capture}
+    capture_fast {5_eco_capture_slow.odb  5_eco_capture_fast.odb fast capture}
+    shift_slow   {5_eco_capture_fast.odb  5_eco_shift_slow.odb   slow shift}
+    shift_fast   {5_eco_shift_slow.odb    5_eco_shift_fast.odb   fast shift}
+    func         {5_eco_shift_fast.odb    5_eco_func.odb         both func}
 }
-read_liberty -corner fast $::env(CELL_LIB_FAST)
-foreach lib $::env(MACRO_LIBS_FAST) {
-    read_liberty -corner fast $lib
+lassign [dict get $steps $step] input output corner mode
+read_db $build/$input
+if {$corner eq "both"} {
+    set corners {slow fast}
+    define_corners slow fast
+    read_liberty -corner slow $::env(CELL_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    read_liberty -corner fast $::env(CELL_LIB_FAST)
+    foreach lib $::env(MACRO_LIBS_FAST) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    set corners $corner
+    set suffix [expr {$corner eq "slow" ? "" : "_FAST"}]
+    read_liberty $::env(CELL_LIB$suffix)
+    foreach lib $::env(MACRO_LIBS$suffix) {
+        read_liberty $lib
+    }
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-set block [ord::get_db_block]
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# extracted parasitics, one SPEF a corner (flow/extract.tcl)
+source flow/eco_procs.tcl
 source flow/extract.tcl
-extract_corners $build/5_eco_before {slow fast}
+set block [ord::get_db_block]
+
+# extracted parasitics of the wires as they stand
+extract_corners $build/5_eco_$step $corners [expr {$corner eq "both"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
-puts "routed design"
+puts "before ($step)"
 report_tns -max
 report_tns -min
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance
+report_check_types -max_slew -max_capacitance -max_fanout
 
-# repair
+if {$step eq "guard"} {
+    set names [eco_setup_critical_nets $block 0.8]
+    set out [open $build/$output w]
+    puts $out [join $names \n]
+    close $out
+    puts "[llength $names] nets with less than 0.8 ns of functional setup slack"
+    exit
+}
+
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 10
-detailed_placement
+set cells_before [eco_cell_snapshot $block]
+set nets_before [eco_net_snapshot $block]
 
-# The detailed router takes some wires of a routed design for
-# non-orthogonal ones (DRT-1010) and stops, so every signal wire is removed
-# and the whole design is routed again along its global routes.
-set rewired 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
+set guard $build/5_eco_guard.txt
+if {$step eq "structure"} {
+    # Clock leaves far from their driver, then fanout: Liberty limits
+    # every pin to a fanout of 8, clock pins too.
+    eco_relay_far_clock_sinks $block 300 sg13g2_buf_8
+    eco_split_clock_fanout $block 8 sg13g2_buf_8
+    eco_port_buffers $block sg13g2_buf_4
+    # repair_design gives up on some long routed nets (RSZ-0075): the
+    # state memories' data inputs, driven over a few hundred microns by
+    # o21ai_1 cells, kept slews up to 1.72 ns against their 0.595 ns in
+    # the third pass, and a register output 313 fF against 300 fF. Such
+    # nets, any driver over 1.0 ns and any net over 240 fF get a buffer
+    # beside the driver first.
+    eco_buffer_slow_nets $block 0.476 1.0 240e-15 sg13g2_buf_8
+    # Slew and capacitance keep the margins of the earlier stages.
+    repair_design -slew_margin 20 -cap_margin 35
+} elseif {$mode ne "func"} {
+    puts "[eco_guard_nets $block $guard 1] nets held for functional setup"
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+    eco_guard_nets $block $guard 0
+} else {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[string match "hold*" [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    puts "[llength $held] hold buffers held"
+    # Setup keeps 50 ps and hold 30 ps for the nets that are routed anew.
+    repair_design -slew_margin 20 -cap_margin 35
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+    foreach inst $held {
+        $inst setDoNotTouch 0
     }
 }
-puts "$rewired wires removed"
-global_route -end_incremental
 
-# route the changes
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
-}
-check_antennas
+set changed [eco_changed_cells $block $cells_before]
+puts "[llength $changed] new or resized cells"
+eco_legalize $block $changed
+set unrouted [eco_unroute_changed $block $cells_before $nets_before]
+puts "$unrouted nets lose their detailed wires"
+global_route -end_incremental -congestion_report_file $build/5_eco_${step}_congestion.rpt
 check_placement
 
-# result
-extract_corners $build/5_eco_after {slow fast}
-puts "after repair"
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+puts "after ($step), new nets without parasitics"
 report_tns -max
 report_tns -min
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout
 
-write_db $build/5_eco.odb
+write_db $build/$output

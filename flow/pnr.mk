@@ -17,10 +17,9 @@ MACRO_LIBS_FAST ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)
 KIT_GDS ?= $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 ROUTE_THREADS ?= 6
 
-# The final database is the routed design. FINAL_FROM=5_eco takes the ECO
-# stage's database instead; the ECO is not in the default chain until a
-# trial shows that it leaves the extracted timing better (runs/routing.rst).
-FINAL_FROM ?= 5_route
+# The final database is the ECO stage's (FINAL_FROM=5_route takes the
+# routed design without it).
+FINAL_FROM ?= 5_eco
 
 OPENROAD ?= openroad -exit -no_init
 KLAYOUT ?= klayout
@@ -75,10 +74,13 @@ $(PNR_DIR)/detail.sha256: $(PNR_DIR)/route.sha256 FORCE
 	$(call stamp,flow/detail.tcl $(PNR_DIR)/route.sha256,$(ROUTE_THREADS))
 
 $(PNR_DIR)/eco.sha256: $(PNR_DIR)/detail.sha256 FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl constraints/func.sdc $(PNR_DIR)/detail.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
+	$(call stamp,flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(PNR_DIR)/detail.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
 
-$(PNR_DIR)/final.sha256: $(PNR_DIR)/eco.sha256 FORCE
-	$(call stamp,flow/final.tcl flow/extract.tcl flow/gds.py $(PNR_DIR)/eco.sha256,$(FINAL_FROM))
+$(PNR_DIR)/eco_route.sha256: $(PNR_DIR)/eco.sha256 FORCE
+	$(call stamp,flow/eco_route.tcl flow/extract.tcl $(PNR_DIR)/eco.sha256,$(ROUTE_THREADS))
+
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/eco_route.sha256 FORCE
+	$(call stamp,flow/final.tcl flow/extract.tcl flow/gds.py $(PNR_DIR)/eco_route.sha256,$(FINAL_FROM))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256 $(NETLIST)
 	@mkdir -p $(PNR_DIR)
@@ -126,9 +128,31 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/detail.sha256 $(PNR_DIR)/5_1_grt.odb
 	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_route.log flow/detail.tcl
 
-$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.sha256 $(PNR_DIR)/5_route.odb
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_eco.log flow/eco.tcl
-	$(call unmatched,$(PNR_DIR)/5_eco.log)
+# ECO: a session of structural fixes, a functional-mode session that lists
+# the nets that the scan-mode sessions must leave alone, one session a
+# mode and corner that edits the routed design, and one detailed route
+# (flow/eco.tcl, flow/eco_route.tcl).
+ECO_STEPS := structure capture_slow capture_fast shift_slow shift_fast func
+ECO_EDITS := $(foreach step,$(ECO_STEPS),$(PNR_DIR)/5_eco_$(step).odb)
+
+$(PNR_DIR)/5_eco_structure.odb: $(PNR_DIR)/eco.sha256 $(PNR_DIR)/5_route.odb
+
+$(PNR_DIR)/5_eco_guard.txt: $(PNR_DIR)/5_eco_structure.odb
+	$(PNR_ENV) ECO_STEP=guard $(OPENROAD) -log $(PNR_DIR)/5_eco_guard.log flow/eco.tcl
+	$(call unmatched,$(PNR_DIR)/5_eco_guard.log)
+
+$(PNR_DIR)/5_eco_capture_slow.odb: $(PNR_DIR)/5_eco_guard.txt
+$(PNR_DIR)/5_eco_capture_fast.odb: $(PNR_DIR)/5_eco_capture_slow.odb
+$(PNR_DIR)/5_eco_shift_slow.odb: $(PNR_DIR)/5_eco_capture_fast.odb
+$(PNR_DIR)/5_eco_shift_fast.odb: $(PNR_DIR)/5_eco_shift_slow.odb
+$(PNR_DIR)/5_eco_func.odb: $(PNR_DIR)/5_eco_shift_fast.odb
+
+$(ECO_EDITS): $(PNR_DIR)/5_eco_%.odb:
+	$(PNR_ENV) ECO_STEP=$* $(OPENROAD) -log $(PNR_DIR)/5_eco_$*.log flow/eco.tcl
+	$(call unmatched,$(PNR_DIR)/5_eco_$*.log)
+
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco_route.sha256 $(PNR_DIR)/5_eco_func.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_eco_route.log flow/eco_route.tcl
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/$(FINAL_FROM).odb
 	$(PNR_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl

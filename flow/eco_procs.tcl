@@ -1,0 +1,427 @@
+# Procedures of the ECO stage (flow/eco.tcl): what a repair changed, so
+# that only the changed cells move and only the changed nets lose their
+# detailed wires.
+
+# instance name -> {master x y} of every placed standard cell
+proc eco_cell_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict set cells [$inst getName] [list [$master getName] $x $y]
+    }
+    return $cells
+}
+
+# net name -> sorted list of its instance pins and ports
+proc eco_net_snapshot {block} {
+    set nets [dict create]
+    foreach net [$block getNets] {
+        set type [$net getSigType]
+        if {$type ne "SIGNAL" && $type ne "CLOCK"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+# names of the cells that are new or have another master since the snapshot
+proc eco_changed_cells {block before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [lindex [dict get $before $name] 0] ne [$master getName]} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# Legalizes the new and resized cells alone: every other cell is locked
+# while the detailed placer runs, and gets its own status back after.
+proc eco_legalize {block changed} {
+    set movable [dict create]
+    foreach name $changed {
+        dict set movable $name 1
+    }
+    set restore {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $movable [$inst getName]]} {
+            continue
+        }
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+            lappend restore $inst $status
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach {inst status} $restore {
+        $inst setPlacementStatus $status
+    }
+}
+
+# Removes the detailed wires of every net whose pins changed, or whose
+# cells moved or took another master, and returns their number. The router
+# then routes those nets along their new global routes and keeps the rest.
+proc eco_unroute_changed {block cells_before nets_before} {
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        if {![dict exists $cells_before $name]
+            || [dict get $cells_before $name] ne [list [$master getName] $x $y]} {
+            dict set moved $name 1
+        }
+    }
+    set after [eco_net_snapshot $block]
+    set count 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $after $name]} {
+            continue
+        }
+        set dirty [expr {![dict exists $nets_before $name]
+                         || [dict get $nets_before $name] ne [dict get $after $name]}]
+        if {!$dirty} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $moved [[$iterm getInst] getName]]} {
+                    set dirty 1
+                    break
+                }
+            }
+        }
+        if {$dirty && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+# Clock nets whose driver has more loads than the Liberty fanout limit get
+# one buffer for each group of at most that many loads, grouped by
+# position, so that every load of the net gains the same stage.
+proc eco_split_clock_fanout {block limit buffer_cell} {
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set split 0
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets [list [$net getName] $net]
+        }
+    }
+    foreach entry [lsort -index 0 $nets] {
+        lassign $entry net_name net
+        set loads {}
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y [[$iterm getInst] getName] $iterm]
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] <= $limit} {
+            continue
+        }
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        set loads [lsort -integer -index 0 [lsort -index 2 $loads]]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set name eco_clock_split_$split
+            set buffer [odb::dbInst_create $block $master $name]
+            set inner [odb::dbNet_create $block ${name}_net]
+            $inner setSigType CLOCK
+            set sx 0
+            set sy 0
+            foreach load $group {
+                lassign $load x y inst iterm
+                incr sx $x
+                incr sy $y
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+            $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr split
+        }
+        puts "clock net $net_name: [llength $loads] loads under $groups new buffers"
+    }
+    return $split
+}
+
+# Ports whose net meets logic with no buffer of its own between: an input
+# whose net has any load but a single buffer, an output whose driver is not
+# a buffer that drives the port alone. Each gets a buffer at the port,
+# which takes the port's loads (input) or the port (output); the legalizer
+# then moves it into a free site beside the pin.
+proc eco_port_buffers {block buffer_cell} {
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set count 0
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        lappend ports [list [$bterm getName] $bterm]
+    }
+    foreach entry [lsort -index 0 $ports] {
+        lassign $entry port bterm
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        if {$input} {
+            if {[llength $loads] == 0 || ([llength $loads] == 1
+                && [string match "sg13g2_buf_*" [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+                continue
+            }
+        } elseif {$driver eq "NULL" || ([llength $loads] == 0 && [llength [$net getBTerms]] == 1
+                  && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]])} {
+            continue
+        }
+        set name eco_port_$count
+        set buffer [odb::dbInst_create $block $master $name]
+        set inner [odb::dbNet_create $block ${name}_net]
+        if {$input} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts "port $port: buffer $name ([llength $loads] loads)"
+        incr count
+    }
+    return $count
+}
+
+# Names of the nets whose driver has less setup slack than the guard, read
+# in a functional-mode session.
+proc eco_setup_critical_nets {block guard} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        # the driver's slack, or the worst load's where a port drives
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[$iterm isOutputSignal]} {
+                set pins [list $pin]
+                break
+            }
+            lappend pins $pin
+        }
+        foreach pin $pins {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $guard} {
+                lappend names [$net getName]
+                break
+            }
+        }
+    }
+    return [lsort $names]
+}
+
+# Marks (value 1) or clears (0) dont_touch on the nets named in a file.
+proc eco_guard_nets {block file value} {
+    set in [open $file r]
+    set count 0
+    while {[gets $in name] >= 0} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "$file: no net $name"
+        }
+        $net setDoNotTouch $value
+        incr count
+    }
+    close $in
+    return $count
+}
+
+# Nets that repair_design leaves too slow (it gives up on some long routed
+# nets with RSZ-0075): a memory input whose slew is over macro_slew (ns),
+# or a driver whose own slew is over max_slew (ns) or whose load is over
+# max_load (farad). Each such net gets a strong buffer beside its driver,
+# which takes all its loads.
+proc eco_buffer_slow_nets {block macro_slew max_slew max_load buffer_cell} {
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                continue
+            }
+            if {[get_property $pin slew_max] > $macro_slew} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
+                if {[get_property $pin slew_max] > $max_slew || $load > $max_load} {
+                    dict set nets [$net getName] $net
+                }
+                break
+            }
+        }
+    }
+    set count 0
+    foreach name [lsort [dict keys $nets]] {
+        set net [dict get $nets $name]
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] == 0} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $master eco_drive_$count]
+        set inner [odb::dbNet_create $block eco_drive_${count}_net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+        lassign [[$driver getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "net $name: buffer eco_drive_$count ([llength $loads] loads)"
+        incr count
+    }
+    return $count
+}
+
+# Clock nets whose driver stands far from its sinks (a leaf buffer of a
+# gated lane tree 1.2 mm from its five flops gave 379 ps of clock slew at
+# the typical corner on the third pass) get a buffer at the sinks' centre,
+# which takes all the sinks. Leaf nets alone, whose sinks are all
+# registers: the trunks are long by design and balanced as they stand.
+proc eco_relay_far_clock_sinks {block max_distance buffer_cell} {
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets [list [$net getName] $net]
+        }
+    }
+    set count 0
+    foreach entry [lsort -index 0 $nets] {
+        lassign $entry net_name net
+        set driver NULL
+        set loads {}
+        set sx 0
+        set sy 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+                lassign [[$iterm getInst] getLocation] x y
+                incr sx $x
+                incr sy $y
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] == 0} {
+            continue
+        }
+        set leaf 1
+        foreach iterm $loads {
+            if {![string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        set cx [expr {$sx / [llength $loads]}]
+        set cy [expr {$sy / [llength $loads]}]
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+        if {$distance <= $max_distance} {
+            continue
+        }
+        set name eco_clock_relay_$count
+        set buffer [odb::dbInst_create $block $master $name]
+        set inner [odb::dbNet_create $block ${name}_net]
+        $inner setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        puts [format "clock net %s: driver %.0f um from its %d sinks, buffer %s" $net_name $distance [llength $loads] $name]
+        incr count
+    }
+    return $count
+}

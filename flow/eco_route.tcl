@@ -1,0 +1,74 @@
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Detailed route of the ECO: the nets that the ECO sessions changed have
+# global routes and no detailed wires; every other net keeps its wires.
+read_db $build/5_eco_func.odb
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The detailed router cannot read back some of its own wires (off-grid
+# jogs at memory and port pins: DRT-1010, unsupported non-orthogonal wire,
+# on 99 nets of the third pass that the ECO had not touched), so every
+# signal wire goes and the whole design is routed again along its global
+# routes, which the ECO sessions kept for the nets they did not change.
+set block [ord::get_db_block]
+set unguided 0
+set removed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unguided
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+}
+puts "$removed wires removed, $unguided nets without a global route"
+if {$unguided > 0} {
+    error "$unguided nets have no global route"
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
+
+# antennas, as in the route stage
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
+}
+check_antennas
+check_placement
+write_db $build/5_eco.odb
+
+# extracted timing of functional mode at both corners
+define_corners slow fast
+read_liberty -corner slow $::env(CELL_LIB)
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(CELL_LIB_FAST)
+foreach lib $::env(MACRO_LIBS_FAST) {
+    read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/extract.tcl
+extract_corners $build/5_eco_after {slow fast}
+puts "after the ECO route (func)"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_tns -max
+report_tns -min
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -81,8 +81,8 @@ and scan check. CI calls it from `.ci/run`.
 | `make floorplan`, `pdn`, `place` | `build/kokyu_fst/1_floorplan.odb`, `2_pdn.odb`, `3_place.odb` (scan chains stitched) |
 | `make cts` | `4_1_tree.odb`, `4_2_balance.odb` (trees balanced for the scan modes), `4_2_func.odb` (groups balanced in functional mode), `4_3_setup.odb`, `4_4_hold_shift.odb`, `4_4_hold_capture.odb`, `4_cts.odb` (hold one mode a session, functional setup and hold last) |
 | `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route, antenna rounds) |
-| `make eco` | `5_eco.odb`: repair on the extracted routed design, both corners, and a new detailed route; not in the default chain (its last trial stopped in global routing, runs/routing.rst) |
-| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_route.odb` (or `FINAL_FROM=5_eco`) |
+| `make eco` | `5_eco_structure.odb` (clock leaves, clock fanout, port buffers, slow nets), `5_eco_guard.txt` (nets the scan-mode repairs leave alone), `5_eco_capture_slow.odb` to `5_eco_shift_fast.odb` (hold, one mode and corner a session), `5_eco_func.odb` (functional setup and hold, both corners), `5_eco.odb` (detailed route again), each on extracted parasitics |
+| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_eco.odb` (or `FINAL_FROM=5_route`) |
 | `make views` | hand-off views in `build/kokyu_fst/views/`: LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin order |
 | `make check` | the floorplan and scan check on the placed database |
 | `make scan-sim` | scan shift, scan_en at every phase and four-state reset on the final netlist |
