@@ -30,8 +30,7 @@ set_thread_count $::env(THREADS)
 # (global_route -start_incremental and -end_incremental) and removes their
 # detailed wires; flow/eco_route.tcl then routes the design again along
 # those global routes and puts the fill back. Nets that a repair creates
-# have no extracted parasitics until that route; the session reports them
-# as the timer sees them.
+# or changes carry placement estimates until that route.
 set step $::env(ECO_STEP)
 set steps {
     structure    {5_route.odb             5_eco_structure.odb    slow func}
@@ -75,9 +74,12 @@ source flow/eco_procs.tcl
 source flow/extract.tcl
 set block [ord::get_db_block]
 
-# extracted parasitics of the wires as they stand
-extract_corners $build/5_eco_$step $corners [expr {$corner eq "both"}]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Extracted parasitics of the wires as they stand. The extraction runs
+# before the platform's RC settings, so that cuts keep the technology
+# LEF's resistance.
+set named [expr {$corner eq "both"}]
+set spef $build/5_eco_$step
+extract_corners $spef $corners $named
 puts "before ($step)"
 report_tns -max
 report_tns -min
@@ -85,21 +87,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
-if {$step eq "guard"} {
-    set names [eco_setup_critical_nets $block 0.8]
-    set out [open $build/$output w]
-    puts $out [join $names \n]
-    close $out
-    puts "[llength $names] nets with less than 0.8 ns of functional setup slack"
-    exit
+if {$step ne "guard"} {
+    remove_fillers
+    global_route -start_incremental
+    set cells_before [eco_cell_snapshot $block]
+    set nets_before [eco_net_snapshot $block]
 }
-
-remove_fillers
-global_route -start_incremental
-set cells_before [eco_cell_snapshot $block]
-set nets_before [eco_net_snapshot $block]
-
-set guard $build/5_eco_guard.txt
 if {$step eq "structure"} {
     # Clock leaves far from their driver, then fanout: Liberty limits
     # every pin to a fanout of 8, clock pins too.
@@ -113,6 +106,39 @@ if {$step eq "structure"} {
     # nets, any driver over 1.0 ns and any net over 240 fF get a buffer
     # beside the driver first.
     eco_buffer_slow_nets $block 0.476 1.0 240e-15 sg13g2_buf_8
+    # The changed nets lose their wires, so that the extraction of the
+    # edited design leaves them out rather than keeping their old loads.
+    puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the edits"
+    set spef $build/5_eco_${step}_edited
+    extract_corners $spef $corners $named 0
+}
+
+# Placement estimates under the extracted parasitics: a net that a repair
+# creates or changes, or one without wires, is estimated from placement,
+# where it would otherwise have no parasitics at all. Without the
+# estimates (third pass) the sessions put delay cells and port buffers
+# onto long unrouted nets as if they were free, and after routing a delay
+# cell took 1.3 to 1.5 ns on an input path that then missed setup by
+# 1.80 ns.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_corners $spef $corners $named
+
+if {$step eq "guard"} {
+    set names [eco_setup_critical_nets $block 0.8]
+    set out [open $build/$output w]
+    puts $out [join $names \n]
+    close $out
+    puts "[llength $names] nets with less than 0.8 ns of functional setup slack"
+    exit
+}
+
+set guard $build/5_eco_guard.txt
+if {$step eq "structure"} {
+    puts "after the structural edits"
+    report_tns -max
+    report_worst_slack -max
+    report_worst_slack -min
     # Slew and capacitance keep the margins of the earlier stages.
     repair_design -slew_margin 20 -cap_margin 35
 } elseif {$mode ne "func"} {
@@ -145,7 +171,7 @@ puts "$unrouted nets lose their detailed wires"
 global_route -end_incremental -congestion_report_file $build/5_eco_${step}_congestion.rpt
 check_placement
 
-puts "after ($step), new nets without parasitics"
+puts "after ($step), changed nets on placement estimates"
 report_tns -max
 report_tns -min
 report_worst_slack -max

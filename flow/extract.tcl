@@ -14,11 +14,11 @@
 # sets them to a tenth for the placement estimates.
 #
 # extract_corners writes $prefix.spef and $prefix_<corner>.spef and reads
-# each corner's file into the timer; named is 0 in a session that defines
-# no corners.
+# each corner's file into the timer unless read is 0 (read_corners reads
+# them later); named is 0 in a session that defines no corners.
 set ::corner_cap_unit {slow 1.12 fast 0.88 typ 1.0}
 
-proc extract_corners {prefix corners {named 1}} {
+proc extract_corners {prefix corners {named 1} {read 1}} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $prefix.spef
     foreach corner $corners {
@@ -41,6 +41,15 @@ proc extract_corners {prefix corners {named 1}} {
         if {!$replaced} {
             error "$prefix.spef: no C_UNIT line"
         }
+    }
+    if {$read} {
+        read_corners $prefix $corners $named
+    }
+}
+
+# reads the SPEF files that extract_corners wrote
+proc read_corners {prefix corners {named 1}} {
+    foreach corner $corners {
         if {!$named} {
             read_spef ${prefix}_$corner.spef
         } else {
