@@ -64,6 +64,10 @@ if {$corner eq "both"} {
 }
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+# Liberty's fanout limit, which the resizer does not take from the library:
+# without it the setup repair's buffer removal left ECO buffers driving up
+# to 21 loads.
+set_max_fanout 8 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -157,6 +161,7 @@ if {$step eq "structure"} {
     # Setup keeps 50 ps and hold 30 ps for the nets that are routed anew.
     repair_design -slew_margin 20 -cap_margin 35
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_design -slew_margin 20 -cap_margin 35
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
     foreach inst $held {
         $inst setDoNotTouch 0

@@ -175,6 +175,45 @@ proc eco_split_clock_fanout {block limit buffer_cell} {
     return $split
 }
 
+# Moves the given loads (instance pins and ports) of a net onto new
+# buffers, at most limit loads a buffer, grouped by position; each buffer
+# stands at x y and is fed from the net. Returns the new buffers' number.
+proc eco_buffer_loads {block net loads master prefix x y limit} {
+    set entries {}
+    foreach load $loads {
+        if {[string match "*dbITerm*" $load]} {
+            lassign [[$load getInst] getLocation] lx ly
+            lappend entries [list $lx $ly "[[$load getInst] getName]/[[$load getMTerm] getName]" $load]
+        } else {
+            set box [$load getBBox]
+            lappend entries [list [$box xMin] [$box yMin] [$load getName] $load]
+        }
+    }
+    set entries [lsort -integer -index 0 [lsort -index 2 $entries]]
+    set groups [expr {([llength $entries] + $limit - 1) / $limit}]
+    set size [expr {([llength $entries] + $groups - 1) / $groups}]
+    set count 0
+    for {set first 0} {$first < [llength $entries]} {incr first $size} {
+        set name ${prefix}_$count
+        if {$count == 0} {
+            set name $prefix
+        }
+        set buffer [odb::dbInst_create $block $master $name]
+        set inner [odb::dbNet_create $block ${name}_net]
+        foreach entry [lrange $entries $first [expr {$first + $size - 1}]] {
+            set load [lindex $entry 3]
+            $load disconnect
+            $load connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
+
 # Ports whose net meets logic with no buffer of its own between: an input
 # whose net has any load but a single buffer, an output whose driver is not
 # a buffer that drives the port alone. Each gets a buffer at the port,
@@ -213,25 +252,15 @@ proc eco_port_buffers {block buffer_cell} {
             continue
         }
         set name eco_port_$count
-        set buffer [odb::dbInst_create $block $master $name]
-        set inner [odb::dbNet_create $block ${name}_net]
-        if {$input} {
-            foreach iterm $loads {
-                $iterm disconnect
-                $iterm connect $inner
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $inner
-        } else {
-            $bterm disconnect
-            $bterm connect $inner
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $inner
-        }
         set box [$bterm getBBox]
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $buffer setPlacementStatus PLACED
-        puts "port $port: buffer $name ([llength $loads] loads)"
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$input} {
+            set made [eco_buffer_loads $block $net $loads $master $name $x $y 8]
+        } else {
+            set made [eco_buffer_loads $block $net [list $bterm] $master $name $x $y 8]
+        }
+        puts "port $port: $made buffers $name ([llength $loads] loads)"
         incr count
     }
     return $count
@@ -337,22 +366,9 @@ proc eco_buffer_slow_nets {block macro_slew max_slew max_load buffer_cell} {
         if {$driver eq "NULL" || [llength $loads] == 0} {
             continue
         }
-        set buffer [odb::dbInst_create $block $master eco_drive_$count]
-        set inner [odb::dbNet_create $block eco_drive_${count}_net]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $inner
-        }
-        foreach bterm [$net getBTerms] {
-            $bterm disconnect
-            $bterm connect $inner
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $inner
         lassign [[$driver getInst] getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts "net $name: buffer eco_drive_$count ([llength $loads] loads)"
+        set made [eco_buffer_loads $block $net [concat $loads [$net getBTerms]] $master eco_drive_$count $x $y 8]
+        puts "net $name: $made buffers eco_drive_$count ([llength $loads] loads)"
         incr count
     }
     return $count
