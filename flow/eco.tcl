@@ -23,14 +23,17 @@ set_thread_count $::env(THREADS)
 #   modes have more than 2.9 ns of setup to spare at 20 ns).
 # - func, last, both corners: slew and capacitance, setup, and hold, so
 #   that no hold buffer goes onto a functional path that would miss setup
-#   at the slow corner. The hold buffers of every mode stay as they are.
+#   at the slow corner. The setup and electrical repairs leave the hold
+#   buffers of every mode as they are.
 #
 # Each session removes the fill, edits, legalizes the new and resized cells
-# with every other cell locked, reroutes the changed nets globally
-# (global_route -start_incremental and -end_incremental) and removes their
-# detailed wires; flow/eco_route.tcl then routes the design again along
-# those global routes and puts the fill back. Nets that a repair creates
-# or changes carry placement estimates until that route.
+# with every other cell locked and removes the detailed wires of the nets
+# that changed, so that the next session's extraction leaves them out;
+# flow/eco_route.tcl then routes the whole design again and puts the fill
+# back. Nets that a repair creates or changes carry placement estimates
+# until that route. The sessions keep no incremental global route: with
+# one open, the setup repair on placement estimates stopped with
+# GRT-0703 (no routing segment at a pin).
 set step $::env(ECO_STEP)
 set steps {
     structure    {5_route.odb             5_eco_structure.odb    slow func}
@@ -69,10 +72,6 @@ read_sdc constraints/$mode.sdc
 # to 21 loads.
 set_max_fanout 8 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 source flow/eco_procs.tcl
 source flow/extract.tcl
@@ -93,7 +92,6 @@ report_check_types -max_slew -max_capacitance -max_fanout
 
 if {$step ne "guard"} {
     remove_fillers
-    global_route -start_incremental
     set cells_before [eco_cell_snapshot $block]
     set nets_before [eco_net_snapshot $block]
 }
@@ -162,10 +160,12 @@ if {$step eq "structure"} {
     repair_design -slew_margin 20 -cap_margin 35
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_design -slew_margin 20 -cap_margin 35
-    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+    # Hold repair may add a cell ahead of a held one: with them held it
+    # stopped on a port whose only load was a hold buffer (RSZ-3009).
     foreach inst $held {
         $inst setDoNotTouch 0
     }
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 }
 
 set changed [eco_changed_cells $block $cells_before]
@@ -173,7 +173,6 @@ puts "[llength $changed] new or resized cells"
 eco_legalize $block $changed
 set unrouted [eco_unroute_changed $block $cells_before $nets_before]
 puts "$unrouted nets lose their detailed wires"
-global_route -end_incremental -congestion_report_file $build/5_eco_${step}_congestion.rpt
 check_placement
 
 puts "after ($step), changed nets on placement estimates"

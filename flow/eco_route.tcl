@@ -1,36 +1,41 @@
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# Detailed route of the ECO: the nets that the ECO sessions changed have
-# global routes and no detailed wires; every other net keeps its wires.
+# Route of the ECO, as the route stages do it: global route with the same
+# layers and adjustments, antenna diodes, fill, detailed route and antenna
+# rounds. The detailed router cannot read back some of its own wires
+# (off-grid jogs at memory and port pins: DRT-1010, unsupported
+# non-orthogonal wire, on 99 nets of the third pass that the ECO had not
+# touched), so every signal wire goes and the whole design is routed again.
 read_db $build/5_eco_func.odb
+define_corners slow fast
+read_liberty -corner slow $::env(CELL_LIB)
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(CELL_LIB_FAST)
+foreach lib $::env(MACRO_LIBS_FAST) {
+    read_liberty -corner fast $lib
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# The detailed router cannot read back some of its own wires (off-grid
-# jogs at memory and port pins: DRT-1010, unsupported non-orthogonal wire,
-# on 99 nets of the third pass that the ECO had not touched), so every
-# signal wire goes and the whole design is routed again along its global
-# routes, which the ECO sessions kept for the nets they did not change.
 set block [ord::get_db_block]
-set unguided 0
 set removed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unguided
-    }
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr removed
     }
 }
-puts "$removed wires removed, $unguided nets without a global route"
-if {$unguided > 0} {
-    error "$unguided nets have no global route"
-}
+puts "$removed wires removed"
+
+global_route -congestion_iterations 100 -congestion_report_file $build/5_eco_congestion.rpt -verbose
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas
 
 filler_placement $fill_cells
 global_connect
@@ -50,15 +55,6 @@ check_placement
 write_db $build/5_eco.odb
 
 # extracted timing of functional mode at both corners
-define_corners slow fast
-read_liberty -corner slow $::env(CELL_LIB)
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $::env(CELL_LIB_FAST)
-foreach lib $::env(MACRO_LIBS_FAST) {
-    read_liberty -corner fast $lib
-}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/extract.tcl

@@ -194,6 +194,56 @@ of the default chain (``FINAL_FROM=5_route``). Not tried: keeping the
 wires of nets that the repair did not touch and removing those that the
 router rejects (``DRT-1010``), net by net.
 
+ECO in sessions (commits 2769b48 to b08c9fe)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was rewritten as one OpenROAD session a mode and corner
+(``flow/eco.tcl``) and a detailed route of its own
+(``flow/eco_route.tcl``), and was tried on the third pass's routed
+database, scripts run directly, eight threads for the sessions and ten for
+the route:
+
+* Each session starts an incremental global route, edits, legalizes only
+  the cells that it added or resized (every other cell locked), and ends
+  the incremental route, which keeps the global routes of untouched nets
+  and gives the changed ones new guides (``GRT-0304``, a route not
+  restored from its guides, was printed for three nets). The resizer's
+  own legalization during hold repair still moved 188 cells in the first
+  trial; their nets lose their wires like the changed ones.
+* Keeping the wires of untouched nets failed: the detailed router stopped
+  with ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on 99 nets,
+  memory and port pins among them, whose off-grid jogs it had written
+  itself. The route session therefore removes every signal wire and
+  routes the design again along the kept and new global routes: 44 and
+  46 minutes on ten threads, three antenna rounds (92, 7 and 5 nets),
+  no router violation.
+* First trial (hold repairs of the scan modes first, nothing held): the
+  capture and shift sessions put 341 delay cells into paths that
+  functional mode needs, and the functional session read setup -1.07 ns
+  (TNS -114 ns) before its repair. With a guard list of 13,610 nets under
+  0.8 ns of functional slack the routed result read setup -1.80 ns (TNS
+  -19.2 ns) and hold -0.10 ns: the sessions saw nets that they had
+  created with no parasitics at all, so delay cells on long unrouted nets
+  looked free, and after routing three of them took 1.30 to 1.53 ns on an
+  input path (meas_data[8] to meas_in.head_zm[8]). A port buffer on
+  ``hresetn``, which a port drives and the guard had left out, and a hold
+  buffer behind it made the reset input miss its bound by 0.61 ns.
+* Second trial (structural session first): setup -0.52 ns (TNS -10.6 ns)
+  and hold -0.07 ns after routing (own extraction, functional mode, both
+  corners), against -0.84 ns and -0.10 ns before the ECO; the worst paths
+  now end at the cost array's clock gate enables. Nineteen drivers were
+  left over the fanout limit, up to 21, most of them the ECO's own port
+  and drive buffers after the setup repair's buffer removal.
+* From commit 1add53b every session estimates all nets from placement
+  and reads the extracted SPEF over the estimates, so that a changed or
+  new net carries an estimate; the structural session unroutes what it
+  changed and extracts again before that. On the third pass's design the
+  structural edits then read setup -0.36 ns (TNS -4.3 ns), against
+  -0.99 ns before them. From commit b08c9fe the new buffers take at most
+  eight loads each, the sessions set the fanout limit for the resizer,
+  and repair_design runs again after the setup repair. The fourth pass
+  (runs/signoff.rst) is the first routed result of that form.
+
 Own extraction
 ~~~~~~~~~~~~~~
 

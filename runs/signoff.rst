@@ -1,6 +1,52 @@
 Sign-off
 ========
 
+Clean-checkout run of commit f059de7
+------------------------------------
+
+``make signoff THREADS=4 ROUTE_THREADS=6 SIGNOFF_THREADS=6`` ran from a
+fresh clone of commit f059de7 (the third pass's flow with the name order
+of commit 968c570, ``FINAL_FROM=5_route``) with an empty build folder,
+end to end: synthesis and the floorplan within two minutes of the start,
+placement after 5 minutes, the tree and its repairs after 14, global route
+after 16, the detailed route with its antenna rounds and the GDS after 52,
+the sign-off command after 112 (3,621 s, most of it DRC), the scan
+simulations (602 s) and the layout checks (658 s) after 133 minutes. The
+run printed ``2 passed, 1 failed``: ``signoff-command`` and ``scan-sim``
+passed, ``layout-checks`` failed on the shift skew.
+
+The sign-off ended ``SIGNOFF OPEN kokyu_fst (not signed off): 25 passed;
+open: slack, clocks, electrical``. The placement differs from the third
+pass's (the controller's cells in name order), and so do the figures:
+
+=========================== ==============================================================
+Item                        Figure
+=========================== ==============================================================
+setup, func, slow           -1.13 ns, 131 of 15,396 endpoints, TNS -26.97 ns;
+                            ptr_3.dout[1] to backtrack.bin[2]
+hold, func                  -0.069 ns slow, -0.076 ns fast (meas_data[29] to meas_in.tail_r[13])
+hold, shift                 -0.038 ns slow, -0.070 ns fast (hresetn to ahb_slave.hresp)
+hold, capture               -0.70 ns slow (238 endpoints), -0.28 ns fast (287 endpoints);
+                            output hold -0.12 ns at scan_out[0]
+clocks                      clock slew 280 ps typical on 53 of 7,132 clock pins; one
+                            capture port register 0.94 ns from the mean (4 of 273 over)
+electrical                  21 pins over the slew limit at the slow corner (row clock gate
+                            enables, up to 3.07 ns against 2.51 ns), memory data inputs
+                            up to 0.645 ns typical against 0.476 ns, one history clock
+                            root at fanout 16
+drc, lvs, antenna, routing  pass; 4.69 m of wire, 530,717 vias
+power, ir                   pass; 94.85 mW, static drop 4.84 mV
+own checks                  scan shift, scan_en and reset simulations pass; shift skew
+                            0.600, 0.389, 0.755 and 0.565 ns slow (group 2 over the
+                            0.6 ns limit), 0.16 to 0.25 ns fast; hold buffers 1.71%;
+                            IR func 6.62/8.23 mV, shift 9.70/13.40 mV
+=========================== ==============================================================
+
+The run shows that ``make signoff`` rebuilds the block from committed
+files alone. Its timing is worse than the third pass's, on another
+placement of the same netlist and flow, which is why the ECO stage
+(runs/routing.rst) went into the chain after it.
+
 Third pass
 ----------
 
