@@ -5,6 +5,38 @@ read_db $build/$::env(FINAL_FROM).odb
 global_connect
 check_placement
 
+# Every port's net carries the port's name. The ECO's output port buffers
+# leave the port on the buffer's new net and the old net, named like the
+# port, on the driver; the netlist writer then joins the two names, and
+# on the fourth pass the sign-off found 37 outputs driven twice and looped
+# through their buffers. Renaming changes no connection or wire.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+        continue
+    }
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+        set inner "${name}_int"
+        if {[$block findNet $inner] ne "NULL" || ![$other rename $inner]} {
+            error "cannot rename net $name to $inner"
+        }
+    }
+    if {![$net rename $name]} {
+        error "cannot rename net [$net getName] to $name"
+    }
+    incr renamed
+}
+puts "$renamed port nets renamed after their ports"
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getName] ne [$bterm getName]} {
+        error "port [$bterm getName] still on net [[$bterm getNet] getName]"
+    }
+}
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
