@@ -143,10 +143,16 @@ lists the nets with less than 0.8 ns of setup slack at the slow corner,
 which the hold repairs of capture and shift, at the slow and then the fast
 corner alone, leave alone. The last session repairs functional setup and
 hold with both corners loaded and every hold buffer held. Each session
-legalizes only the cells that it adds or resizes and reroutes the changed
-nets globally; the detailed router then routes the whole design again along
-those global routes, since it cannot read back some of its own wires
-(runs/routing.rst). The final stage takes the ECO's database.
+legalizes only the cells that it adds or resizes and removes the wires of
+the nets it changed; every net that a session creates or changes carries
+a placement estimate under the extracted parasitics. The route session
+then routes the whole design again (global route, antenna diodes, fill,
+detailed route), since the detailed router cannot read back some of its
+own wires (runs/routing.rst). The final stage takes the ECO's database and
+gives every port's net the port's name. On the fourth pass the ECO's clock
+leaf buffers widened the shift skew at the slow corner (0.632 to 0.987 ns
+against 0.600 to 0.755 ns before it on the same placement): the scan-mode
+balance ran before them.
 
 Timing exceptions
 -----------------

@@ -241,8 +241,18 @@ the route:
   structural edits then read setup -0.36 ns (TNS -4.3 ns), against
   -0.99 ns before them. From commit b08c9fe the new buffers take at most
   eight loads each, the sessions set the fanout limit for the resizer,
-  and repair_design runs again after the setup repair. The fourth pass
-  (runs/signoff.rst) is the first routed result of that form.
+  and repair_design runs again after the setup repair.
+* With an incremental global route open, the functional session's setup
+  repair on placement estimates stopped with ``GRT-0703`` (no routing
+  segment at a pin), and a clean-checkout run of commit 2769b48 stopped in
+  its hold repair with ``RSZ-3009`` (a port whose only load was a held
+  hold buffer). From commit dd44efe the sessions keep no global route and
+  the hold buffers are held for the setup and electrical repairs only; the
+  route session removes every signal wire and runs global route (no
+  overflow), antenna repair, fill, detailed route (about 20 minutes on
+  eight threads) and antenna rounds (9 nets, then none). The fourth pass
+  (runs/signoff.rst) is the first routed result of that form: setup
+  -0.69 ns (TNS -8.4 ns) and hold -0.04 ns in the own extraction.
 
 Own extraction
 ~~~~~~~~~~~~~~

@@ -22,13 +22,18 @@ routed, sign-off          42635f9  final      -7.15     -1,573    -2.10  0      
 bands by area             1a469e2  global     -2.31     -27.8     -0.33  0        n/a   older netlist, hold slow; 75 nets cross the middle row
 second pass               fdcb31d  global     -0.81     -83.9     -0.65  0        n/a   hold slow; 6.27% hold buffers (both corners)
 second pass               fdcb31d  final      +0.18     0         -0.92  0        0     1,180,857; own extraction without SPEF, not a timing figure (routing.rst)
-third pass, tree         5125234  tree       +0.05     0         +0.03  n/a      n/a   1,122,225; hold buffers 1.58%; placement estimates
-third pass               5125234  global     -0.56     -18.0     -0.24  0        n/a   hold slow
-third pass, sign-off     5125234  final      -0.84     -10.3     -0.36  0        0     func setup; hold worst of all modes (capture, slow)
+third pass, tree          5125234  tree       +0.05     0         +0.03  n/a      n/a   1,122,225; hold buffers 1.58%; placement estimates
+third pass                5125234  global     -0.56     -18.0     -0.24  0        n/a   hold slow
+third pass, sign-off      5125234  final      -0.84     -10.3     -0.36  0        0     func setup; hold worst of all modes (capture, slow)
+clean checkout            f059de7  final      -1.13     -26.97    -0.70  0        0     make signoff from a clone; 1,129,141; hold: capture, slow
+ECO trial, no estimates   n/a      final      -1.80     -19.2     -0.10  0        0     scripts before 2769b48 (no structural session); own extraction
+ECO trial, structure      2769b48  final      -0.52     -10.6     -0.07  0        0     third pass's route; own extraction, func only
+fourth pass, sign-off     2ee3358  final      -0.56     -3.67     -0.27  0        0     1,157,654; ECO in the chain; hold: capture, slow
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
 placements), clock-tree.rst (the tree, its balance for the scan modes and
 the repairs), routing.rst (global and detailed routing), signoff.rst (the
-first full sign-off, the second and the third pass; figures in signoff.csv,
-written by ``signoff run --record`` on the third pass).
+first full sign-off, the second, third and fourth pass and the
+clean-checkout run; figures in signoff.csv, written by ``signoff run
+--record`` on the fourth pass).

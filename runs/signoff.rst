@@ -1,6 +1,95 @@
 Sign-off
 ========
 
+Fourth pass
+-----------
+
+The fourth layout is the clean-checkout run of commit 2769b48 up to the
+detailed route (a fresh clone, ``make signoff THREADS=4 ROUTE_THREADS=8
+SIGNOFF_THREADS=8``: placement, tree, global and detailed route on eight
+threads; that run then stopped in the ECO's functional session with
+``RSZ-3009``). Its build folder was copied into the main checkout, whose
+content stamps matched up to the detailed route, and ``make signoff
+THREADS=4 ROUTE_THREADS=8 SIGNOFF_THREADS=10`` ran from the ECO stage on,
+at commit dd44efe for the ECO and route and commit 2ee3358 for the final
+stage (port nets renamed after their ports) and the sign-off. A first
+sign-off of the same database, before that renaming, failed structure and
+equiv (37 outputs driven twice through an ``assign``) and was stopped.
+
+ECO stage (runs/routing.rst), own extraction, functional mode:
+
+================= =============================== ===============================
+Session           Before                          After (changed nets estimated)
+================= =============================== ===============================
+structure         setup -1.27 ns, hold -0.03 ns   setup -0.36 ns (TNS -8.4 ns)
+guard             11,065 nets under 0.8 ns
+capture, slow     hold -0.92 ns                   +0.03 ns, 62 delay cells
+capture, fast     hold -0.27 ns                   -0.03 ns, 16 delay cells
+shift, slow       hold -0.46 ns                   -0.19 ns (guarded nets), 5 cells
+shift, fast       hold -0.16 ns                   -0.12 ns, 6 cells
+func, both        setup -0.36 ns, hold -0.45 ns   setup -0.05 ns, hold +0.03 ns,
+                                                  52 cells resized, 75 delay cells
+route (fresh)     79,333 wires removed            no overflow, 0 router violations,
+                                                  antenna rounds 9 to 0 nets;
+                                                  setup -0.69 ns (TNS -8.4 ns),
+                                                  hold -0.04 ns
+================= =============================== ===============================
+
+``signoff run signoff/kokyu_fst.toml --record`` (signoff 1.6d) ended
+``SIGNOFF OPEN kokyu_fst (not signed off): 26 passed; open: slack,
+clocks, electrical`` (3,667 s on ten threads, DRC 3,658 s of it). The
+scan simulations ran on its final netlist by ``make scan-sim``, and the
+shift skew and hold-buffer checks by their own targets, while the DRC
+ran; ``make signoff`` then ran all three steps again after the command.
+
+=========================== ==============================================================
+Item                        Figure
+=========================== ==============================================================
+setup, func, slow           -0.56 ns, 12 of 15,396 endpoints, TNS -3.67 ns;
+                            backtrack.select_bin[13] to backtrack.bin[1]
+                            (clean checkout of f059de7: -1.13 ns, 131 endpoints)
+hold, func                  -0.044 ns slow, -0.065 ns fast (7 endpoints);
+                            meas_data[27] to meas_in.tail_r[11]
+hold, shift                 pass slow; -0.025 ns typical, -0.034 ns fast, one endpoint:
+                            hresetn into the reset synchronizer
+hold, capture               -0.27 ns slow (53 endpoints), -0.12 ns fast (66 endpoints);
+                            capture output hold passes
+clocks                      clock slew 348 ps typical on 31 of 7,132 clock pins (53
+                            before the ECO's leaf buffers); 4 of 273 capture port
+                            registers over the skew limit, up to 0.95 ns (the chain-end
+                            registers that drive scan_out)
+electrical                  one memory data input at 0.5997 ns against 0.5952 ns at the
+                            slow corner; no capacitance or fanout miss (release run of
+                            f059de7: 21 slew pins, a clock root at fanout 16)
+structure, equiv, rtl       pass
+bench, gatesim, coverage,   pass
+mutants
+routing, antenna            pass; 4.71 m of signal wire, 537,950 vias, no router violation
+drc, lvs                    pass; memories as the kit's black boxes, density not checked
+power, ir                   pass; 95.74 mW in the workload, static drop 4.87 mV
+own checks                  scan shift, scan_en and reset simulations pass; shift skew
+                            0.632, 0.861, 0.987 and 0.667 ns slow (every group over
+                            0.6 ns), 0.26 to 0.37 ns fast; hold buffers 1,647 cells,
+                            2.32% of the cell area; IR func 6.64/8.32 mV at 1.25 x
+                            95.74 mW, shift 9.66/13.43 mV at 1.25 x 90.97 mW
+=========================== ==============================================================
+
+Left open, with their causes as far as they were read:
+
+* Setup: the backtrack bin paths still run from a group 3 register
+  (select_bin[13], clock at 4.92 ns) into group 0 registers (clock at
+  4.30 ns), 0.62 ns apart, and the launching register drives 148 fF
+  (0.98 ns), under the 1.0 ns and 240 fF at which the ECO adds a buffer;
+  the ECO's
+  setup repair reached -0.05 ns on estimates for the changed nets and the
+  fresh route gave 0.5 ns back. A second ECO round, or a balance of the
+  groups on routed parasitics, is the next step.
+* Capture hold: the scan-mode sessions leave the 11,065 functional
+  setup-critical nets alone, and the functional session's setup repair and
+  the fresh route move some paths again.
+* Clock slew: the leaf buffers went only where a driver stood more than
+  300 um from its sinks; 31 pins remain over 150 ps at the typical corner.
+
 Clean-checkout run of commit f059de7
 ------------------------------------
 

@@ -14,14 +14,16 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Status: not signed off.** The third routed layout has been judged by
-the whole sign-off (runs/signoff.rst, third pass). The function, the logic
-checks, routing, antennas, DRC, LVS, power and static drop pass. Setup
-misses by 0.84 ns at the slow corner (39 endpoints), hold by up to
-0.36 ns (capture mode, slow corner), and clock slew, three capture-mode
-port registers' skew, slew at the state memories' data inputs, two clock
-buffers' fanout, 80 ports without a buffer of their own and the shift skew
-of one group at the slow corner (by 9 ps) are over their limits. Every
+**Status: not signed off.** The fourth routed layout, with the ECO stage
+in the chain, has been judged by the whole sign-off (runs/signoff.rst,
+fourth pass). The function, the logic checks, routing, antennas, LVS,
+power and static drop pass, and so do capacitance, fanout and all but one
+slew limit. Setup misses by 0.56 ns at the slow corner (12 endpoints,
+against 131 before the ECO on the same placement), hold by up to 0.27 ns
+(capture mode, slow corner; 0.065 ns in functional mode), and clock slew
+(31 clock pins at the typical corner), four capture-mode port registers'
+skew, one memory data input's slew (by 4.5 ps) and the shift skew of all
+four groups at the slow corner (up to 0.99 ns) are over their limits. Every
 miss stands in signoff/pending with its figure.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
@@ -31,32 +33,32 @@ or a failing test, written in its commit message.
 ## Targets
 
 Figures name the run and the commit of the flow that produced them. The
-routed figures come from the sign-off run of the third pass, built from
-the netlist of commit 1055727 by the flow of commit 5125234 with the
-final stage taken from the routed design (runs/signoff.rst,
-runs/routing.rst, runs/clock-tree.rst).
+routed figures come from the sign-off run of the fourth pass: the netlist
+of commit 1055727, placed and routed by a clean-checkout run of commit
+2769b48, the ECO stage of commit dd44efe and the final stage of commit
+2ee3358 (runs/signoff.rst, runs/routing.rst).
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | func -0.84 ns (39 endpoints, TNS -10.3 ns); shift and capture +2.97 ns | sign-off, 5125234 | missed |
-| Hold, all modes, slow and fast | met | func -0.10 ns slow, -0.09 ns fast; shift -0.11 ns slow, -0.09 ns fast; capture -0.36 ns slow, -0.16 ns fast | sign-off, 5125234 | missed |
-| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in func and shift, 3 of 273 over in capture (up to 0.82 ns against 0.6 ns); capture output hold -0.13 ns at scan_out[0] | sign-off, 5125234 | missed in capture |
-| Skew within each shift group | 0.6 ns | 0.609, 0.486, 0.518, 0.575 ns slow; 0.20 to 0.24 ns fast | own clock-skew check, 5125234 | missed in one group at the slow corner |
-| Hold buffers | 10% of cell area | 1.58% | own hold-buffers check, 5125234 | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 6.89 mV VDD, 8.28 mV VSS (own check); sign-off ir passes at the simulated 91.8 mW | own ir-drop check and sign-off ir, 5125234 | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 9.15 mV VDD, 13.35 mV VSS at 1.25 x 88.2 mW | own ir-drop check, 5125234 | met |
+| Setup, all modes, slow corner | met | func -0.56 ns (12 endpoints, TNS -3.67 ns); shift and capture pass | sign-off, fourth pass | missed |
+| Hold, all modes, slow and fast | met | func -0.044 ns slow, -0.065 ns fast; shift passes slow, -0.034 ns fast (one endpoint); capture -0.27 ns slow, -0.12 ns fast | sign-off, fourth pass | missed |
+| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in func and shift, 4 of 273 over in capture (up to 0.95 ns against 0.6 ns); capture output hold passes | sign-off, fourth pass | missed in capture |
+| Skew within each shift group | 0.6 ns | 0.632, 0.861, 0.987, 0.667 ns slow; 0.26 to 0.37 ns fast | own clock-skew check, fourth pass | missed in every group at the slow corner |
+| Hold buffers | 10% of cell area | 2.32% | own hold-buffers check, fourth pass | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 6.64 mV VDD, 8.32 mV VSS (own check); sign-off ir passes at the simulated 95.74 mW | own ir-drop check and sign-off ir, fourth pass | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 9.66 mV VDD, 13.43 mV VSS at 1.25 x 90.97 mW | own ir-drop check, fourth pass | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 0dd3825 | met |
 | Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (frame 8,683 at L = 6) | bench workload, 0dd3825 | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 59,177 synthesized | sign-off size, 5125234 | within the ceiling, far from the plan |
-| Starting utilization | 52% | 52.09% (55.5% placed, 57.7% routed) | placement and sign-off, 5125234 | met |
+| Cells | about 30,000 (locked ceiling 60,000) | 59,177 synthesized, 81,652 placed with fill and buffers | sign-off size, fourth pass | within the ceiling, far from the plan |
+| Starting utilization | 52% | 52.09% (55.5% placed, 58.6% routed) | placement and sign-off, fourth pass | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, 5125234 | met |
-| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist | make scan-sim, 5125234 | met |
-| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, 5125234 | met |
-| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, 5125234 | met, in CI since the RTL freeze |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, 5125234 | met |
-| LVS | clean | pass | sign-off lvs, 5125234 | met |
-| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, 5125234 | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist | make scan-sim, fourth pass | met |
+| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, fourth pass | met |
+| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, fourth pass | met, in CI since the RTL freeze |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, fourth pass | met |
+| LVS | clean | pass | sign-off lvs, fourth pass | met |
+| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, fourth pass | met |
 
 ## Using the repository
 
@@ -92,15 +94,22 @@ and scan check. CI calls it from `.ci/run`.
 | `make bench` | the testbench under Verilator, outside signoff |
 
 Each stage is redone when the content of its inputs changes. `make signoff`
-runs outside CI. It has not yet run end to end from a clean checkout. One
-attempt, at commit 5125234, stalled in global placement (overflow 0.33
-past 17,000 iterations): the floorplan had placed two test controller
-cells in another order, since it sorted database handles, whose order
-follows memory addresses. Commit 968c570 sorts them by name; a clean CI
-run of that commit then placed the block in 6 minutes. The recorded third
-pass ran its stages in a build folder of its own, the detailed route
-run outside make on 14 threads and the final stage with `FINAL_FROM=5_route`
-(runs/signoff.rst).
+runs outside CI. It has run end to end from a fresh clone of commit
+f059de7 with an empty build folder (`make signoff THREADS=4 ROUTE_THREADS=6
+SIGNOFF_THREADS=6`, 133 minutes, GDS after 52): the sign-off command and
+the scan simulations passed their steps, the layout checks failed on the
+shift skew of one group, and the sign-off itself ended open
+(runs/signoff.rst, clean-checkout run). That commit's final stage took the
+routed design; the ECO stage has been in the chain since commit 2769b48.
+A clean-checkout run of commit 2769b48 stopped in the ECO's functional
+session (`RSZ-3009`, fixed in commit dd44efe). The fourth pass took that
+run's routed design (stages up to the detailed route, whose inputs the
+later commits leave unchanged) and ran `make signoff` from the ECO on in
+the main checkout: the ECO at commit dd44efe, the final stage and the
+sign-off at commit 2ee3358, which renames port nets in the final stage
+(runs/signoff.rst, fourth pass). A make that touches the stages must be
+given the thread count that built them (`ROUTE_THREADS=8` here), which
+the content stamps include.
 
 ## Layout of the repository
 
@@ -123,18 +132,21 @@ run outside make on 14 threads and the final stage with `FINAL_FROM=5_route`
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Setup at the slow corner (-0.84 ns): paths from group 3 pointer output
-  registers into group 0 backtrack registers, whose routed clock branches
-  lie 0.9 ns apart. The functional balance matches the groups' means on
-  placement estimates only; a balance against routed parasitics is next.
-- Hold in capture mode (-0.36 ns slow) and three capture port registers
-  beyond their skew limit: the scan modes' hold repair sees the fast
-  corner only, and the functional setup repair after it gives some back.
-- Slew at the state memories' data inputs (driven by small gates over
-  long wires), clock slew at leaves of the gated lane trees, two clock
-  roots with fanout 16, and 80 ports (128 in the second pass) whose net
-  meets logic with no buffer between: the flow inserts no port buffers.
-- Shift skew of 0.609 ns in group 0 at the slow corner.
-- The ECO stage (`make eco`) stops in global routing on the routed
-  design (runs/routing.rst) and is not in the default chain.
-- `make signoff` has not run end to end from a clean checkout.
+- Setup at the slow corner (-0.56 ns, 12 endpoints): backtrack bin paths
+  from a group 3 register into group 0 registers clocked 0.62 ns earlier,
+  with a launching register that drives 148 fF. The ECO's setup repair
+  reached -0.05 ns on placement estimates for the nets it changed, and the
+  fresh route that follows gave about 0.5 ns back. A second ECO round, or
+  a balance of the groups on routed parasitics, is next.
+- Hold in capture mode (-0.27 ns slow, 53 endpoints) and functional mode
+  (-0.065 ns fast): the ECO's scan-mode sessions leave 11,065 functional
+  setup-critical nets alone; four capture port registers (the chain ends
+  that drive scan_out) lie up to 0.95 ns from the mean.
+- Shift skew at the slow corner: 0.632 to 0.987 ns in all four groups
+  (0.600 to 0.755 ns before the ECO on the same placement). The latest
+  registers are in the cost array's lanes, where the ECO put buffers at
+  far clock leaves; the tree balance does not see those buffers.
+- Clock slew at the typical corner on 31 clock pins (348 ps), and one
+  memory data input's slew over its limit by 4.5 ps.
+- Hand-off views were not regenerated for the fourth pass
+  (doc/integration.rst figures are the second pass's).
