@@ -30,6 +30,25 @@ for {set group 0} {$group < 4} {incr group} {
 }
 set ahb_flops [dict get $sources [$ahb_mux getName]]
 
+# spread leaves
+# Leaves that span more than 400 um or stand more than 200 um from their
+# driver are split into clusters of at most 100 um before anything is
+# measured, so that the balance below sees them as they will be routed.
+# The tree's own leaves span up to 300 um (its clusters are meant to be
+# 50 um across): splitting every leaf over 120 um took 1,104 buffers on
+# 431 leaves of the fourth pass's tree.
+split_spread_leaves 400 200 100 8 sg13g2_buf_4
+detailed_placement
+estimate_parasitics -placement
+
+# far branches
+# A tree buffer fed from more than 300 um away is fed from a nearer net of
+# the same clock, within 200 um, that arrives no later and at most 0.2 ns
+# earlier.
+reparent_far_branches 300 200 8 0.2
+detailed_placement
+estimate_parasitics -placement
+
 # memories
 # The tree builder pads each memory's clock to its group's latency or
 # beyond, which costs the read path setup and the memory's inputs hold

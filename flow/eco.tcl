@@ -10,6 +10,10 @@ set_thread_count $::env(THREADS)
 #   buffer on nets that repair_design leaves too slow or too loaded, then
 #   repair_design. These edits come ahead of the hold repairs, which then
 #   see them.
+# - skew, shift mode at the slow corner: the AHB slave's test clock
+#   make-up and buffers ahead of early clock leaves, so that each shift
+#   group's registers arrive within 0.42 ns of the group's latest on the
+#   routed design (flow/eco_procs.tcl, eco_trim_early_leaves).
 # - guard: functional mode at the slow corner lists the nets whose driver
 #   has less than 0.8 ns of setup slack, a little more than a delay cell
 #   takes at that corner. The scan-mode sessions cannot see functional
@@ -34,16 +38,23 @@ set_thread_count $::env(THREADS)
 # until that route. The sessions keep no incremental global route: with
 # one open, the setup repair on placement estimates stopped with
 # GRT-0703 (no routing segment at a pin).
+#
+# A second round (ECO_ROUND=2) runs the same sessions on the first round's
+# routed design, 5_eco.odb, into 5_eco2_*.odb: its parasitics are then
+# extracted for every net that the first round changed.
 set step $::env(ECO_STEP)
-set steps {
-    structure    {5_route.odb             5_eco_structure.odb    slow func}
-    guard        {5_eco_structure.odb     5_eco_guard.txt        slow func}
-    capture_slow {5_eco_structure.odb     5_eco_capture_slow.odb slow capture}
-    capture_fast {5_eco_capture_slow.odb  5_eco_capture_fast.odb fast capture}
-    shift_slow   {5_eco_capture_fast.odb  5_eco_shift_slow.odb   slow shift}
-    shift_fast   {5_eco_shift_slow.odb    5_eco_shift_fast.odb   fast shift}
-    func         {5_eco_shift_fast.odb    5_eco_func.odb         both func}
-}
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set prefix [expr {$round == 1 ? "5_eco" : "5_eco$round"}]
+set start [expr {$round == 1 ? "5_route" : ($round == 2 ? "5_eco" : "5_eco[expr {$round - 1}]")}]
+set steps [dict create \
+    structure    [list $start.odb                ${prefix}_structure.odb    slow func] \
+    skew         [list ${prefix}_structure.odb     ${prefix}_skew.odb         slow shift] \
+    guard        [list ${prefix}_skew.odb          ${prefix}_guard.txt        slow func] \
+    capture_slow [list ${prefix}_skew.odb          ${prefix}_capture_slow.odb slow capture] \
+    capture_fast [list ${prefix}_capture_slow.odb  ${prefix}_capture_fast.odb fast capture] \
+    shift_slow   [list ${prefix}_capture_fast.odb  ${prefix}_shift_slow.odb   slow shift] \
+    shift_fast   [list ${prefix}_shift_slow.odb    ${prefix}_shift_fast.odb   fast shift] \
+    func         [list ${prefix}_shift_fast.odb    ${prefix}_func.odb         both func]]
 lassign [dict get $steps $step] input output corner mode
 read_db $build/$input
 if {$corner eq "both"} {
@@ -75,13 +86,19 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 
 source flow/eco_procs.tcl
 source flow/extract.tcl
+# Shift skew (step skew): the spread that the trim leaves below each
+# group's latest register, 0.18 ns inside the limit of 0.6 ns for the
+# route of the changed nets and the later sessions, and the delay of one
+# sg13g2_buf_2 in the tree at the slow corner.
+set skew_window 0.42
+set skew_step 0.115
 set block [ord::get_db_block]
 
 # Extracted parasitics of the wires as they stand. The extraction runs
 # before the platform's RC settings, so that cuts keep the technology
 # LEF's resistance.
 set named [expr {$corner eq "both"}]
-set spef $build/5_eco_$step
+set spef $build/${prefix}_$step
 extract_corners $spef $corners $named
 puts "before ($step)"
 report_tns -max
@@ -111,7 +128,20 @@ if {$step eq "structure"} {
     # The changed nets lose their wires, so that the extraction of the
     # edited design leaves them out rather than keeping their old loads.
     puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the edits"
-    set spef $build/5_eco_${step}_edited
+    set spef $build/${prefix}_${step}_edited
+    extract_corners $spef $corners $named 0
+}
+if {$step eq "skew"} {
+    # The AHB slave's make-up first, then the leaves against the group
+    # latest that it leaves.
+    source flow/clock_procs.tcl
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set delay_prefix "eco${round}_skew_delay"
+    set delay_index 0
+    eco_group_flops
+    eco_ahb_make_up $skew_step
+    puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the make-up"
+    set spef $build/${prefix}_${step}_edited
     extract_corners $spef $corners $named 0
 }
 
@@ -135,7 +165,7 @@ if {$step eq "guard"} {
     exit
 }
 
-set guard $build/5_eco_guard.txt
+set guard $build/${prefix}_guard.txt
 if {$step eq "structure"} {
     puts "after the structural edits"
     report_tns -max
@@ -143,6 +173,9 @@ if {$step eq "structure"} {
     report_worst_slack -min
     # Slew and capacitance keep the margins of the earlier stages.
     repair_design -slew_margin 20 -cap_margin 35
+} elseif {$step eq "skew"} {
+    eco_group_flops
+    puts "[eco_trim_early_leaves $skew_window $skew_step] buffers ahead of early leaves"
 } elseif {$mode ne "func"} {
     puts "[eco_guard_nets $block $guard 1] nets held for functional setup"
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
@@ -175,6 +208,18 @@ set unrouted [eco_unroute_changed $block $cells_before $nets_before]
 puts "$unrouted nets lose their detailed wires"
 check_placement
 
+if {$step eq "skew"} {
+    # the trimmed leaves' nets are unrouted now: extracted again, estimated
+    set spef $build/${prefix}_${step}_after
+    extract_corners $spef $corners $named 0
+    estimate_parasitics -placement
+    read_corners $spef $corners $named
+    eco_group_flops
+    foreach group {0 1 2 3} {
+        lassign [spread $group_flops($group)] earliest mean latest
+        puts [format "after: shift_clk%d, arrival %.3f to %.3f ns (%.3f ns)" $group $earliest $latest [expr {$latest - $earliest}]]
+    }
+}
 puts "after ($step), changed nets on placement estimates"
 report_tns -max
 report_tns -min

@@ -441,3 +441,113 @@ proc eco_relay_far_clock_sinks {block max_distance buffer_cell} {
     }
     return $count
 }
+
+# Skew within each shift group on the routed design. The balance of the
+# tree stage (cts_balance.tcl) works on placement estimates; routed, the
+# fifth pass's groups spread 0.45 to 0.67 ns at the slow corner where the
+# estimates gave 0.30 to 0.40 ns. Shift mode, slow corner, with the clock
+# procedures of the tree stage (flow/clock_procs.tcl).
+#
+# eco_ahb_make_up: the AHB slave's registers join group 0 in the scan modes
+# through buffers on the hclk multiplexer's test input; it takes buffers
+# off that chain, or adds some, until their mean arrival is within half a
+# buffer of the mean of group 0's other registers. Returns the change.
+proc eco_ahb_make_up {step} {
+    lassign [spread $::flops_ahb] - ahb_mean -
+    lassign [spread $::flops_group0] - regs_mean -
+    set count [expr {int(round(($ahb_mean - $regs_mean) / $step))}]
+    puts [format "AHB registers: mean %.3f ns against %.3f ns for group 0, %+d buffers" \
+        $ahb_mean $regs_mean [expr {-$count}]]
+    set input [$::ahb_mux findITerm A1]
+    set changed 0
+    for {set index 0} {$index < $count} {incr index} {
+        set net [$input getNet]
+        set driver [driver_of $net]
+        set source [$driver getInst]
+        if {![string match "clock_delay_*" [$source getName]] || [llength [$net getITerms]] != 2} {
+            puts "AHB test clock: no more buffers of the balance to take off"
+            break
+        }
+        set upstream [[$source findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $source
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        incr changed -1
+    }
+    if {$count < 0} {
+        delay_input $::ahb_mux A1 [expr {-$count}]
+        set changed [expr {-$count}]
+    }
+    return $changed
+}
+
+# eco_trim_early_leaves: in each group, a leaf driver whose earliest
+# register arrives more than window ns before the group's latest gets
+# buffers ahead of its input, one for each step ns short, as long as its
+# own latest register stays step/2 before the group's latest. Drivers
+# that also clock a memory, and multiplexers, are left alone. Returns the
+# number of buffers.
+proc eco_trim_early_leaves {window step} {
+    set added 0
+    foreach group {0 1 2 3} {
+        set members $::group_flops($group)
+        lassign [spread $members] earliest mean latest
+        set leaves [dict create]
+        foreach inst $members {
+            set driver [driver_of [[$inst findITerm CLK] getNet]]
+            dict lappend leaves [[$driver getInst] getName] $inst
+        }
+        set trimmed 0
+        set buffers 0
+        foreach driver_name [lsort [dict keys $leaves]] {
+            set driver [$::block findInst $driver_name]
+            set master [[$driver getMaster] getName]
+            if {[string match "sg13g2_mux*" $master]} {
+                continue
+            }
+            set clocks_memory 0
+            foreach iterm [[[$driver findITerm [expr {[string match "sg13g2_*lgcp*" $master] ? "GCLK" : "X"}]] getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set clocks_memory 1
+                }
+            }
+            if {$clocks_memory} {
+                continue
+            }
+            lassign [spread [dict get $leaves $driver_name]] first - last
+            set short [expr {$latest - $window - $first}]
+            if {$short <= 0} {
+                continue
+            }
+            set count [expr {int(ceil($short / $step))}]
+            set room [expr {int(floor(($latest - $step / 2.0 - $last) / $step))}]
+            set count [expr {min($count, $room)}]
+            if {$count < 1} {
+                continue
+            }
+            delay_input $driver [expr {[string match "sg13g2_*lgcp*" $master] ? "CLK" : "A"}] $count
+            incr trimmed
+            incr buffers $count
+        }
+        puts [format "shift_clk%d: arrival %.3f to %.3f ns (%.3f ns), %d leaves trimmed with %d buffers" \
+            $group $earliest $latest [expr {$latest - $earliest}] $trimmed $buffers]
+        incr added $buffers
+    }
+    return $added
+}
+
+# the registers of each shift group, and group 0's own and the AHB slave's
+proc eco_group_flops {} {
+    set ::gated [dict create]
+    set ::gate_flops [dict create]
+    set sources [flops_by_source]
+    foreach group {0 1 2 3} {
+        set mux [$::block findInst "test_clocks.group\\\[$group\\\].clock_select.mux"]
+        set ::group_flops($group) [dict get $sources [$mux getName]]
+    }
+    set ::ahb_mux [$::block findInst test_clocks.ahb_clock_select.mux]
+    set ::flops_ahb [dict get $sources [$::ahb_mux getName]]
+    set ::flops_group0 $::group_flops(0)
+    lappend ::group_flops(0) {*}$::flops_ahb
+}

@@ -7,7 +7,15 @@ set_thread_count $::env(THREADS)
 # (off-grid jogs at memory and port pins: DRT-1010, unsupported
 # non-orthogonal wire, on 99 nets of the third pass that the ECO had not
 # touched), so every signal wire goes and the whole design is routed again.
-read_db $build/5_eco_func.odb
+# Keeping the wires of the nets that the sessions left alone was tried on
+# the fifth pass: 2,119 untouched nets then had such wires (the sessions'
+# extraction stores wires in another order), and with those unrouted too
+# the router stopped at its first pass with DRT-1231 (no access point) on
+# the scan inputs of three registers whose nets the sessions had changed
+# (runs/routing.rst).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set prefix [expr {$round == 1 ? "5_eco" : "5_eco$round"}]
+read_db $build/${prefix}_func.odb
 define_corners slow fast
 read_liberty -corner slow $::env(CELL_LIB)
 foreach lib $::env(MACRO_LIBS) {
@@ -33,32 +41,32 @@ foreach net [$block getNets] {
 }
 puts "$removed wires removed"
 
-global_route -congestion_iterations 100 -congestion_report_file $build/5_eco_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $build/${prefix}_congestion.rpt -verbose
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_antennas
 
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/${prefix}_drc.rpt -verbose 1
 
 # antennas, as in the route stage
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build/${prefix}_drc.rpt -verbose 1
 }
 check_antennas
 check_placement
-write_db $build/5_eco.odb
+write_db $build/$prefix.odb
 
 # extracted timing of functional mode at both corners
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/extract.tcl
-extract_corners $build/5_eco_after {slow fast}
+extract_corners $build/${prefix}_after {slow fast}
 puts "after the ECO route (func)"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded

@@ -30,7 +30,7 @@ PNR_ENV = BUILD_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) GROUPS=$(
 	CELL_LIB_FAST="$(CELL_LIB_FAST)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" THREADS=$(ROUTE_THREADS) \
 	KIT_GDS="$(KIT_GDS)"
 
-.PHONY: floorplan pdn place cts route eco final picture picture-final check-floorplan
+.PHONY: floorplan pdn place cts route eco eco2 final picture picture-final check-floorplan
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -38,6 +38,7 @@ place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_eco.odb
+eco2: $(PNR_DIR)/5_eco2.odb
 final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 
 # a constraint that matches nothing fails the stage
@@ -73,14 +74,11 @@ $(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.sha256 FORCE
 $(PNR_DIR)/detail.sha256: $(PNR_DIR)/route.sha256 FORCE
 	$(call stamp,flow/detail.tcl $(PNR_DIR)/route.sha256,$(ROUTE_THREADS))
 
-$(PNR_DIR)/eco.sha256: $(PNR_DIR)/detail.sha256 FORCE
-	$(call stamp,flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(PNR_DIR)/detail.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
+# the stamp of the stage that the final stage starts from
+FINAL_STAMP := $(if $(filter 5_eco2,$(FINAL_FROM)),eco2_route,$(if $(filter 5_eco,$(FINAL_FROM)),eco_route,detail)).sha256
 
-$(PNR_DIR)/eco_route.sha256: $(PNR_DIR)/eco.sha256 FORCE
-	$(call stamp,flow/eco_route.tcl flow/extract.tcl $(PNR_DIR)/eco.sha256,$(ROUTE_THREADS))
-
-$(PNR_DIR)/final.sha256: $(PNR_DIR)/eco_route.sha256 FORCE
-	$(call stamp,flow/final.tcl flow/extract.tcl flow/gds.py $(PNR_DIR)/eco_route.sha256,$(FINAL_FROM))
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_STAMP) FORCE
+	$(call stamp,flow/final.tcl flow/extract.tcl flow/gds.py $(PNR_DIR)/$(FINAL_STAMP),$(FINAL_FROM))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256 $(NETLIST)
 	@mkdir -p $(PNR_DIR)
@@ -131,28 +129,43 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/detail.sha256 $(PNR_DIR)/5_1_grt.odb
 # ECO: a session of structural fixes, a functional-mode session that lists
 # the nets that the scan-mode sessions must leave alone, one session a
 # mode and corner that edits the routed design, and one detailed route
-# (flow/eco.tcl, flow/eco_route.tcl).
-ECO_STEPS := structure capture_slow capture_fast shift_slow shift_fast func
-ECO_EDITS := $(foreach step,$(ECO_STEPS),$(PNR_DIR)/5_eco_$(step).odb)
+# (flow/eco.tcl, flow/eco_route.tcl). A round: $(1) its file prefix, $(2)
+# its number, $(3) the database it starts from, $(4) the stamp of that
+# database's stage, $(5) the round's own stamp. The second round starts
+# from the first round's routed design (FINAL_FROM=5_eco2).
+ECO_STEPS := structure skew capture_slow capture_fast shift_slow shift_fast func
 
-$(PNR_DIR)/5_eco_structure.odb: $(PNR_DIR)/eco.sha256 $(PNR_DIR)/5_route.odb
+define eco_round
+$(PNR_DIR)/$(5).sha256: $(PNR_DIR)/$(4) FORCE
+	$$(call stamp,flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(PNR_DIR)/$(4),$$(CELL_LIB_FAST) $$(MACRO_LIBS_FAST) $$(ROUTE_THREADS))
 
-$(PNR_DIR)/5_eco_guard.txt: $(PNR_DIR)/5_eco_structure.odb
-	$(PNR_ENV) ECO_STEP=guard $(OPENROAD) -log $(PNR_DIR)/5_eco_guard.log flow/eco.tcl
-	$(call unmatched,$(PNR_DIR)/5_eco_guard.log)
+$(PNR_DIR)/$(5)_route.sha256: $(PNR_DIR)/$(5).sha256 FORCE
+	$$(call stamp,flow/eco_route.tcl flow/extract.tcl $(PNR_DIR)/$(5).sha256,$$(ROUTE_THREADS))
 
-$(PNR_DIR)/5_eco_capture_slow.odb: $(PNR_DIR)/5_eco_guard.txt
-$(PNR_DIR)/5_eco_capture_fast.odb: $(PNR_DIR)/5_eco_capture_slow.odb
-$(PNR_DIR)/5_eco_shift_slow.odb: $(PNR_DIR)/5_eco_capture_fast.odb
-$(PNR_DIR)/5_eco_shift_fast.odb: $(PNR_DIR)/5_eco_shift_slow.odb
-$(PNR_DIR)/5_eco_func.odb: $(PNR_DIR)/5_eco_shift_fast.odb
+$(PNR_DIR)/$(1)_structure.odb: $(PNR_DIR)/$(5).sha256 $(PNR_DIR)/$(3).odb
 
-$(ECO_EDITS): $(PNR_DIR)/5_eco_%.odb:
-	$(PNR_ENV) ECO_STEP=$* $(OPENROAD) -log $(PNR_DIR)/5_eco_$*.log flow/eco.tcl
-	$(call unmatched,$(PNR_DIR)/5_eco_$*.log)
+$(PNR_DIR)/$(1)_skew.odb: $(PNR_DIR)/$(1)_structure.odb
 
-$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco_route.sha256 $(PNR_DIR)/5_eco_func.odb
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_eco_route.log flow/eco_route.tcl
+$(PNR_DIR)/$(1)_guard.txt: $(PNR_DIR)/$(1)_skew.odb
+	$$(PNR_ENV) ECO_ROUND=$(2) ECO_STEP=guard $$(OPENROAD) -log $(PNR_DIR)/$(1)_guard.log flow/eco.tcl
+	$$(call unmatched,$(PNR_DIR)/$(1)_guard.log)
+
+$(PNR_DIR)/$(1)_capture_slow.odb: $(PNR_DIR)/$(1)_guard.txt
+$(PNR_DIR)/$(1)_capture_fast.odb: $(PNR_DIR)/$(1)_capture_slow.odb
+$(PNR_DIR)/$(1)_shift_slow.odb: $(PNR_DIR)/$(1)_capture_fast.odb
+$(PNR_DIR)/$(1)_shift_fast.odb: $(PNR_DIR)/$(1)_shift_slow.odb
+$(PNR_DIR)/$(1)_func.odb: $(PNR_DIR)/$(1)_shift_fast.odb
+
+$(foreach step,$(ECO_STEPS),$(PNR_DIR)/$(1)_$(step).odb): $(PNR_DIR)/$(1)_%.odb:
+	$$(PNR_ENV) ECO_ROUND=$(2) ECO_STEP=$$* $$(OPENROAD) -log $(PNR_DIR)/$(1)_$$*.log flow/eco.tcl
+	$$(call unmatched,$(PNR_DIR)/$(1)_$$*.log)
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(5)_route.sha256 $(PNR_DIR)/$(1)_func.odb
+	$$(PNR_ENV) ECO_ROUND=$(2) $$(OPENROAD) -log $(PNR_DIR)/$(1)_route.log flow/eco_route.tcl
+endef
+
+$(eval $(call eco_round,5_eco,1,5_route,detail.sha256,eco))
+$(eval $(call eco_round,5_eco2,2,5_eco,eco_route.sha256,eco2))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/$(FINAL_FROM).odb
 	$(PNR_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
