@@ -46,6 +46,10 @@ set step $::env(ECO_STEP)
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set prefix [expr {$round == 1 ? "5_eco" : "5_eco$round"}]
 set start [expr {$round == 1 ? "5_route" : ($round == 2 ? "5_eco" : "5_eco[expr {$round - 1}]")}]
+# the names of the cells and nets that the structural edits add: the
+# second round's first run stopped on the first round's names (ODB-0440,
+# a net that dbNet_create could not make again)
+set ::eco_tag [expr {$round == 1 ? "eco" : "eco$round"}]
 set steps [dict create \
     structure    [list $start.odb                ${prefix}_structure.odb    slow func] \
     skew         [list ${prefix}_structure.odb     ${prefix}_skew.odb         slow shift] \
@@ -132,14 +136,14 @@ if {$step eq "structure"} {
     extract_corners $spef $corners $named 0
 }
 if {$step eq "skew"} {
-    # The AHB slave's make-up first, then the leaves against the group
-    # latest that it leaves.
+    # The four groups' test clocks and the AHB slave's make-up first,
+    # then the leaves against the group latest that they leave.
     source flow/clock_procs.tcl
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
     set delay_prefix "eco${round}_skew_delay"
     set delay_index 0
     eco_group_flops
-    eco_ahb_make_up $skew_step
+    eco_test_clock_make_up $skew_step
     puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the make-up"
     set spef $build/${prefix}_${step}_edited
     extract_corners $spef $corners $named 0

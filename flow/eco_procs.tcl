@@ -151,7 +151,7 @@ proc eco_split_clock_fanout {block limit buffer_cell} {
         set loads [lsort -integer -index 0 [lsort -index 2 $loads]]
         for {set first 0} {$first < [llength $loads]} {incr first $size} {
             set group [lrange $loads $first [expr {$first + $size - 1}]]
-            set name eco_clock_split_$split
+            set name ${::eco_tag}_clock_split_$split
             set buffer [odb::dbInst_create $block $master $name]
             set inner [odb::dbNet_create $block ${name}_net]
             $inner setSigType CLOCK
@@ -251,7 +251,7 @@ proc eco_port_buffers {block buffer_cell} {
                   && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]])} {
             continue
         }
-        set name eco_port_$count
+        set name ${::eco_tag}_port_$count
         set box [$bterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -367,8 +367,8 @@ proc eco_buffer_slow_nets {block macro_slew max_slew max_load buffer_cell} {
             continue
         }
         lassign [[$driver getInst] getLocation] x y
-        set made [eco_buffer_loads $block $net [concat $loads [$net getBTerms]] $master eco_drive_$count $x $y 8]
-        puts "net $name: $made buffers eco_drive_$count ([llength $loads] loads)"
+        set made [eco_buffer_loads $block $net [concat $loads [$net getBTerms]] $master ${::eco_tag}_drive_$count $x $y 8]
+        puts "net $name: $made buffers ${::eco_tag}_drive_$count ([llength $loads] loads)"
         incr count
     }
     return $count
@@ -424,7 +424,7 @@ proc eco_relay_far_clock_sinks {block max_distance buffer_cell} {
         if {$distance <= $max_distance} {
             continue
         }
-        set name eco_clock_relay_$count
+        set name ${::eco_tag}_clock_relay_$count
         set buffer [odb::dbInst_create $block $master $name]
         set inner [odb::dbNet_create $block ${name}_net]
         $inner setSigType CLOCK
@@ -448,22 +448,51 @@ proc eco_relay_far_clock_sinks {block max_distance buffer_cell} {
 # estimates gave 0.30 to 0.40 ns. Shift mode, slow corner, with the clock
 # procedures of the tree stage (flow/clock_procs.tcl).
 #
-# eco_ahb_make_up: the AHB slave's registers join group 0 in the scan modes
-# through buffers on the hclk multiplexer's test input; it takes buffers
-# off that chain, or adds some, until their mean arrival is within half a
-# buffer of the mean of group 0's other registers. Returns the change.
-proc eco_ahb_make_up {step} {
+# eco_test_clock_make_up: in capture mode the four groups take one
+# test_clk edge, and their test clocks were balanced on placement
+# estimates by buffers on each group multiplexer's test input
+# (cts_balance.tcl). On the fifth pass's routed tree group 0's registers
+# arrived 0.8 ns before the other groups' in capture mode. In shift mode a
+# group's latency less 5 ns for each group before it is its capture
+# latency (shift clock k rises 5k ns after shift clock 0 on the same
+# tree), so the groups are measured here, and each is brought to within
+# half a buffer of the latest group's mean with buffers on its
+# multiplexer's test input, which delay only the test clock. The AHB
+# slave's registers join group 0 in the scan modes through buffers on the
+# hclk multiplexer's test input: buffers come off that chain, or are
+# added, until their mean is within half a buffer of the mean of group
+# 0's other registers as group 0's make-up leaves it. Everything is
+# measured before the first change.
+proc eco_test_clock_make_up {step} {
+    set latencies {}
+    foreach group {0 1 2 3} {
+        set members [expr {$group == 0 ? $::flops_group0 : $::group_flops($group)}]
+        lassign [spread $members] - mean -
+        lappend latencies [expr {$mean - 5.0 * $group}]
+    }
     lassign [spread $::flops_ahb] - ahb_mean -
-    lassign [spread $::flops_group0] - regs_mean -
-    set count [expr {int(round(($ahb_mean - $regs_mean) / $step))}]
+    set latest [tcl::mathfunc::max {*}$latencies]
+    set counts {}
+    foreach group {0 1 2 3} latency $latencies {
+        set count [expr {int(round(($latest - $latency) / $step))}]
+        lappend counts $count
+        puts [format "group %d test clock: capture latency %.3f ns against %.3f ns, %d buffers" \
+            $group $latency $latest $count]
+    }
+    set regs_mean [expr {[lindex $latencies 0] + [lindex $counts 0] * $step}]
+    set ahb_count [expr {int(round(($ahb_mean - $regs_mean) / $step))}]
     puts [format "AHB registers: mean %.3f ns against %.3f ns for group 0, %+d buffers" \
-        $ahb_mean $regs_mean [expr {-$count}]]
+        $ahb_mean $regs_mean [expr {-$ahb_count}]]
+    foreach group {0 1 2 3} count $counts {
+        if {$count > 0} {
+            set mux [$::block findInst "test_clocks.group\\\[$group\\\].clock_select.mux"]
+            delay_input $mux A1 $count
+        }
+    }
     set input [$::ahb_mux findITerm A1]
-    set changed 0
-    for {set index 0} {$index < $count} {incr index} {
+    for {set index 0} {$index < $ahb_count} {incr index} {
         set net [$input getNet]
-        set driver [driver_of $net]
-        set source [$driver getInst]
+        set source [[driver_of $net] getInst]
         if {![string match "clock_delay_*" [$source getName]] || [llength [$net getITerms]] != 2} {
             puts "AHB test clock: no more buffers of the balance to take off"
             break
@@ -473,13 +502,10 @@ proc eco_ahb_make_up {step} {
         odb::dbInst_destroy $source
         odb::dbNet_destroy $net
         $input connect $upstream
-        incr changed -1
     }
-    if {$count < 0} {
-        delay_input $::ahb_mux A1 [expr {-$count}]
-        set changed [expr {-$count}]
+    if {$ahb_count < 0} {
+        delay_input $::ahb_mux A1 [expr {-$ahb_count}]
     }
-    return $changed
 }
 
 # eco_trim_early_leaves: in each group, a leaf driver whose earliest
