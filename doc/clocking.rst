@@ -82,6 +82,22 @@ The builder balances each group's trees in functional mode only, so a
 second step (``flow/cts_balance.tcl``) balances them for the scan modes,
 with the shift clocks of ``constraints/shift.sdc`` propagated:
 
+#. Leaves whose registers span more than 400 um, or whose driver stands
+   more than 200 um from them, are split into clusters of at most 100 um,
+   each behind a new buffer at its centre. The builder's leaves of the
+   gated lane trees (each lane's 150 registers run along the cost array's
+   whole width) stood up to 1,030 um from their driver or spanned up to
+   1,750 um, and gave their registers the worst clock slew of the fourth
+   pass (348 ps at the typical corner).
+#. A tree buffer fed from more than 300 um away is fed instead from a net
+   of the same clock (the same multiplexer and unit gate) whose driver
+   stands within 200 um and arrives no later and at most 0.2 ns earlier
+   than the old feed; a feed left without a load goes. The builder had
+   joined some leaves to a tap up to 1,180 um away: three group 3 leaves
+   behind one tap took 0.58 ns from the tap's output to their own, against
+   0.27 ns for a near leaf, and were their group's latest registers. With
+   no bound on how much earlier the new feed may be, branches moved up to
+   0.6 ns earlier onto the trunks and the trim below left 1.9 ns of skew.
 #. Each memory's clock pin moves up its chain of tree buffers to the first
    net that arrives 0.5 ns or more before the mean of its group's flops.
    The builder had padded the memories to the latency of the flops or
@@ -96,7 +112,9 @@ with the shift clocks of ``constraints/shift.sdc`` propagated:
    a gate whose flops arrive 0.15 ns or more before the group's ungated
    flops gets a buffer ahead of its clock pin, which also gives its enable
    more time, and a leaf whose earliest flop is 0.4 ns or more before the
-   group's latest gets one ahead of its input.
+   group's latest gets one ahead of its input. On the fifth pass's tree
+   the first two steps took the estimated shift skew from 0.37 to 0.62 ns
+   to 0.30 to 0.40 ns, with 201 trim buffers instead of 343.
 #. Buffers on the test inputs of the group multiplexers bring the four
    groups to one mean latency in test mode, since capture times paths
    between groups on one edge.
@@ -141,7 +159,15 @@ a buffer at each port that meets logic, and a strong buffer on nets that
 ``repair_design`` leaves too slow or too loaded. A functional session then
 lists the nets with less than 0.8 ns of setup slack at the slow corner,
 which the hold repairs of capture and shift, at the slow and then the fast
-corner alone, leave alone. The last session repairs functional setup and
+corner alone, leave alone. Ahead of that list, a shift-mode session at
+the slow corner balances the groups again on the routed tree: routed, the
+fifth pass's groups spread 0.45 to 0.67 ns where the placement estimates
+had given 0.30 to 0.40 ns. It brings the AHB slave's mean arrival back to
+group 0's by taking make-up buffers off the ``hclk`` multiplexer's test
+input (it arrived 0.32 ns late) and puts buffers ahead of every leaf whose
+earliest register arrives more than 0.42 ns before its group's latest, as
+many as keep the leaf's own latest register half a buffer inside it. The
+last session repairs functional setup and
 hold with both corners loaded and every hold buffer held. Each session
 legalizes only the cells that it adds or resizes and removes the wires of
 the nets it changed; every net that a session creates or changes carries
@@ -152,7 +178,10 @@ own wires (runs/routing.rst). The final stage takes the ECO's database and
 gives every port's net the port's name. On the fourth pass the ECO's clock
 leaf buffers widened the shift skew at the slow corner (0.632 to 0.987 ns
 against 0.600 to 0.755 ns before it on the same placement): the scan-mode
-balance ran before them.
+balance ran before them, and the ECO had no skew session. A second round
+of the same sessions on the first round's routed design
+(``FINAL_FROM=5_eco2``) times every net that the first round changed on
+its extracted wires.
 
 Timing exceptions
 -----------------

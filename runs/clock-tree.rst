@@ -142,3 +142,82 @@ hold read -0.13 ns (TNS -0.53 ns) and capture hold -0.32 ns (TNS
 scan modes' hold. Hold buffers: 1.58% of the cell area, against 6.27% in
 the second pass; the four repair sessions took about 4 minutes in all,
 against 25 minutes for the second pass's two-corner session.
+
+Fifth pass: far leaves and far branches (e69f475)
+-------------------------------------------------
+
+The placement and tree of the clean-checkout run of commit 1e545e3 (eight
+threads) were read before the balance. Of 1,115 clock leaves (nets whose
+loads are all registers), 24 stood more than 300 um from their driver, up
+to 1,032 um, all of them leaves of the gated lane trees: each lane's 150
+registers run along the cost array's whole width (x from about 400 to
+3,500 um in a band 200 um high), and some of the builder's leaves spanned
+1,100 to 1,750 um. Of 2,474 tree buffers, 103 were fed from more than
+300 um away; three group 3 leaves hung on one level-5 tap 980 to 1,180 um
+from them and carried the group's latest registers (``ptr_3.dout``,
+``ptr_4.dout``), 0.58 ns from the tap's output to the leaf's against
+0.27 ns for a near leaf.
+
+``flow/cts_balance.tcl`` now splits such leaves and feeds such branches
+from a near net of the same clock before it measures anything. Three
+settings were run on the same tree; the figures are the balance stage's
+own, on placement estimates, shift mode, slow corner:
+
+================================================ ============================= =============
+Balance                                          skew per group (ns)           trim buffers
+================================================ ============================= =============
+as committed before (1e545e3)                    0.400, 0.383, 0.370, 0.617    343
+leaves over 120 um or 150 um from the driver     stopped: 431 leaves split,    n/a
+split into 60 um clusters                        1,104 buffers
+leaves over 400 um or 200 um split (80 leaves,   0.399, 0.400, 0.395, 0.613    948
+137 buffers), no new feeds
+the same, then far branches fed anew, any        0.323, 0.920, 0.579, 1.902    over 700, 12
+earlier feed (127 branches)                                                    rounds not enough
+the same, new feed at most 0.2 ns earlier        0.301, 0.333, 0.398, 0.399    201
+(89 branches, 19 feeding buffers removed)
+================================================ ============================= =============
+
+The first setting split ordinary leaves (eight registers over 120 to
+300 um are the builder's usual leaves) and was stopped. Splitting alone
+made the split leaves later by a buffer, and the trim then delayed every
+other branch to them. Feeding branches from any earlier net moved some up
+to 0.6 ns earlier onto the trunks. The last setting is the committed one.
+
+Routed (the stage's detailed route, own extraction, ``scripts/clock_skew.tcl``),
+the same placement gave, at the slow and fast corners:
+
+=================================== ================================ ================================
+Database                            shift skew, slow (ns)            shift skew, fast (ns)
+=================================== ================================ ================================
+5_route, tree of 1e545e3            0.600, 0.389, 0.755, 0.565       0.245, 0.163, 0.250, 0.261
+5_route, tree of e69f475            0.672, 0.447, 0.618, 0.501       0.268, 0.174, 0.241, 0.233
+5_eco, e69f475 (ECO skew session)   0.465, 0.463, 0.569, 0.519       0.183, 0.184, 0.211, 0.243
+=================================== ================================ ================================
+
+Routed, the groups spread 0.15 to 0.37 ns wider than the estimates: the
+ECO's skew session (``flow/eco.tcl``) trims them again on the extracted
+wires. On the routed tree of e69f475 the AHB slave's registers arrived
+0.41 ns after the mean of group 0's other registers in shift mode (the
+make-up of the balance stage rests on estimates), and were group 0's
+latest; the session took four make-up buffers off and put 320 buffers
+ahead of 271 early leaves, leaving 0.42 to 0.44 ns in each group with the
+changed nets estimated. The ECO's fresh route then gave the figures of
+the last row. The AHB change came back in capture mode, where the port
+registers of all four groups are timed against one mean: the four groups'
+test clocks, balanced on placement estimates, are far apart on the routed
+tree (mean register arrival in capture mode, slow corner, own extraction):
+
+=================================== ======= ======= ======= ======= =======
+Database                            group 0 group 1 group 2 group 3 AHB
+=================================== ======= ======= ======= ======= =======
+5_route, tree of 1e545e3            5.949   6.771   6.859   6.918   6.155
+5_eco, e69f475                      6.148   6.744   7.190   6.836   5.864
+=================================== ======= ======= ======= ======= =======
+
+Group 0 arrives 0.8 ns before the others on both trees; before the skew
+session the AHB registers' lateness within group 0 had put them near the
+capture mean, and with four make-up buffers fewer they stand up to
+0.82 ns before it (runs/signoff.rst, fifth pass). The capture-mode balance
+of the four groups' test clocks (buffers on the multiplexers' test
+inputs) is the next thing to redo on the routed tree, ahead of the AHB
+make-up.

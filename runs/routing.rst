@@ -309,3 +309,29 @@ placement estimates (group 0 from 4.52 to 4.91 ns, group 3 from 4.57 to
 from those estimates, so the balance holds for the means and not for
 every branch. A balance against global-route or extracted parasitics is
 the next step; not tried.
+
+ECO route keeping the untouched nets' wires (fifth pass)
+--------------------------------------------------------
+
+The ECO's route session removes every signal wire and routes the design
+again, and the fourth pass's functional setup went from -0.05 ns (the
+functional session, changed nets on placement estimates) to -0.69 ns
+after that route. A trial on the ECO database of the clean-checkout run
+of commit 1e545e3 (``5_eco_func.odb``, 79,333 nets still routed) kept the
+wires of every net that the sessions had not changed, on six threads:
+
+* A decoder of the stored wires (the detailed router's reader misjoins a
+  segment at a turn whose next point carries a wire extension, and stops
+  with DRT-1010) found no such wire in the detailed route's own database
+  (``5_route.odb``), but 2,119 in the ECO's: the sessions' extraction
+  stores the untouched nets' wires again, as connected paths with such
+  turns. Those nets were unrouted too.
+* The router then stopped in its first pass with DRT-1231 (no access
+  point) on the scan inputs of three registers
+  (``regs.ego_lateral[10]``, ``regs.frame_p1[2]``, ``state_0_1.dout[20]``),
+  whose nets the sessions had changed and which carried no wire.
+
+The route session therefore still routes every net afresh; the trial's
+scripts were not kept. The clean-checkout run's own fresh route of the
+same database gave setup -0.69 ns (TNS -8.39 ns) and hold -0.04 ns, the
+fourth pass's figures to the picosecond.

@@ -29,11 +29,16 @@ clean checkout            f059de7  final      -1.13     -26.97    -0.70  0      
 ECO trial, no estimates   n/a      final      -1.80     -19.2     -0.10  0        0     scripts before 2769b48 (no structural session); own extraction
 ECO trial, structure      2769b48  final      -0.52     -10.6     -0.07  0        0     third pass's route; own extraction, func only
 fourth pass, sign-off     2ee3358  final      -0.56     -3.67     -0.27  0        0     1,157,654; ECO in the chain; hold: capture, slow
+clean checkout            1e545e3  final      -0.558    -3.67     -0.27  0        0     make signoff from a clone; the fourth pass's figures again
+fifth pass, balance       e69f475  tree       +0.05     0         +0.03  n/a      n/a   far leaves split, far branches re-fed; shift skew est. 0.30-0.40
+fifth pass                e69f475  global     -0.59     -15.7     -0.45  0        n/a   hold slow
+fifth pass, sign-off      e69f475  final      -0.555    -4.40     -0.18  0        0     1,158,846 (no fill); shift skew met; hold: capture, slow
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
 placements), clock-tree.rst (the tree, its balance for the scan modes and
-the repairs), routing.rst (global and detailed routing), signoff.rst (the
-first full sign-off, the second, third and fourth pass and the
-clean-checkout run; figures in signoff.csv, written by ``signoff run
---record`` on the fourth pass).
+the repairs, the fifth pass's far leaves and branches), routing.rst
+(global and detailed routing, ECO route trials), signoff.rst (the first
+full sign-off, the second to fifth pass and the clean-checkout runs;
+figures in signoff.csv, written by ``signoff run --record`` on the fifth
+pass).

@@ -1,6 +1,109 @@
 Sign-off
 ========
 
+Fifth pass
+----------
+
+The fifth layout is the placement of a clean-checkout run of commit
+1e545e3 (``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_THREADS=8`` from a
+fresh clone, with an empty build folder), whose build folder was copied
+into the main checkout up to the first tree (``4_1_tree.odb``, whose
+stamps the later commits leave unchanged). ``make signoff THREADS=4
+ROUTE_THREADS=8 SIGNOFF_THREADS=6`` then ran from the balance on, with the
+flow of commit e69f475: far clock leaves split and far branches fed from
+near taps before the balance (runs/clock-tree.rst, fifth pass), and the
+ECO's shift-skew session. The ECO's second round was tried on its routed
+design and stopped in its first session (ODB-0440, names of the first
+round; fixed in commit 500ed79, not run again).
+
+ECO stage, own extraction, functional mode unless named:
+
+================= =============================== ===============================
+Session           Before                          After (changed nets estimated)
+================= =============================== ===============================
+structure         setup -1.00 ns, hold -0.36 ns   setup -0.76 ns, 922 cells
+skew (shift)      spread 0.45 to 0.67 ns          0.42 to 0.44 ns; AHB make-up -4,
+                                                  320 buffers on 271 leaves
+guard             11,643 nets under 0.8 ns
+capture, slow     hold -0.80 ns                   -0.02 ns, 177 cells
+capture, fast     hold -0.23 ns                   -0.09 ns, 148 cells
+shift, slow       hold -0.29 ns                   -0.19 ns (guarded nets), 1 cell
+shift, fast       hold -0.15 ns                   -0.12 ns, 3 cells
+func, both        setup -0.63 ns, hold -0.46 ns   setup -0.22 ns, hold +0.03 ns,
+                                                  250 cells
+route (fresh)     every wire removed              0 router violations, antennas
+                                                  0; setup -0.71 ns (TNS
+                                                  -11.0 ns), hold -0.09 ns
+================= =============================== ===============================
+
+``signoff run signoff/kokyu_fst.toml --record`` (signoff 1.6d, six threads)
+ended ``SIGNOFF_VERDICT_LINE``.
+
+=========================== ==============================================================
+Item                        Figure
+=========================== ==============================================================
+setup, func, slow           -0.555 ns, 17 of 15,396 endpoints, TNS -4.40 ns;
+                            backtrack.select_bin[13] to backtrack.bin[5] (fourth pass:
+                            -0.56 ns, 12 endpoints)
+hold, func                  -0.024 ns slow, -0.037 ns typical, -0.052 ns fast (5
+                            endpoints); meas_data[23] to meas_in.tail_r[7]
+hold, shift                 pass slow; -0.019 ns typical, -0.029 ns fast (3 endpoints):
+                            hresetn into the reset synchronizer
+hold, capture               -0.177 ns slow (53 endpoints), -0.105 ns typical, -0.080 ns
+                            fast (63 endpoints) (fourth pass: -0.27 and -0.12 ns)
+clocks                      clock slew 284.6 ps typical on 4 of 7,132 clock pins (fourth
+                            pass: 348 ps on 31), at meas_in.tail_present, a register on
+                            a level-5 tree net whose driver stands 525 um away; capture
+                            port registers: 97 of 273 over the skew limit, up to
+                            0.82 ns (fourth pass: 4, up to 0.95 ns), the AHB registers
+                            early, see runs/clock-tree.rst
+electrical                  one memory data input (state_0_1 A_BM[35]) at 0.5988 ns
+                            against 0.5952 ns at the slow corner; no capacitance or
+                            fanout miss
+structure, equiv, rtl       pass
+bench, gatesim, coverage,   pass
+mutants
+routing, antenna            pass
+drc, lvs                    DRC_LINE
+power, ir                   pass
+own checks                  scan shift (16 chains of 996 bits), scan_en and reset
+                            simulations pass; shift skew 0.465, 0.463, 0.569 and
+                            0.519 ns slow, 0.183 to 0.243 ns fast (every group within
+                            0.6 ns; fourth pass 0.632 to 0.987 ns slow); hold buffers
+                            1,517 cells, 2.13% of the cell area; IR func 6.73/8.30 mV
+                            at 1.25 x 95.47 mW, shift 9.53/13.49 mV at 1.25 x 90.77 mW
+=========================== ==============================================================
+
+Worst setup path, functional mode, slow corner (excerpt of the sign-off's
+report):
+
+.. code-block:: text
+
+   4.8974 ^ backtrack.select_bin[13]$_SDFF_PP0_/CLK (sg13g2_sdfrbpq_1)   clock, group 3
+   6.0282 ^ backtrack.select_bin[13]$_SDFF_PP0_/Q   184.4 fF, slew 1.16 ns
+   7.0878 ^ place29772/X (sg13g2_buf_1)              159.8 fF, slew 1.01 ns
+   ...
+  11.5120 ^ hold31224/X (sg13g2_dlygate4sd3_1)       0.630 ns of hold delay
+  11.6217 v backtrack.bin[5]$_DFFE_PP_/D
+   7.2720   clock clk (rise edge), capture through group 0's multiplexer
+
+Left open, with their causes as far as they were read:
+
+* Setup: the launching register and a placement buffer (``sg13g2_buf_1``)
+  each drive 160 to 185 fF at about 1.1 ns, just under the ECO's
+  thresholds for a strong buffer (1.0 ns slew, 240 fF), and a hold delay
+  cell of 0.63 ns sits on the same path. Lower thresholds for nets on
+  failing paths, and moving that hold delay where the path's hold allows,
+  are the next steps.
+* Capture hold and capture port skew: on the routed tree group 0's
+  registers arrive 0.6 to 0.8 ns before the other groups' in capture mode
+  (runs/clock-tree.rst). Commit 500ed79 balances the four groups' test
+  clocks on the routed tree in the ECO's skew session; it has run only on
+  this pass's structure database (estimates), not through a route.
+* Clock slew: registers hung directly on tree nets above the leaves, far
+  from their driver (4 pins); the split of the tree stage looks at leaf
+  nets only.
+
 Fourth pass
 -----------
 

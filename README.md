@@ -14,17 +14,17 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Status: not signed off.** The fourth routed layout, with the ECO stage
-in the chain, has been judged by the whole sign-off (runs/signoff.rst,
-fourth pass). The function, the logic checks, routing, antennas, LVS,
-power and static drop pass, and so do capacitance, fanout and all but one
-slew limit. Setup misses by 0.56 ns at the slow corner (12 endpoints,
-against 131 before the ECO on the same placement), hold by up to 0.27 ns
-(capture mode, slow corner; 0.065 ns in functional mode), and clock slew
-(31 clock pins at the typical corner), four capture-mode port registers'
-skew, one memory data input's slew (by 4.5 ps) and the shift skew of all
-four groups at the slow corner (up to 0.99 ns) are over their limits. Every
-miss stands in signoff/pending with its figure.
+**Status: not signed off.** The fifth routed layout has been judged by the
+whole sign-off (runs/signoff.rst, fifth pass). The function, the logic
+checks, routing, antennas, LVS, power and static drop pass, and so do
+capacitance, fanout and all but one slew limit; the shift skew of every
+group now meets its limit at both corners. Setup misses by 0.555 ns at
+the slow corner (17 endpoints), hold by up to 0.177 ns (capture mode,
+slow corner; 0.052 ns in functional mode, 0.029 ns in shift), and clock
+slew (4 clock pins at the typical corner), the skew of 97 of 273
+capture-mode port registers (up to 0.82 ns) and one memory data input's
+slew (by 3.6 ps) are over their limits. Every miss stands in
+signoff/pending with its figure.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -33,27 +33,29 @@ or a failing test, written in its commit message.
 ## Targets
 
 Figures name the run and the commit of the flow that produced them. The
-routed figures come from the sign-off run of the fourth pass: the netlist
-of commit 1055727, placed and routed by a clean-checkout run of commit
-2769b48, the ECO stage of commit dd44efe and the final stage of commit
-2ee3358 (runs/signoff.rst, runs/routing.rst).
+routed figures come from the sign-off run of the fifth pass: the netlist
+and placement of a clean-checkout run of commit 1e545e3, the tree stages
+and the ECO of commit e69f475 (runs/signoff.rst, runs/clock-tree.rst).
+Commit 500ed79 changed the ECO's skew session after that run (the groups'
+test clocks balanced on the routed tree); it has not been routed or
+signed off.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | func -0.56 ns (12 endpoints, TNS -3.67 ns); shift and capture pass | sign-off, fourth pass | missed |
-| Hold, all modes, slow and fast | met | func -0.044 ns slow, -0.065 ns fast; shift passes slow, -0.034 ns fast (one endpoint); capture -0.27 ns slow, -0.12 ns fast | sign-off, fourth pass | missed |
-| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in func and shift, 4 of 273 over in capture (up to 0.95 ns against 0.6 ns); capture output hold passes | sign-off, fourth pass | missed in capture |
-| Skew within each shift group | 0.6 ns | 0.632, 0.861, 0.987, 0.667 ns slow; 0.26 to 0.37 ns fast | own clock-skew check, fourth pass | missed in every group at the slow corner |
-| Hold buffers | 10% of cell area | 2.32% | own hold-buffers check, fourth pass | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 6.64 mV VDD, 8.32 mV VSS (own check); sign-off ir passes at the simulated 95.74 mW | own ir-drop check and sign-off ir, fourth pass | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 9.66 mV VDD, 13.43 mV VSS at 1.25 x 90.97 mW | own ir-drop check, fourth pass | met |
+| Setup, all modes, slow corner | met | func -0.555 ns (17 endpoints, TNS -4.40 ns); shift and capture pass | sign-off, fifth pass | missed |
+| Hold, all modes, slow and fast | met | func -0.024 ns slow, -0.052 ns fast; shift passes slow, -0.029 ns fast (hresetn); capture -0.177 ns slow, -0.080 ns fast | sign-off, fifth pass | missed |
+| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in func and shift, 97 of 273 over in capture (up to 0.82 ns against 0.6 ns) | sign-off, fifth pass | missed in capture |
+| Skew within each shift group | 0.6 ns | 0.465, 0.463, 0.569, 0.519 ns slow; 0.183 to 0.243 ns fast | own clock-skew check on sign-off's parasitics, fifth pass | met |
+| Hold buffers | 10% of cell area | 2.13% | own hold-buffers check, fifth pass | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 6.73 mV VDD, 8.30 mV VSS at 1.25 x 95.47 mW (own check); sign-off ir passes | own ir-drop check and sign-off ir, fifth pass | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 9.53 mV VDD, 13.49 mV VSS at 1.25 x 90.77 mW | own ir-drop check, fifth pass | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 0dd3825 | met |
 | Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (frame 8,683 at L = 6) | bench workload, 0dd3825 | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
 | Cells | about 30,000 (locked ceiling 60,000) | 59,177 synthesized, 81,652 placed with fill and buffers | sign-off size, fourth pass | within the ceiling, far from the plan |
 | Starting utilization | 52% | 52.09% (55.5% placed, 58.6% routed) | placement and sign-off, fourth pass | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, 5125234 | met |
-| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist | make scan-sim, fourth pass | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits) | make scan-sim, fifth pass | met |
 | Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, fourth pass | met |
 | Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, fourth pass | met, in CI since the RTL freeze |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, fourth pass | met |
@@ -81,10 +83,11 @@ and scan check. CI calls it from `.ci/run`.
 |---|---|
 | `make synth` | `build/synth/kokyu_fst.v`, reports per unit and scan group |
 | `make floorplan`, `pdn`, `place` | `build/kokyu_fst/1_floorplan.odb`, `2_pdn.odb`, `3_place.odb` (scan chains stitched) |
-| `make cts` | `4_1_tree.odb`, `4_2_balance.odb` (trees balanced for the scan modes), `4_2_func.odb` (groups balanced in functional mode), `4_3_setup.odb`, `4_4_hold_shift.odb`, `4_4_hold_capture.odb`, `4_cts.odb` (hold one mode a session, functional setup and hold last) |
+| `make cts` | `4_1_tree.odb`, `4_2_balance.odb` (spread leaves split, far branches fed from near taps, trees balanced for the scan modes), `4_2_func.odb` (groups balanced in functional mode), `4_3_setup.odb`, `4_4_hold_shift.odb`, `4_4_hold_capture.odb`, `4_cts.odb` (hold one mode a session, functional setup and hold last) |
 | `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route, antenna rounds) |
-| `make eco` | `5_eco_structure.odb` (clock leaves, clock fanout, port buffers, slow nets), `5_eco_guard.txt` (nets the scan-mode repairs leave alone), `5_eco_capture_slow.odb` to `5_eco_shift_fast.odb` (hold, one mode and corner a session), `5_eco_func.odb` (functional setup and hold, both corners), `5_eco.odb` (detailed route again), each on extracted parasitics |
-| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_eco.odb` (or `FINAL_FROM=5_route`) |
+| `make eco` | `5_eco_structure.odb` (clock leaves, clock fanout, port buffers, slow nets), `5_eco_skew.odb` (shift skew of each group on the routed tree), `5_eco_guard.txt` (nets the scan-mode repairs leave alone), `5_eco_capture_slow.odb` to `5_eco_shift_fast.odb` (hold, one mode and corner a session), `5_eco_func.odb` (functional setup and hold, both corners), `5_eco.odb` (detailed route again), each on extracted parasitics |
+| `make eco2` | the same sessions again on `5_eco.odb`, into `5_eco2_*.odb` and `5_eco2.odb` (taken by the final stage with `FINAL_FROM=5_eco2`) |
+| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_eco.odb` (or `FINAL_FROM=5_route`, `FINAL_FROM=5_eco2`) |
 | `make views` | hand-off views in `build/kokyu_fst/views/`: LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin order |
 | `make check` | the floorplan and scan check on the placed database |
 | `make scan-sim` | scan shift, scan_en at every phase and four-state reset on the final netlist |
@@ -95,21 +98,17 @@ and scan check. CI calls it from `.ci/run`.
 
 Each stage is redone when the content of its inputs changes. `make signoff`
 runs outside CI. It has run end to end from a fresh clone of commit
-f059de7 with an empty build folder (`make signoff THREADS=4 ROUTE_THREADS=6
-SIGNOFF_THREADS=6`, 133 minutes, GDS after 52): the sign-off command and
-the scan simulations passed their steps, the layout checks failed on the
-shift skew of one group, and the sign-off itself ended open
-(runs/signoff.rst, clean-checkout run). That commit's final stage took the
-routed design; the ECO stage has been in the chain since commit 2769b48.
-A clean-checkout run of commit 2769b48 stopped in the ECO's functional
-session (`RSZ-3009`, fixed in commit dd44efe). The fourth pass took that
-run's routed design (stages up to the detailed route, whose inputs the
-later commits leave unchanged) and ran `make signoff` from the ECO on in
-the main checkout: the ECO at commit dd44efe, the final stage and the
-sign-off at commit 2ee3358, which renames port nets in the final stage
-(runs/signoff.rst, fourth pass). A make that touches the stages must be
-given the thread count that built them (`ROUTE_THREADS=8` here), which
-the content stamps include.
+1e545e3, with the ECO stage in the chain, and an empty build folder
+(`make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_THREADS=8`; the GDS after
+184 minutes and the sign-off command after another 113, both slowed by a
+second run on the same machine): the sign-off ended open with the fourth
+pass's figures to the picosecond, RELEASE3_STEPS (runs/signoff.rst,
+clean-checkout run of commit 1e545e3). An earlier clean run of commit
+f059de7 took 133 minutes without the ECO. The fifth pass took that run's
+placement and first tree and ran `make signoff` from the balance on in
+the main checkout at commit e69f475 (runs/signoff.rst, fifth pass). A make
+that touches the stages must be given the thread count that built them
+(`ROUTE_THREADS=8` here), which the content stamps include.
 
 ## Layout of the repository
 
