@@ -37,7 +37,13 @@ route (fresh)     every wire removed              0 router violations, antennas
 ================= =============================== ===============================
 
 ``signoff run signoff/kokyu_fst.toml --record`` (signoff 1.6d, six threads)
-ended ``SIGNOFF_VERDICT_LINE``.
+ended ``SIGNOFF OPEN kokyu_fst (not signed off): 26 passed; open: slack,
+clocks, electrical`` (6,834 s, DRC 6,820 s of it, slowed by the
+clean-checkout run's sign-off on the same machine). The scan simulations
+and the layout checks ran on its final netlist and parasitics by ``make
+scan-sim`` and ``make layout-checks`` while the DRC ran; ``make signoff``
+was still running them again after the command when these records were
+written.
 
 =========================== ==============================================================
 Item                        Figure
@@ -63,9 +69,9 @@ electrical                  one memory data input (state_0_1 A_BM[35]) at 0.5988
 structure, equiv, rtl       pass
 bench, gatesim, coverage,   pass
 mutants
-routing, antenna            pass
-drc, lvs                    DRC_LINE
-power, ir                   pass
+routing, antenna            pass; 4.68 m of signal wire, 538,447 vias, no router violation
+drc, lvs                    pass; memories as the kit's black boxes, density not checked
+power, ir                   pass; 95.47 mW in the workload, static drop 4.85 mV
 own checks                  scan shift (16 chains of 996 bits), scan_en and reset
                             simulations pass; shift skew 0.465, 0.463, 0.569 and
                             0.519 ns slow, 0.183 to 0.243 ns fast (every group within
@@ -103,6 +109,28 @@ Left open, with their causes as far as they were read:
 * Clock slew: registers hung directly on tree nets above the leaves, far
   from their driver (4 pins); the split of the tree stage looks at leaf
   nets only.
+
+Clean-checkout run of commit 1e545e3
+------------------------------------
+
+``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_THREADS=8`` ran from a
+fresh clone of commit 1e545e3 (the fourth pass's flow, ECO stage in the
+chain) with an empty build folder, beside the fifth pass's runs on the
+same machine: placement after 9 minutes, the tree and its repairs after
+32, the detailed route after 97, the ECO sessions after 113, the ECO's
+route after 180 and the GDS after 184 minutes; the sign-off command then
+took 6,799 s. The stages gave the
+fourth pass's figures (the shift skew after the route, 0.600, 0.389,
+0.755 and 0.565 ns, is the f059de7 run's), and the ECO's route gave setup
+-0.69 ns (TNS -8.39 ns) and hold -0.04 ns, the fourth pass's figures.
+The sign-off ended ``SIGNOFF OPEN kokyu_fst (not signed off): 25 passed;
+open: slack, clocks, electrical`` (the lock check had nothing to compare
+in the clone's folder) with the fourth pass's figures: setup -0.558 ns
+(12 endpoints), capture hold -0.267 ns, clock slew 348 ps on 31 pins, 4 of
+273 capture port registers over, one memory input at 0.5997 ns; DRC and
+LVS pass. Its scan simulations passed, and its layout checks failed on
+the shift skew (0.632, 0.861, 0.987 and 0.667 ns at the slow corner), as
+in the fourth pass.
 
 Fourth pass
 -----------

@@ -52,15 +52,15 @@ signed off.
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 0dd3825 | met |
 | Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (frame 8,683 at L = 6) | bench workload, 0dd3825 | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 59,177 synthesized, 81,652 placed with fill and buffers | sign-off size, fourth pass | within the ceiling, far from the plan |
-| Starting utilization | 52% | 52.09% (55.5% placed, 58.6% routed) | placement and sign-off, fourth pass | met |
+| Cells | about 30,000 (locked ceiling 60,000) | 59,177 synthesized, 81,864 placed with buffers (no fill) | sign-off size, fifth pass | within the ceiling, far from the plan |
+| Starting utilization | 52% | 52.09% (58.6% routed) | placement and sign-off, fifth pass | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, 5125234 | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits) | make scan-sim, fifth pass | met |
-| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, fourth pass | met |
-| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, fourth pass | met, in CI since the RTL freeze |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, fourth pass | met |
-| LVS | clean | pass | sign-off lvs, fourth pass | met |
-| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, fourth pass | met |
+| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, fifth pass | met |
+| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, fifth pass | met, in CI since the RTL freeze |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, fifth pass | met |
+| LVS | clean | pass | sign-off lvs, fifth pass | met |
+| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, fifth pass | met |
 
 ## Using the repository
 
@@ -102,7 +102,8 @@ runs outside CI. It has run end to end from a fresh clone of commit
 (`make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_THREADS=8`; the GDS after
 184 minutes and the sign-off command after another 113, both slowed by a
 second run on the same machine): the sign-off ended open with the fourth
-pass's figures to the picosecond, RELEASE3_STEPS (runs/signoff.rst,
+pass's figures to the picosecond, the scan simulations passed and the
+layout checks failed on the shift skew, as in the fourth pass (runs/signoff.rst,
 clean-checkout run of commit 1e545e3). An earlier clean run of commit
 f059de7 took 133 minutes without the ECO. The fifth pass took that run's
 placement and first tree and ran `make signoff` from the balance on in
@@ -131,21 +132,27 @@ that touches the stages must be given the thread count that built them
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Setup at the slow corner (-0.56 ns, 12 endpoints): backtrack bin paths
-  from a group 3 register into group 0 registers clocked 0.62 ns earlier,
-  with a launching register that drives 148 fF. The ECO's setup repair
-  reached -0.05 ns on placement estimates for the nets it changed, and the
-  fresh route that follows gave about 0.5 ns back. A second ECO round, or
-  a balance of the groups on routed parasitics, is next.
-- Hold in capture mode (-0.27 ns slow, 53 endpoints) and functional mode
-  (-0.065 ns fast): the ECO's scan-mode sessions leave 11,065 functional
-  setup-critical nets alone; four capture port registers (the chain ends
-  that drive scan_out) lie up to 0.95 ns from the mean.
-- Shift skew at the slow corner: 0.632 to 0.987 ns in all four groups
-  (0.600 to 0.755 ns before the ECO on the same placement). The latest
-  registers are in the cost array's lanes, where the ECO put buffers at
-  far clock leaves; the tree balance does not see those buffers.
-- Clock slew at the typical corner on 31 clock pins (348 ps), and one
-  memory data input's slew over its limit by 4.5 ps.
-- Hand-off views were not regenerated for the fourth pass
+- Setup at the slow corner (-0.555 ns, 17 endpoints): backtrack bin paths
+  from a group 3 register into group 0 registers, where the launching
+  register and a placement buffer each drive 160 to 185 fF at about
+  1.1 ns, just under the ECO's thresholds for a strong buffer, and a
+  0.63 ns hold delay cell sits on the path. The ECO's setup repair reached
+  -0.22 ns on placement estimates for the nets it changed, and the fresh
+  route that follows gave about 0.5 ns back.
+- Hold in capture mode (-0.177 ns slow, 53 endpoints) and the skew of 97
+  of 273 capture port registers (up to 0.82 ns): on the routed tree group
+  0's registers arrive 0.6 to 0.8 ns before the other groups' in capture
+  mode, and the ECO's shift-mode make-up moved the AHB registers earlier.
+  Commit 500ed79 balances the groups' test clocks on the routed tree; it
+  has not been routed or signed off.
+- Hold in functional mode (-0.052 ns fast) and shift mode (-0.029 ns fast,
+  hresetn); the ECO's scan-mode sessions leave 11,643 functional
+  setup-critical nets alone.
+- Clock slew at the typical corner on 4 clock pins (285 ps), registers on
+  a tree net above the leaves 525 um from its driver; one memory data
+  input's slew over its limit by 3.6 ps.
+- The ECO's second round (`FINAL_FROM=5_eco2`) has not completed a run:
+  its first session stopped on the first round's cell names (fixed in
+  commit 500ed79).
+- Hand-off views were not regenerated for the fourth or fifth pass
   (doc/integration.rst figures are the second pass's).
