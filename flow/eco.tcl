@@ -25,7 +25,8 @@ set_thread_count $::env(THREADS)
 #   both loaded the timer gives the generated scan clocks the slow latency
 #   up to their gates at the fast corner too: hold repair only (the scan
 #   modes have more than 2.9 ns of setup to spare at 20 ns).
-# - func, last, both corners: slew and capacitance, setup, and hold, so
+# - func, last, both corners: slew and capacitance, setup (on estimates
+#   scaled to the routed wires' capacitance), and hold, so
 #   that no hold buffer goes onto a functional path that would miss setup
 #   at the slow corner. The setup and electrical repairs leave the hold
 #   buffers of every mode as they are.
@@ -126,9 +127,13 @@ if {$step eq "structure"} {
     # state memories' data inputs, driven over a few hundred microns by
     # o21ai_1 cells, kept slews up to 1.72 ns against their 0.595 ns in
     # the third pass, and a register output 313 fF against 300 fF. Such
-    # nets, any driver over 1.0 ns and any net over 240 fF get a buffer
-    # beside the driver first.
-    eco_buffer_slow_nets $block 0.476 1.0 240e-15 sg13g2_buf_8
+    # nets, any driver over 0.8 ns and any net over 200 fF get a buffer
+    # beside the driver first. The memory input threshold is 0.40 ns: on
+    # the fifth pass a data input at 0.45 ns here (a buf_1 250 um away)
+    # came out of the route at 0.599 ns against its 0.595 ns limit, and
+    # the setup miss of that pass began at a register driving 184 fF at
+    # 1.16 ns and a buf_1 driving 160 fF at 1.01 ns.
+    eco_buffer_slow_nets $block 0.40 0.8 200e-15 sg13g2_buf_8
     # The changed nets lose their wires, so that the extraction of the
     # edited design leaves them out rather than keeping their old loads.
     puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the edits"
@@ -193,16 +198,34 @@ if {$step eq "structure"} {
         }
     }
     puts "[llength $held] hold buffers held"
-    # Setup keeps 50 ps and hold 30 ps for the nets that are routed anew.
+    # Setup and the electrical repair see the changed nets' estimates with
+    # the signal wires' capacitance scaled by 1.25: on the fifth pass's
+    # routed design, nets of 100 to 150 fF extracted 1.17 times their
+    # placement estimate and nets over 150 fF 1.25 to 1.31 times (79,339
+    # nets, runs/routing.rst), and the worst setup path, +0.07 ns in this
+    # session, came out of the route at -0.71 ns, 0.29 ns of it in a
+    # register whose output net was 0.12 pF estimated and 0.18 pF routed.
+    # Setup keeps 100 ps for the nets that are routed anew, hold 50 ps
+    # (the fifth pass kept 50 and 30 ps and missed by 0.56 and 0.05 ns).
+    eco_scale_signal_wires 1.25
+    estimate_parasitics -placement
+    read_corners $spef $corners $named
     repair_design -slew_margin 20 -cap_margin 35
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -setup -setup_margin 0.10 -repair_tns 100
     repair_design -slew_margin 20 -cap_margin 35
+    puts "after the setup repair, on scaled estimates"
+    report_tns -max
+    report_worst_slack -max
+    # hold on the plain estimates, which are the shorter delays
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    read_corners $spef $corners $named
     # Hold repair may add a cell ahead of a held one: with them held it
     # stopped on a port whose only load was a hold buffer (RSZ-3009).
     foreach inst $held {
         $inst setDoNotTouch 0
     }
-    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
 
 set changed [eco_changed_cells $block $cells_before]

@@ -378,7 +378,8 @@ proc eco_buffer_slow_nets {block macro_slew max_slew max_load buffer_cell} {
 # gated lane tree 1.2 mm from its five flops gave 379 ps of clock slew at
 # the typical corner on the third pass) get a buffer at the sinks' centre,
 # which takes all the sinks. Leaf nets alone, whose sinks are all
-# registers: the trunks are long by design and balanced as they stand.
+# registers: the trunks are long by design and balanced as they stand,
+# and only the registers that hang far out on them are relayed.
 proc eco_relay_far_clock_sinks {block max_distance buffer_cell} {
     set master [[ord::get_db] findMaster $buffer_cell]
     set dbu [$block getDbUnitsPerMicron]
@@ -414,15 +415,43 @@ proc eco_relay_far_clock_sinks {block max_distance buffer_cell} {
                 set leaf 0
             }
         }
-        if {!$leaf} {
-            continue
-        }
-        set cx [expr {$sx / [llength $loads]}]
-        set cy [expr {$sy / [llength $loads]}]
         lassign [[$driver getInst] getLocation] dx dy
-        set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
-        if {$distance <= $max_distance} {
-            continue
+        if {!$leaf} {
+            # A tree net that also clocks registers: those over
+            # max_distance from the driver (the fifth pass's four clock
+            # slew misses, 285 ps at the typical corner, hung on a level-5
+            # net 525 um from its buffer) go behind a buffer halfway
+            # between the driver and them, which halves both wires.
+            set far {}
+            set sx 0
+            set sy 0
+            foreach iterm $loads {
+                if {![string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]} {
+                    continue
+                }
+                lassign [[$iterm getInst] getLocation] x y
+                if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $max_distance} {
+                    lappend far $iterm
+                    incr sx $x
+                    incr sy $y
+                }
+            }
+            if {![llength $far]} {
+                continue
+            }
+            set fx [expr {$sx / [llength $far]}]
+            set fy [expr {$sy / [llength $far]}]
+            set distance [expr {(abs($fx - $dx) + abs($fy - $dy)) / double($dbu)}]
+            set loads $far
+            set cx [expr {($fx + $dx) / 2}]
+            set cy [expr {($fy + $dy) / 2}]
+        } else {
+            set cx [expr {$sx / [llength $loads]}]
+            set cy [expr {$sy / [llength $loads]}]
+            set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+            if {$distance <= $max_distance} {
+                continue
+            }
         }
         set name ${::eco_tag}_clock_relay_$count
         set buffer [odb::dbInst_create $block $master $name]
@@ -576,4 +605,23 @@ proc eco_group_flops {} {
     set ::flops_ahb [dict get $sources [$::ahb_mux getName]]
     set ::flops_group0 $::group_flops(0)
     lappend ::group_flops(0) {*}$::flops_ahb
+}
+
+# Placement estimates with the signal wires' capacitance per micron scaled
+# by factor from the platform's value (setRC.tcl), which is read back from
+# the estimator so that the platform stays the one source of it. The
+# resistance is left as it is.
+proc eco_scale_signal_wires {factor} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set scene [sta::cmd_scene]
+    # the estimator answers in ohm/m and F/m, set_wire_rc takes the
+    # Liberty units per micron (kohm and pF here)
+    set r [expr {[est::wire_signal_resistance $scene] * 1e-9}]
+    set c [expr {[est::wire_signal_capacitance $scene] * 1e6 * $factor}]
+    set_wire_rc -signal -resistance $r -capacitance $c
+    set scaled [est::wire_signal_capacitance $scene]
+    puts [format "signal wires: %.4g pF/um, %.4g kohm/um (x%.2f)" $c $r $factor]
+    if {abs($scaled - $c * 1e-6) > 1e-3 * $scaled} {
+        error "signal wire capacitance is $scaled F/m after scaling, expected [expr {$c * 1e-6}]"
+    }
 }
