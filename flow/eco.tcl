@@ -161,7 +161,21 @@ if {$step eq "skew"} {
 # onto long unrouted nets as if they were free, and after routing a delay
 # cell took 1.3 to 1.5 ns on an input path that then missed setup by
 # 1.80 ns.
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The functional session's estimates have the signal wires' capacitance
+# scaled by 1.25: on the fifth pass's routed design, nets of 100 to 150 fF
+# extracted 1.17 times their placement estimate and nets over 150 fF 1.25
+# to 1.31 times (79,339 nets, runs/routing.rst), and the worst setup path,
+# +0.07 ns in this session, came out of the route at -0.71 ns, 0.29 ns of
+# it in a register whose output net was 0.12 pF estimated and 0.18 pF
+# routed. The hold sessions keep the platform's values, which give the
+# shorter delays. The estimates are made once: the SPEF read again after a
+# repair annotates the nets that the repair split with their old wires
+# (STA-1651).
+if {$mode eq "func"} {
+    eco_scale_signal_wires 1.25
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 read_corners $spef $corners $named
 
@@ -198,28 +212,14 @@ if {$step eq "structure"} {
         }
     }
     puts "[llength $held] hold buffers held"
-    # Setup and the electrical repair see the changed nets' estimates with
-    # the signal wires' capacitance scaled by 1.25: on the fifth pass's
-    # routed design, nets of 100 to 150 fF extracted 1.17 times their
-    # placement estimate and nets over 150 fF 1.25 to 1.31 times (79,339
-    # nets, runs/routing.rst), and the worst setup path, +0.07 ns in this
-    # session, came out of the route at -0.71 ns, 0.29 ns of it in a
-    # register whose output net was 0.12 pF estimated and 0.18 pF routed.
     # Setup keeps 100 ps for the nets that are routed anew, hold 50 ps
     # (the fifth pass kept 50 and 30 ps and missed by 0.56 and 0.05 ns).
-    eco_scale_signal_wires 1.25
-    estimate_parasitics -placement
-    read_corners $spef $corners $named
     repair_design -slew_margin 20 -cap_margin 35
     repair_timing -setup -setup_margin 0.10 -repair_tns 100
     repair_design -slew_margin 20 -cap_margin 35
-    puts "after the setup repair, on scaled estimates"
+    puts "after the setup repair"
     report_tns -max
     report_worst_slack -max
-    # hold on the plain estimates, which are the shorter delays
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-    read_corners $spef $corners $named
     # Hold repair may add a cell ahead of a held one: with them held it
     # stopped on a port whose only load was a hold buffer (RSZ-3009).
     foreach inst $held {

@@ -335,3 +335,37 @@ The route session therefore still routes every net afresh; the trial's
 scripts were not kept. The clean-checkout run's own fresh route of the
 same database gave setup -0.69 ns (TNS -8.39 ns) and hold -0.04 ns, the
 fourth pass's figures to the picosecond.
+
+Placement estimates against routed wires (fifth pass)
+-----------------------------------------------------
+
+The ECO's sessions time the nets that they change on placement estimates
+(the platform's ``setRC.tcl``) and every other net on the extraction of
+the routed wires. On the fifth pass's routed ECO database (``5_eco.odb``,
+its own extraction at the slow corner, ``flow/extract.tcl``) each signal
+net of two or more pins was timed both ways, 79,339 nets; the ratio is
+extracted over estimated total capacitance, pins included:
+
+=============== ====== ================ ====== ========================
+extracted       nets   ratio of sums    median 90th percentile
+=============== ====== ================ ====== ========================
+under 20 fF     63,854 1.025            1.009  1.143
+20 to 50 fF      9,906 1.046            1.050  1.179
+50 to 100 fF     3,836 1.092            1.069  1.348
+100 to 150 fF      865 1.171            1.167  1.474
+150 to 200 fF      355 1.247            1.256  1.548
+over 200 fF        523 1.305            1.305  1.547
+=============== ====== ================ ====== ========================
+
+The long nets route with detours that the Steiner estimate does not see.
+The fifth pass's worst setup path read +0.07 ns in the ECO's functional
+session and -0.71 ns after the route (the route session's own report),
+0.29 ns of it in ``backtrack.select_bin[13]``, whose output net was
+estimated at 0.138 pF and routed at 0.184 pF. Since commit 6a3a2e6 the
+functional session scales the signal wires' capacitance per micron by
+1.25 for its estimates (``eco_scale_signal_wires``, ``flow/eco_procs.tcl``),
+which gives that net 0.177 pF; the hold sessions keep the platform's
+values. The first version read the SPEF again after the setup repair to
+give the hold repair the plain estimates, which annotated the nets that
+the setup repair had split with their old wires (STA-1651); the
+estimates are now made once per session.
