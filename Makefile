@@ -191,9 +191,10 @@ ir-drop:
 	exit $$status
 
 # The full sign-off rebuilds the block to GDS, runs the command on it with
-# every check and records its figures, then runs the project's own checks.
+# every check and records its figures, then runs the project's own checks
+# and writes the hand-off views.
 # Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-command scan-sim layout-checks
+SIGNOFF_STEPS := signoff-command scan-sim layout-checks views
 SIGNOFF_THREADS ?= 8
 
 signoff-command: $(NETLIST) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds

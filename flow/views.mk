@@ -52,11 +52,11 @@ $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
 .PRECIOUS: $(VIEWS_WORK)/timing_%.sha256
 
 $(VIEWS_WORK)/timing_%.sha256: FORCE
-	$(call stamp,flow/views_timing.tcl,$(VIEWS_LIBS_$*))
+	$(call stamp,flow/views_timing.tcl flow/extract.tcl,$(VIEWS_LIBS_$*))
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/timing_%.sha256 $(VIEWS_WORK)/func_model.sdc $(VIEWS_DATABASE)
 	@mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) CORNER=$* LIBS="$(VIEWS_LIBS_$*)" MODEL_SDC=$(VIEWS_WORK)/func_model.sdc \
+	$(VIEWS_ENV) CORNER=$* LIBS="$(VIEWS_LIBS_$*)" MODEL_SDC=$(VIEWS_WORK)/func_model.sdc SPEF_PREFIX=$(VIEWS_WORK)/timing_$* \
 		$(OPENROAD) flow/views_timing.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
 		|| { tail -5 $(VIEWS_WORK)/timing_$*.log; exit 1; }
 	@grep -E '^worst slack' $(VIEWS_WORK)/timing_$*.log | sed 's/^/$*: /'

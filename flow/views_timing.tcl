@@ -21,9 +21,11 @@ foreach clock [all_clocks] {
     }
 }
 
-# extracted parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# extracted parasitics, with the corner's capacitance unit of the flow's
+# own timing (flow/extract.tcl: the kit's rules are nominal), through a
+# SPEF file, since extract_parasitics alone leaves most nets unannotated
+source flow/extract.tcl
+extract_corners $::env(SPEF_PREFIX) [list $corner] 0
 report_worst_slack -max
 report_worst_slack -min
 

@@ -88,11 +88,11 @@ and scan check. CI calls it from `.ci/run`.
 | `make eco` | `5_eco_structure.odb` (clock leaves, clock fanout, port buffers, slow nets), `5_eco_skew.odb` (shift skew of each group on the routed tree), `5_eco_guard.txt` (nets the scan-mode repairs leave alone), `5_eco_capture_slow.odb` to `5_eco_shift_fast.odb` (hold, one mode and corner a session), `5_eco_func.odb` (functional setup and hold, both corners), `5_eco.odb` (detailed route again), each on extracted parasitics |
 | `make eco2` | the same sessions again on `5_eco.odb`, into `5_eco2_*.odb` and `5_eco2.odb` (taken by the final stage with `FINAL_FROM=5_eco2`) |
 | `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_eco.odb` (or `FINAL_FROM=5_route`, `FINAL_FROM=5_eco2`) |
-| `make views` | hand-off views in `build/kokyu_fst/views/`: LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin order |
+| `make views` | hand-off views in `build/kokyu_fst/views/`: LEF, Liberty per corner (one session a corner, on that corner's extraction), netlist, SPEF, SDC per mode, pin order |
 | `make check` | the floorplan and scan check on the placed database |
 | `make scan-sim` | scan shift, scan_en at every phase and four-state reset on the final netlist |
 | `make layout-checks` | shift skew, hold-buffer area, static drop of both modes and IR maps |
-| `make signoff` | all of the above from a clean checkout, then `signoff run --record`, `scan-sim` and `layout-checks` |
+| `make signoff` | all of the above from a clean checkout, then `signoff run --record`, `scan-sim`, `layout-checks` and `views` |
 | `make picture`, `picture-final` | `runs/kokyu_fst_place.png`, `runs/kokyu_fst_route.png` |
 | `make bench` | the testbench under Verilator, outside signoff |
 
