@@ -153,6 +153,20 @@ if {$step eq "skew"} {
     set spef $build/${prefix}_${step}_edited
     extract_corners $spef $corners $named 0
 }
+if {$step in {capture_slow capture_fast shift_slow shift_fast}} {
+    # Scan inputs short of hold on nets that the guard holds move onto a
+    # buffer of their own first, on the extracted parasitics, so that the
+    # hold repair can delay them without touching the functional loads.
+    eco_guard_nets $block $build/${prefix}_guard.txt 1
+    set isolated [eco_isolate_scan_inputs $block 0.03 sg13g2_buf_1 ${::eco_tag}_${step}_scan]
+    eco_guard_nets $block $build/${prefix}_guard.txt 0
+    puts "$isolated scan inputs on held nets behind buffers of their own"
+    if {$isolated} {
+        puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the isolation"
+        set spef $build/${prefix}_${step}_edited
+        extract_corners $spef $corners $named 0
+    }
+}
 
 # Placement estimates under the extracted parasitics: a net that a repair
 # creates or changes, or one without wires, is estimated from placement,

@@ -625,3 +625,44 @@ proc eco_scale_signal_wires {factor} {
         error "signal wire capacitance is $scaled F/m after scaling, expected [expr {$c * 1e-6}]"
     }
 }
+
+# Scan inputs whose hold repair the guard blocks: a register's SCD pin
+# with less hold slack than margin, on a net held for functional setup,
+# moves onto a buffer of its own beside the register (named prefix_N), so
+# that a second hold repair can delay that branch alone. The functional
+# loads keep the held net, which gains the buffer's input in place of the
+# scan input. On the fifth pass's routed design the capture session at
+# the fast corner left scan inputs up to 0.08 ns short this way. Returns
+# the number of buffers.
+proc eco_isolate_scan_inputs {block margin buffer_cell prefix} {
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set count 0
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {[string match "*/SCD" $name]} {
+            lappend pins [list $name [get_property $path slack]]
+        }
+    }
+    foreach entry [lsort -index 0 $pins] {
+        lassign $entry name slack
+        # the database escapes the brackets of bus bits in instance names
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 end-4]]]
+        if {$inst eq "NULL"} {
+            error "scan input $name: no instance"
+        }
+        set iterm [$inst findITerm SCD]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isDoNotTouch]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        # the held net is opened for the edit alone
+        $net setDoNotTouch 0
+        eco_buffer_loads $block $net [list $iterm] $master ${prefix}_$count $x $y 1
+        $net setDoNotTouch 1
+        puts [format "scan input %s: hold slack %.3f ns on held net %s, buffer %s_%d" $name $slack [$net getName] $prefix $count]
+        incr count
+    }
+    return $count
+}
