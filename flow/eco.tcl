@@ -120,8 +120,9 @@ if {$step ne "guard"} {
 if {$step eq "structure"} {
     # Clock leaves far from their driver, then fanout: Liberty limits
     # every pin to a fanout of 8, clock pins too.
-    eco_relay_far_clock_sinks $block 300 sg13g2_buf_8
+    eco_relay_far_clock_sinks $block 300 200 sg13g2_buf_8
     eco_split_clock_fanout $block 8 sg13g2_buf_8
+    eco_buffer_slow_clock_drivers $block 0.3 sg13g2_buf_16
     eco_port_buffers $block sg13g2_buf_4
     # repair_design gives up on some long routed nets (RSZ-0075): the
     # state memories' data inputs, driven over a few hundred microns by
@@ -152,6 +153,19 @@ if {$step eq "skew"} {
     puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the make-up"
     set spef $build/${prefix}_${step}_edited
     extract_corners $spef $corners $named 0
+}
+if {$step eq "func"} {
+    # the groups' functional clocks on the routed tree, before the repairs
+    source flow/clock_procs.tcl
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set delay_prefix "${::eco_tag}_func_delay"
+    set delay_index 0
+    eco_group_flops
+    if {[eco_func_clock_make_up $skew_step]} {
+        puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the make-up"
+        set spef $build/${prefix}_${step}_edited
+        extract_corners $spef $corners $named 0
+    }
 }
 if {$step in {capture_slow capture_fast shift_slow shift_fast}} {
     # Scan inputs short of hold on nets that the guard holds move onto a

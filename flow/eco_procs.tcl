@@ -380,7 +380,7 @@ proc eco_buffer_slow_nets {block macro_slew max_slew max_load buffer_cell} {
 # which takes all the sinks. Leaf nets alone, whose sinks are all
 # registers: the trunks are long by design and balanced as they stand,
 # and only the registers that hang far out on them are relayed.
-proc eco_relay_far_clock_sinks {block max_distance buffer_cell} {
+proc eco_relay_far_clock_sinks {block max_distance tree_distance buffer_cell} {
     set master [[ord::get_db] findMaster $buffer_cell]
     set dbu [$block getDbUnitsPerMicron]
     set nets {}
@@ -418,10 +418,12 @@ proc eco_relay_far_clock_sinks {block max_distance buffer_cell} {
         lassign [[$driver getInst] getLocation] dx dy
         if {!$leaf} {
             # A tree net that also clocks registers: those over
-            # max_distance from the driver (the fifth pass's four clock
+            # tree_distance from the driver (the fifth pass's four clock
             # slew misses, 285 ps at the typical corner, hung on a level-5
-            # net 525 um from its buffer) go behind a buffer halfway
-            # between the driver and them, which halves both wires.
+            # net 525 um from its buffer; on a trial of commit 8980df4 one
+            # register 280 um from its level-5 buffer, on a net of 276 fF,
+            # saw 194 ps) go behind a buffer halfway between the driver
+            # and them, which halves both wires.
             set far {}
             set sx 0
             set sy 0
@@ -430,7 +432,7 @@ proc eco_relay_far_clock_sinks {block max_distance buffer_cell} {
                     continue
                 }
                 lassign [[$iterm getInst] getLocation] x y
-                if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $max_distance} {
+                if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $tree_distance} {
                     lappend far $iterm
                     incr sx $x
                     incr sy $y
@@ -662,6 +664,91 @@ proc eco_isolate_scan_inputs {block margin buffer_cell prefix} {
         eco_buffer_loads $block $net [list $iterm] $master ${prefix}_$count $x $y 1
         $net setDoNotTouch 1
         puts [format "scan input %s: hold slack %.3f ns on held net %s, buffer %s_%d" $name $slack [$net getName] $prefix $count]
+        incr count
+    }
+    return $count
+}
+
+# eco_func_clock_make_up: in functional mode each group's registers take
+# clk through the functional input (A0) of the group's clock multiplexer,
+# balanced on placement estimates by the tree stage (cts_func.tcl). On the
+# routed design of commit 8980df4 group 3's registers arrived 0.21 ns after
+# the other groups' on average (means 4.66, 4.65, 4.65 and 4.87 ns at the
+# slow corner), and the worst setup paths ran from late group 3 registers
+# into early group 0 registers. Each group is brought to within half a
+# buffer of the latest group's mean with buffers on its multiplexer's
+# functional input, which delay only the functional clock. Measured
+# before the first change; returns the number of buffers.
+proc eco_func_clock_make_up {step} {
+    set means {}
+    foreach group {0 1 2 3} {
+        set members [expr {$group == 0 ? $::flops_group0 : $::group_flops($group)}]
+        lassign [spread $members] - mean -
+        lappend means $mean
+    }
+    set latest [tcl::mathfunc::max {*}$means]
+    set added 0
+    foreach group {0 1 2 3} mean $means {
+        set count [expr {int(round(($latest - $mean) / $step))}]
+        puts [format "group %d functional clock: mean %.3f ns against %.3f ns, %d buffers" \
+            $group $mean $latest $count]
+        if {$count > 0} {
+            set mux [$::block findInst "test_clocks.group\\\[$group\\\].clock_select.mux"]
+            delay_input $mux A0 $count
+            incr added $count
+        }
+    }
+    return $added
+}
+
+# Clock gates and multiplexers that drive a long clock net with a slow
+# edge: on the routed design of commit 8980df4 three groups' test clock
+# gates (sg13g2_slgcp_1, the kit's only test-enabled gate) drove 178 to
+# 225 fF with 1.1 to 1.4 ns slews at the slow corner, 1.09 ns of delay in
+# one, and a capture-mode hold path through one read 0.41 ns worse after
+# the route than the ECO's session had estimated it. Each such driver gets
+# a strong buffer beside it, which takes all its loads. Returns the number
+# of buffers.
+proc eco_buffer_slow_clock_drivers {block max_slew buffer_cell} {
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match "sg13g2_*lgcp*" [[$inst getMaster] getName]]
+                && ![string match "sg13g2_mux*" [[$inst getMaster] getName]]} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $max_slew} {
+                lappend nets [list [$net getName] $net $iterm $slew]
+            }
+        }
+    }
+    set count 0
+    foreach entry [lsort -index 0 $nets] {
+        lassign $entry name net driver slew
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set prefix ${::eco_tag}_clock_drive_$count
+        set made [eco_buffer_loads $block $net $loads $master $prefix $x $y 8]
+        for {set index 0} {$index < $made} {incr index} {
+            set buffer [expr {$index == 0 ? $prefix : "${prefix}_$index"}]
+            [$block findNet ${buffer}_net] setSigType CLOCK
+        }
+        puts [format "clock net %s: driver slew %.3f ns, %d buffers %s_clock_drive_%d" $name $slew $made $::eco_tag $count]
         incr count
     }
     return $count

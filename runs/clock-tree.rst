@@ -221,3 +221,42 @@ capture mean, and with four make-up buffers fewer they stand up to
 of the four groups' test clocks (buffers on the multiplexers' test
 inputs) is the next thing to redo on the routed tree, ahead of the AHB
 make-up.
+
+Sixth pass: the routed tree's test clocks and slow clock drivers
+----------------------------------------------------------------
+
+Commit 500ed79 balances the four groups' test clocks in the ECO's skew
+session, before the leaf trim. On the fifth pass's routed design
+(``5_route.odb``, the session's own extraction, slow corner) it measured
+the groups' capture latencies at 5.940, 6.711, 6.786 and 6.415 ns and put
+7, 1, 0 and 3 buffers on the multiplexers' test inputs, and 3 on the AHB
+slave's; the trim then left 0.43 to 0.46 ns in each group. After the ECO's
+route of a trial of commit 8980df4 (``5_eco.odb``, the route session's
+extraction, slow corner), the capture-mode means were:
+
+=================================== ======= ======= ======= ======= =======
+Database                            group 0 group 1 group 2 group 3 AHB
+=================================== ======= ======= ======= ======= =======
+5_eco, e69f475 (fifth pass)         6.148   6.744   7.190   6.836   5.864
+5_eco, trial of 8980df4             6.943   6.963   6.967   7.343   6.703
+=================================== ======= ======= ======= ======= =======
+
+Groups 0 to 2 and the AHB slave now lie within 0.26 ns, and the
+sign-off's capture port skew passed on that trial (every mode and corner),
+but group 3 came out 0.38 ns later than the others where the session had
+put it level. Three of the groups' test clock gates (``sg13g2_slgcp_1``,
+the kit's only test-enabled gate) drive a long net to the first tree
+buffer: 178 to 225 fF at 1.1 to 1.4 ns of slew at the slow corner, 1.09 ns
+of gate delay in group 3's, and the AHB slave's 113 fF at 0.71 ns. A
+delay that steep in its slew moves far between the session's figures and
+the routed ones. Since this pass the structural session puts a
+``sg13g2_buf_16`` beside every clock gate or multiplexer whose output slew
+is over 0.3 ns (``eco_buffer_slow_clock_drivers``), ahead of the make-up.
+
+On the same trial the functional means (slow corner) were 4.662, 4.651,
+4.651 and 4.869 ns: group 3 late by 0.21 ns, and the worst setup paths ran
+from late group 3 registers into early group 0 registers (0.66 ns apart
+on the worst one). The functional ECO session now first brings each
+group's mean to within half a buffer of the latest group's with buffers
+on its multiplexer's functional input (``eco_func_clock_make_up``), which
+leaves the scan modes alone.
