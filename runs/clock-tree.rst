@@ -260,3 +260,15 @@ on the worst one). The functional ECO session now first brings each
 group's mean to within half a buffer of the latest group's with buffers
 on its multiplexer's functional input (``eco_func_clock_make_up``), which
 leaves the scan modes alone.
+
+The trial of commit 91a9380 (ECO of that commit on the fifth pass's
+route, own checks on the sign-off's parasitics) buffered three test clock
+gates, the AHB slave's and group 0's multiplexer; the skew session then
+measured the groups' capture latencies at 4.983, 5.624, 5.705 and
+5.657 ns (the fifth pass's route: 5.940 to 6.786 ns) and the functional
+session levelled the functional means with 5, 2, 2 and 0 buffers. After
+the route the sign-off found no capture-mode miss but hresetn's and no
+clock slew or port skew miss, but the own shift-skew check gave 0.583,
+0.434, 0.655 and 0.482 ns at the slow corner (0.193 to 0.277 ns fast):
+group 2 over its limit, where the skew session had left it at 0.430 ns.
+Its cause has not been read yet.

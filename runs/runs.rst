@@ -33,6 +33,9 @@ clean checkout            1e545e3  final      -0.558    -3.67     -0.27  0      
 fifth pass, balance       e69f475  tree       +0.05     0         +0.03  n/a      n/a   far leaves split, far branches re-fed; shift skew est. 0.30-0.40
 fifth pass                e69f475  global     -0.59     -15.7     -0.45  0        n/a   hold slow
 fifth pass, sign-off      e69f475  final      -0.555    -4.40     -0.18  0        0     1,158,846 (no fill); shift skew met; hold: capture, slow
+ECO trial                 8980df4  final      -0.338    n/a       -0.35  0        n/a   fifth pass's route; sign-off slack, clocks, electrical only
+sixth pass, sign-off      1bbdb54  final      -0.290    -1.99     -0.39  0        0     clean checkout; port skew met; hold: capture, slow
+ECO trial                 91a9380  final      -0.033    -0.03     -0.15  0        n/a   fifth pass's route; hold: hresetn; shift skew group 2 0.655
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two

@@ -1,6 +1,151 @@
 Sign-off
 ========
 
+Sixth pass: clean-checkout run of commit 1bbdb54
+-------------------------------------------------
+
+``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_THREADS=8`` ran in a fresh
+clone with an empty build folder. The clone was of commit 6a3a2e6; it was
+stopped as its ECO's first session began (every stage before the ECO has
+the same inputs at 6a3a2e6 and 1bbdb54, so the content stamps kept them),
+fast-forwarded to commit 1bbdb54 and ``make signoff`` was started again,
+which redid the ECO, its route and the final stage. Before the sign-off
+command began it was fast-forwarded once more, to commit 9750faa, which
+changes only ``signoff/pending``. The placement, tree and route are the
+fifth pass's again (same inputs, same thread count). The GDS was written
+after 227 minutes, slowed by two trial routes on the same machine, and
+the sign-off command took 6,704 s (DRC 6,697 s). The scan simulations,
+the layout checks and the hand-off views were also run by their make
+targets in that clone beside the sign-off command, before ``make
+signoff`` ran them itself; it ended ``4 passed, 0 failed``.
+
+The ECO of 1bbdb54 adds, against the fifth pass: lower thresholds for
+the structural session's strong buffers (memory inputs over 0.40 ns,
+drivers over 0.8 ns or 200 fF: 1,346 buffers), registers hung on tree nets
+over 300 um from their driver relayed halfway, the functional session's
+estimates scaled to the routed capacitance (x1.25, runs/routing.rst) with
+100 ps of setup and 50 ps of hold margin, and scan inputs on held nets
+moved onto buffers of their own before the scan-mode hold repairs.
+
+================= =============================== ===============================
+Session           Before                          After (changed nets estimated)
+================= =============================== ===============================
+structure         setup -1.00 ns, hold -0.36 ns   setup -0.84 ns, 1,524 cells
+skew (shift)      spread 0.50 to 0.57 ns          0.43 to 0.46 ns; test clocks
+                                                  +7, +1, 0, +3; AHB +3; 348 cells
+guard             11,394 nets under 0.8 ns
+capture, slow     hold -0.77 ns                   -0.26 ns (hresetn), 4 scan inputs
+                                                  isolated, 22 cells
+capture, fast     hold -0.29 ns                   -0.15 ns (hresetn), 5 isolated,
+                                                  179 cells
+shift, slow       hold -0.31 ns                   -0.08 ns, 0 cells
+shift, fast       hold -0.16 ns                   -0.15 ns, 3 cells
+func, both        setup -0.37 ns, hold -0.49 ns   setup -0.10 ns (scaled
+                                                  estimates), hold +0.05 ns,
+                                                  370 cells
+route (fresh)     78,368 wires removed            0 router violations; setup
+                                                  -0.45 ns (TNS -4.65 ns), hold
+                                                  -0.06 ns; 540,022 vias
+================= =============================== ===============================
+
+``signoff run signoff/kokyu_fst.toml --record`` (signoff 1.6d, eight threads)
+ended ``SIGNOFF OPEN kokyu_fst (not signed off): 26 passed; open: slack,
+clocks; not applicable: lock, frozen, rebuilt, levels, faults, record``
+(the lock check has nothing to compare in the clone's folder).
+
+=========================== ==============================================================
+Item                        Figure
+=========================== ==============================================================
+setup, func, slow           -0.290 ns, 11 of 15,396 endpoints, TNS -1.99 ns;
+                            backtrack.select_bin[12] to backtrack.bin[6] (fifth pass:
+                            -0.555 ns, 17 endpoints)
+hold, func                  -0.029 ns slow, -0.034 ns typical, -0.048 ns fast (4
+                            endpoints); meas_data[28] to meas_in.tail_r[12]
+hold, shift                 -0.165 ns slow, -0.130 ns typical, -0.108 ns fast (3
+                            endpoints): hresetn into the reset synchronizer
+hold, capture               -0.389 ns slow (72 endpoints, TNS -7.96 ns), -0.247 ns
+                            typical, -0.173 ns fast; scan_in[13] to the first scan
+                            input of its chain, clocked 0.52 ns later than the ECO's
+                            session had estimated, through group 3's test clock gate
+                            (1.4 ns of slew, see runs/clock-tree.rst)
+clocks                      clock slew 199.1 ps typical on 1 of 7,132 clock pins
+                            (cost_array.array_done, 280 um from its level-5 buffer on a
+                            276 fF net); every port skew item passes in every mode and
+                            corner (fifth pass: 97 of 273 capture port registers over)
+electrical                  pass (fifth pass: one memory input 3.6 ps over)
+structure, equiv, rtl       pass
+bench, gatesim, coverage,   pass
+mutants
+routing, antenna            pass; 540,022 vias, no router violation
+drc, lvs                    pass; memories as the kit's black boxes, density not checked
+power, ir                   pass; 95.70 mW in the workload, static drop 4.86 mV;
+                            4.69 m of signal wire
+own checks                  scan shift (16 chains of 996 bits), scan_en and reset
+                            simulations pass; shift skew 0.501, 0.467, 0.531 and
+                            0.452 ns slow, 0.192 to 0.225 ns fast; hold buffers 1,447
+                            cells, 2.01% of the cell area; IR func 6.71/8.09 mV at
+                            1.25 x 95.70 mW, shift 10.15/13.57 mV at 1.25 x 91.72 mW
+=========================== ==============================================================
+
+Worst setup path, functional mode, slow corner (excerpt of the sign-off's
+report): a group 3 register into a group 0 register whose clocks arrive
+0.66 ns apart, through a 0.63 ns hold delay cell of the tree stage's
+capture repair; the launching register (now ``sg13g2_sdfrbpq_2``) and its
+net are fast, so the skew between the groups' functional clocks is what
+is left.
+
+Trials of the ECO on the fifth pass's route
+-------------------------------------------
+
+Each trial ran the ECO's sessions and route on a copy of the fifth pass's
+``5_route.odb`` in a build folder of its own (eight threads), then
+``signoff run --only slack,clocks,electrical`` with its own ``--out``. In
+these partial runs the electrical and clocks checks report a pending row
+with nothing failing under it as a failure; the figures are what counts.
+
+=========================== ============================ ============================
+Item                        8980df4                      91a9380
+=========================== ============================ ============================
+setup, func, slow           -0.338 ns, 9 endpoints       -0.033 ns, 1 endpoint
+hold, func (worst corner)   -0.015 ns slow (memory       -0.008 ns typical (memory
+                            address)                     address)
+hold, shift (hresetn)       -0.174 ns slow               -0.068 ns fast
+hold, capture               -0.349 ns slow, 47           -0.145 ns slow, 1 endpoint
+                            endpoints (scan inputs)      (hresetn)
+clocks                      slew 194 ps on 1 pin; port   pass
+                            skew passes
+electrical                  pass                         pass
+own shift skew, slow        not run                      0.583, 0.434, 0.655, 0.482 ns
+                                                         (group 2 over)
+=========================== ============================ ============================
+
+The trial of 8980df4 reused the sessions of a stopped trial of 6a3a2e6 up
+to the shift sessions (the scripts differ only in the functional
+session); the trial of 91a9380 ran every session. Commit 91a9380's
+clock fixes (runs/clock-tree.rst, sixth pass) took the capture misses of
+the scan inputs away: the test clock gates no longer drive their long
+nets with 1.1 to 1.4 ns edges, and the sessions' figures held after the
+route. Its one setup miss is a chain of 18 ``rebuffer`` cells (2.5 ns)
+that the functional session's setup repair strung on a long net. A third
+trial reran that commit's functional session and route with chains of
+four or more such cells removed after the setup repair (37 cells in three
+chains) and the repair run again without buffering: the route session's
+own extraction read setup -0.12 ns and hold -0.08 ns, against -0.26 and
+-0.05 ns for the trial of 91a9380 on the same measure. It was not signed
+off, and its script is not in the flow.
+
+The reset input's hold in the scan modes (hresetn into
+``regs.ahb_reset_sync.first_stage``) stays open in every trial. In
+functional mode the same path is bounded by the AHB input budget (5.5 ns
+after the hclk reference) and one clk period, which leaves it 0.05 to
+0.19 ns of setup, so the guard holds its net; in the scan modes the
+input is timed from the register nearest the mean test-clock arrival,
+and the synchronizer's register arrives later than that, by more than the
+path's delay once the 5% derates act on a 6 to 7 ns clock latency. A
+delay on that path would break its functional bound; a shorter test clock
+latency, or that register's clock taken nearer the reference, is what
+would close it.
+
 Fifth pass
 ----------
 

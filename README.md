@@ -14,17 +14,23 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Status: not signed off.** The fifth routed layout has been judged by the
-whole sign-off (runs/signoff.rst, fifth pass). The function, the logic
-checks, routing, antennas, LVS, power and static drop pass, and so do
-capacitance, fanout and all but one slew limit; the shift skew of every
-group now meets its limit at both corners. Setup misses by 0.555 ns at
-the slow corner (17 endpoints), hold by up to 0.177 ns (capture mode,
-slow corner; 0.052 ns in functional mode, 0.029 ns in shift), and clock
-slew (4 clock pins at the typical corner), the skew of 97 of 273
-capture-mode port registers (up to 0.82 ns) and one memory data input's
-slew (by 3.6 ps) are over their limits. Every miss stands in
-signoff/pending with its figure.
+**Status: not signed off.** The sixth routed layout, built by `make
+signoff` in a fresh clone (ECO of commit 1bbdb54), has been judged by the
+whole sign-off (runs/signoff.rst, sixth pass). The function, the logic
+checks, routing, antennas, LVS, DRC, power, static drop, the electrical
+limits and every port skew limit pass, and so do the shift skew of every
+group, the hold-buffer area and the static drop of both modes. Setup
+misses by 0.290 ns at the slow corner (11 endpoints), hold by up to
+0.389 ns (capture mode, slow corner: scan inputs of the chains; 0.165 ns
+in shift mode at the reset input hresetn; 0.048 ns in functional mode),
+and one clock pin's slew is over its limit (199 ps at the typical
+corner). Every miss stands in signoff/pending with its figure.
+
+A trial of the later commit 91a9380 on the fifth pass's route (its ECO,
+route and a sign-off of the slack, clocks and electrical checks) left
+setup at -0.033 ns (1 endpoint), capture hold only at hresetn
+(-0.145 ns) and no clock or electrical miss, but its own shift-skew check
+fails group 2 (0.655 ns against 0.6 ns); see runs/signoff.rst, trials.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -33,34 +39,35 @@ or a failing test, written in its commit message.
 ## Targets
 
 Figures name the run and the commit of the flow that produced them. The
-routed figures come from the sign-off run of the fifth pass: the netlist
-and placement of a clean-checkout run of commit 1e545e3, the tree stages
-and the ECO of commit e69f475 (runs/signoff.rst, runs/clock-tree.rst).
-Commit 500ed79 changed the ECO's skew session after that run (the groups'
-test clocks balanced on the routed tree); it has not been routed or
-signed off.
+routed figures come from the sixth pass: a clean-checkout `make signoff`
+whose ECO, route, final stage and sign-off ran at commit 1bbdb54 (the
+pending list at 9750faa), on the placement, tree and route that the
+fifth pass's inputs give (runs/signoff.rst, sixth pass). Commit 91a9380
+changed the ECO after that run (clock gates' slow edges buffered, the
+groups' functional clocks levelled, tree-net registers relayed from
+200 um); it has run as a trial only, with the figures quoted above.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | func -0.555 ns (17 endpoints, TNS -4.40 ns); shift and capture pass | sign-off, fifth pass | missed |
-| Hold, all modes, slow and fast | met | func -0.024 ns slow, -0.052 ns fast; shift passes slow, -0.029 ns fast (hresetn); capture -0.177 ns slow, -0.080 ns fast | sign-off, fifth pass | missed |
-| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in func and shift, 97 of 273 over in capture (up to 0.82 ns against 0.6 ns) | sign-off, fifth pass | missed in capture |
-| Skew within each shift group | 0.6 ns | 0.465, 0.463, 0.569, 0.519 ns slow; 0.183 to 0.243 ns fast | own clock-skew check on sign-off's parasitics, fifth pass | met |
-| Hold buffers | 10% of cell area | 2.13% | own hold-buffers check, fifth pass | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 6.73 mV VDD, 8.30 mV VSS at 1.25 x 95.47 mW (own check); sign-off ir passes | own ir-drop check and sign-off ir, fifth pass | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 9.53 mV VDD, 13.49 mV VSS at 1.25 x 90.77 mW | own ir-drop check, fifth pass | met |
+| Setup, all modes, slow corner | met | func -0.290 ns (11 endpoints, TNS -1.99 ns); shift and capture pass | sign-off, sixth pass | missed |
+| Hold, all modes, slow and fast | met | func -0.029 ns slow, -0.048 ns fast; shift -0.165 ns slow, -0.108 ns fast (hresetn); capture -0.389 ns slow (72 endpoints), -0.173 ns fast | sign-off, sixth pass | missed |
+| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off, sixth pass | met |
+| Skew within each shift group | 0.6 ns | 0.501, 0.467, 0.531, 0.452 ns slow; 0.192 to 0.225 ns fast | own clock-skew check on sign-off's parasitics, sixth pass | met |
+| Hold buffers | 10% of cell area | 2.01% | own hold-buffers check, sixth pass | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 6.71 mV VDD, 8.09 mV VSS at 1.25 x 95.70 mW (own check); sign-off ir passes | own ir-drop check and sign-off ir, sixth pass | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 10.15 mV VDD, 13.57 mV VSS at 1.25 x 91.72 mW | own ir-drop check, sixth pass | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 0dd3825 | met |
 | Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (frame 8,683 at L = 6) | bench workload, 0dd3825 | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 59,177 synthesized, 81,864 placed with buffers (no fill) | sign-off size, fifth pass | within the ceiling, far from the plan |
-| Starting utilization | 52% | 52.09% (58.6% routed) | placement and sign-off, fifth pass | met |
+| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, 82,460 placed with buffers (no fill) | sign-off size, sixth pass | within the ceiling, far from the plan |
+| Starting utilization | 52% | 52.09% (59.0% routed) | placement, fifth pass; sign-off, sixth pass | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, 5125234 | met |
-| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits) | make scan-sim, fifth pass | met |
-| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, fifth pass | met |
-| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, fifth pass | met, in CI since the RTL freeze |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, fifth pass | met |
-| LVS | clean | pass | sign-off lvs, fifth pass | met |
-| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, fifth pass | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits) | make scan-sim, sixth pass | met |
+| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, sixth pass | met |
+| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, sixth pass | met, in CI since the RTL freeze |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, sixth pass | met |
+| LVS | clean | pass | sign-off lvs, sixth pass | met |
+| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, sixth pass | met |
 
 ## Using the repository
 
@@ -97,19 +104,19 @@ and scan check. CI calls it from `.ci/run`.
 | `make bench` | the testbench under Verilator, outside signoff |
 
 Each stage is redone when the content of its inputs changes. `make signoff`
-runs outside CI. It has run end to end from a fresh clone of commit
-1e545e3, with the ECO stage in the chain, and an empty build folder
-(`make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_THREADS=8`; the GDS after
-184 minutes and the sign-off command after another 113, both slowed by a
-second run on the same machine): the sign-off ended open with the fourth
-pass's figures to the picosecond, the scan simulations passed and the
-layout checks failed on the shift skew, as in the fourth pass (runs/signoff.rst,
-clean-checkout run of commit 1e545e3). An earlier clean run of commit
-f059de7 took 133 minutes without the ECO. The fifth pass took that run's
-placement and first tree and ran `make signoff` from the balance on in
-the main checkout at commit e69f475 (runs/signoff.rst, fifth pass). A make
-that touches the stages must be given the thread count that built them
-(`ROUTE_THREADS=8` here), which the content stamps include.
+runs outside CI. Its last run (the sixth pass) started in a fresh clone
+of commit 6a3a2e6 with an empty build folder (`make signoff THREADS=4
+ROUTE_THREADS=8 SIGNOFF_THREADS=8`), was stopped as the ECO began,
+fast-forwarded to commit 1bbdb54 (the stages before the ECO have the same
+inputs at both) and started again, which redid the ECO and what follows;
+the pending list was fast-forwarded to commit 9750faa before the sign-off
+command. The GDS came after 227 minutes and the sign-off command after another
+112, both slowed by trial runs on the same machine; `make signoff` then
+ran the scan simulations, the layout checks and the views and ended
+`4 passed, 0 failed` (runs/signoff.rst, sixth pass). The clean run of commit 1e545e3 before it
+ran end to end in one invocation. A make that touches the stages must be
+given the thread count that built them (`ROUTE_THREADS=8` here), which the
+content stamps include.
 
 ## Layout of the repository
 
@@ -132,27 +139,31 @@ that touches the stages must be given the thread count that built them
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Setup at the slow corner (-0.555 ns, 17 endpoints): backtrack bin paths
-  from a group 3 register into group 0 registers, where the launching
-  register and a placement buffer each drive 160 to 185 fF at about
-  1.1 ns, just under the ECO's thresholds for a strong buffer, and a
-  0.63 ns hold delay cell sits on the path. The ECO's setup repair reached
-  -0.22 ns on placement estimates for the nets it changed, and the fresh
-  route that follows gave about 0.5 ns back.
-- Hold in capture mode (-0.177 ns slow, 53 endpoints) and the skew of 97
-  of 273 capture port registers (up to 0.82 ns): on the routed tree group
-  0's registers arrive 0.6 to 0.8 ns before the other groups' in capture
-  mode, and the ECO's shift-mode make-up moved the AHB registers earlier.
-  Commit 500ed79 balances the groups' test clocks on the routed tree; it
-  has not been routed or signed off.
-- Hold in functional mode (-0.052 ns fast) and shift mode (-0.029 ns fast,
-  hresetn); the ECO's scan-mode sessions leave 11,643 functional
-  setup-critical nets alone.
-- Clock slew at the typical corner on 4 clock pins (285 ps), registers on
-  a tree net above the leaves 525 um from its driver; one memory data
-  input's slew over its limit by 3.6 ps.
-- The ECO's second round (`FINAL_FROM=5_eco2`) has not completed a run:
-  its first session stopped on the first round's cell names (fixed in
-  commit 500ed79).
-- Hand-off views were not regenerated for the fourth or fifth pass
-  (doc/integration.rst figures are the second pass's).
+- Setup at the slow corner (-0.290 ns, 11 endpoints): backtrack bin paths
+  from group 3 registers into group 0 registers whose functional clocks
+  arrive 0.66 ns apart, through a 0.63 ns hold delay cell of the tree
+  stage's capture repair. Commit 91a9380 levels the groups' functional
+  clocks in the ECO (trial: -0.033 ns, one endpoint, on a chain of 18
+  repair buffers that the functional session's setup repair strung on a
+  long net; removing such chains after the repair was tried, see
+  runs/signoff.rst, and is not in the flow).
+- Hold in capture mode (-0.389 ns slow, 72 endpoints): scan inputs of the
+  chains, whose group 3 capture clock came out of the route 0.52 ns later
+  than the ECO's session had estimated it, through a test clock gate
+  driving its long net with a 1.4 ns edge. Commit 91a9380 buffers such
+  gates (trial: no capture miss but hresetn).
+- Hold at hresetn into the reset synchronizer in shift (-0.165 ns) and
+  capture mode: the path's functional bound leaves no room for a delay,
+  and the scan modes time it against the register nearest the mean test
+  clock arrival (runs/signoff.rst, sixth pass). Not closed in any trial.
+- Hold in functional mode (-0.048 ns fast, measurement inputs into
+  meas_in.tail_r).
+- Clock slew at the typical corner on 1 clock pin (199 ps): a register on
+  a level-5 tree net 280 um from its buffer; commit 91a9380 relays such
+  registers from 200 um (trial: no clock slew miss).
+- Commit 91a9380's trial failed the own shift-skew check in group 2
+  (0.655 ns slow against 0.6 ns); not yet read.
+- The ECO's second round (`FINAL_FROM=5_eco2`) has not completed a run.
+- doc/integration.rst still gives the second pass's view figures; the
+  sixth pass's clean run wrote the views again (not committed, as they are
+  generated from the routed database).
