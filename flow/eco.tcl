@@ -244,7 +244,19 @@ if {$step eq "structure"} {
     # (the fifth pass kept 50 and 30 ps and missed by 0.56 and 0.05 ns).
     repair_design -slew_margin 20 -cap_margin 35
     repair_timing -setup -setup_margin 0.10 -repair_tns 100
+    # The repair strings rebuffer cells in series on long nets and then
+    # fails on them: on a trial of commit 91a9380 a chain of 18 buf_1 and
+    # buf_2 cells (cost_array.base[0] into a lane) set the routed worst
+    # path at -0.033 ns. Chains of four or more are taken out and the
+    # repair runs again without buffering; on the same trial that removed
+    # 37 cells in three chains and the routed design met setup
+    # (+0.055 ns, runs/signoff.rst, trials).
+    set removed [eco_remove_buffer_chains $block 4]
+    puts "$removed buffers of repair chains removed"
     repair_design -slew_margin 20 -cap_margin 35
+    if {$removed} {
+        repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffering
+    }
     puts "after the setup repair"
     report_tns -max
     report_worst_slack -max

@@ -753,3 +753,56 @@ proc eco_buffer_slow_clock_drivers {block max_slew buffer_cell} {
     }
     return $count
 }
+
+# Chains of repair buffers: the setup repair can string rebuffer* cells
+# one after another on a long net. On a trial of the functional session
+# (commit 1bbdb54 with the functional make-up) it left 18 sg13g2_buf_1 and
+# buf_2 cells in series, 2.5 ns, on the worst path after the route. Chains
+# of at least min_length rebuffer cells, each driving only the next, are
+# removed; the electrical repair then drives the net anew. Returns the
+# number of cells removed.
+proc eco_remove_buffer_chains {block min_length} {
+    set next [dict create]
+    set is_rebuffer [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match "rebuffer*" $name] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set is_rebuffer $name 1
+    }
+    set fed [dict create]
+    dict for {name -} $is_rebuffer {
+        set out [[[$block findInst $name] findITerm X] getNet]
+        set loads {}
+        foreach iterm [$out getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [[$iterm getInst] getName]
+            }
+        }
+        if {[llength $loads] == 1 && [llength [$out getBTerms]] == 0
+            && [dict exists $is_rebuffer [lindex $loads 0]]} {
+            dict set next $name [lindex $loads 0]
+            dict set fed [lindex $loads 0] 1
+        }
+    }
+    set names {}
+    dict for {name -} $is_rebuffer {
+        if {[dict exists $fed $name]} {
+            continue
+        }
+        set chain [list $name]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $min_length} {
+            puts "buffer chain of [llength $chain] from [lindex $chain 0]"
+            lappend names {*}$chain
+        }
+    }
+    # remove_buffers with no argument would take every buffer off
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
+}
