@@ -36,12 +36,13 @@ fifth pass, sign-off      e69f475  final      -0.555    -4.40     -0.18  0      
 ECO trial                 8980df4  final      -0.338    n/a       -0.35  0        n/a   fifth pass's route; sign-off slack, clocks, electrical only
 sixth pass, sign-off      1bbdb54  final      -0.290    -1.99     -0.39  0        0     clean checkout; port skew met; hold: capture, slow
 ECO trial                 91a9380  final      -0.033    -0.03     -0.15  0        n/a   fifth pass's route; hold: hresetn; shift skew group 2 0.655
+seventh pass, sign-off    480935d  final      +0.055    0         -0.13  0        0     fifth pass's route; full sign-off; hold: capture, slow (hresetn)
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
 placements), clock-tree.rst (the tree, its balance for the scan modes and
 the repairs, the fifth pass's far leaves and branches), routing.rst
 (global and detailed routing, ECO route trials), signoff.rst (the first
-full sign-off, the second to fifth pass and the clean-checkout runs;
-figures in signoff.csv, written by ``signoff run --record`` on the fifth
-pass).
+full sign-off, the second to seventh pass, the clean-checkout runs and
+the ECO trials; figures in signoff.csv, written by ``signoff run
+--record`` on the seventh pass).

@@ -1,6 +1,88 @@
 Sign-off
 ========
 
+Seventh pass: ECO of commit 480935d on the fifth pass's route
+-------------------------------------------------------------
+
+Not a ``make signoff`` run: the ECO of commit 480935d ran in a build
+folder of its own on a copy of the fifth pass's placement, tree and
+route (the stages that every ``make signoff`` since has rebuilt
+identically from the same inputs). Its structure, skew, guard and
+scan-mode hold sessions are those of the trial of 91a9380 (their scripts
+differ from 480935d's only in comments); the functional session, the ECO
+route and the final stage ran with 480935d's functional session, which
+removes chains of ``rebuffer`` cells after the setup repair (37 cells in
+three chains, 6 to 18 long). The GDS was written by ``flow/gds.py`` in a
+clone of 480935d, where ``signoff run signoff/kokyu_fst.toml --record``
+(signoff 1.6d, seven threads) ran with every check.
+
+It ended ``SIGNOFF FAIL kokyu_fst (not signed off): 26 passed; failed:
+clocks; open: slack; not applicable: lock, frozen, rebuilt, levels,
+faults, record``. All 27 items of the clocks check passed; the check
+failed only because the pending list still held its row, which commit
+d31c507 removes. ``signoff run --only slack,clocks`` with that list,
+in its own ``--out``, ended ``SIGNOFF PARTIAL kokyu_fst (not signed
+off): 1 passed; open: slack`` (clocks 27 of 27 items passed).
+
+=========================== ==============================================================
+Item                        Figure
+=========================== ==============================================================
+setup, all modes, slow      met: func +0.055 ns (sixth pass -0.290 ns); shift and capture
+                            +2.93 ns
+hold, func                  -0.026 ns slow, -0.019 ns typical, -0.009 ns fast (1
+                            endpoint): warp.bear_e_addr[1] into bear_0's A_ADDR[1], a
+                            memory address input
+hold, shift                 -0.057 ns slow, -0.075 ns typical, -0.074 ns fast (hresetn
+                            into the reset synchronizer; 1 to 2 endpoints)
+hold, capture               -0.132 ns slow, -0.127 ns typical, -0.118 ns fast, hresetn
+                            alone (sixth pass: 72 endpoints, -0.389 ns)
+clocks                      pass: clock slew 123.5 ps typical at most; every port skew
+                            item passes (at most 0.345 ns against 0.6 ns in shift)
+electrical                  pass; worst memory input slew 0.545 ns against 0.595 ns
+structure, equiv, rtl       pass
+bench, gatesim, coverage,   pass (lines 96.97%, branches 94.75%; mutants 26 of 30 and
+mutants                     18 of 20)
+routing, antenna            pass; no open, short or rule violation
+drc, lvs                    pass; memories as the kit's black boxes, density not checked
+power, ir                   pass; 95.55 mW in the workload, static drop 3.22 mV VDD,
+                            4.86 mV VSS; 4.69 m of wire
+size                        59,109 cells synthesized (ceiling 90,000 with buffers and
+                            ties aside)
+own checks                  scan shift (16 chains of 996 bits), scan_en and reset
+                            simulations pass; shift skew 0.597, 0.386, 0.599 and
+                            0.480 ns slow, 0.171 to 0.289 ns fast; hold buffers 1,598
+                            cells, 2.22% of the cell area; IR func 6.68/8.30 mV at
+                            1.25 x 95.55 mW, shift 9.91/13.61 mV at 1.25 x 91.87 mW
+                            (maps in runs/ir); run by their make targets in the same
+                            clone, the IR check after the placement's tap files were
+                            copied beside the database (its first run stopped on
+                            their absence, PSM-0089)
+=========================== ==============================================================
+
+The functional hold miss is a memory address input whose path came out
+of the route 0.076 ns shorter against its clock than the ECO's 0.05 ns
+margin allowed; the shift and capture misses are the reset input, which
+has no functional room for a delay (see the sixth pass below). Commit
+fa41c5b answers both in the ECO (a 0.08 ns functional hold margin, the
+synchronizer clocked from an earlier net of its tree); see the trials.
+
+Worst hold path in capture mode, fast corner (excerpt of the sign-off's
+report): the input is timed from the register nearest the mean test clock
+arrival; the synchronizer's clock arrives 0.34 ns later with the derates.
+
+::
+
+     0.2407 ^ test_clocks.group[0].test_gate.gate/GCLK (sg13g2_slgcp_1)
+     2.4370 v hold31157/X (sg13g2_buf_1)
+     2.4893 ^ regs._48431_/Y (sg13g2_inv_1)
+     2.4901 ^ regs.ahb_reset_sync.first_stage$_DFF_P_/D   data arrival
+     2.6879 ^ regs.ahb_reset_sync.first_stage$_DFF_P_/CLK (late, after
+              clkbuf_leaf_59_clk_group[0]_regs)
+     2.7379   clock uncertainty 0.05
+     2.7126   clock reconvergence pessimism -0.0253
+     2.6077   library hold time -0.1049, data required
+    -0.1176   slack (VIOLATED)
+
 Sixth pass: clean-checkout run of commit 1bbdb54
 -------------------------------------------------
 
@@ -131,8 +213,9 @@ trial reran that commit's functional session and route with chains of
 four or more such cells removed after the setup repair (37 cells in three
 chains) and the repair run again without buffering: the route session's
 own extraction read setup -0.12 ns and hold -0.08 ns, against -0.26 and
--0.05 ns for the trial of 91a9380 on the same measure. It was not signed
-off, and its script is not in the flow.
+-0.05 ns for the trial of 91a9380 on the same measure. Its script is
+commit 480935d, and the trial was then signed off in full as the seventh
+pass (above).
 
 The reset input's hold in the scan modes (hresetn into
 ``regs.ahb_reset_sync.first_stage``) stays open in every trial. In

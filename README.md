@@ -14,23 +14,23 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Status: not signed off.** The sixth routed layout, built by `make
-signoff` in a fresh clone (ECO of commit 1bbdb54), has been judged by the
-whole sign-off (runs/signoff.rst, sixth pass). The function, the logic
-checks, routing, antennas, LVS, DRC, power, static drop, the electrical
-limits and every port skew limit pass, and so do the shift skew of every
-group, the hold-buffer area and the static drop of both modes. Setup
-misses by 0.290 ns at the slow corner (11 endpoints), hold by up to
-0.389 ns (capture mode, slow corner: scan inputs of the chains; 0.165 ns
-in shift mode at the reset input hresetn; 0.048 ns in functional mode),
-and one clock pin's slew is over its limit (199 ps at the typical
-corner). Every miss stands in signoff/pending with its figure.
+**Status: not signed off.** The seventh routed layout (the ECO of
+commit 480935d on the fifth pass's placement, tree and route) has been
+judged by the whole sign-off (runs/signoff.rst, seventh pass). Everything
+but hold passes: setup is met in every mode (+0.055 ns at the slow
+corner), and so are the clock slew and port skew limits, the electrical
+limits, the function, the logic checks, routing, antennas, LVS, DRC,
+power and static drop, the shift skew of every group (0.599 ns at worst
+against 0.6 ns), the hold-buffer area and the static drop of both modes.
+Hold misses at two places: one memory address input in functional mode
+(-0.026 ns, slow corner) and the reset input hresetn into the reset
+synchronizer in the scan modes (-0.057 ns in shift, -0.132 ns in capture,
+slow corner). Every miss stands in signoff/pending with its figure.
 
-A trial of the later commit 91a9380 on the fifth pass's route (its ECO,
-route and a sign-off of the slack, clocks and electrical checks) left
-setup at -0.033 ns (1 endpoint), capture hold only at hresetn
-(-0.145 ns) and no clock or electrical miss, but its own shift-skew check
-fails group 2 (0.655 ns against 0.6 ns); see runs/signoff.rst, trials.
+Commit fa41c5b changes the ECO after that run: the reset synchronizer is
+clocked from an earlier net of its own tree, the functional hold margin
+is 0.08 ns and the shift-skew trim 0.38 ns. It has not yet completed a
+routed run (runs/signoff.rst, trials).
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -39,35 +39,36 @@ or a failing test, written in its commit message.
 ## Targets
 
 Figures name the run and the commit of the flow that produced them. The
-routed figures come from the sixth pass: a clean-checkout `make signoff`
-whose ECO, route, final stage and sign-off ran at commit 1bbdb54 (the
-pending list at 9750faa), on the placement, tree and route that the
-fifth pass's inputs give (runs/signoff.rst, sixth pass). Commit 91a9380
-changed the ECO after that run (clock gates' slow edges buffered, the
-groups' functional clocks levelled, tree-net registers relayed from
-200 um); it has run as a trial only, with the figures quoted above.
+routed figures come from the seventh pass: the ECO of commit 480935d in
+a build folder of its own on a copy of the fifth pass's placement, tree
+and route (the stages that each clean-checkout `make signoff` since has
+rebuilt identically), with the full sign-off, the scan simulations and
+the layout checks run on its result at that commit; the pending list is
+commit d31c507's (runs/signoff.rst, seventh pass). It was not a `make
+signoff` run; the last of those is the sixth pass (below). Figures of
+earlier passes are marked so.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | func -0.290 ns (11 endpoints, TNS -1.99 ns); shift and capture pass | sign-off, sixth pass | missed |
-| Hold, all modes, slow and fast | met | func -0.029 ns slow, -0.048 ns fast; shift -0.165 ns slow, -0.108 ns fast (hresetn); capture -0.389 ns slow (72 endpoints), -0.173 ns fast | sign-off, sixth pass | missed |
-| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off, sixth pass | met |
-| Skew within each shift group | 0.6 ns | 0.501, 0.467, 0.531, 0.452 ns slow; 0.192 to 0.225 ns fast | own clock-skew check on sign-off's parasitics, sixth pass | met |
-| Hold buffers | 10% of cell area | 2.01% | own hold-buffers check, sixth pass | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 6.71 mV VDD, 8.09 mV VSS at 1.25 x 95.70 mW (own check); sign-off ir passes | own ir-drop check and sign-off ir, sixth pass | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 10.15 mV VDD, 13.57 mV VSS at 1.25 x 91.72 mW | own ir-drop check, sixth pass | met |
+| Setup, all modes, slow corner | met | func +0.055 ns; shift and capture +2.93 ns | sign-off, seventh pass | met |
+| Hold, all modes, slow and fast | met | func -0.026 ns slow, -0.009 ns fast (1 endpoint, a memory address input); shift -0.057 ns slow, -0.074 ns fast and capture -0.132 ns slow, -0.118 ns fast (hresetn alone) | sign-off, seventh pass | missed |
+| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off, seventh pass | met |
+| Skew within each shift group | 0.6 ns | 0.597, 0.386, 0.599, 0.480 ns slow; 0.171 to 0.289 ns fast | own clock-skew check on sign-off's parasitics, seventh pass | met, with 1 to 3 ps to spare in groups 0 and 2 |
+| Hold buffers | 10% of cell area | 2.22% (1,598 cells) | own hold-buffers check, seventh pass | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 6.68 mV VDD, 8.30 mV VSS at 1.25 x 95.55 mW (own check); sign-off ir passes (4.86 mV at 1 x) | own ir-drop check and sign-off ir, seventh pass | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 9.91 mV VDD, 13.61 mV VSS at 1.25 x 91.87 mW | own ir-drop check, seventh pass | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 0dd3825 | met |
 | Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (frame 8,683 at L = 6) | bench workload, 0dd3825 | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
 | Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, 82,460 placed with buffers (no fill) | sign-off size, sixth pass | within the ceiling, far from the plan |
 | Starting utilization | 52% | 52.09% (59.0% routed) | placement, fifth pass; sign-off, sixth pass | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, 5125234 | met |
-| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits) | make scan-sim, sixth pass | met |
-| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, sixth pass | met |
-| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, sixth pass | met, in CI since the RTL freeze |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, sixth pass | met |
-| LVS | clean | pass | sign-off lvs, sixth pass | met |
-| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, sixth pass | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits) | make scan-sim, seventh pass | met |
+| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, seventh pass | met |
+| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, seventh pass | met, in CI since the RTL freeze |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, seventh pass | met |
+| LVS | clean | pass | sign-off lvs, seventh pass | met |
+| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, seventh pass | met |
 
 ## Using the repository
 
@@ -139,30 +140,23 @@ content stamps include.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Setup at the slow corner (-0.290 ns, 11 endpoints): backtrack bin paths
-  from group 3 registers into group 0 registers whose functional clocks
-  arrive 0.66 ns apart, through a 0.63 ns hold delay cell of the tree
-  stage's capture repair. Commit 91a9380 levels the groups' functional
-  clocks in the ECO (trial: -0.033 ns, one endpoint, on a chain of 18
-  repair buffers that the functional session's setup repair strung on a
-  long net; removing such chains after the repair was tried, see
-  runs/signoff.rst, and is not in the flow).
-- Hold in capture mode (-0.389 ns slow, 72 endpoints): scan inputs of the
-  chains, whose group 3 capture clock came out of the route 0.52 ns later
-  than the ECO's session had estimated it, through a test clock gate
-  driving its long net with a 1.4 ns edge. Commit 91a9380 buffers such
-  gates (trial: no capture miss but hresetn).
-- Hold at hresetn into the reset synchronizer in shift (-0.165 ns) and
-  capture mode: the path's functional bound leaves no room for a delay,
-  and the scan modes time it against the register nearest the mean test
-  clock arrival (runs/signoff.rst, sixth pass). Not closed in any trial.
-- Hold in functional mode (-0.048 ns fast, measurement inputs into
-  meas_in.tail_r).
-- Clock slew at the typical corner on 1 clock pin (199 ps): a register on
-  a level-5 tree net 280 um from its buffer; commit 91a9380 relays such
-  registers from 200 um (trial: no clock slew miss).
-- Commit 91a9380's trial failed the own shift-skew check in group 2
-  (0.655 ns slow against 0.6 ns); not yet read.
+- Hold at hresetn into the reset synchronizer in shift (-0.057 ns) and
+  capture mode (-0.132 ns, slow corner): in functional mode the same
+  path is bounded by the AHB input budget and one core clock period,
+  which leaves 0.077 ns of setup and so no room for a delay, and the scan
+  modes time it from the register nearest the mean test clock arrival,
+  with 5% derates on 6 ns of latency. Commit fa41c5b clocks the
+  synchronizer from an earlier net of its own tree in the ECO (0.35 ns
+  earlier on the session's estimates); see the trial note above.
+- Hold in functional mode (-0.026 ns slow, one memory address input),
+  0.076 ns worse after the route than the ECO's 0.05 ns margin; commit
+  fa41c5b keeps 0.08 ns.
+- Shift skew is met with 1 and 3 ps to spare in groups 0 and 2: the ECO
+  routes the whole design afresh, which moved single registers by up to
+  0.28 ns against the skew session's view (runs/signoff.rst, trials).
+  Commit fa41c5b trims to 0.38 ns instead of 0.42 ns.
+- The run of record is not a `make signoff` run: the chain at commit
+  fa41c5b has not run from a clean checkout.
 - The ECO's second round (`FINAL_FROM=5_eco2`) has not completed a run.
 - doc/integration.rst still gives the second pass's view figures; the
   sixth pass's clean run wrote the views again (not committed, as they are
