@@ -829,7 +829,9 @@ proc eco_remove_buffer_chains {block min_length} {
 # the earliest. Shift mode, after eco_group_flops. Returns
 # the number of registers moved.
 # the multiplexer and unit clock gate above an input pin, as
-# clock_sources (flow/clock_procs.tcl) finds them above a register
+# clock_sources (flow/clock_procs.tcl) finds them above a register's
+# clock pin. That procedure is not widened to take any pin: its file is an
+# input of the tree stages, whose content stamps would rebuild the tree.
 proc eco_net_sources {iterm} {
     set gate NULL
     set net [$iterm getNet]
