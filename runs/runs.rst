@@ -37,6 +37,7 @@ ECO trial                 8980df4  final      -0.338    n/a       -0.35  0      
 sixth pass, sign-off      1bbdb54  final      -0.290    -1.99     -0.39  0        0     clean checkout; port skew met; hold: capture, slow
 ECO trial                 91a9380  final      -0.033    -0.03     -0.15  0        n/a   fifth pass's route; hold: hresetn; shift skew group 2 0.655
 seventh pass, sign-off    480935d  final      +0.055    0         -0.13  0        0     fifth pass's route; full sign-off; hold: capture, slow (hresetn)
+ECO trial                 fa41c5b  final      -0.271    n/a       -0.03  0        n/a   fifth pass's route; synchronizer advanced; hold: capture, fast (hresetn)
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
