@@ -10,12 +10,10 @@ set_thread_count $::env(THREADS)
 #   buffer on nets that repair_design leaves too slow or too loaded, then
 #   repair_design. These edits come ahead of the hold repairs, which then
 #   see them.
-# - skew, shift mode at the slow corner: the reset indication's
-#   synchronizer onto an earlier net of its tree (eco_advance_registers),
-#   the AHB slave's test clock make-up and buffers ahead of early clock
-#   leaves, so that each shift group's registers arrive within 0.38 ns of
-#   the group's latest on the routed design (flow/eco_procs.tcl,
-#   eco_trim_early_leaves).
+# - skew, shift mode at the slow corner: the AHB slave's test clock
+#   make-up and buffers ahead of early clock leaves, so that each shift
+#   group's registers arrive within 0.42 ns of the group's latest on the
+#   routed design (flow/eco_procs.tcl, eco_trim_early_leaves).
 # - guard: functional mode at the slow corner lists the nets whose driver
 #   has less than 0.8 ns of setup slack, a little more than a delay cell
 #   takes at that corner. The scan-mode sessions cannot see functional
@@ -94,14 +92,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 source flow/eco_procs.tcl
 source flow/extract.tcl
 # Shift skew (step skew): the spread that the trim leaves below each
-# group's latest register, 0.22 ns inside the limit of 0.6 ns for the
-# route and the later sessions, and the delay of one sg13g2_buf_2 in the
-# tree at the slow corner. The route moved single registers by -0.27 to
-# +0.28 ns against this session's view on a trial of commit 91a9380, and
-# a window of 0.42 ns gave groups of 0.655 ns there and 0.597 and
-# 0.599 ns on the trial of commit 480935d.
-set skew_window 0.38
-set advanced_registers {}
+# group's latest register, 0.18 ns inside the limit of 0.6 ns for the
+# route of the changed nets and the later sessions, and the delay of one
+# sg13g2_buf_2 in the tree at the slow corner.
+set skew_window 0.42
 set skew_step 0.115
 set block [ord::get_db_block]
 
@@ -155,7 +149,6 @@ if {$step eq "skew"} {
     set delay_prefix "eco${round}_skew_delay"
     set delay_index 0
     eco_group_flops
-    eco_advance_registers {regs.ahb_reset_sync.first_stage$_DFF_P_ regs.ahb_reset_sync.second_stage$_DFF_P_} 0 0.15 500 200 0.15 sg13g2_buf_8
     eco_test_clock_make_up $skew_step
     puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the make-up"
     set spef $build/${prefix}_${step}_edited
@@ -247,10 +240,8 @@ if {$step eq "structure"} {
         }
     }
     puts "[llength $held] hold buffers held"
-    # Setup keeps 100 ps for the nets that are routed anew, hold 80 ps
-    # (the fifth pass kept 50 and 30 ps and missed by 0.56 and 0.05 ns;
-    # with 50 ps of hold the trial of commit 480935d missed by 0.026 ns at
-    # a memory address input).
+    # Setup keeps 100 ps for the nets that are routed anew, hold 50 ps
+    # (the fifth pass kept 50 and 30 ps and missed by 0.56 and 0.05 ns).
     repair_design -slew_margin 20 -cap_margin 35
     repair_timing -setup -setup_margin 0.10 -repair_tns 100
     # The repair strings rebuffer cells in series on long nets and then
@@ -274,7 +265,7 @@ if {$step eq "structure"} {
     foreach inst $held {
         $inst setDoNotTouch 0
     }
-    repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
 
 set changed [eco_changed_cells $block $cells_before]

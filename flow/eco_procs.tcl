@@ -543,9 +543,8 @@ proc eco_test_clock_make_up {step} {
 # register arrives more than window ns before the group's latest gets
 # buffers ahead of its input, one for each step ns short, as long as its
 # own latest register stays step/2 before the group's latest. Drivers
-# that also clock a memory, and multiplexers, are left alone, and so are
-# the registers that eco_advance_registers moved (::advanced_registers),
-# whose driver is a tree buffer. Returns the number of buffers.
+# that also clock a memory, and multiplexers, are left alone. Returns the
+# number of buffers.
 proc eco_trim_early_leaves {window step} {
     set added 0
     foreach group {0 1 2 3} {
@@ -553,9 +552,6 @@ proc eco_trim_early_leaves {window step} {
         lassign [spread $members] earliest mean latest
         set leaves [dict create]
         foreach inst $members {
-            if {[$inst getName] in $::advanced_registers} {
-                continue
-            }
             set driver [driver_of [[$inst findITerm CLK] getNet]]
             dict lappend leaves [[$driver getInst] getName] $inst
         }
@@ -809,166 +805,4 @@ proc eco_remove_buffer_chains {block min_length} {
         remove_buffers {*}$names
     }
     return [llength $names]
-}
-
-# The reset indication's synchronizer takes hresetn at its first stage.
-# In functional mode that input is bounded by one core clock period from
-# the AHB inputs' 5.5 ns budget, which leaves it under 0.1 ns of setup
-# and no room for a hold delay. In the scan modes the same input is timed
-# from the register nearest the mean test clock arrival, with 5% derates
-# on 6 ns of latency: on a trial of commit 480935d the synchronizer stood
-# 0.13 ns after group 0's mean in shift mode and missed hold by 0.057 ns
-# in shift and 0.132 ns in capture at the slow corner. The named
-# registers (which must share a clock net) move to another net of their
-# own clock tree: below the same multiplexer, behind no clock gate, not
-# through the names' own net, driven by a buffer within max_distance um
-# of them that drives at most 8 pins with them. A net whose buffer stands
-# over relay_distance um away reaches them through a relay_cell buffer
-# halfway, counted as relay_delay ns. Of those nets the one arriving
-# latest but at least margin ns before the group's mean is taken, or else
-# the earliest. Shift mode, after eco_group_flops. Returns
-# the number of registers moved.
-# the multiplexer and unit clock gate above an input pin, as
-# clock_sources (flow/clock_procs.tcl) finds them above a register's
-# clock pin. That procedure is not widened to take any pin: its file is an
-# input of the tree stages, whose content stamps would rebuild the tree.
-proc eco_net_sources {iterm} {
-    set gate NULL
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return [list NULL $gate]
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match "sg13g2_buf_*" $master]} {
-            set net [[$inst findITerm A] getNet]
-        } elseif {[string match "sg13g2_*lgcp*" $master] && ![string match "test_clocks.*" [$inst getName]]} {
-            if {$gate eq "NULL"} {
-                set gate $inst
-            }
-            set net [[$inst findITerm CLK] getNet]
-        } else {
-            return [list $inst $gate]
-        }
-    }
-    return [list NULL $gate]
-}
-
-proc eco_advance_registers {names group margin max_distance relay_distance relay_delay relay_cell} {
-    set dbu [$::block getDbUnitsPerMicron]
-    set insts {}
-    foreach name $names {
-        set inst [$::block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco_advance_registers: no instance $name"
-        }
-        lappend insts $inst
-    }
-    set first [lindex $insts 0]
-    set net [[$first findITerm CLK] getNet]
-    foreach inst $insts {
-        if {[[$inst findITerm CLK] getNet] ne $net} {
-            error "eco_advance_registers: [$inst getName] is not on the clock net [$net getName]"
-        }
-    }
-    set ::advanced_registers $names
-    lassign [clock_sources $first] source gate
-    if {$source eq "NULL" || $gate ne "NULL"} {
-        error "eco_advance_registers: [$first getName] has no multiplexer above it, or a unit clock gate"
-    }
-    lassign [spread $::group_flops($group)] earliest mean latest
-    set target [expr {$mean - $margin}]
-    set before [arrival "[$first getName]/CLK"]
-    lassign [$first getLocation] fx fy
-    set below {}
-    set best NULL
-    set best_arrival 0.0
-    set early NULL
-    set early_arrival 0.0
-    set candidates 0
-    foreach candidate [$::block getNets] {
-        if {[$candidate getSigType] ne "CLOCK" || $candidate eq $net} {
-            continue
-        }
-        set driver [driver_of $candidate]
-        if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        lassign [[$driver getInst] getLocation] bx by
-        if {(abs($bx - $fx) + abs($by - $fy)) / double($dbu) > $max_distance} {
-            continue
-        }
-        if {[llength [$candidate getITerms]] - 1 + [llength $insts] > 8} {
-            continue
-        }
-        # the candidate's own multiplexer and gate, through its driver
-        lassign [eco_net_sources [[$driver getInst] findITerm A]] other other_gate
-        if {$other ne $source || $other_gate ne "NULL"} {
-            continue
-        }
-        # not below the registers' own net
-        set up [[[$driver getInst] findITerm A] getNet]
-        set inside 0
-        while {$up ne "NULL"} {
-            set feeder [driver_of $up]
-            if {$feeder eq "NULL" || ![string match "sg13g2_buf_*" [[[$feeder getInst] getMaster] getName]]} {
-                break
-            }
-            if {$up eq $net} {
-                set inside 1
-                break
-            }
-            set up [[[$feeder getInst] findITerm A] getNet]
-        }
-        if {$inside} {
-            continue
-        }
-        incr candidates
-        set at [arrival "[[$driver getInst] getName]/X"]
-        if {(abs($bx - $fx) + abs($by - $fy)) / double($dbu) > $relay_distance} {
-            set at [expr {$at + $relay_delay}]
-        }
-        if {$at <= $target && ($best eq "NULL" || $at > $best_arrival)} {
-            set best $candidate
-            set best_arrival $at
-        }
-        if {$early eq "NULL" || $at < $early_arrival} {
-            set early $candidate
-            set early_arrival $at
-        }
-    }
-    if {$best eq "NULL"} {
-        set best $early
-        set best_arrival $early_arrival
-    }
-    if {$best eq "NULL" || $best_arrival >= $before} {
-        puts [format "advanced 0 registers of group %d: %.3f ns, group mean %.3f ns, %d candidate nets, none earlier" \
-            $group $before $mean $candidates]
-        return 0
-    }
-    lassign [[[driver_of $best] getInst] getLocation] bx by
-    set distance [expr {(abs($bx - $fx) + abs($by - $fy)) / double($dbu)}]
-    set feed $best
-    if {$distance > $relay_distance} {
-        # a buffer halfway, as eco_relay_far_clock_sinks places them
-        set name ${::eco_tag}_advance_relay
-        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $relay_cell] $name]
-        set feed [odb::dbNet_create $::block ${name}_net]
-        $feed setSigType CLOCK
-        [$buffer findITerm A] connect $best
-        [$buffer findITerm X] connect $feed
-        $buffer setLocation [expr {($bx + $fx) / 2}] [expr {($by + $fy) / 2}]
-        $buffer setPlacementStatus PLACED
-    }
-    foreach inst $insts {
-        set pin [$inst findITerm CLK]
-        $pin disconnect
-        $pin connect $feed
-    }
-    puts [format "advanced %d registers of group %d: %.3f ns, now about %.3f ns, group mean %.3f ns, on %s, %d candidate nets, driver %.0f um away%s" \
-        [llength $insts] $group $before $best_arrival $mean [$best getName] $candidates $distance \
-        [expr {$distance > $relay_distance ? ", through a buffer halfway" : ""}]]
-    return [llength $insts]
 }

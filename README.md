@@ -27,9 +27,11 @@ Hold misses at two places: one memory address input in functional mode
 synchronizer in the scan modes (-0.057 ns in shift, -0.132 ns in capture,
 slow corner). Every miss stands in signoff/pending with its figure.
 
-Commit fa41c5b changes the ECO after that run: the reset synchronizer is
-clocked from an earlier net of its own tree, the functional hold margin
-is 0.08 ns and the shift-skew trim 0.38 ns. Its trial on the fifth
+Commit fa41c5b changed the ECO after that run, and the next commit after
+its trial's record takes the change back, so that the flow on main is
+again the one that made the seventh pass: it clocked the reset synchronizer
+from an earlier net of its own tree, kept a functional hold margin of
+0.08 ns and trimmed shift skew to 0.38 ns. Its trial on the fifth
 pass's route (slack, clocks and electrical checks only) met functional
 hold, shift and capture hold at the slow corner, but missed setup by
 0.271 ns on a path that the seventh pass met, hold at hresetn in capture
@@ -150,20 +152,21 @@ Every open item stands in `signoff/pending` with its figure. In short:
   path is bounded by the AHB input budget and one core clock period,
   which leaves 0.077 ns of setup and so no room for a delay, and the scan
   modes time it from the register nearest the mean test clock arrival,
-  with 5% derates on 6 ns of latency. Commit fa41c5b clocks the
-  synchronizer from an earlier net of its own tree in the ECO (trial:
-  shift met, capture -0.029 ns at the fast corner only). The robust cure
+  with 5% derates on 6 ns of latency. Commit fa41c5b (taken back after
+  its trial) clocked the synchronizer from an earlier net of its own tree
+  in the ECO (trial: shift met, capture -0.029 ns at the fast corner
+  only). The robust cure
   is in the RTL: take hresetn into the core's synchronizer from an hclk
   register rather than from the port, so that the crossing starts at a
   register and the port path keeps the AHB budget; that needs a change
   after the RTL freeze and a full rebuild, and has not been made.
 - Hold in functional mode (-0.026 ns slow, one memory address input),
-  0.076 ns worse after the route than the ECO's 0.05 ns margin; commit
-  fa41c5b keeps 0.08 ns.
+  0.076 ns worse after the route than the ECO's 0.05 ns margin; the
+  trial of commit fa41c5b, with 0.08 ns, met it.
 - Shift skew is met with 1 and 3 ps to spare in groups 0 and 2: the ECO
   routes the whole design afresh, which moved single registers by up to
   0.28 ns against the skew session's view (runs/signoff.rst, trials).
-  Commit fa41c5b trims to 0.38 ns instead of 0.42 ns; its trial still
+  The trial of commit fa41c5b, trimming to 0.38 ns instead of 0.42 ns,
   failed group 0 (0.669 ns), where the AHB slave's registers come out of
   every route as the group's earliest.
 - The trial of commit fa41c5b missed setup by 0.271 ns (2 endpoints) on
@@ -171,8 +174,9 @@ Every open item stands in `signoff/pending` with its figure. In short:
   inv_1 driving 130 fF, a path that the seventh pass met: the ECO's
   fresh route moves such nets across the structural session's
   thresholds.
-- The run of record is not a `make signoff` run: the chain at commits
-  480935d and later has not run from a clean checkout.
+- The run of record is not a `make signoff` run: the chain of commit
+  480935d, which main's flow equals again, has not run from a clean
+  checkout.
 - The ECO's second round (`FINAL_FROM=5_eco2`) has not completed a run.
 - doc/integration.rst still gives the second pass's view figures; the
   sixth pass's clean run wrote the views again (not committed, as they are
