@@ -68,5 +68,11 @@ set_false_path -hold -from [get_ports rst_n]
 # bounded by one period of the capturing clock, with no hold check.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# hresetn reaches the core only through the reset indication's synchronizer.
+# It must arrive there ahead of the request toggle, which it clears at the
+# next hclk edge, so it is bounded by one hclk period and not by the clk
+# period of the bridge's held registers.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

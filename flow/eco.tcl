@@ -240,8 +240,10 @@ if {$step eq "structure"} {
         }
     }
     puts "[llength $held] hold buffers held"
-    # Setup keeps 100 ps for the nets that are routed anew, hold 50 ps
-    # (the fifth pass kept 50 and 30 ps and missed by 0.56 and 0.05 ns).
+    # Setup keeps 100 ps for the nets that are routed anew, hold 80 ps
+    # (the fifth pass kept 50 and 30 ps and missed by 0.56 and 0.05 ns;
+    # with 50 ps of hold the seventh pass missed by 0.026 ns at a memory
+    # address input).
     repair_design -slew_margin 20 -cap_margin 35
     repair_timing -setup -setup_margin 0.10 -repair_tns 100
     # The repair strings rebuffer cells in series on long nets and then
@@ -265,7 +267,7 @@ if {$step eq "structure"} {
     foreach inst $held {
         $inst setDoNotTouch 0
     }
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 }
 
 set changed [eco_changed_cells $block $cells_before]
