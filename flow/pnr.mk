@@ -17,9 +17,10 @@ MACRO_LIBS_FAST ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)
 KIT_GDS ?= $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 ROUTE_THREADS ?= 6
 
-# The final database is the ECO stage's (FINAL_FROM=5_route takes the
-# routed design without it).
-FINAL_FROM ?= 5_eco
+# The final database is the ECO touch-up's (FINAL_FROM=5_eco takes the
+# ECO's routed design without it, FINAL_FROM=5_route the design without
+# the ECO).
+FINAL_FROM ?= 5_touch
 
 OPENROAD ?= openroad -exit -no_init
 KLAYOUT ?= klayout
@@ -30,7 +31,7 @@ PNR_ENV = BUILD_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) GROUPS=$(
 	CELL_LIB_FAST="$(CELL_LIB_FAST)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" THREADS=$(ROUTE_THREADS) \
 	KIT_GDS="$(KIT_GDS)"
 
-.PHONY: floorplan pdn place cts route eco eco2 final picture picture-final check-floorplan
+.PHONY: floorplan pdn place cts route eco eco2 touch final picture picture-final check-floorplan
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -39,6 +40,7 @@ cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_eco.odb
 eco2: $(PNR_DIR)/5_eco2.odb
+touch: $(PNR_DIR)/5_touch.odb
 final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 
 # a constraint that matches nothing fails the stage
@@ -75,7 +77,7 @@ $(PNR_DIR)/detail.sha256: $(PNR_DIR)/route.sha256 FORCE
 	$(call stamp,flow/detail.tcl $(PNR_DIR)/route.sha256,$(ROUTE_THREADS))
 
 # the stamp of the stage that the final stage starts from
-FINAL_STAMP := $(if $(filter 5_eco2,$(FINAL_FROM)),eco2_route,$(if $(filter 5_eco,$(FINAL_FROM)),eco_route,detail)).sha256
+FINAL_STAMP := $(if $(filter 5_touch,$(FINAL_FROM)),touch,$(if $(filter 5_eco2,$(FINAL_FROM)),eco2_route,$(if $(filter 5_eco,$(FINAL_FROM)),eco_route,detail))).sha256
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_STAMP) FORCE
 	$(call stamp,flow/final.tcl flow/extract.tcl flow/gds.py $(PNR_DIR)/$(FINAL_STAMP),$(FINAL_FROM))
@@ -166,6 +168,23 @@ endef
 
 $(eval $(call eco_round,5_eco,1,5_route,detail.sha256,eco))
 $(eval $(call eco_round,5_eco2,2,5_eco,eco_route.sha256,eco2))
+
+# Touch-up of the first round's routed design: sizing for setup, hold
+# cells in each scan mode, and a route of the changed nets alone
+# (flow/eco_touch.tcl).
+$(PNR_DIR)/touch.sha256: $(PNR_DIR)/eco_route.sha256 FORCE
+	$(call stamp,flow/eco_touch.tcl flow/eco_procs.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(PNR_DIR)/eco_route.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
+
+$(PNR_DIR)/5_touch_setup.odb: $(PNR_DIR)/touch.sha256 $(PNR_DIR)/5_eco.odb
+$(PNR_DIR)/5_touch_shift.odb: $(PNR_DIR)/5_touch_setup.odb
+$(PNR_DIR)/5_touch_capture.odb: $(PNR_DIR)/5_touch_shift.odb
+
+$(foreach step,setup shift capture,$(PNR_DIR)/5_touch_$(step).odb): $(PNR_DIR)/5_touch_%.odb:
+	$(PNR_ENV) TOUCH_STEP=$* $(OPENROAD) -log $(PNR_DIR)/5_touch_$*.log flow/eco_touch.tcl
+	$(call unmatched,$(PNR_DIR)/5_touch_$*.log)
+
+$(PNR_DIR)/5_touch.odb: $(PNR_DIR)/5_touch_capture.odb
+	$(PNR_ENV) TOUCH_STEP=route $(OPENROAD) -log $(PNR_DIR)/5_touch_route.log flow/eco_touch.tcl
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/$(FINAL_FROM).odb
 	$(PNR_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl

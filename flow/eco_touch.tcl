@@ -1,0 +1,259 @@
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Touch-up of the ECO's routed design. The ECO route routes every net
+# afresh, which moves single paths by a few tens of picoseconds against
+# the sessions' view, so the last misses are repaired here without
+# another full route: each session edits against the parasitics of the
+# routed wires, and the last one routes only the nets that the edits
+# changed and keeps the wires of every other net.
+#
+# - setup: functional mode at the slow corner, cells on the failing paths
+#   sized up.
+# - shift, capture: the fast corner alone with each scan mode's SDC, a
+#   delay cell in front of each failing register input, a plain buffer
+#   where functional setup has less than 0.8 ns to spare and nothing under
+#   0.3 ns (lists of the setup session).
+# - route: fill, detailed route of the changed nets, antenna rounds.
+#
+# Every session reads the SPEF that the ECO route wrote of the routed
+# design. The edits are made directly and not by repair_timing, which
+# stops with EST-0104 on parasitics read from a SPEF alone, and extraction
+# runs only after the last write_db, since wires that the extractor stores
+# again are what the detailed router cannot read back (DRT-1010,
+# runs/routing.rst).
+set step $::env(TOUCH_STEP)
+set steps {
+    setup   {5_eco.odb           5_touch_setup.odb    slow func}
+    shift   {5_touch_setup.odb   5_touch_shift.odb    fast shift}
+    capture {5_touch_shift.odb   5_touch_capture.odb  fast capture}
+    route   {5_touch_capture.odb 5_touch.odb          slow func}
+}
+lassign [dict get $steps $step] input output corner mode
+read_db $build/$input
+set suffix [expr {$corner eq "slow" ? "" : "_FAST"}]
+read_liberty $::env(CELL_LIB$suffix)
+foreach lib $::env(MACRO_LIBS$suffix) {
+    read_liberty $lib
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set block [ord::get_db_block]
+source flow/eco_procs.tcl
+source flow/extract.tcl
+
+if {$step eq "route"} {
+    # The incremental global router takes only the nets that change while
+    # it is open, so every net that lost its wires is taken off one pin
+    # and put back on it.
+    global_route -start_incremental
+    set reconnected 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr reconnected
+    }
+    puts "$reconnected nets without wires routed again"
+    global_route -end_incremental -congestion_report_file $build/5_touch_congestion.rpt
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route -output_drc $build/5_touch_drc.rpt -verbose 1
+    for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $build/5_touch_drc.rpt -verbose 1
+    }
+    check_antennas
+    check_placement
+    write_db $build/$output
+
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
+    extract_corners $build/5_touch_after slow 0
+    puts "after the touch-up route (func)"
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+    report_tns -max
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+    exit
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+read_spef $build/5_eco_after_$corner.spef
+
+# the next drive strength of a combinational cell, or "" at the largest
+proc touch_stronger {master} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $drive && [[ord::get_db] findMaster ${base}_$next] ne "NULL"} {
+            return ${base}_$next
+        }
+    }
+    return ""
+}
+
+# The combinational stage of an endpoint's worst path whose next drive
+# strength gains the endpoint most without losing design slack, sized up;
+# each candidate is tried and taken back. Returns {instance old new gain}
+# or {} when no stage gains.
+proc touch_size_best_stage {block endpoint} {
+    set pin [get_pins $endpoint]
+    set start [get_property $pin slack_max]
+    set worst [sta::worst_slack -max]
+    set path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    set names {}
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] eq "output"} {
+            lappend names [file dirname [get_full_name $point_pin]]
+        }
+    }
+    set best {}
+    set best_gain 0.001
+    foreach name [lsort -unique $names] {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+            continue
+        }
+        set old [[$inst getMaster] getName]
+        set new [touch_stronger $old]
+        if {$new eq ""} {
+            continue
+        }
+        replace_cell [get_cells $name] [get_lib_cells */$new]
+        set gain [expr {[get_property $pin slack_max] - $start}]
+        set loss [expr {$worst - [sta::worst_slack -max]}]
+        replace_cell [get_cells $name] [get_lib_cells */$old]
+        if {$gain > $best_gain && $loss < 0.001} {
+            set best [list $name $old $new $gain]
+            set best_gain $gain
+        }
+    }
+    if {[llength $best]} {
+        lassign $best name old new
+        replace_cell [get_cells $name] [get_lib_cells */$new]
+    }
+    return $best
+}
+
+puts "before ($step)"
+report_tns -max
+report_tns -min
+report_worst_slack -max
+report_worst_slack -min
+
+remove_fillers
+set cells_before [eco_cell_snapshot $block]
+set nets_before [eco_net_snapshot $block]
+# The margins cover the gap between this view and sign-off's parasitics.
+set margin 0.02
+if {$step eq "setup"} {
+    # up to three stages a failing endpoint, worst endpoint first
+    for {set round 0} {$round < 3} {incr round} {
+        set sized 0
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+            lappend endpoints [get_full_name [get_property $path endpoint]]
+        }
+        foreach endpoint $endpoints {
+            set pin [get_pins $endpoint]
+            set slack [get_property $pin slack_max]
+            if {$slack >= $margin} {
+                continue
+            }
+            set stage [touch_size_best_stage $block $endpoint]
+            if {![llength $stage]} {
+                puts "$endpoint: slack $slack ns, no stage gains"
+                continue
+            }
+            lassign $stage name old new gain
+            puts [format "%s: slack %.3f ns, %s from %s to %s, %.3f ns gained" $endpoint $slack $name $old $new $gain]
+            incr sized
+        }
+        if {!$sized} {
+            break
+        }
+    }
+} else {
+    # A register input on a net with less than 0.8 ns of functional setup
+    # slack gets a plain buffer (about 0.1 ns at the slow corner) in place
+    # of the delay cell, and one under 0.3 ns is left alone.
+    set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+    set strict [dict create]
+    set in [open $build/5_touch_guard_strict.txt r]
+    while {[gets $in name] >= 0} {
+        dict set strict $name 1
+    }
+    close $in
+    eco_guard_nets $block $build/5_touch_guard.txt 1
+    set count 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![regexp {^(.*)/(D|SCD)$} $name -> owner pin]} {
+            puts "$name: not a register input, left"
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        # a scan input takes no functional path, so a held net is opened for it
+        set master $delay_master
+        if {[$net isDoNotTouch] && $pin ne "SCD"} {
+            if {[dict exists $strict [$net getName]]} {
+                puts "$name: on a net with less than 0.3 ns of functional setup slack, left"
+                continue
+            }
+            set master $buffer_master
+        }
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        lassign [$inst getLocation] x y
+        eco_buffer_loads $block $net [list $iterm] $master touch_${step}_$count $x $y 1
+        $net setDoNotTouch $held
+        puts [format "%s: hold slack %.3f ns, %s touch_%s_%d" $name [get_property $path slack] [$master getName] $step $count]
+        incr count
+    }
+    eco_guard_nets $block $build/5_touch_guard.txt 0
+}
+set changed [eco_changed_cells $block $cells_before]
+puts "[llength $changed] new or resized cells"
+eco_legalize $block $changed
+puts "[eco_unroute_changed $block $cells_before $nets_before] nets unrouted by the edits"
+
+if {$step eq "setup"} {
+    # the nets that the hold sessions leave alone, as in the ECO
+    foreach {file guard} {5_touch_guard.txt 0.8 5_touch_guard_strict.txt 0.3} {
+        set names [eco_setup_critical_nets $block $guard]
+        set out [open $build/$file w]
+        puts $out [join $names \n]
+        close $out
+        puts "[llength $names] nets with less than $guard ns of functional setup slack"
+    }
+}
+
+puts "after ($step), new nets without parasitics"
+report_tns -max
+report_tns -min
+report_worst_slack -max
+report_worst_slack -min
+write_db $build/$output
