@@ -183,6 +183,17 @@ of the same sessions on the first round's routed design
 (``FINAL_FROM=5_eco2``) times every net that the first round changed on
 its extracted wires.
 
+The ECO route moves single paths by a few tens of picoseconds against the
+sessions' view, so a touch-up stage (``flow/eco_touch.tcl``, ``make
+touch``) repairs what is left on the routed design without routing it
+again. It times the design on the SPEF that the ECO route wrote, sizes up
+the cells of failing functional setup paths (each candidate is tried, and
+the one that gains most without costing design slack is kept), puts a
+delay cell in front of each register input that fails hold in shift or
+capture at the fast corner (a plain buffer where functional setup has
+less than 0.8 ns to spare, nothing where it has less than 0.3 ns), and
+routes only the nets that changed. The final stage takes its database.
+
 Timing exceptions
 -----------------
 

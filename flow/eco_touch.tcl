@@ -216,6 +216,13 @@ if {$step eq "setup"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
         set iterm [$inst findITerm $pin]
         set net [$iterm getNet]
+        # one touch-up cell a register input: the list of nets that
+        # functional setup needs does not know the nets of earlier sessions
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match "touch_*" [[$driver getInst] getName]]} {
+            puts "$name: behind [[$driver getInst] getName] already, left"
+            continue
+        }
         # a scan input takes no functional path, so a held net is opened for it
         set master $delay_master
         if {[$net isDoNotTouch] && $pin ne "SCD"} {
