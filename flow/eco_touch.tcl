@@ -46,25 +46,39 @@ source flow/eco_procs.tcl
 source flow/extract.tcl
 
 if {$step eq "route"} {
-    # The incremental global router takes only the nets that change while
-    # it is open, so every net that lost its wires is taken off one pin
-    # and put back on it.
+    # The incremental global router takes only the nets that are created
+    # or changed while it is open, and a net that an earlier session
+    # created is unknown to it, so every net without wires is made again
+    # under its own name inside that window.
     global_route -start_incremental
-    set reconnected 0
+    set remade 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
             continue
         }
         set iterms [$net getITerms]
-        if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
+        set bterms [$net getBTerms]
+        if {[llength $iterms] + [llength $bterms] < 2} {
             continue
         }
-        set iterm [lindex $iterms 0]
-        $iterm disconnect
-        $iterm connect $net
-        incr reconnected
+        set name [$net getName]
+        set fresh [odb::dbNet_create $block ${name}_touch]
+        $fresh setSigType [$net getSigType]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $fresh
+        }
+        foreach bterm $bterms {
+            $bterm disconnect
+            $bterm connect $fresh
+        }
+        odb::dbNet_destroy $net
+        if {![$fresh rename $name]} {
+            error "cannot name net ${name}_touch back to $name"
+        }
+        incr remade
     }
-    puts "$reconnected nets without wires routed again"
+    puts "$remade nets without wires made again for the router"
     global_route -end_incremental -congestion_report_file $build/5_touch_congestion.rpt
     filler_placement $fill_cells
     global_connect
@@ -79,6 +93,16 @@ if {$step eq "route"} {
     }
     check_antennas
     check_placement
+    set open {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend open [$net getName]
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] nets without wires after the route: [lrange $open 0 9]"
+    }
     write_db $build/$output
 
     set ::clock_tree_built 1
