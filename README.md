@@ -14,30 +14,26 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Status: not signed off.** The seventh routed layout (the ECO of
-commit 480935d on the fifth pass's placement, tree and route) has been
-judged by the whole sign-off (runs/signoff.rst, seventh pass). Everything
-but hold passes: setup is met in every mode (+0.055 ns at the slow
-corner), and so are the clock slew and port skew limits, the electrical
-limits, the function, the logic checks, routing, antennas, LVS, DRC,
-power and static drop, the shift skew of every group (0.599 ns at worst
-against 0.6 ns), the hold-buffer area and the static drop of both modes.
-Hold misses at two places: one memory address input in functional mode
-(-0.026 ns, slow corner) and the reset input hresetn into the reset
-synchronizer in the scan modes (-0.057 ns in shift, -0.132 ns in capture,
-slow corner). Every miss stands in signoff/pending with its figure.
+**Status: not signed off.** The eighth routed layout (the ECO of commit
+42b1af1 on the fifth pass's placement, tree and route, then the touch-up
+stage of commit b6b1ccb) has been judged by the sign-off command with an
+empty pending list (runs/signoff.rst, eighth pass). Every check that had
+ended when this was written passed; DRC was still running after 80
+minutes and has no verdict on this layout yet (the same ECO before the
+touch-up passed it). Setup and hold are met in all three modes at the slow, typical and fast
+corners (worst setup +0.144 ns, worst hold +0.008 ns), and so are the clock
+slew and port skew limits, the electrical limits, the function, the logic
+checks, routing, antennas, LVS, power and static drop. Of the
+project's own checks the scan simulations, the hold-buffer area and the
+static drop of both modes pass, but the shift skew misses in two groups
+(0.609 ns in group 0 and 0.699 ns in group 2 against 0.6 ns), so the
+design is not signed off; that miss stands in signoff/pending.
 
-Commit fa41c5b changed the ECO after that run, and the next commit after
-its trial's record takes the change back, so that the flow on main is
-again the one that made the seventh pass: it clocked the reset synchronizer
-from an earlier net of its own tree, kept a functional hold margin of
-0.08 ns and trimmed shift skew to 0.38 ns. Its trial on the fifth
-pass's route (slack, clocks and electrical checks only) met functional
-hold, shift and capture hold at the slow corner, but missed setup by
-0.271 ns on a path that the seventh pass met, hold at hresetn in capture
-by 0.029 ns and at a scan input in shift by 0.015 ns, both at the fast
-corner, and its own shift-skew check failed group 0 (0.669 ns against
-0.6 ns; runs/signoff.rst, trials).
+The functional bound of the reset input into the core's synchronizer is
+now one `hclk` period (commit 42b1af1, doc/clocking.rst), which made room
+for its scan-mode hold, and the touch-up stage (`flow/eco_touch.tcl`)
+repairs the last tens of picoseconds that the ECO's full route leaves,
+routing only the nets that it changes.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -46,36 +42,38 @@ or a failing test, written in its commit message.
 ## Targets
 
 Figures name the run and the commit of the flow that produced them. The
-routed figures come from the seventh pass: the ECO of commit 480935d in
-a build folder of its own on a copy of the fifth pass's placement, tree
-and route (the stages that each clean-checkout `make signoff` since has
-rebuilt identically), with the full sign-off, the scan simulations and
-the layout checks run on its result at that commit; the pending list is
-commit d31c507's (runs/signoff.rst, seventh pass). It was not a `make
-signoff` run; the last of those is the sixth pass (below). Figures of
-earlier passes are marked so.
+routed figures come from the eighth pass: the ECO of commit 42b1af1 in a
+build folder of its own on a copy of the fifth pass's placement, tree
+and route, then `make final` at commit b6b1ccb (touch-up and final
+stage), with the full sign-off, the scan simulations and the layout
+checks run on its result at commit ddf0618 (runs/signoff.rst, eighth
+pass). It was not a `make signoff` run: the functional SDC of 42b1af1
+also feeds the tree's functional repair, so such a run rebuilds the tree
+repairs, the route and the ECO (the run of 42b1af1 in runs/signoff.rst
+did, and was stopped during its DRC). The last complete `make signoff`
+is the sixth pass (below). Figures of earlier passes are marked so.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | func +0.055 ns; shift and capture +2.93 ns | sign-off, seventh pass | met |
-| Hold, all modes, slow and fast | met | func -0.026 ns slow, -0.009 ns fast (1 endpoint, a memory address input); shift -0.057 ns slow, -0.074 ns fast and capture -0.132 ns slow, -0.118 ns fast (hresetn alone) | sign-off, seventh pass | missed |
-| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off, seventh pass | met |
-| Skew within each shift group | 0.6 ns | 0.597, 0.386, 0.599, 0.480 ns slow; 0.171 to 0.289 ns fast | own clock-skew check on sign-off's parasitics, seventh pass | met, with 1 to 3 ps to spare in groups 0 and 2 |
-| Hold buffers | 10% of cell area | 2.22% (1,598 cells) | own hold-buffers check, seventh pass | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 6.68 mV VDD, 8.30 mV VSS at 1.25 x 95.55 mW (own check); sign-off ir passes (4.86 mV at 1 x) | own ir-drop check and sign-off ir, seventh pass | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 9.91 mV VDD, 13.61 mV VSS at 1.25 x 91.87 mW | own ir-drop check, seventh pass | met |
+| Setup, all modes, slow corner | met | func +0.144 ns (a state memory into its pin register); shift and capture +2.92 ns | sign-off, eighth pass | met |
+| Hold, all modes, slow and fast | met | func +0.065 ns fast; shift +0.008 ns fast (meas_data[22] into meas_in.tail_r[6]); capture +0.054 ns fast | sign-off, eighth pass | met |
+| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off, eighth pass | met |
+| Skew within each shift group | 0.6 ns | 0.609, 0.385, 0.699, 0.455 ns slow; 0.177 to 0.294 ns fast | own clock-skew check on sign-off's parasitics, eighth pass | missed in groups 0 and 2 |
+| Hold buffers | 10% of cell area | 2.42% (1,744 cells) | own hold-buffers check, eighth pass | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 6.67 mV VDD, 8.29 mV VSS at 1.25 x 95.52 mW (own check); sign-off ir passes | own ir-drop check and sign-off ir, eighth pass | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 9.65 mV VDD, 13.61 mV VSS at 1.25 x 91.91 mW | own ir-drop check, eighth pass | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 0dd3825 | met |
 | Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (frame 8,683 at L = 6) | bench workload, 0dd3825 | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
 | Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, 82,460 placed with buffers (no fill) | sign-off size, sixth pass | within the ceiling, far from the plan |
 | Starting utilization | 52% | 52.09% (59.0% routed) | placement, fifth pass; sign-off, sixth pass | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, 5125234 | met |
-| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits) | make scan-sim, seventh pass | met |
-| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, seventh pass | met |
-| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, seventh pass | met, in CI since the RTL freeze |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, seventh pass | met |
-| LVS | clean | pass | sign-off lvs, seventh pass | met |
-| DRC | clean | clean (memories as black boxes; density not checked) | sign-off drc, seventh pass | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits) | make scan-sim, eighth pass | met |
+| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, eighth pass | met |
+| Coverage | 90% of lines and branches | pass (3 of 3 items); 96.97% lines, 94.75% branches in the seventh pass, with the same RTL and bench | sign-off coverage, eighth and seventh pass | met, in CI since the RTL freeze |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, eighth pass | met |
+| LVS | clean | pass | sign-off lvs, eighth pass | met |
+| DRC | clean | no verdict yet on the eighth pass (running when this was written); clean on the same ECO before the touch-up and on the seventh pass (memories as black boxes; density not checked) | sign-off drc, eighth pass before the touch-up | open |
 
 ## Using the repository
 
@@ -102,7 +100,8 @@ and scan check. CI calls it from `.ci/run`.
 | `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route, antenna rounds) |
 | `make eco` | `5_eco_structure.odb` (clock leaves, clock fanout, port buffers, slow nets), `5_eco_skew.odb` (shift skew of each group on the routed tree), `5_eco_guard.txt` (nets the scan-mode repairs leave alone), `5_eco_capture_slow.odb` to `5_eco_shift_fast.odb` (hold, one mode and corner a session), `5_eco_func.odb` (functional setup and hold, both corners), `5_eco.odb` (detailed route again), each on extracted parasitics |
 | `make eco2` | the same sessions again on `5_eco.odb`, into `5_eco2_*.odb` and `5_eco2.odb` (taken by the final stage with `FINAL_FROM=5_eco2`) |
-| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_eco.odb` (or `FINAL_FROM=5_route`, `FINAL_FROM=5_eco2`) |
+| `make touch` | `5_touch_setup.odb`, `5_touch_shift.odb`, `5_touch_capture.odb` (cells on failing setup paths sized up, delay cells at register inputs failing scan-mode hold, on the ECO route's SPEF), `5_touch.odb` (route of the changed nets alone) |
+| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_touch.odb` (or `FINAL_FROM=5_eco`, `FINAL_FROM=5_route`, `FINAL_FROM=5_eco2`) |
 | `make views` | hand-off views in `build/kokyu_fst/views/`: LEF, Liberty per corner (one session a corner, on that corner's extraction), netlist, SPEF, SDC per mode, pin order |
 | `make check` | the floorplan and scan check on the placed database |
 | `make scan-sim` | scan shift, scan_en at every phase and four-state reset on the final netlist |
@@ -147,37 +146,28 @@ content stamps include.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Hold at hresetn into the reset synchronizer in shift (-0.057 ns) and
-  capture mode (-0.132 ns, slow corner): in functional mode the same
-  path is bounded by the AHB input budget and one core clock period,
-  which leaves 0.077 ns of setup and so no room for a delay, and the scan
-  modes time it from the register nearest the mean test clock arrival,
-  with 5% derates on 6 ns of latency. Commit fa41c5b (taken back after
-  its trial) clocked the synchronizer from an earlier net of its own tree
-  in the ECO (trial: shift met, capture -0.029 ns at the fast corner
-  only). The robust cure
-  is in the RTL: take hresetn into the core's synchronizer from an hclk
-  register rather than from the port, so that the crossing starts at a
-  register and the port path keeps the AHB budget; that needs a change
-  after the RTL freeze and a full rebuild, and has not been made.
-- Hold in functional mode (-0.026 ns slow, one memory address input),
-  0.076 ns worse after the route than the ECO's 0.05 ns margin; the
-  trial of commit fa41c5b, with 0.08 ns, met it.
-- Shift skew is met with 1 and 3 ps to spare in groups 0 and 2: the ECO
-  routes the whole design afresh, which moved single registers by up to
-  0.28 ns against the skew session's view (runs/signoff.rst, trials).
-  The trial of commit fa41c5b, trimming to 0.38 ns instead of 0.42 ns,
-  failed group 0 (0.669 ns), where the AHB slave's registers come out of
-  every route as the group's earliest.
-- The trial of commit fa41c5b missed setup by 0.271 ns (2 endpoints) on
-  a group 0 register into a group 3 clock gate's enable, ending on an
-  inv_1 driving 130 fF, a path that the seventh pass met: the ECO's
-  fresh route moves such nets across the structural session's
-  thresholds.
-- The run of record is not a `make signoff` run: the chain of commit
-  480935d, which main's flow equals again, has not run from a clean
-  checkout.
+- Shift skew (own check, eighth pass): group 0 spreads 0.609 ns (the AHB
+  slave's registers earliest at 5.866 ns, the register block's latest at
+  6.475 ns) and group 2 0.699 ns (a cost-array lane's register at
+  6.573 ns, 0.09 ns later than in the seventh pass) against 0.6 ns at the
+  slow corner; the fast corner spreads 0.18 to 0.29 ns. The ECO's skew
+  session trims each group to 0.42 ns on the routed tree, but the ECO
+  route then routes every net afresh and moves single registers by up
+  to 0.28 ns; the same check on the eighth pass's ECO database before the
+  touch-up, with that database's sign-off parasitics, read the same
+  spreads (0.609 and 0.698 ns), so the touch-up did not cause them. A skew session in the touch-up, which routes only what it
+  changes, is the next step; not tried.
+- The run of record is not a `make signoff` run. A `make signoff` of
+  commit 42b1af1 rebuilt the tree's repairs, the route and the ECO and
+  missed setup by 0.161 ns and shift hold by 0.022 ns (both of the kind
+  that the touch-up repairs) before it was stopped during its DRC; the
+  chain at the present commit, touch-up included, has not run from a
+  clean checkout.
+- The flow's SDC, read by placement and the tree's first setup repair,
+  keeps the one-clk-period bound on `hresetn` that the functional SDC
+  dropped, so the final stage's own timing report (flow SDC) shows a
+  setup miss there that sign-off does not have; it is left until the
+  next rebuild from placement.
 - The ECO's second round (`FINAL_FROM=5_eco2`) has not completed a run.
 - doc/integration.rst still gives the second pass's view figures; the
-  sixth pass's clean run wrote the views again (not committed, as they are
-  generated from the routed database).
+  views of the eighth pass were not written.
