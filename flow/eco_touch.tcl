@@ -8,24 +8,40 @@ set_thread_count $::env(THREADS)
 # routed wires, and the last one routes only the nets that the edits
 # changed and keeps the wires of every other net.
 #
+# - skew: shift mode at the slow corner, in each shift group whose spread
+#   exceeds 0.5 ns: the clock buffers above leaves that arrive more than
+#   0.225 ns after the group's mean sized up where a trial shows a gain,
+#   then buffers ahead of the highest clock cell whose registers all
+#   arrive more than 0.45 ns before the group's latest (at a clock
+#   multiplexer, on its test clock input alone). The ECO's full route
+#   moves single clock leaves by a few tenths of a nanosecond (the eighth
+#   pass's route took groups 0 and 2 from inside the limit of 0.6 ns to
+#   0.609 and 0.699 ns), which these edits take back on the routed wires.
 # - setup: functional mode at the slow corner, cells on the failing paths
 #   sized up.
+# - func: the fast corner with the functional SDC, hold as in the scan
+#   modes below, for the registers whose clock the skew session moved.
 # - shift, capture: the fast corner alone with each scan mode's SDC, a
 #   delay cell in front of each failing register input, a plain buffer
 #   where functional setup has less than 0.8 ns to spare and nothing under
 #   0.3 ns (lists of the setup session).
 # - route: fill, detailed route of the changed nets, antenna rounds.
 #
-# Every session reads the SPEF that the ECO route wrote of the routed
-# design. The edits are made directly and not by repair_timing, which
-# stops with EST-0104 on parasitics read from a SPEF alone, and extraction
-# runs only after the last write_db, since wires that the extractor stores
-# again are what the detailed router cannot read back (DRT-1010,
-# runs/routing.rst).
+# The skew session reads the SPEF that the ECO route wrote of the routed
+# design, and extracts the design again after it has written its
+# database, without the nets that it changed; every later session reads
+# that SPEF over placement estimates, which give the changed and new nets
+# their parasitics. The edits are made directly and not by repair_timing,
+# which stops with EST-0104 on parasitics read from a SPEF alone, and a
+# session extracts only after its last write_db, since wires that the
+# extractor stores again are what the detailed router cannot read back
+# (DRT-1010, runs/routing.rst).
 set step $::env(TOUCH_STEP)
 set steps {
-    setup   {5_eco.odb           5_touch_setup.odb    slow func}
-    shift   {5_touch_setup.odb   5_touch_shift.odb    fast shift}
+    skew    {5_eco.odb           5_touch_skew.odb     slow shift}
+    setup   {5_touch_skew.odb    5_touch_setup.odb    slow func}
+    func    {5_touch_setup.odb   5_touch_func.odb     fast func}
+    shift   {5_touch_func.odb    5_touch_shift.odb    fast shift}
     capture {5_touch_shift.odb   5_touch_capture.odb  fast capture}
     route   {5_touch_capture.odb 5_touch.odb          slow func}
 }
@@ -120,7 +136,13 @@ if {$step eq "route"} {
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-read_spef $build/5_eco_after_$corner.spef
+if {$step eq "skew"} {
+    read_spef $build/5_eco_after_$corner.spef
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    read_spef $build/5_touch_skew_after_$corner.spef
+}
 
 # the next drive strength of a combinational cell, or "" at the largest
 proc touch_stronger {master} {
@@ -179,6 +201,171 @@ proc touch_size_best_stage {block endpoint} {
     return $best
 }
 
+# the clock cells above a register, nearest first, through buffers and
+# unit clock gates up to the first other cell (its group's or the AHB
+# slave's clock multiplexer), which ends the list
+proc touch_clock_chain {inst} {
+    set chain {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        lappend chain $cell
+        set master [[$cell getMaster] getName]
+        if {[string match "sg13g2_buf_*" $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match "sg13g2_*lgcp*" $master] && ![string match "test_clocks.*" [$cell getName]]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return $chain
+}
+
+# the latest and earliest clock arrival (late, rising) over registers
+proc touch_latest {flops} {
+    set latest -1e9
+    foreach inst $flops {
+        set latest [expr {max($latest, [arrival "[$inst getName]/CLK"])}]
+    }
+    return $latest
+}
+
+# Shift skew of one group: sizing above late leaves, then delay ahead of
+# early subtrees. target is the spread above which the group is edited,
+# window the spread that the edits aim at, step the delay of one buffer.
+proc touch_skew_group {block group target window step memory_cells} {
+    set flops $::group_flops($group)
+    lassign [spread $flops] earliest mean latest
+    puts [format "shift_clk%d: arrival %.3f to %.3f ns (%.3f ns), mean %.3f ns" \
+        $group $earliest $latest [expr {$latest - $earliest}] $mean]
+    if {$latest - $earliest <= $target} {
+        puts "shift_clk$group: within [format %.2f $target] ns, left"
+        return 0
+    }
+    set edits 0
+
+    # late leaves: their leaf cell and the two clock buffers above it get
+    # the next drive strength, one at a time, where a trial gains the
+    # leaf's latest register more than 5 ps
+    set late_limit [expr {$mean + $window / 2.0}]
+    set leaves [dict create]
+    foreach inst $flops {
+        set leaf [lindex [touch_clock_chain $inst] 0]
+        dict lappend leaves [$leaf getName] $inst
+    }
+    foreach leaf_name [lsort [dict keys $leaves]] {
+        set members [dict get $leaves $leaf_name]
+        set last [touch_latest $members]
+        if {$last <= $late_limit} {
+            continue
+        }
+        set chain [lrange [touch_clock_chain [lindex $members 0]] 0 2]
+        for {set round 0} {$round < 4 && $last > $late_limit} {incr round} {
+            set best {}
+            set best_gain 0.005
+            foreach cell $chain {
+                set name [$cell getName]
+                set old [[$cell getMaster] getName]
+                if {![string match "sg13g2_buf_*" $old] || [dict exists $memory_cells $name]} {
+                    continue
+                }
+                set new [touch_stronger $old]
+                if {$new eq ""} {
+                    continue
+                }
+                replace_cell [get_cells $name] [get_lib_cells */$new]
+                set gain [expr {$last - [touch_latest $members]}]
+                replace_cell [get_cells $name] [get_lib_cells */$old]
+                if {$gain > $best_gain} {
+                    set best [list $name $old $new $gain]
+                    set best_gain $gain
+                }
+            }
+            if {![llength $best]} {
+                break
+            }
+            lassign $best name old new gain
+            replace_cell [get_cells $name] [get_lib_cells */$new]
+            set last [touch_latest $members]
+            puts [format "shift_clk%d: leaf %s at %.3f ns, %s from %s to %s, %.3f ns gained" \
+                $group $leaf_name $last $name $old $new $gain]
+            incr edits
+        }
+    }
+
+    # early subtrees: the highest clock cell whose registers all arrive
+    # before the group's latest less the window takes buffers ahead of its
+    # input, one for each step short, as long as its latest register stays
+    # half a step before the group's latest
+    lassign [spread $flops] earliest mean latest
+    set threshold [expr {$latest - $window}]
+    set below [dict create]
+    set chains [dict create]
+    foreach inst $flops {
+        set value [arrival "[$inst getName]/CLK"]
+        set chain [touch_clock_chain $inst]
+        dict set chains [$inst getName] [list $value $chain]
+        foreach cell $chain {
+            set name [$cell getName]
+            if {![dict exists $below $name]} {
+                dict set below $name [list $value $value]
+            } else {
+                lassign [dict get $below $name] first last
+                dict set below $name [list [expr {min($first, $value)}] [expr {max($last, $value)}]]
+            }
+        }
+    }
+    set chosen [dict create]
+    dict for {name entry} $chains {
+        lassign $entry value chain
+        if {$value >= $threshold} {
+            continue
+        }
+        foreach cell [lreverse $chain] {
+            set cell_name [$cell getName]
+            lassign [dict get $below $cell_name] first last
+            if {$last < $threshold && ![dict exists $memory_cells $cell_name]} {
+                dict set chosen $cell_name $cell
+                break
+            }
+        }
+    }
+    set buffers 0
+    foreach cell_name [lsort [dict keys $chosen]] {
+        set cell [dict get $chosen $cell_name]
+        lassign [dict get $below $cell_name] first last
+        set count [expr {int(ceil(($threshold - $first) / $step))}]
+        set room [expr {int(floor(($latest - $step / 2.0 - $last) / $step))}]
+        set count [expr {min($count, $room)}]
+        if {$count < 1} {
+            continue
+        }
+        set master [[$cell getMaster] getName]
+        if {[string match "sg13g2_buf_*" $master]} {
+            set pin A
+        } elseif {[string match "sg13g2_*lgcp*" $master]} {
+            set pin CLK
+        } elseif {[string match "sg13g2_mux2_*" $master]} {
+            # the test clock input: functional mode keeps its clock
+            set pin A1
+        } else {
+            puts "shift_clk$group: $cell_name ($master) is no buffer, gate or multiplexer, left"
+            continue
+        }
+        delay_input $cell $pin $count
+        puts [format "shift_clk%d: %s (%s) registers %.3f to %.3f ns, %d buffers at %s" \
+            $group $cell_name $master $first $last $count $pin]
+        incr buffers $count
+    }
+    puts "shift_clk$group: $buffers buffers ahead of early subtrees"
+    return [expr {$edits + $buffers}]
+}
+
 puts "before ($step)"
 report_tns -max
 report_tns -min
@@ -190,7 +377,52 @@ set cells_before [eco_cell_snapshot $block]
 set nets_before [eco_net_snapshot $block]
 # The margins cover the gap between this view and sign-off's parasitics.
 set margin 0.02
-if {$step eq "setup"} {
+if {$step eq "skew"} {
+    # Groups over 0.5 ns are edited (0.1 ns inside the limit of 0.6 ns),
+    # towards a spread of 0.45 ns; a sg13g2_buf_2 in the tree takes about
+    # 0.115 ns at the slow corner. Cells above a memory's clock are left
+    # alone, since the memories' timing was closed on their latency.
+    set ::block $block
+    source flow/clock_procs.tcl
+    set ::buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set ::delay_prefix touch_skew_delay
+    set ::delay_index 0
+    set memory_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match "*CLK*" [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            while {$net ne "NULL"} {
+                set driver [driver_of $net]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set cell [$driver getInst]
+                set master [[$cell getMaster] getName]
+                dict set memory_cells [$cell getName] 1
+                if {[string match "sg13g2_buf_*" $master]} {
+                    set net [[$cell findITerm A] getNet]
+                } elseif {[string match "sg13g2_*lgcp*" $master]} {
+                    set net [[$cell findITerm CLK] getNet]
+                } else {
+                    break
+                }
+            }
+        }
+    }
+    puts "[dict size $memory_cells] clock cells above memories"
+    eco_group_flops
+    set edits 0
+    foreach group {0 1 2 3} {
+        incr edits [touch_skew_group $block $group 0.5 0.45 0.115 $memory_cells]
+    }
+    puts "$edits skew edits"
+} elseif {$step eq "setup"} {
     # up to three stages a failing endpoint, worst endpoint first
     for {set round 0} {$round < 3} {incr round} {
         set sized 0
@@ -282,9 +514,22 @@ if {$step eq "setup"} {
     }
 }
 
-puts "after ($step), new nets without parasitics"
+write_db $build/$output
+if {$step eq "skew"} {
+    # Extraction after write_db (see above), without the changed nets,
+    # which the placement estimates then stand for: the SPEF of every
+    # later session, and the spreads as the edits leave them.
+    extract_corners $build/5_touch_skew_after {slow fast} 0 0
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    read_spef $build/5_touch_skew_after_slow.spef
+    foreach group {0 1 2 3} {
+        lassign [spread $::group_flops($group)] earliest mean latest
+        puts [format "after: shift_clk%d, arrival %.3f to %.3f ns (%.3f ns)" $group $earliest $latest [expr {$latest - $earliest}]]
+    }
+}
+puts "after ($step), changed nets on placement estimates"
 report_tns -max
 report_tns -min
 report_worst_slack -max
 report_worst_slack -min
-write_db $build/$output

@@ -169,17 +169,19 @@ endef
 $(eval $(call eco_round,5_eco,1,5_route,detail.sha256,eco))
 $(eval $(call eco_round,5_eco2,2,5_eco,eco_route.sha256,eco2))
 
-# Touch-up of the first round's routed design: sizing for setup, hold
-# cells in each scan mode, and a route of the changed nets alone
-# (flow/eco_touch.tcl).
+# Touch-up of the first round's routed design: shift skew on the routed
+# tree, sizing for setup, hold cells in functional mode and in each scan
+# mode, and a route of the changed nets alone (flow/eco_touch.tcl).
 $(PNR_DIR)/touch.sha256: $(PNR_DIR)/eco_route.sha256 FORCE
-	$(call stamp,flow/eco_touch.tcl flow/eco_procs.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(PNR_DIR)/eco_route.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
+	$(call stamp,flow/eco_touch.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(PNR_DIR)/eco_route.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
 
-$(PNR_DIR)/5_touch_setup.odb: $(PNR_DIR)/touch.sha256 $(PNR_DIR)/5_eco.odb
-$(PNR_DIR)/5_touch_shift.odb: $(PNR_DIR)/5_touch_setup.odb
+$(PNR_DIR)/5_touch_skew.odb: $(PNR_DIR)/touch.sha256 $(PNR_DIR)/5_eco.odb
+$(PNR_DIR)/5_touch_setup.odb: $(PNR_DIR)/5_touch_skew.odb
+$(PNR_DIR)/5_touch_func.odb: $(PNR_DIR)/5_touch_setup.odb
+$(PNR_DIR)/5_touch_shift.odb: $(PNR_DIR)/5_touch_func.odb
 $(PNR_DIR)/5_touch_capture.odb: $(PNR_DIR)/5_touch_shift.odb
 
-$(foreach step,setup shift capture,$(PNR_DIR)/5_touch_$(step).odb): $(PNR_DIR)/5_touch_%.odb:
+$(foreach step,skew setup func shift capture,$(PNR_DIR)/5_touch_$(step).odb): $(PNR_DIR)/5_touch_%.odb:
 	$(PNR_ENV) TOUCH_STEP=$* $(OPENROAD) -log $(PNR_DIR)/5_touch_$*.log flow/eco_touch.tcl
 	$(call unmatched,$(PNR_DIR)/5_touch_$*.log)
 
