@@ -472,10 +472,14 @@ if {$step eq "skew"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
         set iterm [$inst findITerm $pin]
         set net [$iterm getNet]
-        # one touch-up cell a register input: the list of nets that
-        # functional setup needs does not know the nets of earlier sessions
+        # one touch-up cell a functional register input: the list of nets
+        # that functional setup needs does not know the nets of earlier
+        # sessions. A scan input takes a second one, since its net carries
+        # the scan path alone (on a make run of commit 29a5217 the capture
+        # session left a scan input at -0.05 ns behind the shift session's
+        # cell, and another behind the functional session's).
         set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [string match "touch_*" [[$driver getInst] getName]]} {
+        if {$pin ne "SCD" && $driver ne "NULL" && [string match "touch_*" [[$driver getInst] getName]]} {
             puts "$name: behind [[$driver getInst] getName] already, left"
             continue
         }
