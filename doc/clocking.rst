@@ -184,15 +184,32 @@ of the same sessions on the first round's routed design
 its extracted wires.
 
 The ECO route moves single paths by a few tens of picoseconds against the
-sessions' view, so a touch-up stage (``flow/eco_touch.tcl``, ``make
-touch``) repairs what is left on the routed design without routing it
-again. It times the design on the SPEF that the ECO route wrote, sizes up
-the cells of failing functional setup paths (each candidate is tried, and
-the one that gains most without costing design slack is kept), puts a
-delay cell in front of each register input that fails hold in shift or
-capture at the fast corner (a plain buffer where functional setup has
-less than 0.8 ns to spare, nothing where it has less than 0.3 ns), and
-routes only the nets that changed. The final stage takes its database.
+sessions' view, and single clock leaves by a few tenths of a nanosecond,
+so a touch-up stage (``flow/eco_touch.tcl``, ``make touch``) repairs what
+is left on the routed design without routing it again. Its first session
+times shift mode at the slow corner on the SPEF that the ECO route wrote.
+In a shift group that spreads over more than 0.5 ns it sizes up the
+clock buffers above leaves that arrive more than 0.225 ns after the
+group's mean (the leaf, its driver and the driver's driver, each tried
+and the best kept), then puts sg13g2_buf_2 cells ahead of the highest
+clock cell whose registers all arrive more than 0.45 ns before the
+group's latest: a tree buffer, a unit clock gate, or the test clock input
+of the AHB slave's multiplexer, which leaves the functional ``hclk``
+untouched. Cells above a memory's clock are left alone. On the eighth
+pass's ECO database the late leaves were three buffers of the cost array's
+lane 3 fed over 850 um of wire, and the early registers the AHB slave and
+lane 4's history gate. The session then extracts the design, without the
+nets it changed, and every later session reads that SPEF over placement
+estimates. The next session sizes up the cells of failing functional
+setup paths (each candidate is tried, and the one that gains most without
+costing design slack is kept). Three sessions at the fast corner, in
+functional mode, shift and capture, put a delay cell in front of each
+register input that fails hold (a plain buffer where functional setup has
+less than 0.8 ns to spare, nothing where it has less than 0.3 ns; one
+cell a functional input over all sessions, two a scan input); the
+functional session mends the scan inputs whose clock the skew session
+delayed. The last session routes only the nets that changed. The final
+stage takes its database.
 
 Timing exceptions
 -----------------
