@@ -40,13 +40,15 @@ seventh pass, sign-off    480935d  final      +0.055    0         -0.13  0      
 ECO trial                 fa41c5b  final      -0.271    n/a       -0.03  0        n/a   fifth pass's route; synchronizer advanced; hold: capture, fast (hresetn)
 eighth pass, ECO          42b1af1  final      -0.0235   -0.02     -0.007 0        0     fifth pass's route; hresetn bound one hclk period; hold: shift, fast
 make from the balance     42b1af1  final      -0.161    n/a       -0.022 0        n/a   rebuilt tree repairs, route, ECO; sign-off stopped in DRC
-eighth pass, touch-up     b6b1ccb  final      +0.144    0         +0.008 0        n/a   31 cells changed; DRC running; skew 0.609 and 0.699 ns (own check)
+eighth pass, touch-up     b6b1ccb  final      +0.144    0         +0.008 0        0     31 cells changed; DRC by --only drc; skew 0.609 and 0.699 ns (own check)
+skew session on eighth    29a5217  final      +0.144    0         +0.007 0        0     eighth pass's ECO database; SIGNOFF PASS; skew 0.455 and 0.354 ns
+ninth pass, make signoff  eb4c5f0  final      +0.223    0         +0.048 0        0     stages of 42b1af1's run; SIGNOFF PASS; skew at most 0.505 ns
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
 placements), clock-tree.rst (the tree, its balance for the scan modes and
 the repairs, the fifth pass's far leaves and branches), routing.rst
 (global and detailed routing, ECO route trials), signoff.rst (the first
-full sign-off, the second to eighth pass, the clean-checkout runs, the
-run of commit 42b1af1 from the balance and the ECO trials; figures in signoff.csv, written by ``signoff run
---record`` on the seventh pass).
+full sign-off, the second to ninth pass, the clean-checkout runs, the
+run of commit 42b1af1 from the balance and the ECO trials; figures in
+signoff.csv, written by ``signoff run --record`` in the ninth pass).
