@@ -114,16 +114,20 @@ slowest clock-to-output arc and the largest setup arc of each model, and it
 fails unless every clock-to-output delay falls from the slow to the typical
 and from the typical to the fast model.
 
-On the second-pass layout (flow of commit fdcb31d, runs/signoff.rst) the
-three models gave these arcs, at the smallest load of each table:
+On the ninth-pass layout (``make signoff`` of commit eb4c5f0,
+runs/signoff.rst) the three models gave these arcs, at the smallest load of
+each table (the slowest clock-to-output and the largest setup arc of the
+slow model, and the hold arc of the same pin):
 
-===== ======================= ===================== =========== ======
-Model clk to bound_data[21]   setup hresetn to hclk hold, same  Arcs
-===== ======================= ===================== =========== ======
-slow  3.842 ns                1.131 ns              0.157 ns    274
-typ   2.422 ns                0.723 ns              0.106 ns    274
-fast  1.663 ns                0.483 ns              0.069 ns    274
-===== ======================= ===================== =========== ======
+===== ======================= ===================== =========== ====== =====
+Model clk to bound_valid      setup hresetn to hclk hold, same  Arcs   Holds
+===== ======================= ===================== =========== ====== =====
+slow  6.317 ns                3.012 ns              -1.107 ns   274    97
+typ   3.873 ns                1.873 ns              -0.687 ns   274    97
+fast  2.535 ns                1.225 ns              -0.455 ns   274    97
+===== ======================= ===================== =========== ====== =====
 
-The layout is not signed off, so these models carry its open timing misses
-(signoff/pending).
+The clock-to-output figures include the block's clock insertion delay
+from the ``clk`` pin. Every clock-to-output entry falls from the slow to
+the typical and from the typical to the fast model (2,044 entries
+compared). The layout these views describe ended ``SIGNOFF PASS``.
