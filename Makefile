@@ -27,7 +27,7 @@ FLOW_SDC := constraints/flow.sdc
 GROUPS := $(SYNTH_DIR)/groups.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop taps FORCE
+.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop views taps FORCE
 
 all: synth
 
@@ -35,11 +35,13 @@ all: synth
 # or the words given with them, change, so a stage that depends on its stamp
 # is redone on a change of content and not of dates.
 # $(call stamp,FILES,WORDS) is the recipe of a stamp that depends on FORCE.
+# The new stamp is written under the shell's process number, so that two
+# makes that check the same stamp side by side (the sign-off's steps) do
+# not meet in one file.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@printf '%s\n' $(2) >> $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+	@sha256sum $(1) > $@.new.$$$$ && printf '%s\n' $(2) >> $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 # synthesis
@@ -57,7 +59,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha256
 	@grep "Chip area" $(SYNTH_DIR)/stat.txt
 
 $(SYNTH_DIR)/timing.sha256: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/synth_timing.tcl $(foreach mode,$(SDC_MODES),constraints/$(mode).sdc),$(CELL_LIB) $(MACRO_LIBS))
+	$(call stamp,$(NETLIST) flow/synth_timing.tcl constraints/common.sdc $(foreach mode,$(SDC_MODES),constraints/$(mode).sdc),$(CELL_LIB) $(MACRO_LIBS))
 
 # Timing of each mode on the netlist alone, without wires or buffering. A
 # constraint that matches nothing in the netlist stops the flow here.
@@ -146,23 +148,27 @@ SPEF_TYPICAL ?= $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_ENV = DATABASE=$(CHECK_DATABASE) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
 
-layout-checks:
-	@failed=0; \
-	for check in clock-skew hold-buffers ir-drop; do \
-	  $(MAKE) --no-print-directory $$check || failed=1; \
-	done; \
-	exit $$failed
+layout-checks: clock-skew hold-buffers ir-drop
 
-# skew in shift and latency of every clock, one corner a session
+# skew in shift and latency of every clock, one corner and mode a session,
+# the six side by side
 clock-skew:
 	@mkdir -p $(CHECKS_DIR)
-	@failed=0; \
-	for corner in slow fast; do \
+	@for corner in slow fast; do \
 	  if [ $$corner = slow ]; then spef="$(SPEF_SLOW)"; else spef="$(SPEF_FAST)"; fi; \
 	  for mode in shift func capture; do \
 	    log=$(CHECKS_DIR)/clock_skew_$${mode}_$$corner.log; \
-	    $(CHECK_ENV) CORNER=$$corner MODE=$$mode SPEF=$$spef $(OPENROAD) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	    { $(CHECK_ENV) CORNER=$$corner MODE=$$mode SPEF=$$spef $(OPENROAD) scripts/clock_skew.tcl > $$log 2>&1 \
+	      || echo "FAIL $$log: the session ended with an error" >> $$log; } & \
+	  done; \
+	done; \
+	wait
+	@failed=0; \
+	for corner in slow fast; do \
+	  for mode in shift func capture; do \
+	    log=$(CHECKS_DIR)/clock_skew_$${mode}_$$corner.log; \
 	    grep -E '^(PASS|FAIL)|^clock skew|^Error' $$log; \
+	    if grep -qE '^(FAIL|Error)' $$log || ! grep -q '^PASS' $$log; then failed=1; fi; \
 	  done; \
 	done; \
 	exit $$failed
@@ -191,23 +197,36 @@ ir-drop:
 	exit $$status
 
 # The full sign-off rebuilds the block to GDS, runs the command on it with
-# every check and records its figures, then runs the project's own checks
-# and writes the hand-off views.
-# Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-command scan-sim layout-checks views
+# every check and records its figures, and beside it the project's own
+# checks and the hand-off views. The clock skew and IR checks read the
+# command's extraction and power, so they follow it. Every step runs, each
+# writes its result and time to $(STEPS_DIR), and the last line counts them.
+SIGNOFF_STEPS := signoff-command scan-sim views hold-buffers clock-skew ir-drop
 SIGNOFF_THREADS ?= 8
+STEPS_DIR := $(BUILD)/steps
 
 signoff-command: $(NETLIST) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --record
 
+.PHONY: $(foreach step,$(SIGNOFF_STEPS),step-$(step))
+step-clock-skew step-ir-drop: step-signoff-command
+
+$(foreach step,$(SIGNOFF_STEPS),step-$(step)): step-%:
+	@mkdir -p $(STEPS_DIR)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(STEPS_DIR)/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "signoff: $* $$result in $$(( $$(date +%s) - start )) s" | tee $(STEPS_DIR)/$*.result
+
 signoff: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
-	@passed=0; failed=0; \
+	@rm -rf $(STEPS_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 8 $(foreach step,$(SIGNOFF_STEPS),step-$(step)); \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-	  else result=FAILED; failed=$$((failed + 1)); fi; \
-	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  if grep -q ' passed in ' $(STEPS_DIR)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed (log $(STEPS_DIR)/$$step.log):"; tail -n 5 $(STEPS_DIR)/$$step.log 2>/dev/null; fi; \
 	done; \
+	echo "signoff: steps in $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

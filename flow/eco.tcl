@@ -39,18 +39,11 @@ set_thread_count $::env(THREADS)
 # until that route. The sessions keep no incremental global route: with
 # one open, the setup repair on placement estimates stopped with
 # GRT-0703 (no routing segment at a pin).
-#
-# A second round (ECO_ROUND=2) runs the same sessions on the first round's
-# routed design, 5_eco.odb, into 5_eco2_*.odb: its parasitics are then
-# extracted for every net that the first round changed.
 set step $::env(ECO_STEP)
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set prefix [expr {$round == 1 ? "5_eco" : "5_eco$round"}]
-set start [expr {$round == 1 ? "5_route" : ($round == 2 ? "5_eco" : "5_eco[expr {$round - 1}]")}]
-# the names of the cells and nets that the structural edits add: the
-# second round's first run stopped on the first round's names (ODB-0440,
-# a net that dbNet_create could not make again)
-set ::eco_tag [expr {$round == 1 ? "eco" : "eco$round"}]
+set prefix 5_eco
+set start 5_route
+# the names of the cells and nets that the structural edits add
+set ::eco_tag eco
 set steps [dict create \
     structure    [list $start.odb                ${prefix}_structure.odb    slow func] \
     skew         [list ${prefix}_structure.odb     ${prefix}_skew.odb         slow shift] \
@@ -146,7 +139,7 @@ if {$step eq "skew"} {
     # then the leaves against the group latest that they leave.
     source flow/clock_procs.tcl
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-    set delay_prefix "eco${round}_skew_delay"
+    set delay_prefix "eco1_skew_delay"
     set delay_index 0
     eco_group_flops
     eco_test_clock_make_up $skew_step

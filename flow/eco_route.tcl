@@ -13,8 +13,7 @@ set_thread_count $::env(THREADS)
 # the router stopped at its first pass with DRT-1231 (no access point) on
 # the scan inputs of three registers whose nets the sessions had changed
 # (runs/routing.rst).
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set prefix [expr {$round == 1 ? "5_eco" : "5_eco$round"}]
+set prefix 5_eco
 read_db $build/${prefix}_func.odb
 define_corners slow fast
 read_liberty -corner slow $::env(CELL_LIB)

@@ -1,7 +1,7 @@
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $build/$::env(FINAL_FROM).odb
+read_db $build/5_touch.odb
 global_connect
 check_placement
 
@@ -41,16 +41,19 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
 
-# extracted timing at the slow corner
+# extracted timing of functional mode at the slow corner
 # The slow corner alone: with both corners in one session the timer mixes
 # their latencies up to the test clock gates. Extraction comes before the
-# platform's RC settings, so that cuts keep the LEF's resistance.
+# platform's RC settings, so that cuts keep the LEF's resistance. The
+# functional SDC is sign-off's main mode, so that this report and sign-off
+# name the same worst path; the flow SDC reads the same budgets and
+# exceptions (constraints/common.sdc).
 read_liberty $::env(CELL_LIB)
 foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc constraints/func.sdc
 source flow/extract.tcl
 extract_corners $build/6_final slow 0
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded

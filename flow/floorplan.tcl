@@ -426,7 +426,8 @@ if {[llength $unplaced] > 0} {
 
 # tie cells
 # Every scan flop has an asynchronous reset pin held high. Synthesis leaves
-# one tie cell for all of them, so each load gets its own tie cell beside it.
+# one tie cell for all of them, so each load gets its own tie cell here, and
+# placement joins those of nearby loads (flow/ties.tcl).
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 

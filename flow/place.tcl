@@ -31,6 +31,7 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_placement -timing_driven -routability_driven -density 0.55
 
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 # The clock multiplexers and the test controller are fixed for global
 # placement only. Repair may resize them, so the legaliser may move them.

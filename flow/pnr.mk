@@ -1,5 +1,8 @@
 NETLIST ?= build/synth/kokyu_fst.v
 FLOW_SDC ?= constraints/flow.sdc
+# every SDC reads the shared clocks, budgets and exceptions
+SDC_COMMON := constraints/common.sdc
+MODE_SDCS := $(SDC_COMMON) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 GROUPS ?= build/synth/groups.txt
 PNR_DIR ?= build/kokyu_fst
 RUNS_DIR ?= runs
@@ -17,11 +20,6 @@ MACRO_LIBS_FAST ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)
 KIT_GDS ?= $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 ROUTE_THREADS ?= 6
 
-# The final database is the ECO touch-up's (FINAL_FROM=5_eco takes the
-# ECO's routed design without it, FINAL_FROM=5_route the design without
-# the ECO).
-FINAL_FROM ?= 5_touch
-
 OPENROAD ?= openroad -exit -no_init
 KLAYOUT ?= klayout
 
@@ -31,7 +29,7 @@ PNR_ENV = BUILD_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) GROUPS=$(
 	CELL_LIB_FAST="$(CELL_LIB_FAST)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" THREADS=$(ROUTE_THREADS) \
 	KIT_GDS="$(KIT_GDS)"
 
-.PHONY: floorplan pdn place cts route eco eco2 touch final picture picture-final check-floorplan
+.PHONY: floorplan pdn place cts route eco touch final picture picture-final check-floorplan
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -39,7 +37,6 @@ place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_eco.odb
-eco2: $(PNR_DIR)/5_eco2.odb
 touch: $(PNR_DIR)/5_touch.odb
 final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 
@@ -50,25 +47,25 @@ endef
 
 # each stage is redone when the content of its inputs changes
 $(PNR_DIR)/floorplan.sha256: $(NETLIST) FORCE
-	$(call stamp,flow/floorplan.tcl flow/bands.tcl $(NETLIST) $(FLOW_SDC),$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB))
+	$(call stamp,flow/floorplan.tcl flow/bands.tcl $(NETLIST) $(SDC_COMMON) $(FLOW_SDC),$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB))
 
 $(PNR_DIR)/pdn.sha256: $(PNR_DIR)/floorplan.sha256 FORCE
 	$(call stamp,flow/pdn.tcl $(PNR_DIR)/floorplan.sha256,)
 
 $(PNR_DIR)/place.sha256: $(PNR_DIR)/pdn.sha256 FORCE
-	$(call stamp,flow/place.tcl flow/scan.tcl $(FLOW_SDC) $(PNR_DIR)/pdn.sha256,$(CELL_LIB) $(MACRO_LIBS) $(PLATFORM_DIR))
+	$(call stamp,flow/place.tcl flow/scan.tcl flow/ties.tcl $(SDC_COMMON) $(FLOW_SDC) $(PNR_DIR)/pdn.sha256,$(CELL_LIB) $(MACRO_LIBS) $(PLATFORM_DIR))
 
 $(PNR_DIR)/tree.sha256: $(PNR_DIR)/place.sha256 FORCE
-	$(call stamp,flow/cts.tcl $(FLOW_SDC) $(PNR_DIR)/place.sha256,$(ROUTE_THREADS))
+	$(call stamp,flow/cts.tcl $(SDC_COMMON) $(FLOW_SDC) $(PNR_DIR)/place.sha256,$(ROUTE_THREADS))
 
 $(PNR_DIR)/balance.sha256: $(PNR_DIR)/tree.sha256 FORCE
-	$(call stamp,flow/cts_balance.tcl flow/clock_procs.tcl constraints/shift.sdc $(PNR_DIR)/tree.sha256,$(ROUTE_THREADS))
+	$(call stamp,flow/cts_balance.tcl flow/clock_procs.tcl $(SDC_COMMON) constraints/shift.sdc $(PNR_DIR)/tree.sha256,$(ROUTE_THREADS))
 
 $(PNR_DIR)/func.sha256: $(PNR_DIR)/balance.sha256 FORCE
-	$(call stamp,flow/cts_func.tcl flow/clock_procs.tcl constraints/func.sdc $(PNR_DIR)/balance.sha256,$(ROUTE_THREADS))
+	$(call stamp,flow/cts_func.tcl flow/clock_procs.tcl $(SDC_COMMON) constraints/func.sdc $(PNR_DIR)/balance.sha256,$(ROUTE_THREADS))
 
 $(PNR_DIR)/cts.sha256: $(PNR_DIR)/func.sha256 FORCE
-	$(call stamp,flow/cts_repair.tcl $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(PNR_DIR)/func.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
+	$(call stamp,flow/cts_repair.tcl $(FLOW_SDC) $(MODE_SDCS) $(PNR_DIR)/func.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
 
 $(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.sha256 FORCE
 	$(call stamp,flow/route.tcl $(PNR_DIR)/cts.sha256,$(ROUTE_THREADS))
@@ -76,11 +73,9 @@ $(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.sha256 FORCE
 $(PNR_DIR)/detail.sha256: $(PNR_DIR)/route.sha256 FORCE
 	$(call stamp,flow/detail.tcl $(PNR_DIR)/route.sha256,$(ROUTE_THREADS))
 
-# the stamp of the stage that the final stage starts from
-FINAL_STAMP := $(if $(filter 5_touch,$(FINAL_FROM)),touch,$(if $(filter 5_eco2,$(FINAL_FROM)),eco2_route,$(if $(filter 5_eco,$(FINAL_FROM)),eco_route,detail))).sha256
-
-$(PNR_DIR)/final.sha256: $(PNR_DIR)/$(FINAL_STAMP) FORCE
-	$(call stamp,flow/final.tcl flow/extract.tcl flow/gds.py $(PNR_DIR)/$(FINAL_STAMP),$(FINAL_FROM))
+# the final stage starts from the touch-up's routed design
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/touch.sha256 FORCE
+	$(call stamp,flow/final.tcl flow/extract.tcl flow/gds.py $(MODE_SDCS) $(PNR_DIR)/touch.sha256,)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256 $(NETLIST)
 	@mkdir -p $(PNR_DIR)
@@ -131,49 +126,41 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/detail.sha256 $(PNR_DIR)/5_1_grt.odb
 # ECO: a session of structural fixes, a functional-mode session that lists
 # the nets that the scan-mode sessions must leave alone, one session a
 # mode and corner that edits the routed design, and one detailed route
-# (flow/eco.tcl, flow/eco_route.tcl). A round: $(1) its file prefix, $(2)
-# its number, $(3) the database it starts from, $(4) the stamp of that
-# database's stage, $(5) the round's own stamp. The second round starts
-# from the first round's routed design (FINAL_FROM=5_eco2).
+# (flow/eco.tcl, flow/eco_route.tcl).
 ECO_STEPS := structure skew capture_slow capture_fast shift_slow shift_fast func
 
-define eco_round
-$(PNR_DIR)/$(5).sha256: $(PNR_DIR)/$(4) FORCE
-	$$(call stamp,flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(PNR_DIR)/$(4),$$(CELL_LIB_FAST) $$(MACRO_LIBS_FAST) $$(ROUTE_THREADS))
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/detail.sha256 FORCE
+	$(call stamp,flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl $(MODE_SDCS) $(PNR_DIR)/detail.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
 
-$(PNR_DIR)/$(5)_route.sha256: $(PNR_DIR)/$(5).sha256 FORCE
-	$$(call stamp,flow/eco_route.tcl flow/extract.tcl $(PNR_DIR)/$(5).sha256,$$(ROUTE_THREADS))
+$(PNR_DIR)/eco_route.sha256: $(PNR_DIR)/eco.sha256 FORCE
+	$(call stamp,flow/eco_route.tcl flow/extract.tcl $(PNR_DIR)/eco.sha256,$(ROUTE_THREADS))
 
-$(PNR_DIR)/$(1)_structure.odb: $(PNR_DIR)/$(5).sha256 $(PNR_DIR)/$(3).odb
+$(PNR_DIR)/5_eco_structure.odb: $(PNR_DIR)/eco.sha256 $(PNR_DIR)/5_route.odb
 
-$(PNR_DIR)/$(1)_skew.odb: $(PNR_DIR)/$(1)_structure.odb
+$(PNR_DIR)/5_eco_skew.odb: $(PNR_DIR)/5_eco_structure.odb
 
-$(PNR_DIR)/$(1)_guard.txt: $(PNR_DIR)/$(1)_skew.odb
-	$$(PNR_ENV) ECO_ROUND=$(2) ECO_STEP=guard $$(OPENROAD) -log $(PNR_DIR)/$(1)_guard.log flow/eco.tcl
-	$$(call unmatched,$(PNR_DIR)/$(1)_guard.log)
+$(PNR_DIR)/5_eco_guard.txt: $(PNR_DIR)/5_eco_skew.odb
+	$(PNR_ENV) ECO_STEP=guard $(OPENROAD) -log $(PNR_DIR)/5_eco_guard.log flow/eco.tcl
+	$(call unmatched,$(PNR_DIR)/5_eco_guard.log)
 
-$(PNR_DIR)/$(1)_capture_slow.odb: $(PNR_DIR)/$(1)_guard.txt
-$(PNR_DIR)/$(1)_capture_fast.odb: $(PNR_DIR)/$(1)_capture_slow.odb
-$(PNR_DIR)/$(1)_shift_slow.odb: $(PNR_DIR)/$(1)_capture_fast.odb
-$(PNR_DIR)/$(1)_shift_fast.odb: $(PNR_DIR)/$(1)_shift_slow.odb
-$(PNR_DIR)/$(1)_func.odb: $(PNR_DIR)/$(1)_shift_fast.odb
+$(PNR_DIR)/5_eco_capture_slow.odb: $(PNR_DIR)/5_eco_guard.txt
+$(PNR_DIR)/5_eco_capture_fast.odb: $(PNR_DIR)/5_eco_capture_slow.odb
+$(PNR_DIR)/5_eco_shift_slow.odb: $(PNR_DIR)/5_eco_capture_fast.odb
+$(PNR_DIR)/5_eco_shift_fast.odb: $(PNR_DIR)/5_eco_shift_slow.odb
+$(PNR_DIR)/5_eco_func.odb: $(PNR_DIR)/5_eco_shift_fast.odb
 
-$(foreach step,$(ECO_STEPS),$(PNR_DIR)/$(1)_$(step).odb): $(PNR_DIR)/$(1)_%.odb:
-	$$(PNR_ENV) ECO_ROUND=$(2) ECO_STEP=$$* $$(OPENROAD) -log $(PNR_DIR)/$(1)_$$*.log flow/eco.tcl
-	$$(call unmatched,$(PNR_DIR)/$(1)_$$*.log)
+$(foreach step,$(ECO_STEPS),$(PNR_DIR)/5_eco_$(step).odb): $(PNR_DIR)/5_eco_%.odb:
+	$(PNR_ENV) ECO_STEP=$* $(OPENROAD) -log $(PNR_DIR)/5_eco_$*.log flow/eco.tcl
+	$(call unmatched,$(PNR_DIR)/5_eco_$*.log)
 
-$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(5)_route.sha256 $(PNR_DIR)/$(1)_func.odb
-	$$(PNR_ENV) ECO_ROUND=$(2) $$(OPENROAD) -log $(PNR_DIR)/$(1)_route.log flow/eco_route.tcl
-endef
-
-$(eval $(call eco_round,5_eco,1,5_route,detail.sha256,eco))
-$(eval $(call eco_round,5_eco2,2,5_eco,eco_route.sha256,eco2))
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco_route.sha256 $(PNR_DIR)/5_eco_func.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_eco_route.log flow/eco_route.tcl
 
 # Touch-up of the first round's routed design: shift skew on the routed
 # tree, sizing for setup, hold cells in functional mode and in each scan
 # mode, and a route of the changed nets alone (flow/eco_touch.tcl).
 $(PNR_DIR)/touch.sha256: $(PNR_DIR)/eco_route.sha256 FORCE
-	$(call stamp,flow/eco_touch.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(PNR_DIR)/eco_route.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
+	$(call stamp,flow/eco_touch.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/extract.tcl $(MODE_SDCS) $(PNR_DIR)/eco_route.sha256,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(ROUTE_THREADS))
 
 $(PNR_DIR)/5_touch_skew.odb: $(PNR_DIR)/touch.sha256 $(PNR_DIR)/5_eco.odb
 $(PNR_DIR)/5_touch_setup.odb: $(PNR_DIR)/5_touch_skew.odb
@@ -188,8 +175,8 @@ $(foreach step,skew setup func shift capture,$(PNR_DIR)/5_touch_$(step).odb): $(
 $(PNR_DIR)/5_touch.odb: $(PNR_DIR)/5_touch_capture.odb
 	$(PNR_ENV) TOUCH_STEP=route $(OPENROAD) -log $(PNR_DIR)/5_touch_route.log flow/eco_touch.tcl
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/$(FINAL_FROM).odb
-	$(PNR_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/5_touch.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
 	$(PNR_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ \
