@@ -43,10 +43,11 @@ $(VIEWS_PHYSICAL) &: $(VIEWS_WORK)/views.sha256 $(VIEWS_DATABASE)
 # timing models of the functional mode
 # The models are written from the functional constraints without the port
 # driving cell, so that their arcs start at the pins.
-$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc constraints/common.sdc
 	@mkdir -p $(@D)
-	@if [ $$(grep -c '^set_driving_cell ' $<) -ne 1 ]; then echo "$<: expected one set_driving_cell line"; exit 1; fi
-	grep -v '^set_driving_cell ' $< > $@
+	@if [ $$(grep -c '^ *set_driving_cell .*kokyu_pin_model\|kokyu_pin_model' constraints/common.sdc) -lt 1 ]; then \
+	  echo "constraints/common.sdc: no ::kokyu_pin_model switch for the driving cell"; exit 1; fi
+	printf 'set ::kokyu_pin_model 1\nsource constraints/func.sdc\n' > $@
 
 # stamps of each corner
 .PRECIOUS: $(VIEWS_WORK)/timing_%.sha256
