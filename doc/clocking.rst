@@ -178,10 +178,7 @@ own wires (runs/routing.rst). The final stage takes the ECO's database and
 gives every port's net the port's name. On the fourth pass the ECO's clock
 leaf buffers widened the shift skew at the slow corner (0.632 to 0.987 ns
 against 0.600 to 0.755 ns before it on the same placement): the scan-mode
-balance ran before them, and the ECO had no skew session. A second round
-of the same sessions on the first round's routed design
-(``FINAL_FROM=5_eco2``) times every net that the first round changed on
-its extracted wires.
+balance ran before them, and the ECO had no skew session.
 
 The ECO route moves single paths by a few tens of picoseconds against the
 sessions' view, and single clock leaves by a few tenths of a nanosecond,
@@ -224,8 +221,7 @@ hresetn into the core             it reaches the core only through the reset ind
                                   synchronizer and must arrive there ahead of the request toggle
                                   that it clears at the next ``hclk`` edge, so it is bounded by one
                                   ``hclk`` period (10 ns, the AHB input delay included) and has no
-                                  hold check; the flow's SDC, read by placement and the tree's
-                                  first setup repair, keeps the tighter ``clk`` period for it
+                                  hold check
 rst_n                             asynchronous at the port, bounded into the first synchronizer stage
 between different shift clocks    no chain crosses a group and scan_en selects the scan input, so
                                   a functional path between groups is never captured in shift (R8)
@@ -241,6 +237,45 @@ The kit's scan flop checks setup and hold on D without a condition, so case
 analysis on the scan enable does not remove the functional paths in shift.
 They are timed at 20 ns inside each group and declared false between
 groups.
+
+Constraints
+-----------
+
+Each mode has its own SDC (``constraints/func.sdc``, ``shift.sdc`` and
+``capture.sdc``), and sign-off times each mode on its own. The flow times
+all modes at once with a merged SDC (``constraints/flow.sdc``), because
+placement, the tree and the route-stage repairs run in one session. Every
+clock, port budget, environment setting and exception is written once, as
+a procedure in ``constraints/common.sdc``, and each of the four files calls
+the procedures that apply to it, so the flow cannot close against another
+bound than sign-off's.
+
+================================= ====== ======= ======= ======
+Procedure                         func   shift   capture flow
+================================= ====== ======= ======= ======
+functional clocks (clk, hclk)     yes                    yes
+test clock (test_clk)             yes    yes     yes     yes
+shift clocks on the test gates           yes             yes
+capture clock on the test gates                  yes     after the tree
+drivers, loads and derates        yes    yes     yes     yes
+stream and AHB budgets            yes                    yes
+scan port budgets                        yes             yes
+rst_n bound                       yes    yes     yes     yes
+clk and hclk crossings, hresetn   yes                    yes
+between shift clocks                     yes             yes
+================================= ====== ======= ======= ======
+
+What the mode files add on their own is their case analysis (``test_mode``,
+``scan_en``, ``scan_in`` and the scan enable register's output) and, in the
+scan modes, the budgets of the functional ports at the scan ports' timing.
+The flow file leaves ``test_mode`` and ``scan_en`` free, so the group clock
+multiplexers pass both clock sets. It keeps them apart with two logically
+exclusive clock groups, and it adds what only a free ``scan_en`` needs: the
+bounds on ``test_mode``, ``scan_en`` and the scan enable register. On the
+paths of ``clk`` and ``hclk`` the flow SDC and the functional SDC therefore
+set the same constraints, and the final stage reports functional mode with
+the functional SDC. The hand-off SDCs are written from the mode files
+(integration document, section "Constraints").
 
 Resets
 ------

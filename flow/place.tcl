@@ -31,7 +31,6 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_placement -timing_driven -routability_driven -density 0.55
 
 source [file join [file dirname [info script]] scan.tcl]
-source [file join [file dirname [info script]] ties.tcl]
 
 # The clock multiplexers and the test controller are fixed for global
 # placement only. Repair may resize them, so the legaliser may move them.
@@ -44,6 +43,11 @@ foreach inst [$block getInsts] {
 # electrical repair and legalisation
 estimate_parasitics -placement
 repair_design
+
+# Tie cells are shared after the repair. The resizer keeps the drivers
+# that timing-driven placement listed, and repair_design crashed (signal
+# 11 in repairDriver) on the tie cells that the sharing had removed.
+source [file join [file dirname [info script]] ties.tcl]
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,4 +1,5 @@
-# Tie cells shared by nearby loads, once global placement has placed them.
+# Tie cells shared by nearby loads, once global placement has placed them
+# and repair_design has run.
 # The floorplan gives each load its own tie cell (repair_tie_fanout), which
 # left about 7,000 sg13g2_tiehi on the reset pins of the scan flops without
 # a reset. Here the tie cells of each square of the grid below are taken in
