@@ -102,9 +102,30 @@ and ``VSS`` appear in the models as inputs without arcs, and their use is
 given by the abstract. Scan shift and capture have no model and are timed
 flat, with the netlist, the SPEF and the mode's constraints.
 
-Every SDC sources ``/opt/signoff/sdc.tcl``, which sets the port budgets
-against the mean clock arrival at the port registers. A timer that reads
-these files needs that script, or the budgets written as plain delays.
+The three SDC files are plain SDC and stand alone. They source nothing and
+define no procedures. Each is written by OpenSTA (``write_sdc``) from the
+project's mode SDC on the final layout at the slow corner, with propagated
+clocks. The project's mode SDCs set the port budgets against the mean clock
+arrival at the registers. The hand-off files keep these budgets as ordinary
+``set_input_delay`` and ``set_output_delay`` commands against a named clock,
+with ``-reference_pin`` naming the clock pin of the register nearest that
+mean, so a port budget counts from that pin's clock arrival. The head of each
+file states this, and the file starts with ``set_units -time ns
+-capacitance pF``. The register names are those of ``kokyu_fst.v``.
+
+``make views`` times each hand-off SDC with OpenSTA alone, reading only
+``kokyu_fst.v``, the kit's Liberty, the corner's SPEF of the timing models
+and the SDC, in a work folder where no path of the project resolves. In that
+session ``source`` is refused, as is any file under ``/opt/signoff``. The same
+netlist, Liberty and SPEF are then timed with the project's mode SDC in a
+second session. OpenSTA cannot clear the constraints of a session, so two
+sessions are needed. Each mode is checked at the slow and the fast corner,
+one corner a session. The check fails when the hand-off SDC names or sources
+a file, when reading it gives an error or a warning, when a worst slack is
+missing, or when the worst setup or hold slack differs by more than 5 ps
+from that of the mode SDC. ``make views-sdc-fault`` removes the first
+generated clock from a copy of the shift SDC and passes only when the check
+fails on that copy.
 
 ``make views`` fails when a file is missing or empty, when a signal pin is
 not on exactly one edge of the die, or when the abstract does not read back

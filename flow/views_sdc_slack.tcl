@@ -1,0 +1,36 @@
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+read_spef $::env(SPEF)
+
+# The hand-off SDC is read with source refused and no file under
+# /opt/signoff open to it, so that it can lean on nothing of the sign-off
+# installation.
+if {$::env(ROLE) eq "handoff"} {
+    rename ::source ::refused_source
+    proc ::source {args} {
+        error "source $args: the hand-off SDC sources a file"
+    }
+    rename ::open ::open_file
+    proc ::open {name args} {
+        if {[string match /opt/signoff* [file normalize $name]]} {
+            error "open $name: the hand-off SDC reads the sign-off installation"
+        }
+        return [::open_file $name {*}$args]
+    }
+} else {
+    set ::clock_tree_built 1
+}
+
+# Every line of the SDC is read, and each error or warning is counted.
+set ::sta_continue_on_error 1
+sta::redirect_string_begin
+read_sdc $::env(SDC)
+set messages [sta::redirect_string_end]
+puts $messages
+puts "sdc messages: [regexp -all -line {^(Error|Warning)} $messages]"
+
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
