@@ -27,7 +27,7 @@ FLOW_SDC := constraints/flow.sdc
 GROUPS := $(SYNTH_DIR)/groups.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop views taps FORCE
+.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop cell-kinds views taps FORCE
 
 all: synth
 
@@ -176,6 +176,18 @@ clock-skew:
 hold-buffers:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_ENV) $(OPENROAD) -log $(CHECKS_DIR)/hold_buffers.log scripts/hold_buffers.tcl
+
+# standard cells by kind, against the synthesized netlist
+SYNTH ?= $(NETLIST)
+
+cell-kinds:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/cell_kinds.txt
+	@status=0; \
+	$(CHECK_ENV) SYNTH=$(SYNTH) CELL_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" REPORT=$(CHECKS_DIR)/cell_kinds.txt \
+	  $(OPENROAD) scripts/cell_kinds.tcl > $(CHECKS_DIR)/cell_kinds.log 2>&1 || status=1; \
+	if [ -s $(CHECKS_DIR)/cell_kinds.txt ]; then cat $(CHECKS_DIR)/cell_kinds.txt; else tail -n 5 $(CHECKS_DIR)/cell_kinds.log; status=1; fi; \
+	exit $$status
 
 # static drop and maps of both modes; the functional power is sign-off's
 ir-drop:

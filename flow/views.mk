@@ -67,3 +67,51 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/timing_%.sha256 $(VIEWS_WORK)/func_m
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# insertion delay at the port registers
+# One rule a corner, each running one session a mode, so the corners can
+# run side by side. The parasitics are the sign-off's extraction.
+LATENCY_FILE := $(VIEWS_DIR)/$(DESIGN)_latency.txt
+LATENCY_MODES := func shift capture
+LATENCY_CLOCKS_func := clk hclk
+LATENCY_CLOCKS_shift := shift_clk0 shift_clk1 shift_clk2 shift_clk3
+LATENCY_CLOCKS_capture := capture_clk
+LATENCY_SPEF_slow ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+LATENCY_SPEF_typ ?= $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+LATENCY_SPEF_fast ?= $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: views-latency
+
+$(VIEWS_WORK)/latency_%.txt: flow/views_latency.tcl $(VIEWS_DATABASE) $(MODE_SDCS)
+	@mkdir -p $(VIEWS_WORK)
+	@rm -f $@.new
+	@if [ ! -s "$(LATENCY_SPEF_$*)" ]; then echo "FAIL no parasitics for the $* corner: $(LATENCY_SPEF_$*)"; exit 1; fi
+	@for mode in $(LATENCY_MODES); do \
+	  case $$mode in func) clocks="$(LATENCY_CLOCKS_func)";; shift) clocks="$(LATENCY_CLOCKS_shift)";; \
+	    capture) clocks="$(LATENCY_CLOCKS_capture)";; esac; \
+	  log=$(VIEWS_WORK)/latency_$*_$$mode.log; \
+	  $(VIEWS_ENV) CORNER=$* MODE=$$mode CLOCKS="$$clocks" LIBS="$(VIEWS_LIBS_$*)" SPEF=$(LATENCY_SPEF_$*) \
+	    OUTPUT=$(VIEWS_WORK)/latency_$*_$$mode.txt $(OPENROAD) flow/views_latency.tcl > $$log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $$log || tail -5 $$log; exit 1; }; \
+	  cat $(VIEWS_WORK)/latency_$*_$$mode.txt >> $@.new; \
+	done
+	@mv $@.new $@
+
+$(LATENCY_FILE): $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_$(corner).txt)
+	@mkdir -p $(VIEWS_DIR)
+	@missing=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  for clock in $(foreach mode,$(LATENCY_MODES),$(LATENCY_CLOCKS_$(mode))); do \
+	    if ! awk -v clock=$$clock -v corner=$$corner '$$1 == clock && $$2 == corner && NF == 9 { found = 1 } END { exit !found }' \
+	        $(VIEWS_WORK)/latency_$$corner.txt; then \
+	      echo "FAIL $$clock has no row at the $$corner corner"; missing=1; fi; \
+	  done; \
+	done; \
+	[ $$missing -eq 0 ]
+	@{ echo "# written by make views-latency (flow/views_latency.tcl) from $(VIEWS_DATABASE)"; \
+	   echo "# clock latency at the registers on port paths, midway between early and late arrival, ns"; \
+	   printf '%-12s %-5s %-8s %6s %7s %7s %7s %6s %7s\n' clock corner mode ports min mean max flops mean; \
+	   cat $^; } > $@
+
+views-latency: $(LATENCY_FILE)
+	@cat $(LATENCY_FILE)
