@@ -210,8 +210,8 @@ ir-drop:
 
 # The full sign-off rebuilds the block to GDS, runs the command on it with
 # every check and records its figures, and beside it the project's own
-# checks and the hand-off views. The clock skew and IR checks read the
-# command's extraction and power, so they follow it. Every step runs, each
+# checks. The clock skew and IR checks and the views read the command's
+# extraction and power, so they follow it. Every step runs, each
 # writes its result and time to $(STEPS_DIR), and the last line counts them.
 SIGNOFF_STEPS := signoff-command scan-sim views hold-buffers clock-skew ir-drop
 SIGNOFF_THREADS ?= 8
@@ -221,7 +221,7 @@ signoff-command: $(NETLIST) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --record
 
 .PHONY: $(foreach step,$(SIGNOFF_STEPS),step-$(step))
-step-clock-skew step-ir-drop: step-signoff-command
+step-clock-skew step-ir-drop step-views: step-signoff-command
 
 $(foreach step,$(SIGNOFF_STEPS),step-$(step)): step-%:
 	@mkdir -p $(STEPS_DIR)

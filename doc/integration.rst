@@ -49,6 +49,133 @@ synchronized inside. ``hresetn`` must be released synchronously to ``hclk``,
 as AHB-Lite requires. Both resets need at least 8 cycles of ``clk`` and 8 of
 ``hclk``.
 
+Clock insertion delay
+---------------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, so the top must balance ``clk`` and ``hclk`` to the block's
+insertion delay. The table gives the latency at the registers that
+launch to an output port or capture from an input port, midway between
+early and late arrival, from the clock pin of the block. ``make views``
+writes it for the run of record (``kokyu_fst_latency.txt``). The figures
+below are the ninth-pass layout's, on sign-off's parasitics.
+
+=========== ====== ===== ======= ======= ======= =================
+Clock       Corner Ports Min     Mean    Max     Mean, every flop
+=========== ====== ===== ======= ======= ======= =================
+clk         slow   148   4.475   4.627   4.886   4.675
+clk         typ    148   2.781   2.881   3.036   2.907
+clk         fast   148   1.865   1.934   2.046   1.946
+hclk        slow   94    0.810   0.819   0.824   0.818
+hclk        typ    94    0.499   0.505   0.508   0.505
+hclk        fast   94    0.328   0.332   0.335   0.332
+capture_clk slow   274   5.537   5.741   6.045   5.807
+capture_clk typ    274   3.474   3.603   3.800   3.651
+capture_clk fast   274   2.341   2.432   2.571   2.464
+=========== ====== ===== ======= ======= ======= =================
+
+Times are in ns from the ``clk``, ``hclk`` or ``test_clk`` pin. The four
+shift clocks are within 0.1 ns of ``capture_clk`` at each corner and are
+listed in the file. The timing models carry the same delay as clock tree
+path arcs, so a top that builds its trees from the models sees it.
+
+The top must deliver ``clk`` to the block's pin earlier than to the
+neighbours' registers by the block's mean (4.63 ns at the slow corner),
+for example from a tap of its trunk ahead of the neighbours' leaves.
+``hclk`` needs only 0.82 ns. With the two balanced, the stereo matcher has
+2.9 ns of the 7.272 ns period from its register to the block's stream
+inputs, and the occupancy-fusion block has 2.9 ns from the block's stream
+outputs to its register, top wires and the top's skew included. The AHB
+fabric has 5.5 ns of the 10 ns ``hclk`` period at each side. An imbalance
+at the top comes off these budgets one for one. The block's mean falls by
+a factor of 1.61 from the slow to the typical corner and 1.49 from the
+typical to the fast corner. A top tree that scales otherwise leaves a
+different imbalance at each corner, so the balance must be timed at every
+corner, and hold at the fast corner flat or with the fast model.
+
+Test
+----
+
+Every flop of the block is a mux-D scan flop on one of 16 chains, and the
+chains of group ``k`` (``scan_in`` and ``scan_out`` ``4k`` to ``4k+3``) shift
+on the group's own clock. The tester drives only ``test_clk``, ``test_mode``,
+``scan_en`` and the scan ports. The block's test clock controller makes the
+group clocks from ``test_clk`` (Clocks and modes document, section "Clock
+structure"). ``make views`` writes the chains from the final database into
+``kokyu_fst_scan.txt``, which the gate-level scan simulation of ``make
+scan-sim`` reads, so the two cannot disagree.
+
+======================= ===============================================================
+Item                    Value
+======================= ===============================================================
+test_clk                200 MHz (5 ns), free-running while ``test_mode`` is high
+shift                   each group 50 MHz, one pulse in four ``test_clk`` cycles, group
+                        ``k`` in count ``k``, so the four groups are 5 ns apart
+capture                 one pulse to every group in count 0 of a 20 ns period
+scan_en                 sampled once a period, at the ``test_clk`` edge that sets the
+                        count to 3; it may change at any time
+empty periods           one 20 ns period without pulses after the last shift and one
+                        after the capture, in which the flops' scan enable moves
+chains                  16, of 439 to 448 flops (ninth pass; the lengths of the run of
+                        record are in ``kokyu_fst_scan.txt``)
+scan_in                 may change from 0 to 9 ns after the group's pulse
+scan_out                valid from 11 ns after the group's pulse to the next pulse
+pulse times             counted from the group's mean register clock arrival, 5.7 to
+                        5.9 ns after the ``test_clk`` edge at the slow corner
+======================= ===============================================================
+
+A pattern is applied as follows:
+
+1. Stop ``clk``, ``hclk`` and ``test_clk`` and hold them low. Hold ``rst_n``
+   high. Raise ``test_mode``, which selects the test clocks at every group
+   clock multiplexer. ``test_mode`` stays high until
+   the clocks are stopped again.
+2. Raise ``scan_en`` and start ``test_clk``. The first shift pulse comes at
+   least one empty period after the sampling edge. Shift the longest chain's
+   length, applying ``scan_in`` of each group for that group's pulse and
+   strobing ``scan_out`` before it.
+3. Lower ``scan_en``. After the empty period every group captures at once.
+   The functional inputs (``hresetn`` included) carry the pattern's values
+   and are held from before the empty period to after the capture pulse.
+   The functional outputs may be strobed after the capture, at the scan
+   ports' timing.
+4. Raise ``scan_en`` again to unload. Unloading and loading the next pattern
+   overlap.
+
+The controller counts from 0 once ``test_mode`` is high, so its phase is
+known from the first ``test_clk`` edge. ``rst_n`` must stay high in both
+scan modes: the reset synchronizer's flops are on the chains, so the
+pattern sets the core's reset state, and an asserted ``rst_n`` would clear
+them outside the pattern. During shift the functional inputs must be held
+steady, and the functional outputs carry no meaning. ``scan_out`` is low
+whenever ``test_mode`` is low. After the test, stop ``test_clk``, lower
+``test_mode`` and reset the block with ``rst_n`` and ``hresetn`` before
+functional use.
+
+Memories
+--------
+
+The 14 SRAMs are not tested by the block's scan. Scan reaches the
+registers around each macro: the pin registers that capture its read data
+and the registers that drive its address, data, mask and enables. The
+macro itself is a black box to the patterns. The wrappers hold each
+macro's enable low while ``test_mode`` is high, so no read or write takes
+place in the scan modes, and the captured read data is whatever the macro
+last read. ATPG must treat the macros' outputs as unknown.
+
+The arrays, the macros' address decode and their sense amplifiers are
+therefore not covered. The macros' BIST ports (``A_BIST_EN``,
+``A_BIST_CLK``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``,
+``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN``) are tied inactive in
+the wrappers and do not reach the block's ports. A chip-level memory test
+needs a March test of every macro (256 words of 32, 48 or 64 bits) and
+therefore a later revision of the block: either a BIST controller inside
+the block on the macros' BIST ports, started and read through test ports
+or the AHB registers, or the BIST ports brought out to the chip's memory
+test controller. The functional bench writes and reads every macro, but a
+frame does not visit every bit of every word, so functional patterns are
+no substitute.
+
 Hand-off views
 --------------
 

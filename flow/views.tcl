@@ -107,7 +107,3 @@ puts "abstract: [llength [$master getMTerms]] pins, obstructions on $covered"
 
 # netlist
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$design.v
-
-# parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $views/$design.spef

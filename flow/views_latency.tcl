@@ -8,6 +8,10 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 set ::clock_tree_built 1
+# parasitics before and after the SDC, as sign-off reads them: the budgets
+# pick their reference pins on the extracted clock arrival, and a set_load
+# read after the parasitics reaches a net only once they are read again
+read_spef $::env(SPEF)
 read_sdc constraints/$mode.sdc
 read_spef $::env(SPEF)
 

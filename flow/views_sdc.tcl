@@ -9,10 +9,14 @@ read_db $::env(DATABASE)
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
+# parasitics before and after the SDC, as sign-off reads them: the budgets
+# pick their reference pins on the extracted clock arrival, and a set_load
+# read after the parasitics reaches a net only once they are read again
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+read_spef $::env(SPEF)
 report_worst_slack -max
 report_worst_slack -min
 

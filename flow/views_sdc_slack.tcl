@@ -3,6 +3,9 @@ foreach lib $::env(LIBS) {
 }
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
+# parasitics before and after the SDC, as sign-off reads them: the budgets
+# pick their reference pins on the extracted clock arrival, and a set_load
+# read after the parasitics reaches a net only once they are read again
 read_spef $::env(SPEF)
 
 # The hand-off SDC is read with source refused and no file under
@@ -29,6 +32,7 @@ set ::sta_continue_on_error 1
 sta::redirect_string_begin
 read_sdc $::env(SDC)
 set messages [sta::redirect_string_end]
+read_spef $::env(SPEF)
 puts $messages
 puts "sdc messages: [regexp -all -line {^(Error|Warning)} $messages]"
 

@@ -13,6 +13,10 @@ foreach lib $::env(LIBS) {
 # functional mode
 # The constraints are read without set_driving_cell, because the model
 # would otherwise add the port driver's delay on clk to every arc.
+# parasitics before and after the SDC, as sign-off reads them: the budgets
+# pick their reference pins on the extracted clock arrival, and a set_load
+# read after the parasitics reaches a net only once they are read again
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 foreach clock [all_clocks] {
@@ -21,11 +25,8 @@ foreach clock [all_clocks] {
     }
 }
 
-# extracted parasitics, with the corner's capacitance unit of the flow's
-# own timing (flow/extract.tcl: the kit's rules are nominal), through a
-# SPEF file, since extract_parasitics alone leaves most nets unannotated
-source flow/extract.tcl
-extract_corners $::env(SPEF_PREFIX) [list $corner] 0
+# sign-off's parasitics of this corner
+read_spef $::env(SPEF)
 report_worst_slack -max
 report_worst_slack -min
 

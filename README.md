@@ -99,15 +99,15 @@ and scan check. CI calls it from `.ci/run`.
 | `make cts` | `4_1_tree.odb`, `4_2_balance.odb` (spread leaves split, far branches fed from near taps, trees balanced for the scan modes), `4_2_func.odb` (groups balanced in functional mode), `4_3_setup.odb`, `4_4_hold_shift.odb`, `4_4_hold_capture.odb`, `4_cts.odb` (hold one mode a session, functional setup and hold last) |
 | `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route, antenna rounds) |
 | `make eco` | `5_eco_structure.odb` (clock leaves, clock fanout, port buffers, slow nets), `5_eco_skew.odb` (shift skew of each group on the routed tree), `5_eco_guard.txt` (nets the scan-mode repairs leave alone), `5_eco_capture_slow.odb` to `5_eco_shift_fast.odb` (hold, one mode and corner a session), `5_eco_func.odb` (functional setup and hold, both corners), `5_eco.odb` (detailed route again), each on extracted parasitics |
-| `make eco2` | the same sessions again on `5_eco.odb`, into `5_eco2_*.odb` and `5_eco2.odb` (taken by the final stage with `FINAL_FROM=5_eco2`) |
 | `make touch` | `5_touch_skew.odb` (shift skew of each group on the routed tree: clock buffers above late leaves sized up, buffers ahead of early subtrees), `5_touch_setup.odb`, `5_touch_func.odb`, `5_touch_shift.odb`, `5_touch_capture.odb` (cells on failing setup paths sized up, delay cells at register inputs failing hold in each mode at the fast corner), `5_touch.odb` (route of the changed nets alone) |
-| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_touch.odb` (or `FINAL_FROM=5_eco`, `FINAL_FROM=5_route`, `FINAL_FROM=5_eco2`) |
-| `make views` | hand-off views in `build/kokyu_fst/views/`: LEF, Liberty per corner (one session a corner, on that corner's extraction), netlist, SPEF, plain SDC per mode (timed against the mode SDC at the slow and fast corners), pin order |
+| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_touch.odb`, and the functional timing report on the final extraction |
+| `make views` | hand-off views in `build/kokyu_fst/views/` (after `make signoff-command`, whose parasitics they read): LEF, pin order, netlist, SPEF per corner, Liberty per corner (one session a corner), plain SDC per mode (timed against the mode SDC at the slow and fast corners), scan chain description, clock insertion delay at the port registers |
 | `make views-sdc-fault` | the hand-off SDC check on a copy of the shift SDC without one generated clock, which must fail |
 | `make check` | the floorplan and scan check on the placed database |
 | `make scan-sim` | scan shift, scan_en at every phase and four-state reset on the final netlist |
 | `make layout-checks` | shift skew, hold-buffer area, static drop of both modes and IR maps |
-| `make signoff` | all of the above from a clean checkout, then `signoff run --record`, `scan-sim`, `layout-checks` and `views` |
+| `make cell-kinds` | the final database's cells by kind, with their area (`build/checks/cell_kinds.txt`) |
+| `make signoff` | all of the above from a clean checkout to GDS, then `signoff run --record` with `scan-sim` and `hold-buffers` beside it, and `views`, `clock-skew` and `ir-drop` after it (their results and times in `build/steps/`) |
 | `make picture`, `picture-final` | `runs/kokyu_fst_place.png`, `runs/kokyu_fst_route.png` |
 | `make bench` | the testbench under Verilator, outside signoff |
 
@@ -135,7 +135,7 @@ which the content stamps include.
 | `tests/cases/` | case files written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches of the warp, the array, the Kalman path and the control units |
 | `tests/scan/` | scan shift, scan_en phase and four-state reset simulations on a netlist |
-| `constraints/` | one SDC per mode (func, shift, capture) and the flow's SDC |
+| `constraints/` | one SDC per mode (func, shift, capture), the flow's merged SDC, and the clocks, budgets and exceptions that all four read |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage |
 | `scripts/` | group report, floorplan check, layout checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
