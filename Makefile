@@ -132,11 +132,15 @@ early: $(PNR_DIR)/3_place.odb
 
 check: check-floorplan
 
-# scan shift, scan_en at every test_clk phase, and four-state reset on a netlist
+# scan shift, scan_en at every test_clk phase, and four-state reset on a
+# netlist, with the chains of the hand-off description checked against the
+# chains traced in that netlist
 SCAN_NETLIST ?= $(PNR_DIR)/6_final.v
+SCAN_THREADS ?= 3
 
-scan-sim:
-	$(MAKE) -k -C tests/scan NETLIST=$(abspath $(SCAN_NETLIST)) BUILD=$(abspath $(BUILD))/scansim THREADS=3 all
+scan-sim: $(VIEWS_SCAN)
+	$(MAKE) -k -C tests/scan NETLIST=$(abspath $(SCAN_NETLIST)) SCAN_DESCRIPTION=$(abspath $(VIEWS_SCAN)) \
+		BUILD=$(abspath $(BUILD))/scansim THREADS=$(SCAN_THREADS) all
 
 # layout checks of the targets that sign-off does not measure
 CHECKS_DIR := $(BUILD)/checks
@@ -210,6 +214,7 @@ signoff-command: $(NETLIST) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 
 .PHONY: $(foreach step,$(SIGNOFF_STEPS),step-$(step))
 step-clock-skew step-ir-drop: step-signoff-command
+step-scan-sim: step-views
 
 $(foreach step,$(SIGNOFF_STEPS),step-$(step)): step-%:
 	@mkdir -p $(STEPS_DIR)

@@ -78,6 +78,8 @@ File                         Content and use
 ``kokyu_fst_func.sdc``       Constraints of the functional mode
 ``kokyu_fst_shift.sdc``      Constraints of scan shift
 ``kokyu_fst_capture.sdc``    Constraints of scan capture
+``kokyu_fst_scan.txt``       Scan chains, for pattern generation and scan simulation
+                             at the top
 ============================ ========================================================
 
 The abstract covers Metal1 to TopMetal1 whole, because the chip routes over
@@ -85,6 +87,24 @@ the block only on TopMetal2. Signal pins lie on the die edge, on Metal4 at
 the north and south edges and on Metal3 at the west and east edges. Indices
 in ``pin_order.txt`` count from the west end of the north and south edges
 and from the south end of the west and east edges.
+
+The scan chain description is traced from the connectivity of the final
+database (``flow/views_scan.tcl``), so it includes every buffer and delay
+cell that the later stages put on the scan paths. Each chain starts with a
+line ``chain <index> group <group> scan_in <port> scan_out <port> length
+<flops>``, followed by one line per flop from ``scan_in`` to ``scan_out``
+(``<position> <instance> <scan data pin> <output pin>``, position 0 next to
+``scan_in``). Instance names are those of the final netlist without the
+Verilog escape. The file ends with ``total <flops>``, and its head comment
+repeats the format. Chain ``c`` shifts on the clock of group ``c / 4``, and
+``scan_out`` is the last flop's output ANDed with ``test_mode``. The script
+stops with an error, and writes no file, if a scan path forks into two scan
+data inputs, reaches a flop twice, ends at another chain's ``scan_out`` or
+without one, or passes a flop whose clock does not come from the chain's
+group clock multiplexer (``test_clocks.group[k].clock_select``), or if the
+chains do not hold every scan flop (``sg13g2_sdfrbpq``). The AHB slave's
+flops take the clock of group 0 in test mode, through
+``test_clocks.ahb_clock_select``.
 
 Each timing model is written in a session of its own, with propagated clocks
 and parasitics extracted in that session. With several corners loaded, the

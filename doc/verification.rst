@@ -294,7 +294,11 @@ Scan and reset simulation
 
 The benches in ``tests/scan`` run on a netlist given as ``NETLIST`` (``make
 scan-sim``, by default on the final netlist) with the PDK's cell and SRAM
-models. The chains are first traced from each ``scan_out`` back to
+models. They take the chains from the hand-off scan chain description
+(``SCAN_DESCRIPTION``, by default ``build/kokyu_fst/views/kokyu_fst_scan.txt``,
+which ``make scan-sim`` writes first if it is missing), so the simulation
+and the handed-off chains cannot disagree. As an independent check, the
+chains are also traced in the netlist from each ``scan_out`` back to
 ``scan_in`` through the scan data inputs, buffers and the ``test_mode``
 gate. Every flop of chain ``c`` must be clocked through the test clock gate
 of group ``c / 4``, and every scan flop must lie on exactly one chain.
@@ -302,9 +306,13 @@ of group ``c / 4``, and every scan flop must lie on exactly one chain.
 =========== ========== ================================================================
 Check       Simulator  Rule
 =========== ========== ================================================================
+cross-check none       The netlist trace and the description agree in every chain:
+                       group, ports, length and the order of the flops.
 shift       Verilator  ``test_mode`` and ``scan_en`` high, twice the longest chain plus
                        100 random bits into all 16 chains at once. Each ``scan_out``
-                       returns its ``scan_in`` delayed by exactly the traced length.
+                       returns its ``scan_in`` delayed by exactly the described length,
+                       and in every period the flop at position ``j`` holds the bit
+                       that went in ``j + 1`` periods before.
 scan_en     Verilator  40 shift and capture sequences with ``scan_en`` moved 0.25 to
                        19.75 ns after the sampling edge in 0.5 ns steps, in both
                        directions. The ``scan_out`` stream of every period, captured
@@ -323,6 +331,19 @@ every flop in reset, so the cell models are compiled from a copy in the build
 folder in which each ``$recrem`` is written as a ``$setuphold``. Icarus gives
 every flop 100 ps from clock to Q through SDF, because a flop behind a longer
 clock path would otherwise take its neighbour's new value.
+
+The testbench reads every scan flop's output by its instance name, numbered
+in the netlist's order (``probes.tcl``), and the description only maps chain
+positions to those numbers. A changed description therefore needs no new
+model. ``make -C tests/scan description-fault`` converts a copy of the
+description with flops 100 and 101 of chain 5 swapped, which must fail the
+cross-check in chain 5 alone, and a copy without one flop of chain 7, which
+must fail the conversion. ``description-fault-shift`` runs the shift test on
+the swapped copy, which must fail in chain 5 alone. ``database-fault`` makes
+one fault a session in the final database (``DATABASE``) and requires the
+description script to stop with that fault's error: a fork into two scan
+data inputs, two ``scan_in`` ports on one net, a flop on another group's
+clock, two ``scan_out`` ports exchanged and a scan flop on no chain.
 
 The scan_en check compares every offset with one fixed offset, so a fault
 that shows at every offset alike would pass it. The control unit bench

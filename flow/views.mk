@@ -13,7 +13,8 @@ VIEWS_LIBS_fast = $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 VIEWS_PHYSICAL := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef
 VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 VIEWS_SDC := $(foreach mode,func shift capture,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
-VIEWS_FILES := $(VIEWS_PHYSICAL) $(VIEWS_TIMING) $(VIEWS_SDC)
+VIEWS_SCAN := $(VIEWS_DIR)/$(DESIGN)_scan.txt
+VIEWS_FILES := $(VIEWS_PHYSICAL) $(VIEWS_TIMING) $(VIEWS_SDC) $(VIEWS_SCAN)
 
 # one session per corner, each on one thread
 VIEWS_ENV = DESIGN=$(DESIGN) DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=1
@@ -39,6 +40,16 @@ $(VIEWS_PHYSICAL) &: $(VIEWS_WORK)/views.sha256 $(VIEWS_DATABASE)
 	$(VIEWS_ENV) $(OPENROAD) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 		|| { tail -5 $(VIEWS_WORK)/views.log; rm -f $(VIEWS_PHYSICAL); exit 1; }
 	@grep -E '^(pin order|abstract):' $(VIEWS_WORK)/views.log
+
+# scan chains as traced in the database
+$(VIEWS_WORK)/scan.sha256: FORCE
+	$(call stamp,flow/views_scan.tcl,)
+
+$(VIEWS_SCAN): $(VIEWS_WORK)/scan.sha256 $(VIEWS_DATABASE)
+	@mkdir -p $(VIEWS_DIR)
+	DATABASE=$(VIEWS_DATABASE) SCAN_DESCRIPTION=$@ $(OPENROAD) flow/views_scan.tcl > $(VIEWS_WORK)/scan.log 2>&1 \
+		|| { tail -5 $(VIEWS_WORK)/scan.log; exit 1; }
+	@grep -E '^scan description:' $(VIEWS_WORK)/scan.log
 
 # timing models of the functional mode
 # The models are written from the functional constraints without the port

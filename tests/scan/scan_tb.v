@@ -54,8 +54,13 @@ module scan_tb;
     string test;
     string out_path;
 
-    // chain lengths traced from the netlist
+    // scan flop outputs, numbered by tests/scan/probes.tcl
+    `include "flop_probes.vh"
+
+    // chain lengths and flop order from the chain description
+    localparam MAX_LENGTH = 2048;
     integer length [0:CHAINS-1];
+    integer probe [0:CHAINS-1][0:MAX_LENGTH-1];
     integer inverted [0:CHAINS-1];
     integer longest;
 
@@ -94,9 +99,55 @@ module scan_tb;
                     $display("FAIL scan: chain %0d missing in %0s", chain, path);
                     $finish;
                 end
+                if (length[chain] > MAX_LENGTH) begin
+                    $display("FAIL scan: chain %0d longer than %0d flops", chain, MAX_LENGTH);
+                    $finish;
+                end
                 if (length[chain] > longest)
                     longest = length[chain];
             end
+        end
+    endtask
+
+    // flop of every chain position, as an index into flop_state
+    task read_positions;
+        string  path;
+        string  line;
+        integer stream;
+        integer chain;
+        integer position;
+        integer index;
+        begin
+            if (!$value$plusargs("positions=%s", path)) begin
+                $display("FAIL scan: no +positions file");
+                $finish;
+            end
+            stream = $fopen(path, "r");
+            if (stream == 0) begin
+                $display("FAIL scan: cannot open %0s", path);
+                $finish;
+            end
+            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                for (position = 0; position < MAX_LENGTH; position = position + 1)
+                    probe[chain][position] = -1;
+            while ($fgets(line, stream) > 0) begin
+                if ((line.len() > 0) && (line[0] != "#")) begin
+                    if (($sscanf(line, "%d %d %d", chain, position, index) != 3)
+                            || (chain < 0) || (chain >= CHAINS) || (position < 0) || (position >= length[chain])
+                            || (index < 0) || (index >= FLOPS)) begin
+                        $display("FAIL scan: line not understood in %0s: %0s", path, line);
+                        $finish;
+                    end
+                    probe[chain][position] = index;
+                end
+            end
+            $fclose(stream);
+            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                for (position = 0; position < length[chain]; position = position + 1)
+                    if (probe[chain][position] < 0) begin
+                        $display("FAIL scan: chain %0d position %0d missing in %0s", chain, position, path);
+                        $finish;
+                    end
         end
     endtask
 
@@ -118,6 +169,10 @@ module scan_tb;
     // Group k takes its shift pulse at the rising edge that ends count k, so
     // its chains are sampled and driven at the falling edge inside count k.
     // Every period records one bit out of and one bit into every chain.
+    //
+    // While checking is on, flop j of every chain in the group must hold the
+    // bit that went into scan_in j + 1 periods before, so a flop out of its
+    // described place fails even where the chain length is right.
     reg     streaming;
     integer period;
     reg     bits_in [0:CHAINS-1][0:MAX_PERIODS-1];
@@ -125,11 +180,23 @@ module scan_tb;
     integer random_state;
     integer group_now;
     integer c;
+    integer j;
+    reg     checking;
+    integer check_from;
+    integer misplaced [0:CHAINS-1];
+    integer first_misplaced [0:CHAINS-1];
 
     always @(negedge test_clk) begin
         if (streaming && (period < MAX_PERIODS)) begin
             group_now = edges % 4;
             for (c = 4 * group_now; c < 4 * group_now + 4; c = c + 1) begin
+                if (checking)
+                    for (j = 0; (j < length[c]) && (period - 1 - j >= check_from); j = j + 1)
+                        if (flop_state[probe[c][j]] !== (bits_in[c][period - 1 - j] ^ inverted[c][0])) begin
+                            if (misplaced[c] == 0)
+                                first_misplaced[c] = j;
+                            misplaced[c] = misplaced[c] + 1;
+                        end
                 bits_out[c][period] = scan_out[c];
                 bits_in[c][period] = $random(random_state);
                 scan_in[c] = bits_in[c][period];
@@ -202,14 +269,23 @@ module scan_tb;
             scan_en = 1'b1;
             wait_periods(10);
             first = period;
+            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                misplaced[chain] = 0;
+            check_from = first;
+            checking = 1'b1;
             wait_periods(2 * longest + 100);
+            checking = 1'b0;
             last = period - 1;
 
             failures = 0;
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
                 measure(chain, first, last);
-                if (measured == length[chain]) begin
-                    $display("chain %2d  group %0d  length %4d  shift %4d  pass", chain, chain / 4, length[chain], measured);
+                if ((measured == length[chain]) && (misplaced[chain] == 0)) begin
+                    $display("chain %2d  group %0d  length %4d  shift %4d  flops in place  pass", chain, chain / 4, length[chain], measured);
+                end else if (measured == length[chain]) begin
+                    $display("chain %2d  group %0d  length %4d  shift %4d  %0d flop values out of place, first at position %0d  FAIL",
+                             chain, chain / 4, length[chain], measured, misplaced[chain], first_misplaced[chain]);
+                    failures = failures + 1;
                 end else begin
                     if (measured == -1)
                         $display("chain %2d  group %0d  length %4d  shift none  FAIL", chain, chain / 4, length[chain]);
@@ -221,7 +297,7 @@ module scan_tb;
                 end
             end
             if (failures == 0)
-                $display("PASS scan shift: 16 chains, %0d bits each", last - first + 1);
+                $display("PASS scan shift: 16 chains, %0d bits each, every flop in its described place", last - first + 1);
             else
                 $display("FAIL scan shift: %0d of 16 chains", failures);
         end
@@ -290,6 +366,7 @@ module scan_tb;
         if (!$value$plusargs("out=%s", out_path))
             out_path = "scan_out.txt";
         read_chains;
+        read_positions;
         if (2 * longest + 200 + OFFSETS * (longest + 80) > MAX_PERIODS) begin
             $display("FAIL scan %0s: chains too long for the bench", test);
             $finish;
@@ -302,6 +379,7 @@ module scan_tb;
         scan_en = 1'b0;
         scan_in = 16'd0;
         streaming = 1'b0;
+        checking = 1'b0;
         period = 0;
         edges = 0;
 

@@ -102,9 +102,9 @@ and scan check. CI calls it from `.ci/run`.
 | `make eco2` | the same sessions again on `5_eco.odb`, into `5_eco2_*.odb` and `5_eco2.odb` (taken by the final stage with `FINAL_FROM=5_eco2`) |
 | `make touch` | `5_touch_skew.odb` (shift skew of each group on the routed tree: clock buffers above late leaves sized up, buffers ahead of early subtrees), `5_touch_setup.odb`, `5_touch_func.odb`, `5_touch_shift.odb`, `5_touch_capture.odb` (cells on failing setup paths sized up, delay cells at register inputs failing hold in each mode at the fast corner), `5_touch.odb` (route of the changed nets alone) |
 | `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_touch.odb` (or `FINAL_FROM=5_eco`, `FINAL_FROM=5_route`, `FINAL_FROM=5_eco2`) |
-| `make views` | hand-off views in `build/kokyu_fst/views/`: LEF, Liberty per corner (one session a corner, on that corner's extraction), netlist, SPEF, SDC per mode, pin order |
+| `make views` | hand-off views in `build/kokyu_fst/views/`: LEF, Liberty per corner (one session a corner, on that corner's extraction), netlist, SPEF, SDC per mode, pin order, scan chain description |
 | `make check` | the floorplan and scan check on the placed database |
-| `make scan-sim` | scan shift, scan_en at every phase and four-state reset on the final netlist |
+| `make scan-sim` | the scan chain description against the chains traced in the final netlist, then scan shift (every flop at its described position), scan_en at every phase and four-state reset on that netlist |
 | `make layout-checks` | shift skew, hold-buffer area, static drop of both modes and IR maps |
 | `make signoff` | all of the above from a clean checkout, then `signoff run --record`, `scan-sim`, `layout-checks` and `views` |
 | `make picture`, `picture-final` | `runs/kokyu_fst_place.png`, `runs/kokyu_fst_route.png` |
