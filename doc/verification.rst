@@ -335,7 +335,9 @@ clock path would otherwise take its neighbour's new value.
 The testbench reads every scan flop's output by its instance name, numbered
 in the netlist's order (``probes.tcl``), and the description only maps chain
 positions to those numbers. A changed description therefore needs no new
-model. ``make -C tests/scan description-fault`` converts a copy of the
+model. ``CXX_OPT=-O0`` compiles the model in about a sixth of the time, but
+it then runs about seven times slower, too slow for the 600 s limit of each
+scan_en run. ``make -C tests/scan description-fault`` converts a copy of the
 description with flops 100 and 101 of chain 5 swapped, which must fail the
 cross-check in chain 5 alone, and a copy without one flop of chain 7, which
 must fail the conversion. ``description-fault-shift`` runs the shift test on

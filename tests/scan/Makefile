@@ -6,8 +6,6 @@ THREADS  ?= 3
 SEED     ?= 1
 SCAN_DESCRIPTION ?= $(ROOT)/build/kokyu_fst/views/kokyu_fst_scan.txt
 DESCRIPTION := $(RUN)/description
-DATABASE ?= $(ROOT)/build/kokyu_fst/6_final.odb
-OPENROAD ?= openroad -exit -no_init
 # C++ optimization of the model, empty for Verilator's own (-Os)
 CXX_OPT  ?=
 
@@ -104,7 +102,7 @@ SWAP_FLOPS := awk '/^chain /{c=$$2} c==5 && $$1==100 {held=$$0; next} \
 	c==5 && $$1==101 {split(held, h, " "); print "100", $$2, $$3, $$4; print "101", h[2], h[3], h[4]; next} {print}'
 DROP_FLOP := awk '/^chain 7 /{c=7} c==7 && $$1==200 {c=-1; next} {print}'
 
-description-fault: $(RUN)/chains.txt $(RUN)/flop_probes.vh description.tcl cross_check.tcl
+description-fault: $(SCAN_DESCRIPTION) $(RUN)/chains.txt $(RUN)/flop_probes.vh description.tcl cross_check.tcl
 	@mkdir -p $(FAULT)
 	$(SWAP_FLOPS) $(SCAN_DESCRIPTION) > $(FAULT)/swapped.txt
 	$(DROP_FLOP) $(SCAN_DESCRIPTION) > $(FAULT)/dropped.txt
@@ -133,12 +131,15 @@ description-fault-shift: $(RUN)/verilator/scan_tb description-fault
 	echo "PASS description-fault-shift: the shift test fails on two swapped flops"
 
 # damaged databases, one fault a session, each to stop the description script
+DATABASE ?= $(ROOT)/build/kokyu_fst/6_final.odb
+OPENROAD ?= openroad -exit -no_init
 DATABASE_FAULTS := fork twice clock end count
 
 database-fault: $(SCAN_DESCRIPTION) database_fault.tcl
 	@mkdir -p $(FAULT)
 	@failed=0; \
 	for case in $(DATABASE_FAULTS); do \
+	  rm -f $(FAULT)/database_$$case.txt; \
 	  DATABASE=$(DATABASE) REFERENCE_DESCRIPTION=$(SCAN_DESCRIPTION) FAULT_CASE=$$case SCAN_DESCRIPTION=$(FAULT)/database_$$case.txt \
 	    VIEWS_SCAN=$(ROOT)/flow/views_scan.tcl $(OPENROAD) database_fault.tcl > $(FAULT)/database_$$case.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL)' $(FAULT)/database_$$case.log || { echo "FAIL database-fault $$case: no result"; failed=1; }; \
