@@ -14,7 +14,8 @@ VIEWS_PHYSICAL := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt $(VIEWS_
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 VIEWS_SDC := $(foreach mode,func shift capture,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
-VIEWS_FILES := $(VIEWS_PHYSICAL) $(VIEWS_SPEF) $(VIEWS_TIMING) $(VIEWS_SDC)
+VIEWS_SCAN := $(VIEWS_DIR)/$(DESIGN)_scan.txt
+VIEWS_FILES := $(VIEWS_PHYSICAL) $(VIEWS_SPEF) $(VIEWS_TIMING) $(VIEWS_SDC) $(VIEWS_SCAN)
 
 # one session per corner, each on one thread
 VIEWS_ENV = DESIGN=$(DESIGN) DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=1
@@ -48,6 +49,16 @@ $(eval $(call views_spef,fast,fast_1p32V_m40C))
 
 $(VIEWS_SIGNOFF_DIR)/parasitics/%.spef:
 	@echo "FAIL $@ is missing: the views read sign-off's parasitics (make signoff-command)"; exit 1
+
+# scan chains as traced in the database
+$(VIEWS_WORK)/scan.sha256: FORCE
+	$(call stamp,flow/views_scan.tcl,)
+
+$(VIEWS_SCAN): $(VIEWS_WORK)/scan.sha256 $(VIEWS_DATABASE)
+	@mkdir -p $(VIEWS_DIR)
+	DATABASE=$(VIEWS_DATABASE) SCAN_DESCRIPTION=$@ $(OPENROAD) flow/views_scan.tcl > $(VIEWS_WORK)/scan.log 2>&1 \
+		|| { tail -5 $(VIEWS_WORK)/scan.log; exit 1; }
+	@grep -E '^scan description:' $(VIEWS_WORK)/scan.log
 
 # timing models of the functional mode
 # The models are written from the functional constraints without the port

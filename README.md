@@ -104,7 +104,7 @@ and scan check. CI calls it from `.ci/run`.
 | `make views` | hand-off views in `build/kokyu_fst/views/` (after `make signoff-command`, whose parasitics they read): LEF, pin order, netlist, SPEF per corner, Liberty per corner (one session a corner), plain SDC per mode (timed against the mode SDC at the slow and fast corners), scan chain description, clock insertion delay at the port registers |
 | `make views-sdc-fault` | the hand-off SDC check on a copy of the shift SDC without one generated clock, which must fail |
 | `make check` | the floorplan and scan check on the placed database |
-| `make scan-sim` | scan shift, scan_en at every phase and four-state reset on the final netlist |
+| `make scan-sim` | the scan chain description against the chains traced in the final netlist, then scan shift (every flop at its described position), scan_en at every phase and four-state reset on that netlist |
 | `make layout-checks` | shift skew, hold-buffer area, static drop of both modes and IR maps |
 | `make cell-kinds` | the final database's cells by kind, with their area (`build/checks/cell_kinds.txt`) |
 | `make signoff` | all of the above from a clean checkout to GDS, then `signoff run --record` with `scan-sim` and `hold-buffers` beside it, and `views`, `clock-skew` and `ir-drop` after it (their results and times in `build/steps/`) |
