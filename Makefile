@@ -217,7 +217,7 @@ ir-drop:
 # checks. The clock skew and IR checks and the views read the command's
 # extraction and power, so they follow it. Every step runs, each
 # writes its result and time to $(STEPS_DIR), and the last line counts them.
-SIGNOFF_STEPS := signoff-command scan-sim views hold-buffers clock-skew ir-drop
+SIGNOFF_STEPS := signoff-command scan-sim views hold-buffers cell-kinds clock-skew ir-drop
 SIGNOFF_THREADS ?= 8
 STEPS_DIR := $(BUILD)/steps
 

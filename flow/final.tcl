@@ -41,21 +41,27 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
 
-# extracted timing of functional mode at the slow corner
+# extraction at the slow corner
+# Extraction comes before the platform's RC settings, so that cuts keep the
+# LEF's resistance.
+source flow/extract.tcl
+extract_corners $build/6_final slow 0 0
+
+# extracted timing of functional mode at the slow corner, kit Liberty
 # The slow corner alone: with both corners in one session the timer mixes
-# their latencies up to the test clock gates. Extraction comes before the
-# platform's RC settings, so that cuts keep the LEF's resistance. The
-# functional SDC is sign-off's main mode, so that this report and sign-off
-# name the same worst path; the flow SDC reads the same budgets and
-# exceptions (constraints/common.sdc).
+# their latencies up to the test clock gates. The functional SDC is
+# sign-off's main mode; the flow SDC reads the same budgets and exceptions
+# (constraints/common.sdc). The parasitics are read before and after the
+# SDC, as sign-off reads them, so that the port budgets pick their
+# reference pins on the extracted clock arrival.
 read_liberty $::env(CELL_LIB)
 foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
+read_spef $build/6_final_slow.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source flow/extract.tcl
-extract_corners $build/6_final slow 0
+read_spef $build/6_final_slow.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
 report_tns -max

@@ -15,6 +15,8 @@ CELL_LEF ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MACRO_LEFS ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 CELL_LIB ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# sign-off times the standard cells with the platform's Liberty
+SIGNOFF_CELL_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_FAST ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_LIBS_FAST ?= $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 KIT_GDS ?= $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
@@ -75,7 +77,7 @@ $(PNR_DIR)/detail.sha256: $(PNR_DIR)/route.sha256 FORCE
 
 # the final stage starts from the touch-up's routed design
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/touch.sha256 FORCE
-	$(call stamp,flow/final.tcl flow/extract.tcl flow/gds.py $(MODE_SDCS) $(PNR_DIR)/touch.sha256,)
+	$(call stamp,flow/final.tcl flow/final_report.tcl flow/extract.tcl flow/gds.py $(MODE_SDCS) $(PNR_DIR)/touch.sha256,$(SIGNOFF_CELL_LIB))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256 $(NETLIST)
 	@mkdir -p $(PNR_DIR)
@@ -177,6 +179,9 @@ $(PNR_DIR)/5_touch.odb: $(PNR_DIR)/5_touch_capture.odb
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/5_touch.odb
 	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
+	$(PNR_ENV) SIGNOFF_CELL_LIB=$(SIGNOFF_CELL_LIB) $(OPENROAD) -log $(PNR_DIR)/6_final_report.log flow/final_report.tcl
+	@grep -h '^worst slack' $(PNR_DIR)/6_final.log | sed 's/^/final, kit Liberty: /'
+	@grep -h '^worst slack' $(PNR_DIR)/6_final_report.log | sed "s/^/final, sign-off's Liberty: /"
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
 	$(PNR_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ \
