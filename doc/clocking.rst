@@ -275,7 +275,7 @@ bounds on ``test_mode``, ``scan_en`` and the scan enable register. On the
 paths of ``clk`` and ``hclk`` the flow SDC and the functional SDC therefore
 set the same constraints, and the final stage reports functional mode with
 the functional SDC. The hand-off SDCs are written from the mode files
-(integration document, section "Constraints").
+(Integration document, section "Hand-off views").
 
 Resets
 ------

@@ -180,10 +180,14 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the block from the final database
-(``build/kokyu_fst/6_final.odb``) into ``build/kokyu_fst/views/``. The GDS
+(``build/kokyu_fst/6_final.odb``) into ``build/kokyu_fst/views/``. It reads
+the parasitics that sign-off extracted, so it follows ``make
+signoff-command``, and ``make signoff`` runs it after that command. The GDS
 is ``build/kokyu_fst/6_final.gds`` from ``make final``, and the IR maps of
-functional and shift mode come from ``make ir-drop``. ``make -j 4 views``
-runs the abstract and the three timing models side by side, one thread each.
+functional and shift mode, with the worst drop of each rail at 1.25 times
+each mode's power, come from ``make ir-drop`` (``build/checks/ir``).
+``make -j 4 views`` runs the abstract and the three timing models side by
+side, one thread each.
 
 ============================ ========================================================
 File                         Content and use
@@ -200,13 +204,15 @@ File                         Content and use
                              -40 C, memories -55 C), for hold
 ``kokyu_fst.v``              Final netlist without fill cells, for flat timing,
                              gate-level simulation and LVS at the top
-``kokyu_fst.spef``           Parasitics extracted with the kit's nominal rules, for
-                             flat timing at every corner
+``kokyu_fst_slow.spef``,     Parasitics of each corner as sign-off extracted and
+``_typ.spef``, ``_fast.spef`` timed them, for flat timing at the top
 ``kokyu_fst_func.sdc``       Constraints of the functional mode
 ``kokyu_fst_shift.sdc``      Constraints of scan shift
 ``kokyu_fst_capture.sdc``    Constraints of scan capture
 ``kokyu_fst_scan.txt``       Scan chains, for pattern generation and scan simulation
                              at the top
+``kokyu_fst_latency.txt``    Clock insertion delay at the port registers, per clock
+                             and corner (section "Clock insertion delay")
 ============================ ========================================================
 
 The abstract covers Metal1 to TopMetal1 whole, because the chip routes over
@@ -230,11 +236,10 @@ data inputs, reaches a flop twice, ends at another chain's ``scan_out`` or
 without one, or passes a flop whose clock does not come from the chain's
 group clock multiplexer (``test_clocks.group[k].clock_select``), or if the
 chains do not hold every scan flop (``sg13g2_sdfrbpq``). The AHB slave's
-flops take the clock of group 0 in test mode, through
-``test_clocks.ahb_clock_select``.
+flops take their group's test clock through ``test_clocks.ahb_clock_select``.
 
 Each timing model is written in a session of its own, with propagated clocks
-and parasitics extracted in that session. With several corners loaded, the
+and that corner's parasitics from sign-off. With several corners loaded, the
 fast model would take the slow corner's clock-to-output delays and hide hold
 at the top. The models are written from the functional constraints without
 ``set_driving_cell``, since the driver of ``clk`` would otherwise be added
@@ -261,8 +266,7 @@ file states this, and the file starts with ``set_units -time ns
 -capacitance pF``. The register names are those of ``kokyu_fst.v``.
 
 ``make views`` times each hand-off SDC with OpenSTA alone, reading only
-``kokyu_fst.v``, the kit's Liberty, the corner's SPEF of the timing models
-and the SDC, in a work folder where no path of the project resolves. In that
+``kokyu_fst.v``, the kit's Liberty, the corner's SPEF and the SDC, in a work folder where no path of the project resolves. In that
 session ``source`` is refused, as is any file under ``/opt/signoff``. The same
 netlist, Liberty and SPEF are then timed with the project's mode SDC in a
 second session. OpenSTA cannot clear the constraints of a session, so two
@@ -299,3 +303,11 @@ The clock-to-output figures include the block's clock insertion delay
 from the ``clk`` pin. Every clock-to-output entry falls from the slow to
 the typical and from the typical to the fast model (2,044 entries
 compared). The layout these views describe ended ``SIGNOFF PASS``.
+
+The views and the flow use the kit's standard-cell Liberty. Sign-off times
+the standard cells with the OpenROAD platform's copy of the same library,
+an earlier revision, which is about 0.2 ns faster on the block's worst
+functional path at the slow corner (+0.223 ns against +0.014 ns of setup,
+and +0.118 ns against +0.069 ns of hold, on the ninth-pass layout with
+sign-off's parasitics). The models are therefore the more pessimistic of
+the two, and the top should be timed with the kit's Liberty as well.
