@@ -66,9 +66,9 @@ The warp synthesized to 23,700 cells, and in the first routed layout band N
 was 67% full at a placement density of 55%, so global placement spread
 11,000 warp cells, 1,500 Kalman cells and half the registers into band S.
 Their wires then crossed the middle row 534 times and detoured round it
-(runs/routing.rst). With the split by area, the same netlist places every
-warp cell in band N and all but 59 Kalman and 56 register cells, and 75
-nets cross the middle row.
+(Routing run record, Detours). With the split by area, the same netlist
+places every warp cell in band N and all but 59 Kalman and 56 register
+cells, and 75 nets cross the middle row.
 
 Neighbours in a row stand at least 20 um apart, and the pointer macros 60
 um apart, so that the wires between the bands have a crossing between each
@@ -123,7 +123,8 @@ Pins
 
 Pins are placed by the script in a fixed order, evenly spaced over the
 range below, on Metal4 on the north and south edges and on Metal3 on the
-west and east edges.
+west and east edges. An empty slot is left on each side of ``clk``, so that
+its wider wire keeps clear of the neighbouring pins.
 
 ====== ===================================================== =====================================
 Edge   Ports, in order along the edge                        Range
@@ -147,7 +148,9 @@ below the ``clk`` pin, and the second at the west edge of band N beside the
 AHB logic, so neither functional clock detours to the east edge. The test
 controller (the cells clocked by ``test_clk``: its registers and the four
 group test clock gates) stands at the east edge at mid-height, in rows of
-four cells. All of these are fixed before global placement.
+four cells. All of these are fixed for global placement. Placement then
+releases them, since repair may resize them, and the clock-tree stage fixes
+every cell of ``test_clocks`` again before the tree is built.
 
 Power grid
 ----------
@@ -249,8 +252,9 @@ where the current runs furthest along the long axis.
 
 Sign-off feeds the rails at the same points with the workload's simulated
 power and holds the drop to 1.6%, which is the same limit. The figures
-above rest on estimated power and must be repeated once the workload's
-activity exists.
+above rest on estimated power. The layout check of the static drop repeats
+the analysis on the final database with sign-off's functional power and
+the computed shift power (Verification, Layout checks).
 
 Placement
 ---------
@@ -258,11 +262,24 @@ Placement
 Global placement is timing-driven and routability-driven at a target
 density of 0.55, with signals on Metal2 to Metal5 and a global-routing
 adjustment of 0.3 on those layers. The tracks of Metal1 to Metal5 follow
-the cells' grid (0.48 um in x, 0.42 um in y). ``repair_design`` and
+the cells' grid (0.48 um in x, 0.42 um in y). The scan chains are stitched
+next (Scan chains), and ``repair_design``, the sharing of tie cells and
 legalisation follow. Timing is reported at the slow corner with 5% derates
-on cells and nets. The placement script stops with an error on an
-unconstrained endpoint, an illegal macro or an unconnected supply pin,
-after writing its database.
+on cells and nets. The placement script stops with an error on an illegal
+macro or an unconnected supply pin before it writes its database, and on
+an unconstrained endpoint after writing it.
+
+The floorplan gives every tie load its own tie cell
+(``repair_tie_fanout``), which leaves thousands of ``sg13g2_tiehi`` on the
+reset pins of the scan flops that have no reset. After ``repair_design``,
+``flow/ties.tcl`` takes the tie cells of each 40 um square in rows and
+joins them in runs of up to 8 loads, the Liberty fanout limit. The first
+cell of a run moves to the run's centre and drives every load of the run,
+and the others are removed. A tie cell that drives a port or more than one
+load is left as it is, and the script stops if a tie cell ends with more
+than 8 loads. A tie net is a constant and carries no timing. The sharing
+must follow the repair, because ``repair_design`` crashed on removed tie
+cells that the resizer still listed from timing-driven placement.
 
 Routing
 -------
@@ -274,7 +291,9 @@ capacitance are repaired once more on the global routes, and antennas are
 repaired with the kit's diode. Fill cells (no decap cells) go in before
 detailed routing, so that the router sees them. The first routed layout
 showed nets that detour round the middle macro row and long nets with weak
-drivers (runs/routing.rst).
+drivers (Routing run record, Detours). The ECO stage and its touch-up then
+repair the routed design on its extracted parasitics, and the final stage
+always starts from the touch-up's database (``5_touch.odb``).
 
 Scan chains
 -----------
@@ -294,8 +313,8 @@ mode. The chains hold 436 to 448 flops (2.8%).
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` reads the placed database and exits with 1
-on any miss.
+``scripts/check_floorplan.tcl`` (``make check``) reads the placed database
+and exits with 1 on any miss.
 
 ==================== ================================================================
 Item                 Rule

@@ -233,7 +233,8 @@ capture  1         0       one common 50 MHz capture pulse from test_clk
 
 ``test_mode`` changes only while ``clk``, ``hclk`` and ``test_clk`` are
 stopped. ``scan_en`` is sampled by the test clock controller once every four
-``test_clk`` cycles, at the rising edge that sets its count to 3, and the scan enable of the flops follows it
-only between pulses, so a tester may change ``scan_en`` at any time. The
-first shift pulse after ``scan_en`` rises and the capture pulse after it
-falls each come at least one 20 ns period later.
+``test_clk`` cycles, at the rising edge that sets its count to 3, and the
+scan enable of the flops follows it only between pulses, so a tester may
+change ``scan_en`` at any time. The first shift pulse after ``scan_en``
+rises and the capture pulse after it falls each come at least one 20 ns
+period later.

@@ -130,11 +130,12 @@ The cases are written by
 which prints one line per case with its frame count and totals over its
 frames (tracked, measured and gated columns, edge flags, spans filled, capped,
 blocked at an edge and reversed, smoothed columns, order errors, sources that
-left the view). A column counts as smoothed when the centre of its smoothed bin
-lies more than two steps from its posterior depth. Before it writes, it checks that every case shows what it is
-for: edges, filled and capped spans and smoothed columns in the workload, the
-fold priors, no reversed-span depth between the post and the wall, the gated
-jump and its return, the order errors and their unmeasured columns, the empty
+left the view). A column counts as smoothed when the centre of its smoothed
+bin lies more than two steps from its posterior depth. Before it writes, it
+checks that every case shows what it is for: edges, filled and capped
+spans and smoothed columns in the workload, the fold priors, no
+reversed-span depth between the post and the wall, the gated jump and its
+return, the order errors and their unmeasured columns, the empty
 and full frames, sources leaving on both sides, and for the fence a warp that
 starts above column 3, at least 20 sources beside the camera next to one in
 view and at least 20 sources on a taken target. A case that fails its check

@@ -114,7 +114,7 @@ column order error.
    z    = sat(zprior + ((K * d) >>> 16), 0, 65535)
    P    = Pp - ((K * Pp) >> 16)
 
-============================== ========================== ============ ========
+======= ====================== ========================== ============ ========
 Prior   Measurement            Posterior (z, P)           tracked      measured
 ======= ====================== ========================== ============ ========
 valid   present, not gated     (z, P) above               1            1
@@ -211,6 +211,9 @@ drain          about 40                     last column through kalman, the lane
 backtrack      960                          two cycles a column
 output         480 or more                  bound_out, overlapping the next frame
 ============== ============================ =====================================================
+
+The block is built with L = 6 (the ``LANES`` parameter of ``kokyu_fst``),
+where the forward pass takes 480 x 16 = 7,680 cycles.
 
 The warp of frame ``n+1`` starts after the last kalman write-back of frame
 ``n`` and runs during the backtrack of frame ``n``. ``meas_ready`` is low

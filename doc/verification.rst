@@ -296,12 +296,13 @@ The benches in ``tests/scan`` run on a netlist given as ``NETLIST`` (``make
 scan-sim``, by default on the final netlist) with the PDK's cell and SRAM
 models. They take the chains from the hand-off scan chain description
 (``SCAN_DESCRIPTION``, by default ``build/kokyu_fst/views/kokyu_fst_scan.txt``,
-which ``make scan-sim`` writes first if it is missing), so the simulation
-and the handed-off chains cannot disagree. As an independent check, the
-chains are also traced in the netlist from each ``scan_out`` back to
-``scan_in`` through the scan data inputs, buffers and the ``test_mode``
-gate. Every flop of chain ``c`` must be clocked through the test clock gate
-of group ``c / 4``, and every scan flop must lie on exactly one chain.
+which ``make scan-sim`` writes first when it is missing or out of date),
+so the simulation and the handed-off chains cannot disagree. As an
+independent check, the chains are also traced in the netlist from each
+``scan_out`` back to ``scan_in`` through the scan data inputs, buffers and
+the ``test_mode`` gate. Every flop of chain ``c`` must be clocked through
+the test clock gate of group ``c / 4``, and every scan flop must lie on
+exactly one chain.
 
 =========== ========== ================================================================
 Check       Simulator  Rule
@@ -367,9 +368,12 @@ Layout checks
 Three targets of the specification are not measured by sign-off: the skew
 within each shift group, the area of hold buffers and the static drop in
 shift mode. Scripts in ``scripts/`` measure them on the database named by
-``DATABASE`` (``make layout-checks`` takes ``6_final.odb``), print a PASS or
-FAIL line for each item and exit non-zero on a miss. A missing file, an
-unreadable table or a database without a clock tree also fails.
+``DATABASE`` (``make layout-checks`` takes ``6_final.odb``, or the database
+given as ``CHECK_DATABASE``), print a PASS or FAIL line for each item and
+exit non-zero on a miss. A missing file, an unreadable table or a database
+without a clock tree also fails. The skew and drop checks read sign-off's
+extracted parasitics and power from ``build/signoff/kokyu_fst``, so the
+sign-off command must have run first.
 
 .. list-table::
    :header-rows: 1
@@ -382,25 +386,31 @@ unreadable table or a database without a clock tree also fails.
    * - Skew within each shift group
      - ``clock_skew.tcl``
      - 0.6 ns
-     - Shift constraints with propagated clocks, one session for each of the
-       slow and fast corners. The spread of the early and of the late
+     - Each mode's constraints with propagated clocks on sign-off's
+       extracted parasitics, one session for each mode (shift, func,
+       capture) and each of the slow and fast corners, the six side by
+       side. In shift mode, the spread of the early and of the late
        arrival at the clock pins of the group's flops, taken apart so that
-       the derates of the shared tree do not count as skew. The same script
-       prints the latency of every clock in each mode.
+       the derates of the shared tree do not count as skew. Every session
+       prints the latency of each clock of its mode.
    * - Hold buffers
      - ``hold_buffers.tcl``
      - 10% of the cell area
      - Area of the instances that ``repair_timing -hold`` names ``hold*``
-       against every standard cell except fill and decap.
+       against every standard cell except fill and decap. The cells that
+       the ECO puts at scan inputs (``eco_*_scan_*``) and the touch-up's
+       hold cells (``touch_func_*``, ``touch_shift_*``,
+       ``touch_capture_*``) carry other names and are not counted.
    * - Static drop, functional and shift
      - ``shift_power.tcl``, ``ir_drop.tcl``
      - 24 mV per rail
      - 1.25 times each mode's power per instance, fed at the five taps per
        rail on TopMetal1, with the kit's layer resistances. Functional power
        is the sign-off workload's per instance. Shift power is computed at
-       the typical corner with every scan flop's Q at 0.5 transitions per
-       20 ns shift period, carried by the timer through the logic behind
-       it, and with the functional inputs held.
+       the typical corner on sign-off's typical parasitics, with every scan
+       flop's Q at 0.5 transitions per 20 ns shift period, carried by the
+       timer through the logic behind it, and with the functional inputs
+       held.
    * - IR maps
      - ``ir_map.py``
      - none
@@ -418,3 +428,19 @@ The limits can be lowered by ``SKEW_LIMIT_NS``, ``HOLD_LIMIT_PCT`` and
 ``IR_LIMIT_MV`` to see a check fail, and each was seen to fail that way. The
 skew check also failed for real on the first clock tree, where the AHB
 slave's flops arrived 3 ns before the rest of group 0.
+
+``make cell-kinds`` (``cell_kinds.tcl``) sorts every cell of the database
+into one kind by its master, its name and whether it drives a clock net,
+such as tie cells, clock tree and balance buffers, clock gates and
+multiplexers, hold cells, repair and port buffers, antenna diodes,
+scan-out gates, synthesized and resized logic, memories and fill. It
+compares the cells with the synthesized netlist and fails on a cell of no
+kind or of more than one.
+
+``make signoff`` runs the sign-off command, the scan simulation, the hold
+buffer check and the cell kinds side by side, and the clock skew check,
+the static drop and the hand-off views after the command, whose parasitics
+and power they read. The views also wait for the scan simulation, which
+writes the scan chain description. Every step runs whatever the others
+give, writes its log and result to ``build/steps/``, and the last line
+counts the steps that passed and failed.

@@ -216,11 +216,10 @@ Database                            group 0 group 1 group 2 group 3 AHB
 
 Group 0 arrives 0.8 ns before the others on both trees; before the skew
 session the AHB registers' lateness within group 0 had put them near the
-capture mean, and with four make-up buffers fewer they stand up to
-0.82 ns before it (runs/signoff.rst, fifth pass). The capture-mode balance
-of the four groups' test clocks (buffers on the multiplexers' test
-inputs) is the next thing to redo on the routed tree, ahead of the AHB
-make-up.
+capture mean, and with four make-up buffers fewer they stand up to 0.82 ns
+before it (Sign-off run record, Fifth pass). The capture-mode balance of the
+four groups' test clocks (buffers on the multiplexers' test inputs) is the
+next thing to redo on the routed tree, ahead of the AHB make-up.
 
 Sixth pass: the routed tree's test clocks and slow clock drivers
 ----------------------------------------------------------------

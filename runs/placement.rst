@@ -63,8 +63,11 @@ bound from ``test_mode`` was later relaxed to 20 ns in the flow's SDC since
 
 Starting utilization was 51.91% on a die of 3,751.2 x 1,073.5 um (3.494:1).
 After repair and one tie cell per scan flop's reset pin, placed utilization
-is 55.5%. The floorplan check passes every item. The chain lengths wait for
-stitching.
+was 55.5%. The floorplan check passed every item. The chain lengths waited
+for stitching. Placement now stitches the chains after global placement and
+shares the tie cells after ``repair_design``, in runs of up to 8 nearby
+loads (Floorplan and power grid, Placement), so these two runs' tie cells
+and utilization are not those of the present flow.
 
 The placement stage also runs OpenROAD's static drop analysis with sources
 only at the five taps per rail, at 1.25 times the plan's estimated power

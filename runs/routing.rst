@@ -52,11 +52,12 @@ The antenna repair ran in a session of its own on the saved global routes
 (136 diodes, one jumper, no violation left by the global-route check), and
 ``flow/detail.tcl`` then placed 146,244 fill cells and ran the detailed
 router on eight threads, where the stage's setting is six. It went from
-31,550 violations after the first pass and 12,157 after the second to one
-or two from the 23rd pass on, and stopped after the 64th with two Metal4
+31,550 violations after the first pass and 12,157 after the second to one or
+two from the 23rd pass on, and stopped after the 64th with two Metal4
 spacing markers between the ``clk`` and ``rst_n`` pins on the north edge
-(x = 1,881.7 um), which the pin placement packs 0.48 um apart next to the
-clock's wider wire. Detailed routing used 5.75 m of wire and 547,670 vias,
+(x = 1,881.7 um), which the pin placement then packed 0.48 um apart next to
+the clock's wider wire. The pin placement now leaves an empty slot on each
+side of ``clk``. Detailed routing used 5.75 m of wire and 547,670 vias,
 against a placed half-perimeter of 4.7 m. After detailed routing the
 antenna check found 37 nets over the ratio of 200, up to 287.
 
@@ -68,10 +69,10 @@ capacitance than their span: net ``_37973_`` of the warp's projection, three
 pins within 484 um, carries 0.59 pF at the slow corner. Its route runs from
 the pins at x = 1,233 to 1,464 um west to x = 224 um and back on Metal4 and
 Metal5. Such detours give the slew, capacitance and setup misses of the
-sign-off run (runs/signoff.rst). The global router needed all 100 extra
-iterations to clear its overflow with the high adjustments on Metal2 and
-Metal3, and detours of this kind are the price of that. Two global routes of the same
-database then tried the adjustments alone:
+sign-off run (Sign-off run record, First pass). The global router needed all
+100 extra iterations to clear its overflow with the high adjustments on
+Metal2 and Metal3, and detours of this kind are the price of that. Two
+global routes of the same database then tried the adjustments alone:
 
 ======================================= ========= ========== ============== ==============
 Global route                            Extra     Wire (m)   Setup estimate Hold estimate
@@ -107,13 +108,13 @@ Second pass: bands sized by area
 
 The detours came first from the floorplan. Band N held 43% of the free
 height, planned for a warp of 5,000 cells, and the warp synthesized to
-23,700. Global placement filled band N to 67% and spread 11,000 warp
-cells, 1,500 Kalman cells and half the register file into band S, so their
-wires crossed the middle row 534 times. The floorplan script now sizes the
-bands by their units' synthesized cell area (band N 60.8%) and stands the
-pointer memories 60 um apart, which gives a crossing between each pair
-(doc/floorplan.rst). On the same netlist every warp cell stays in band N,
-and 75 nets cross the middle row.
+23,700. Global placement filled band N to 67% and spread 11,000 warp cells,
+1,500 Kalman cells and half the register file into band S, so their wires
+crossed the middle row 534 times. The floorplan script now sizes the bands
+by their units' synthesized cell area (band N 60.8%) and stands the pointer
+memories 60 um apart, which gives a crossing between each pair (Floorplan
+and power grid, Macro rows). On the same netlist every warp cell stays in
+band N, and 75 nets cross the middle row.
 
 A hard placement region for the units of band N was tried first and
 dropped: global placement of the cells outside it diverged (HPWL from 1.4
@@ -121,7 +122,8 @@ to 75 mm over 2,600 iterations with the overflow held at 0.33).
 
 The netlist of commit 1055727 (register names kept for the rtl check) then
 went through the flow of commit fdcb31d to the detailed route, and to the
-final stage with ``FINAL_FROM=5_route``, without the ECO stage:
+final stage on the detailed route's database (``5_route.odb``), without the
+ECO stage:
 
 ========================= =============================== ===============================
 Stage                     First pass (42635f9)            Second pass (fdcb31d)
@@ -138,9 +140,9 @@ setup, own extraction     n/a                             +0.18 ns slow
 hold, own extraction      n/a                             -0.92 ns slow (TNS -153.9)
 ========================= =============================== ===============================
 
-The own extraction is that of ``flow/final.tcl`` (the platform's nominal
-rules, slow corner, ``flow.sdc``). Sign-off's figures for the same
-database are in runs/signoff.rst.
+The own extraction was that of ``flow/final.tcl`` at the time (the
+platform's nominal rules, slow corner, ``flow.sdc``). Sign-off's figures
+for the same database are in the sign-off run record (Second pass).
 
 Hold repair and setup
 ~~~~~~~~~~~~~~~~~~~~~
@@ -189,10 +191,11 @@ hold -0.56 ns at the start, the same setup that the sign-off's own SPEF
 gives in a session of the same kind. Its repair resized 457 instances,
 inserted 3 buffers for slew and capacitance and 67 hold buffers; then,
 with every signal wire removed, ``global_route -end_incremental`` stopped
-with ``[ERROR GRT-0232] Routing congestion too high``. The stage stays out
-of the default chain (``FINAL_FROM=5_route``). Not tried: keeping the
-wires of nets that the repair did not touch and removing those that the
-router rejects (``DRT-1010``), net by net.
+with ``[ERROR GRT-0232] Routing congestion too high``. The stage stayed
+out of the default chain, and the final stage took the detailed route's
+database. Not tried: keeping the wires of nets that the repair did not
+touch and removing those that the router rejects (``DRT-1010``), net by
+net.
 
 ECO in sessions (commits 2769b48 to b08c9fe)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,8 +254,9 @@ the route:
   route session removes every signal wire and runs global route (no
   overflow), antenna repair, fill, detailed route (about 20 minutes on
   eight threads) and antenna rounds (9 nets, then none). The fourth pass
-  (runs/signoff.rst) is the first routed result of that form: setup
-  -0.69 ns (TNS -8.4 ns) and hold -0.04 ns in the own extraction.
+  (Sign-off run record, Fourth pass) is the first routed result of that
+  form: setup -0.69 ns (TNS -8.4 ns) and hold -0.04 ns in the own
+  extraction.
 
 Own extraction
 ~~~~~~~~~~~~~~
@@ -269,7 +273,12 @@ stage and the ECO stage extract through ``flow/extract.tcl``, which
 writes one SPEF a corner with that unit and reads it back; on the second
 pass's final database it gave the sign-off's -1.68 ns. The figure
 "+0.18 ns, own extraction" in the run table is therefore not a timing
-result.
+result. The final stage now reads its slow-corner SPEF before and after the
+functional SDC, as sign-off does, so that the port budgets pick their
+reference pins on the extracted clock arrival. A second session
+(``flow/final_report.tcl``) times the same extraction with sign-off's
+standard-cell Liberty, the platform's earlier revision of the slow library,
+beside the kit's revision that the flow closes against.
 
 Third pass (flow of commit 5125234)
 -----------------------------------
@@ -279,8 +288,8 @@ The second pass's netlist (commit 1055727) through the flow of commit
 repair with margins), in a build folder of its own: six threads up to
 global routing, then the detailed route on 14 threads, run outside make
 from the global-route database after an earlier detailed route of the
-same database had been ended before it finished. The final stage ran with
-``FINAL_FROM=5_route``.
+same database had been ended before it finished. The final stage ran on
+the detailed route's database (``5_route.odb``).
 
 ========================== ===================== =====================
 Stage                      Second pass (fdcb31d) Third pass (5125234)
@@ -299,16 +308,16 @@ Figures at global route are the flow's own (``flow.sdc``, slow corner,
 global-route estimates); the electrical row counts what the repair found
 at its margins. The detailed route took 16 minutes on 14 threads.
 
-The final stage's own extraction (``flow/extract.tcl``, ``flow.sdc``,
-slow corner) read setup -0.99 ns (TNS -23.8 ns) and hold -0.72 ns. The
-worst setup path again crosses groups: from ``ptr_5.dout[53]`` (group 3,
-clock at 5.03 ns) to ``backtrack.bin[1]`` (group 0, clock at 4.12 ns).
-The functional balance had brought the group means within 0.16 ns on
-placement estimates (group 0 from 4.52 to 4.91 ns, group 3 from 4.57 to
-4.97 ns); the routed clock wires moved single branches by up to 0.4 ns
-from those estimates, so the balance holds for the means and not for
-every branch. A balance against global-route or extracted parasitics is
-the next step; not tried.
+The final stage's own extraction (``flow/extract.tcl``, ``flow.sdc`` at
+the time, slow corner) read setup -0.99 ns (TNS -23.8 ns) and hold
+-0.72 ns. The worst setup path again crosses groups: from
+``ptr_5.dout[53]`` (group 3, clock at 5.03 ns) to ``backtrack.bin[1]``
+(group 0, clock at 4.12 ns). The functional balance had brought the group
+means within 0.16 ns on placement estimates (group 0 from 4.52 to 4.91 ns,
+group 3 from 4.57 to 4.97 ns); the routed clock wires moved single
+branches by up to 0.4 ns from those estimates, so the balance holds for
+the means and not for every branch. A balance against global-route or
+extracted parasitics is the next step; not tried.
 
 ECO route keeping the untouched nets' wires (fifth pass)
 --------------------------------------------------------
