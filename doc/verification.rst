@@ -396,11 +396,12 @@ sign-off command must have run first.
    * - Hold buffers
      - ``hold_buffers.tcl``
      - 10% of the cell area
-     - Area of the instances that ``repair_timing -hold`` names ``hold*``
-       against every standard cell except fill and decap. The cells that
-       the ECO puts at scan inputs (``eco_*_scan_*``) and the touch-up's
-       hold cells (``touch_func_*``, ``touch_shift_*``,
-       ``touch_capture_*``) carry other names and are not counted.
+     - Area of the hold cells against every standard cell except fill and
+       decap: those that ``repair_timing -hold`` names ``hold*``, the ECO's
+       scan input cells (``eco_*_scan_*``) and the touch-up's delay cells
+       (``touch_func_*``, ``touch_shift_*``, ``touch_capture_*``). Before
+       the touch-up's and the ECO's cells were counted, the ninth pass read
+       2.53% where they make 2.56%.
    * - Static drop, functional and shift
      - ``shift_power.tcl``, ``ir_drop.tcl``
      - 24 mV per rail

@@ -5,8 +5,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # hold buffers against the standard cells
-# repair_timing -hold names its buffers hold1, hold2 and so on. Fill and
-# decap cells (CORE SPACER) and the SRAMs are left out of the cell area.
+# repair_timing -hold names its buffers hold1, hold2 and so on, the ECO its
+# scan input cells eco_<session>_scan_<n> and the touch-up its delay cells
+# touch_<session>_<n> (its touch_skew_delay cells are clock buffers). Fill
+# and decap cells (CORE SPACER) and the SRAMs are left out of the cell area.
 set cell_area 0.0
 set cells 0
 set hold_area 0.0
@@ -20,7 +22,7 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
     set cell_area [expr {$cell_area + $area}]
     incr cells
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^(hold|eco_[a-z_]+_scan_|touch_(func|shift|capture)_)} [$inst getName]]} {
         if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
             lappend strangers "[$inst getName] ([$master getName])"
             continue
