@@ -185,7 +185,8 @@ if {$step in {capture_slow capture_fast shift_slow shift_fast}} {
 # The functional session's estimates have the signal wires' capacitance
 # scaled by 1.25: on the fifth pass's routed design, nets of 100 to 150 fF
 # extracted 1.17 times their placement estimate and nets over 150 fF 1.25
-# to 1.31 times (79,339 nets, runs/routing.rst), and the worst setup path,
+# to 1.31 times (79,339 nets; Routing run record,
+# "Placement estimates against routed wires"), and the worst setup path,
 # +0.07 ns in this session, came out of the route at -0.71 ns, 0.29 ns of
 # it in a register whose output net was 0.12 pF estimated and 0.18 pF
 # routed. The hold sessions keep the platform's values, which give the
@@ -245,7 +246,7 @@ if {$step eq "structure"} {
     # path at -0.033 ns. Chains of four or more are taken out and the
     # repair runs again without buffering; on the same trial that removed
     # 37 cells in three chains and the routed design met setup
-    # (+0.055 ns, runs/signoff.rst, trials).
+    # (+0.055 ns; Sign-off run record, seventh pass).
     set removed [eco_remove_buffer_chains $block 4]
     puts "$removed buffers of repair chains removed"
     repair_design -slew_margin 20 -cap_margin 35

@@ -12,7 +12,7 @@ set_thread_count $::env(THREADS)
 # extraction stores wires in another order), and with those unrouted too
 # the router stopped at its first pass with DRT-1231 (no access point) on
 # the scan inputs of three registers whose nets the sessions had changed
-# (runs/routing.rst).
+# (Routing run record, "ECO route keeping the untouched nets' wires").
 set prefix 5_eco
 read_db $build/${prefix}_func.odb
 define_corners slow fast

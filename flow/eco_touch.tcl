@@ -35,7 +35,7 @@ set_thread_count $::env(THREADS)
 # which stops with EST-0104 on parasitics read from a SPEF alone, and a
 # session extracts only after its last write_db, since wires that the
 # extractor stores again are what the detailed router cannot read back
-# (DRT-1010, runs/routing.rst).
+# (DRT-1010; Routing run record, "Second pass: bands sized by area").
 set step $::env(TOUCH_STEP)
 set steps {
     skew    {5_eco.odb           5_touch_skew.odb     slow shift}
