@@ -423,6 +423,16 @@ if {$step eq "skew"} {
     }
     puts "$edits skew edits"
 } elseif {$step eq "setup"} {
+    # memory inputs near their slew limit
+    # The memories' Liberty limits their inputs to 0.595 ns at the slow
+    # corner. The ECO's structural session buffers those over 0.40 ns, but
+    # its route can lengthen a net after that check: on the tenth pass a
+    # placement buffer 230 um from state_1_1's A_DIN[8] reached 0.616 ns at
+    # sign-off. A memory input over 0.54 ns gets a strong buffer beside its
+    # driver, as in the ECO.
+    set ::eco_tag touch
+    puts "[eco_buffer_slow_nets $block 0.54 100.0 1.0 sg13g2_buf_8] slow memory nets buffered"
+
     # up to three stages a failing endpoint, worst endpoint first
     for {set round 0} {$round < 3} {incr round} {
         set sized 0

@@ -76,6 +76,7 @@ set flow_rules {
     {repair buffers}        load_slew*           {^load_slew\d+$}
     {repair buffers}        max_cap*             {^max_cap\d+$}
     {repair buffers}        eco_drive_*          {^eco\d*_drive_\d+(_\d+)?$}
+    {repair buffers}        touch_drive_*        {^touch_drive_\d+(_\d+)?$}
     {port buffers}          input*               {^input\d+$}
     {port buffers}          output*              {^output\d+$}
     {port buffers}          eco_port_*           {^eco\d*_port_\d+(_\d+)?$}

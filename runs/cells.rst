@@ -1,0 +1,71 @@
+Cells by kind
+=============
+
+``make cell-kinds`` (``scripts/cell_kinds.tcl``) sorts every instance of a
+final database into one kind and fails on a cell that fits none. Clock
+cells are found by the clock nets that they drive (the flow SDC leaves
+``test_mode`` free, so every mode's tree is found in one pass), the
+repair, hold and port cells by the names that the flow gives them, and
+logic by its name in the synthesized netlist. The table compares the
+ninth pass (``make signoff`` of commit eb4c5f0) with the tenth pass, the
+clean build of commit 24402e1, whose placement shares the tie cells.
+Both were counted by the script of commit 1cfa376. Areas are in um².
+
+=============================== ====== ========= ====== =========
+Kind                            Ninth pass       Tenth pass
+------------------------------- ---------------- ----------------
+\                               Cells  Area      Cells  Area
+=============================== ====== ========= ====== =========
+tie cells                       10,402    75,494  2,137    15,510
+clock tree buffers               2,455    57,950  2,455    58,168
+clock balance buffers              662     7,111    693     7,477
+other buffers on clock nets          7       256      7       256
+clock gates                         43     1,326     43     1,326
+clock multiplexers                   5       100      5       100
+hold cells                       1,857    30,168  1,835    29,820
+setup and electrical repair      7,835    90,390  7,865    90,689
+port buffers                       150     2,186    150     2,177
+antenna diodes                     166       904    188     1,023
+scan-out gates                      16       145     16       145
+resized logic                      120     2,945    114     3,043
+logic                           59,007   909,757 59,013   909,631
+standard cells                  82,725 1,178,730 74,521 1,119,365
+memories                            14 1,040,437     14 1,040,437
+=============================== ====== ========= ====== =========
+
+Synthesis gives 59,177 standard cells (two of them its own tie cells), so
+the flow adds 15,346 in the tenth pass, against 23,550 in the ninth.
+
+Tie cells
+---------
+
+Every flop of the scan groups is a scan flop with an asynchronous reset
+pin, so the 7,119 flops without a reset have their ``RESET_B`` held high.
+Synthesis leaves one tie cell for all constant pins, and the floorplan's
+``repair_tie_fanout`` gives every load a cell of its own, which made
+10,402 tie cells (6.4% of the standard-cell area) in the ninth pass.
+After global placement and ``repair_design``, ``flow/ties.tcl`` now joins
+the tie cells of each 40 um square in runs of up to 8 loads, the Liberty
+fanout limit: the first cell of a run moves to the run's centre and drives
+the others' loads, and the others go. In the tenth pass it removed 6,312
+of 7,983 ``sg13g2_tiehi`` and 1,953 of 2,419 ``sg13g2_tielo``, the
+farthest load 47.6 um from its run's centre. A tie net is a constant, so
+it carries no timing, and it starts at a drain, so it needs no antenna
+diode. The tenth pass's 2,137 tie cells drive these loads:
+
+========================================= ======
+Load                                      Pins
+========================================= ======
+scan flop ``RESET_B`` (high)               7,119
+memory BIST data and mask (low)            1,408
+memory bit mask ``A_BM`` (high)              384
+memory BIST address and controls (low)       182
+memory ``A_DLY`` (high)                       14
+inputs of logic cells                      1,295
+========================================= ======
+
+About 1,300 inputs of NAND, inverter and multiplexer cells are held at a
+constant, so their cells compute a constant or pass one input. Synthesis
+keeps them; they are left for area recovery after release, as is the
+reset pin of the scan flops without a reset (a scan flop without reset,
+which the kit does not have, would need no tie at all).
