@@ -204,6 +204,32 @@ proc touch_size_best_stage {block endpoint} {
 # the clock cells above a register, nearest first, through buffers and
 # unit clock gates up to the first other cell (its group's or the AHB
 # slave's clock multiplexer), which ends the list
+# The load pin nearest the endpoint on a hold path whose net is not in
+# strict (a dict of net names), as {instance iterm net}, or {}.
+proc touch_hold_upstream {block path strict} {
+    set points [get_property $path points]
+    foreach point [lreverse [lrange $points 0 end-1]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        if {![regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> owner pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $strict [$net getName]]} {
+            continue
+        }
+        return [list $inst $iterm $net]
+    }
+    return {}
+}
+
 proc touch_clock_chain {inst} {
     set chain {}
     set net [[$inst findITerm CLK] getNet]
@@ -493,13 +519,25 @@ if {$step eq "skew"} {
             puts "$name: behind [[$driver getInst] getName] already, left"
             continue
         }
+        # A register input on a net with less than 0.3 ns of functional setup
+        # slack takes its cell further up the failing path instead, on the
+        # nearest net with more: on the tenth pass the shift hold of
+        # meas_in.tail_r[13] from meas_data[13] stayed at +0.004 ns, since
+        # its D net also carries meas_valid's late select path, while the
+        # multiplexer's data input had about 3 ns to spare.
+        if {[$net isDoNotTouch] && $pin ne "SCD" && [dict exists $strict [$net getName]]} {
+            set upstream [touch_hold_upstream $block $path $strict]
+            if {![llength $upstream]} {
+                puts "$name: on a net with less than 0.3 ns of functional setup slack, and none above it, left"
+                continue
+            }
+            lassign $upstream inst iterm net
+            puts "$name: on a net with less than 0.3 ns of functional setup slack, cell at [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+
         # a scan input takes no functional path, so a held net is opened for it
         set master $delay_master
         if {[$net isDoNotTouch] && $pin ne "SCD"} {
-            if {[dict exists $strict [$net getName]]} {
-                puts "$name: on a net with less than 0.3 ns of functional setup slack, left"
-                continue
-            }
             set master $buffer_master
         }
         set held [$net isDoNotTouch]

@@ -14,27 +14,22 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Status: signed off.** The ninth routed layout ended `SIGNOFF PASS
-kokyu_fst: 29 passed` in a `make signoff` run of commit eb4c5f0
-(runs/signoff.rst, ninth pass): setup and hold are met in all three
-modes at the slow, typical and fast corners (worst setup +0.223 ns,
-worst hold +0.048 ns), and so are the clock slew and port skew limits,
-the electrical limits, the function, the logic checks, routing,
-antennas, LVS, DRC, power and static drop. The project's own checks of
-the targets that the command does not measure pass too: the scan
-simulations, the shift skew in every group (at most 0.505 ns against
-0.6 ns), the hold-buffer area and the static drop of both modes. The
-pending list is empty.
-
-The stages up to the ECO's route in that run were reused from an
-earlier `make` run with the same inputs (content stamps unchanged); a
-single `make signoff` from an empty build folder of this chain has not
-run (open items).
-
-The touch-up stage (`flow/eco_touch.tcl`, doc/clocking.rst) repairs, on
-the ECO's routed design and routing only the nets that it changes, the
-shift skew that the ECO's full route leaves (commit 29a5217), the last
-setup misses and the hold misses of every mode at the fast corner.
+**Status: not signed off.** The block was built once from an empty
+build folder, by `make signoff` of commit 24402e1 in a fresh clone (the
+tenth pass, runs/signoff.rst). It reached the GDS in 161 minutes, and
+the sign-off command ended `SIGNOFF FAIL` on one item: a memory data input
+(`state_1_1.macro/A_DIN[8]`) has a slew of 0.616 ns at the slow corner
+against the memory's 0.595 ns, driven by a placement buffer 230 um away.
+Every other check passed: setup and hold in all three modes at the slow,
+typical and fast corners (worst setup +0.147 ns, worst hold +0.045 ns at
+the fast corner), clocks, the function, the logic checks, routing,
+antennas, LVS, DRC, power and static drop, and the new outline goal.
+The pending list holds the slew item with its cause. Commit ff5e9cf
+repairs it in the touch-up (a strong buffer on any memory input over
+0.54 ns), and its own `make signoff` from an empty build folder was still
+running when these records were written (open items). The last signed-off
+layout is the ninth pass's (commit eb4c5f0, `SIGNOFF PASS`), whose stages
+came from three `make` runs.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -112,18 +107,17 @@ and scan check. CI calls it from `.ci/run`.
 | `make bench` | the testbench under Verilator, outside signoff |
 
 Each stage is redone when the content of its inputs changes. `make signoff`
-runs outside CI. Its last run (the ninth pass) started in a fresh clone
-of commit eb4c5f0 (`make signoff THREADS=4 ROUTE_THREADS=8
-SIGNOFF_THREADS=6`) on a build folder that held the stages of an earlier
-`make` run with unchanged content stamps up to the ECO's route. It redid
-the touch-up (about 45 minutes with its route, beside other runs), the
-final stage and the GDS; the sign-off command took 7,834 s, DRC nearly
-all of it, and the scan simulations, layout checks and views followed
-(runs/signoff.rst, ninth pass). The last run that started from an empty
-build folder is the sixth pass's, of an older chain without the
-touch-up: its GDS came after 227 minutes. A make that touches the stages
-must be given the thread count that built them (`ROUTE_THREADS=8` here),
-which the content stamps include.
+runs outside CI. From an empty build folder on this machine (15 cores) it
+takes about five hours with `make signoff THREADS=4 ROUTE_THREADS=12
+SIGNOFF_THREADS=8`: the tenth pass reached the GDS in 161 minutes (placement
+10, the tree and its repairs 18, detailed route 47, the ECO 57 with its route,
+the touch-up 15 and its route 15), and the sign-off command, whose DRC takes
+most of two hours, then runs beside the scan simulations (about 30 minutes)
+and the hold-buffer and cell checks. The views, the clock skew and the IR
+check read the command's extraction and power, so they follow it. Every
+step writes its log, result and time to `build/steps/`. A make that touches
+the stages must be given the thread count that built them
+(`ROUTE_THREADS=12` here), which the content stamps include.
 
 ## Layout of the repository
 
@@ -144,19 +138,30 @@ which the content stamps include.
 
 ## Open items
 
-The pending list (`signoff/pending`) is empty: nothing that the sign-off
-command or the project's own checks judge is open. Left open:
-
-- No `make signoff` of the present chain has run from an empty build
-  folder; the ninth pass reused the stages up to the ECO's route from
-  earlier `make` runs with the same inputs. Such a run takes about five
-  to six hours on this machine.
-- The flow's SDC, read by placement and the tree's first setup repair,
-  keeps the one-clk-period bound on `hresetn` that the functional SDC
-  dropped, so the final stage's own timing report (flow SDC) shows a
-  setup miss there that sign-off does not have; it is left until the
-  next rebuild from placement.
-- The ECO's second round (`FINAL_FROM=5_eco2`) has not completed a run.
-- Shift skew in group 3 (0.505 ns) came out of the touch-up's route above
-  the 0.5 ns at which its skew session edits a group, since the session
-  judged it at 0.498 ns before the route; it is 0.095 ns inside the limit.
+- Sign-off of one clean build. The tenth pass (commit 24402e1, from an
+  empty build folder) ended `SIGNOFF FAIL` on the slew of one memory data
+  input (0.616 ns against 0.595 ns, `signoff/pending`). The touch-up of
+  commit ff5e9cf buffers such inputs; its `make signoff` from an empty
+  build folder (build folder `c2`) was started during the tenth pass's
+  sign-off and had not ended when this was written. It is the next run
+  of record.
+- Release 1.0 (`signoff run --release` on that run) has not been run.
+- The flow and the views use the kit's standard-cell Liberty, while
+  sign-off times with the OpenROAD platform's copy of an earlier revision.
+  On the tenth pass the kit's library gave +0.03 ns of functional setup at
+  the slow corner where sign-off gave +0.147 ns. The final stage therefore
+  also reports with sign-off's library (`flow/final_report.tcl`); on the
+  tenth pass's database it gave +0.1474 ns, sign-off +0.1474 ns.
+- The views of the run of record were written by the scripts of commit
+  24402e1, which copied the mode SDCs as they are and wrote one nominal
+  SPEF. The plain hand-off SDCs with their check, the SPEF of each corner
+  from sign-off, the scan chain description and the latency table are
+  written by the scripts of later commits, on the same database, after
+  its sign-off command (runs/signoff.rst, tenth pass).
+- About 1,300 inputs of logic cells are tied to a constant, and every scan
+  flop without a reset takes a tie cell on its reset pin (runs/cells.rst);
+  both are left for area recovery.
+- The ECO's capture-mode hold session leaves register inputs on port
+  paths with under 0.3 ns of functional setup slack alone
+  (`meas_in.tail_r[13]`, `head_r[13]`): the touch-up's view read
+  -0.05 ns there with the kit's library, sign-off +0.045 ns.
