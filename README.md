@@ -21,13 +21,14 @@ the sign-off command ended `SIGNOFF FAIL` on one item: a memory data input
 (`state_1_1.macro/A_DIN[8]`) has a slew of 0.616 ns at the slow corner
 against the memory's 0.595 ns, driven by a placement buffer 230 um away.
 Every other check passed: setup and hold in all three modes at the slow,
-typical and fast corners (worst setup +0.147 ns, worst hold +0.045 ns at
-the fast corner), clocks, the function, the logic checks, routing,
+typical and fast corners (worst setup +0.147 ns; worst hold +0.004 ns,
+shift mode at the fast corner, and +0.045 ns in the other modes), clocks, the function, the logic checks, routing,
 antennas, LVS, DRC, power and static drop, and the new outline goal.
-The pending list holds the slew item with its cause. Commit ff5e9cf
+The pending list holds the slew item with its cause. Commit bf6a82c
 repairs it in the touch-up (a strong buffer on any memory input over
-0.54 ns), and its own `make signoff` from an empty build folder was still
-running when these records were written (open items). The last signed-off
+0.54 ns) and moves the thin shift hold's delay cell up its path, and its
+own `make signoff` from an empty build folder was still running when
+these records were written (open items). The last signed-off
 layout is the ninth pass's (commit eb4c5f0, `SIGNOFF PASS`), whose stages
 came from three `make` runs.
 
@@ -110,8 +111,8 @@ Each stage is redone when the content of its inputs changes. `make signoff`
 runs outside CI. From an empty build folder on this machine (15 cores) it
 takes about five hours with `make signoff THREADS=4 ROUTE_THREADS=12
 SIGNOFF_THREADS=8`: the tenth pass reached the GDS in 161 minutes (placement
-10, the tree and its repairs 18, detailed route 47, the ECO 57 with its route,
-the touch-up 15 and its route 15), and the sign-off command, whose DRC takes
+9, the tree and its repairs 18, global and detailed route 50, the ECO 57
+with its route, the touch-up 23 with its route), and the sign-off command, whose DRC takes
 most of two hours, then runs beside the scan simulations (about 30 minutes)
 and the hold-buffer and cell checks. The views, the clock skew and the IR
 check read the command's extraction and power, so they follow it. Every
@@ -141,10 +142,16 @@ the stages must be given the thread count that built them
 - Sign-off of one clean build. The tenth pass (commit 24402e1, from an
   empty build folder) ended `SIGNOFF FAIL` on the slew of one memory data
   input (0.616 ns against 0.595 ns, `signoff/pending`). The touch-up of
-  commit ff5e9cf buffers such inputs; its `make signoff` from an empty
-  build folder (build folder `c2`) was started during the tenth pass's
-  sign-off and had not ended when this was written. It is the next run
-  of record.
+  commit bf6a82c buffers such inputs; its `make signoff` from an empty
+  build folder was started during the tenth pass's sign-off and had not
+  ended when this was written. It is the next run of record.
+- Hold in shift mode at the fast corner is +0.004 ns in the tenth pass
+  (`meas_data[13]` into `meas_in.tail_r[13]`), under the +0.03 ns kept
+  elsewhere. Its D net also carries `meas_valid`'s select path, with under
+  0.3 ns of functional setup slack, so the touch-up left it. From commit
+  bf6a82c the touch-up puts such a cell on the nearest net up the path
+  with more functional slack (the multiplexer's data input); on the tenth
+  pass's databases that session ended at +0.01 ns on its own estimates.
 - Release 1.0 (`signoff run --release` on that run) has not been run.
 - The flow and the views use the kit's standard-cell Liberty, while
   sign-off times with the OpenROAD platform's copy of an earlier revision.
@@ -161,7 +168,3 @@ the stages must be given the thread count that built them
 - About 1,300 inputs of logic cells are tied to a constant, and every scan
   flop without a reset takes a tie cell on its reset pin (runs/cells.rst);
   both are left for area recovery.
-- The ECO's capture-mode hold session leaves register inputs on port
-  paths with under 0.3 ns of functional setup slack alone
-  (`meas_in.tail_r[13]`, `head_r[13]`): the touch-up's view read
-  -0.05 ns there with the kit's library, sign-off +0.045 ns.
