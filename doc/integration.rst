@@ -58,31 +58,31 @@ insertion delay. The table gives the latency at the registers that
 launch to an output port or capture from an input port, midway between
 early and late arrival, from the clock pin of the block. ``make views``
 writes it for the run of record (``kokyu_fst_latency.txt``). The figures
-below are the ninth-pass layout's, on sign-off's parasitics.
+below are the tenth pass's layout (commit 24402e1, runs/signoff.rst), on
+sign-off's parasitics, written by the views of commit bf6a82c.
 
 =========== ====== ===== ======= ======= ======= =================
 Clock       Corner Ports Min     Mean    Max     Mean, every flop
 =========== ====== ===== ======= ======= ======= =================
-clk         slow   148   4.475   4.627   4.886   4.675
-clk         typ    148   2.781   2.881   3.036   2.907
-clk         fast   148   1.865   1.934   2.046   1.946
-hclk        slow   94    0.810   0.819   0.824   0.818
-hclk        typ    94    0.499   0.505   0.508   0.505
-hclk        fast   94    0.328   0.332   0.335   0.332
-capture_clk slow   274   5.537   5.741   6.045   5.807
-capture_clk typ    274   3.474   3.603   3.800   3.651
-capture_clk fast   274   2.341   2.432   2.571   2.464
+clk         slow   148   4.475   4.638   4.934   4.704
+clk         typ    148   2.780   2.888   3.065   2.925
+clk         fast   148   1.865   1.938   2.054   1.957
+hclk        slow   94    0.821   0.830   0.839   0.830
+hclk        typ    94    0.506   0.512   0.518   0.512
+hclk        fast   94    0.332   0.336   0.339   0.336
+capture_clk slow   274   5.523   5.735   6.095   5.839
+capture_clk typ    274   3.468   3.601   3.837   3.672
+capture_clk fast   274   2.336   2.430   2.592   2.479
 =========== ====== ===== ======= ======= ======= =================
-
 Times are in ns from the ``clk``, ``hclk`` or ``test_clk`` pin. The four
 shift clocks are within 0.1 ns of ``capture_clk`` at each corner and are
 listed in the file. The timing models carry the same delay as clock tree
 path arcs, so a top that builds its trees from the models sees it.
 
 The top must deliver ``clk`` to the block's pin earlier than to the
-neighbours' registers by the block's mean (4.63 ns at the slow corner),
+neighbours' registers by the block's mean (4.64 ns at the slow corner),
 for example from a tap of its trunk ahead of the neighbours' leaves.
-``hclk`` needs only 0.82 ns. With the two balanced, the stereo matcher has
+``hclk`` needs only 0.83 ns. With the two balanced, the stereo matcher has
 2.9 ns of the 7.272 ns period from its register to the block's stream
 inputs, and the occupancy-fusion block has 2.9 ns from the block's stream
 outputs to its register, top wires and the top's skew included. The AHB
@@ -116,12 +116,12 @@ scan_en                 sampled once a period, at the ``test_clk`` edge that set
                         count to 3; it may change at any time
 empty periods           one 20 ns period without pulses after the last shift and one
                         after the capture, in which the flops' scan enable moves
-chains                  16, of 439 to 448 flops (ninth pass; the lengths of the run of
+chains                  16, of 439 to 448 flops (tenth pass; the lengths of the run of
                         record are in ``kokyu_fst_scan.txt``)
 scan_in                 may change from 0 to 9 ns after the group's pulse
 scan_out                valid from 11 ns after the group's pulse to the next pulse
-pulse times             counted from the group's mean register clock arrival, 5.7 to
-                        5.9 ns after the ``test_clk`` edge at the slow corner
+pulse times             counted from the group's mean register clock arrival, 5.6 to
+                        6.0 ns after the ``test_clk`` edge at the slow corner
 ======================= ===============================================================
 
 A pattern is applied as follows:
@@ -286,23 +286,26 @@ slowest clock-to-output arc and the largest setup arc of each model, and it
 fails unless every clock-to-output delay falls from the slow to the typical
 and from the typical to the fast model.
 
-On the ninth-pass layout (``make signoff`` of commit eb4c5f0,
-runs/signoff.rst) the three models gave these arcs, at the smallest load of
-each table (the slowest clock-to-output and the largest setup arc of the
-slow model, and the hold arc of the same pin):
+On the tenth pass's layout (``make signoff`` of commit 24402e1 from an
+empty build folder, runs/signoff.rst; the views of commit bf6a82c on its
+database) the three models gave these arcs, at the smallest load of each
+table (the slowest clock-to-output and the largest setup arc of the slow
+model, and the hold arc of the same pin):
 
 ===== ======================= ===================== =========== ====== =====
 Model clk to bound_valid      setup hresetn to hclk hold, same  Arcs   Holds
 ===== ======================= ===================== =========== ====== =====
-slow  6.317 ns                3.012 ns              -1.107 ns   274    97
-typ   3.873 ns                1.873 ns              -0.687 ns   274    97
-fast  2.535 ns                1.225 ns              -0.455 ns   274    97
+slow  6.153 ns                3.011 ns              -1.089 ns   274    97
+typ   3.772 ns                1.872 ns              -0.677 ns   274    97
+fast  2.473 ns                1.224 ns              -0.450 ns   274    97
 ===== ======================= ===================== =========== ====== =====
 
 The clock-to-output figures include the block's clock insertion delay
 from the ``clk`` pin. Every clock-to-output entry falls from the slow to
 the typical and from the typical to the fast model (2,044 entries
-compared). The layout these views describe ended ``SIGNOFF PASS``.
+compared). The layout these views describe ended ``SIGNOFF FAIL`` on the
+slew of one memory input (runs/signoff.rst, tenth pass), and the views of
+its signed-off successor replace these figures.
 
 The views and the flow use the kit's standard-cell Liberty. Sign-off times
 the standard cells with the OpenROAD platform's copy of the same library,
@@ -310,4 +313,8 @@ an earlier revision, which is about 0.2 ns faster on the block's worst
 functional path at the slow corner (+0.223 ns against +0.014 ns of setup,
 and +0.118 ns against +0.069 ns of hold, on the ninth-pass layout with
 sign-off's parasitics). The models are therefore the more pessimistic of
-the two, and the top should be timed with the kit's Liberty as well.
+the two, and the top should be timed with the kit's Liberty as well. With
+the kit's Liberty and sign-off's parasitics, the tenth pass's layout has
+-0.042 ns of hold in shift and -0.013 ns in capture at the fast corner,
+where sign-off reads +0.004 and +0.045 ns (the views' SDC check, which
+times each mode with the kit's Liberty).

@@ -103,7 +103,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_WORK)/sdc.sha256 $(VIEWS_DIR)/$(DESIGN)_sl
 # netlist and sign-off's SPEF, beside the mode SDC, at the slow and the fast
 # corner, one corner a session and two checks at a time.
 VIEWS_SDC_CHECK_CORNERS := slow fast
-VIEWS_SDC_CHECK_ENV = DESIGN=$(DESIGN) NETLIST=$(VIEWS_DIR)/$(DESIGN).v
+VIEWS_SDC_CHECK_ENV = DESIGN=$(DESIGN) NETLIST=$(VIEWS_DIR)/$(DESIGN).v DATABASE=$(VIEWS_DATABASE)
 VIEWS_SDC_CHECK_INPUTS := $(VIEWS_DIR)/$(DESIGN).v $(foreach corner,$(VIEWS_SDC_CHECK_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
 	flow/views_sdc_check.tcl flow/views_sdc_slack.tcl
 

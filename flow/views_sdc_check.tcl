@@ -22,7 +22,7 @@ foreach {pattern what} {
     }
 }
 
-# Two sessions on the identical netlist, Liberty and SPEF, because OpenSTA
+# Two sessions on the same netlist, Liberty and SPEF, because OpenSTA
 # has no command that clears the constraints of a session, and its modes
 # (read_sdc -mode with a scene each) time without cell or wire delays in this
 # build. The hand-off session runs in the work folder, where no relative path
@@ -33,7 +33,12 @@ proc session {role sdc folder log} {
     set script [file normalize flow/views_sdc_slack.tcl]
     set here [pwd]
     cd $folder
-    set status [catch {exec timeout 900 sta -no_init -no_splash -exit $script > $log 2>@1}]
+    if {$role eq "project"} {
+        set command [list openroad -no_init -exit $script]
+    } else {
+        set command [list sta -no_init -no_splash -exit $script]
+    }
+    set status [catch {exec timeout 900 {*}$command > $log 2>@1}]
     cd $here
     set channel [open $log r]
     set text [read $channel]
@@ -55,6 +60,7 @@ proc session {role sdc folder log} {
 }
 
 set env(NETLIST) [file normalize $env(NETLIST)]
+set env(DATABASE) [file normalize $env(DATABASE)]
 set env(SPEF) [file normalize $env(SPEF)]
 set project_slacks [session project constraints/$mode.sdc . [file normalize $work/project_${mode}_$corner.log]]
 set handoff_slacks [session handoff $handoff $work [file normalize $work/handoff_${mode}_$corner.log]]

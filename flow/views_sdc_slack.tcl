@@ -1,8 +1,17 @@
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN)
+# The project's SDC is timed on the final database in openroad, as sign-off
+# times it: its budgets then leave the memories' clock pins out of the mean
+# arrival, as they did when the hand-off SDC was written. Read from the
+# netlist, the mean took them in, and on the tenth pass a shift budget moved
+# by 5.3 ps.
+if {$::env(ROLE) eq "project"} {
+    read_db $::env(DATABASE)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN)
+}
 # parasitics before and after the SDC, as sign-off reads them: the budgets
 # pick their reference pins on the extracted clock arrival, and a set_load
 # read after the parasitics reaches a net only once they are read again

@@ -43,12 +43,14 @@ make from the balance     42b1af1  final      -0.161    n/a       -0.022 0      
 eighth pass, touch-up     b6b1ccb  final      +0.144    0         +0.008 0        0     31 cells changed; DRC by --only drc; skew 0.609 and 0.699 ns (own check)
 skew session on eighth    29a5217  final      +0.144    0         +0.007 0        0     eighth pass's ECO database; SIGNOFF PASS; skew 0.455 and 0.354 ns
 ninth pass, make signoff  eb4c5f0  final      +0.223    0         +0.048 0        0     stages of 42b1af1's run; SIGNOFF PASS; skew at most 0.505 ns
+tenth pass, clean build   24402e1  final      +0.147    0         +0.004 0        0     empty build folder; 74,521 cells; SIGNOFF FAIL: one memory input slew
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
 placements), clock-tree.rst (the tree, its balance for the scan modes and
 the repairs, the fifth pass's far leaves and branches), routing.rst
 (global and detailed routing, ECO route trials), signoff.rst (the first
-full sign-off, the second to ninth pass, the clean-checkout runs, the
+full sign-off, the second to tenth pass, the clean-checkout runs, the
 run of commit 42b1af1 from the balance and the ECO trials; figures in
-signoff.csv, written by ``signoff run --record`` in the ninth pass).
+signoff.csv, written by ``signoff run --record`` in the tenth pass),
+cells.rst (the final databases' cells by kind).
