@@ -172,7 +172,7 @@ clock-skew:
 	  for mode in shift func capture; do \
 	    log=$(CHECKS_DIR)/clock_skew_$${mode}_$$corner.log; \
 	    grep -E '^(PASS|FAIL)|^clock skew|^Error' $$log; \
-	    if grep -qE '^(FAIL|Error)' $$log || ! grep -q '^PASS' $$log; then failed=1; fi; \
+	    if grep -qE '^(FAIL|Error)' $$log || ! grep -q '^clock skew: passed' $$log; then failed=1; fi; \
 	  done; \
 	done; \
 	exit $$failed
