@@ -52,9 +52,9 @@ the test or run that covers it. A row whose test is still missing says so.
        20 ns period before capture.
      - control unit test counting pulses per group with scan_en changed at
        every test_clk phase; the gate-level scan_en test of ``make
-       scan-sim`` on the final netlist (40 sequences, scan_en moved at every
-       quarter of a test_clk period, every group's pulses compared), passed
-       on the ninth pass
+       scan-sim`` on the final netlist (40 sequences, scan_en moved 0.25 to
+       19.75 ns after the sampling edge in 0.5 ns steps), passed on the
+       tenth pass
    * - R5
      - A synchronized hresetn holds the slave in reset for two cycles after
        the fabric releases it, and the first write completes with OKAY and is
@@ -94,17 +94,17 @@ the test or run that covers it. A row whose test is still missing says so.
      - The clk multiplexers stand at the die centre below the clk pin, the
        hclk multiplexer beside the AHB logic.
      - floorplan script and check; the own clock-skew check's latency table
-       on sign-off's extraction, ninth pass: clk 4.67 to 5.25 ns at the
-       flops (mean 4.94 ns) and hclk 0.86 to 0.88 ns at the slow corner
+       on sign-off's extraction, tenth pass: clk 4.67 to 5.29 ns at the
+       flops (mean 4.97 ns) and hclk 0.87 to 0.89 ns at the slow corner
    * - R10
      - Functional mode may draw 29 mW against 17 mW in shift, so a grid
        sized for shift drops about 33 mV in functional.
      - minor
      - The grid is sized from the larger mode, and both modes are analysed.
      - the own ir-drop check of both modes at 1.25 times each mode's power
-       on the routed grid, ninth pass: functional 6.67 mV VDD and 8.08 mV
-       VSS at 1.25 x 95.55 mW, shift 9.84 mV and 13.67 mV at 1.25 x
-       91.96 mW, against 24 mV; sign-off ir passed (4.85 mV)
+       on the routed grid, tenth pass: functional 6.74 mV VDD and 7.72 mV
+       VSS at 1.25 x 95.90 mW, shift 9.58 mV and 13.55 mV at 1.25 x
+       92.15 mW, against 24 mV; sign-off ir passed (4.87 mV)
    * - R11
      - The estimates left out the 704 pin registers of the macros.
      - minor

@@ -59,7 +59,7 @@ launch to an output port or capture from an input port, midway between
 early and late arrival, from the clock pin of the block. ``make views``
 writes it for the run of record (``kokyu_fst_latency.txt``). The figures
 below are the tenth pass's layout (commit 24402e1, runs/signoff.rst), on
-sign-off's parasitics, written by the views of commit bf6a82c.
+sign-off's parasitics, written by the views of commit 2deacdd.
 
 =========== ====== ===== ======= ======= ======= =================
 Clock       Corner Ports Min     Mean    Max     Mean, every flop
@@ -287,7 +287,7 @@ fails unless every clock-to-output delay falls from the slow to the typical
 and from the typical to the fast model.
 
 On the tenth pass's layout (``make signoff`` of commit 24402e1 from an
-empty build folder, runs/signoff.rst; the views of commit bf6a82c on its
+empty build folder, runs/signoff.rst; the views of commit 2deacdd on its
 database) the three models gave these arcs, at the smallest load of each
 table (the slowest clock-to-output and the largest setup arc of the slow
 model, and the hold arc of the same pin):

@@ -16,21 +16,28 @@ routed layout is in runs/kokyu_fst_route.png.
 
 **Status: not signed off.** The block was built once from an empty
 build folder, by `make signoff` of commit 24402e1 in a fresh clone (the
-tenth pass, runs/signoff.rst). It reached the GDS in 161 minutes, and
-the sign-off command ended `SIGNOFF FAIL` on one item: a memory data input
+tenth pass, runs/signoff.rst). It reached the GDS in 161 minutes, and the
+sign-off command ended `SIGNOFF FAIL` on one item: a memory data input
 (`state_1_1.macro/A_DIN[8]`) has a slew of 0.616 ns at the slow corner
 against the memory's 0.595 ns, driven by a placement buffer 230 um away.
 Every other check passed: setup and hold in all three modes at the slow,
-typical and fast corners (worst setup +0.147 ns; worst hold +0.004 ns,
-shift mode at the fast corner, and +0.045 ns in the other modes), clocks, the function, the logic checks, routing,
-antennas, LVS, DRC, power and static drop, and the new outline goal.
+typical and fast corners (worst setup +0.147 ns; worst hold +0.004 ns in
+shift mode at the fast corner, +0.045 ns in the other modes), clocks, the
+function, the logic checks, routing, antennas, LVS, DRC, power and static
+drop, and the outline goal. The project's own checks pass on it: the scan
+simulations, the shift skew in every group (at most 0.505 ns), the
+hold-buffer area (2.66%) and the static drop of both modes (at most
+13.55 mV). The make ended `4 passed, 2 failed` after 4 hours 43 minutes;
+the second failure is the skew step's own recipe, which commit 041be55
+mends.
+
 The pending list holds the slew item with its cause. Commit bf6a82c
 repairs it in the touch-up (a strong buffer on any memory input over
-0.54 ns) and moves the thin shift hold's delay cell up its path, and its
-own `make signoff` from an empty build folder was still running when
-these records were written (open items). The last signed-off
-layout is the ninth pass's (commit eb4c5f0, `SIGNOFF PASS`), whose stages
-came from three `make` runs.
+0.54 ns) and moves the thin shift hold's delay cell up its path. Its own
+`make signoff` from an empty build folder was still running when these
+records were written (open items). The last signed-off layout is the
+ninth pass's (commit eb4c5f0, `SIGNOFF PASS`), whose stages came from
+three `make` runs.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -38,38 +45,36 @@ or a failing test, written in its commit message.
 
 ## Targets
 
-Figures name the run and the commit of the flow that produced them. The
-routed figures come from the ninth pass: `make signoff THREADS=4
-ROUTE_THREADS=8 SIGNOFF_THREADS=6` in a fresh clone of commit eb4c5f0,
-whose build folder held the stages of the run of commit 42b1af1 from the
-balance (themselves built on the fifth pass's stages up to the tree's
-scan-mode balance); the content stamps of every stage up to the ECO's
-route were unchanged, so the run redid the touch-up, the final stage,
-the GDS, the sign-off command with `--record`, the scan simulations, the
-layout checks and the views (runs/signoff.rst, ninth pass). Figures of
-earlier passes are marked so.
+Figures name the run and the commit that produced them. The routed
+figures come from the tenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
+SIGNOFF_THREADS=8` in a fresh clone of commit 24402e1 with an empty build
+folder (runs/signoff.rst, tenth pass). Checks whose scripts changed after
+that commit ran again on its database with the scripts named in the
+record.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | func +0.223 ns (hresetn into the AHB slave's write data register); shift and capture +2.91 ns | sign-off, ninth pass | met |
-| Hold, all modes, slow and fast | met | +0.048 ns fast and +0.118 ns slow in every mode (cost_array.column_q[3] into column_6[3]) | sign-off, ninth pass | met |
-| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off, ninth pass | met |
-| Skew within each shift group | 0.6 ns | 0.478, 0.427, 0.371, 0.505 ns slow; 0.157 to 0.225 ns fast | own clock-skew check on sign-off's parasitics, ninth pass | met |
-| Hold buffers | 10% of cell area | 2.53% (1,829 cells) | own hold-buffers check, ninth pass | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 6.67 mV VDD, 8.08 mV VSS at 1.25 x 95.55 mW (own check); sign-off ir passes (3.21 mV VDD, 4.85 mV VSS at the workload's power) | own ir-drop check and sign-off ir, ninth pass | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 9.84 mV VDD, 13.67 mV VSS at 1.25 x 91.96 mW | own ir-drop check, ninth pass | met |
-| Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles | bench workload, 0dd3825 | met |
-| Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (frame 8,683 at L = 6) | bench workload, 0dd3825 | met |
+| Setup, all modes, slow corner | met | func +0.147 ns (state_0_0's read into its pin register); shift and capture +2.92 ns | sign-off, tenth pass | met |
+| Hold, all modes, slow and fast | met | +0.103 ns slow; fast +0.045 ns in func and capture, +0.004 ns in shift (meas_data[13] into meas_in.tail_r[13]) | sign-off, tenth pass | met, shift thin (open items) |
+| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off, tenth pass | met |
+| Electrical limits | Liberty and SDC | one memory input at 0.616 ns against 0.595 ns of slew | sign-off electrical, tenth pass | missed (pending) |
+| Skew within each shift group | 0.6 ns | 0.470, 0.356, 0.421, 0.505 ns slow; 0.158 to 0.224 ns fast | own clock-skew check on sign-off's parasitics, tenth pass | met |
+| Hold buffers | 10% of cell area | 2.66% (1,835 cells, the ECO's and touch-up's hold cells counted) | own hold-buffers check of commit 1cfa376, tenth pass | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 6.74 mV VDD, 7.72 mV VSS at 1.25 x 95.90 mW (own check); sign-off ir passes (3.25 mV VDD, 4.87 mV VSS at the workload's power) | own ir-drop check and sign-off ir, tenth pass | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 9.58 mV VDD, 13.55 mV VSS at 1.25 x 92.15 mW | own ir-drop check, tenth pass | met |
+| Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals, tenth pass | met |
+| Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,683 at L = 6) | sign-off goals, tenth pass | met |
+| Outline at RTL freeze | 4,045,000 um² | 4,040,386 um² (3,763.68 x 1,073.52 um) | sign-off goals, tenth pass | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, 82,725 routed with buffers (no fill) | sign-off size and own hold-buffers check, ninth pass | within the ceiling, far from the plan |
-| Starting utilization | 52% | 52.09% (59.0% routed) | placement, fifth pass; sign-off, sixth pass | met |
-| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, 5125234 | met |
-| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits) | make scan-sim, ninth pass | met |
-| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, ninth pass | met |
-| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, ninth pass | met, in CI since the RTL freeze |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, ninth pass | met |
-| LVS | clean | pass (227,151 instances, 83,390 nets, 228 ports) | sign-off lvs, ninth pass | met |
-| DRC | clean | pass (memories as the kit's black boxes; density not checked) | sign-off drc, ninth pass | met |
+| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, buffers and ties aside; 74,521 placed (runs/cells.rst) | sign-off size, tenth pass | within the ceiling, far from the plan |
+| Starting utilization | 52% | 52.09% | floorplan, tenth pass | met |
+| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, tenth pass | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits), with the hand-off scan description | make scan-sim of commit 1cfa376, tenth pass | met |
+| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, tenth pass | met |
+| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, tenth pass | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, tenth pass | met |
+| LVS | clean | pass (218,511 instances, 75,164 nets, 228 ports) | sign-off lvs, tenth pass | met |
+| DRC | clean | pass (memories as the kit's black boxes; density not checked) | sign-off drc, tenth pass | met |
 
 ## Using the repository
 
@@ -109,12 +114,12 @@ and scan check. CI calls it from `.ci/run`.
 
 Each stage is redone when the content of its inputs changes. `make signoff`
 runs outside CI. From an empty build folder on this machine (15 cores) it
-takes about five hours with `make signoff THREADS=4 ROUTE_THREADS=12
-SIGNOFF_THREADS=8`: the tenth pass reached the GDS in 161 minutes (placement
-9, the tree and its repairs 18, global and detailed route 50, the ECO 57
-with its route, the touch-up 23 with its route), and the sign-off command, whose DRC takes
-most of two hours, then runs beside the scan simulations (about 30 minutes)
-and the hold-buffer and cell checks. The views, the clock skew and the IR
+took 4 hours 43 minutes with `make signoff THREADS=4 ROUTE_THREADS=12
+SIGNOFF_THREADS=8` (the tenth pass). The GDS came after 161 minutes
+(placement 9, the tree and its repairs 18, global and detailed route 50,
+the ECO 57 with its route, the touch-up 23 with its route). The sign-off
+command, whose DRC takes most of its 106 minutes, then runs beside the scan
+simulations (28 minutes) and the hold-buffer and cell checks. The views, the clock skew and the IR
 check read the command's extraction and power, so they follow it. Every
 step writes its log, result and time to `build/steps/`. A make that touches
 the stages must be given the thread count that built them
@@ -156,15 +161,22 @@ the stages must be given the thread count that built them
 - The flow and the views use the kit's standard-cell Liberty, while
   sign-off times with the OpenROAD platform's copy of an earlier revision.
   On the tenth pass the kit's library gave +0.03 ns of functional setup at
-  the slow corner where sign-off gave +0.147 ns. The final stage therefore
-  also reports with sign-off's library (`flow/final_report.tcl`); on the
-  tenth pass's database it gave +0.1474 ns, sign-off +0.1474 ns.
+  the slow corner where sign-off gave +0.147 ns, and -0.042 ns of hold in
+  shift at the fast corner where sign-off gave +0.004 ns. The final stage
+  of commit 24402e1 reported only with the kit's library and so named
+  another worst path than sign-off. From commit 9a6a225 it also reports
+  with sign-off's library (`flow/final_report.tcl`), which on the tenth
+  pass's database named sign-off's path (`state_0_0.macro` into
+  `state_0_0.dout[31]`) at +0.1474 ns, as sign-off did. Which revision the
+  block should close against is open.
 - The views of the run of record were written by the scripts of commit
   24402e1, which copied the mode SDCs as they are and wrote one nominal
   SPEF. The plain hand-off SDCs with their check, the SPEF of each corner
   from sign-off, the scan chain description and the latency table are
   written by the scripts of later commits, on the same database, after
-  its sign-off command (runs/signoff.rst, tenth pass).
+  its sign-off command (runs/signoff.rst, tenth pass). The run of commit
+  bf6a82c still has the skew step's recipe and the views' SDC check of
+  before commits 041be55 and 2deacdd, so both run again on its database.
 - About 1,300 inputs of logic cells are tied to a constant, and every scan
   flop without a reset takes a tie cell on its reset pin (runs/cells.rst);
   both are left for area recovery.
