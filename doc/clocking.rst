@@ -174,11 +174,12 @@ the nets it changed; every net that a session creates or changes carries
 a placement estimate under the extracted parasitics. The route session
 then routes the whole design again (global route, antenna diodes, fill,
 detailed route), since the detailed router cannot read back some of its
-own wires (runs/routing.rst). The final stage takes the ECO's database and
-gives every port's net the port's name. On the fourth pass the ECO's clock
-leaf buffers widened the shift skew at the slow corner (0.632 to 0.987 ns
-against 0.600 to 0.755 ns before it on the same placement): the scan-mode
-balance ran before them, and the ECO had no skew session.
+own wires (Routing run record). The touch-up below takes the ECO's
+database, and the final stage gives every port's net the port's name. On
+the fourth pass the ECO's clock leaf buffers widened the shift skew at
+the slow corner (0.632 to 0.987 ns against 0.600 to 0.755 ns before it on
+the same placement): the scan-mode balance ran before them, and the ECO
+had no skew session.
 
 The ECO route moves single paths by a few tens of picoseconds against the
 sessions' view, and single clock leaves by a few tenths of a nanosecond,
@@ -268,6 +269,8 @@ between shift clocks                     yes             yes
 What the mode files add on their own is their case analysis (``test_mode``,
 ``scan_en``, ``scan_in`` and the scan enable register's output) and, in the
 scan modes, the budgets of the functional ports at the scan ports' timing.
+The capture file sets the scan ports' budgets itself, against the capture
+clock.
 The flow file leaves ``test_mode`` and ``scan_en`` free, so the group clock
 multiplexers pass both clock sets. It keeps them apart with two logically
 exclusive clock groups, and it adds what only a free ``scan_en`` needs: the

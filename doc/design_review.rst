@@ -86,7 +86,8 @@ the test or run that covers it. A row whose test is still missing says so.
      - serious
      - The shift constraints declare paths between different shift clocks
        false, because no chain crosses a group.
-     - shift-mode timing; scan shift simulation (after stitching)
+     - shift-mode timing at sign-off; scan shift simulation of ``make
+       scan-sim`` on the final netlist
    * - R9
      - Group multiplexers at the east end add about 2.4 ns of clock latency
        to clk and hclk.
@@ -129,7 +130,8 @@ the test or run that covers it. A row whose test is still missing says so.
      - The flops' scan enable is a controller register that falls only in
        the empty period after the last shift pulse and rises only between
        the capture pulse and the next shift pulse.
-     - control unit test; gate-level scan simulation (after stitching)
+     - control unit test; gate-level scan_en test of ``make scan-sim`` on
+       the final netlist, whose scan_out streams include the captured bits
    * - R14
      - Frame 0's warp is skipped and consumes no ego-motion set, so every
        later frame is warped by the previous frame's motion.

@@ -184,13 +184,14 @@ The chip feeds each rail from TopMetal2 through five taps on the horizontal
 centre line of the block. Each tap lands on the TopMetal1 strap of its net
 nearest to 0.1, 0.3, 0.5, 0.7 and 0.9 of the width. The power grid script
 writes the points to ``taps_VDD.loc`` and ``taps_VSS.loc`` in the build
-folder.
+folder, and ``make taps`` copies them into the sign-off configuration
+(``signoff/kokyu_fst.taps.toml``), from which the table is taken.
 
 ==== ============================================== ============
 Net  x (um)                                         y (um)
 ==== ============================================== ============
-VDD  362.74, 1,112.74, 1,862.74, 2,612.74, 3,412.74 538.65
-VSS  387.74, 1,137.74, 1,887.74, 2,637.74, 3,387.74 538.65
+VDD  362.74, 1,112.74, 1,862.74, 2,612.74, 3,362.74 536.76
+VSS  387.74, 1,137.74, 1,887.74, 2,637.74, 3,387.74 536.76
 ==== ============================================== ============
 
 Sizing

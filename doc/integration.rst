@@ -39,6 +39,23 @@ at those points (``signoff/kokyu_fst.taps.toml``, written by ``make taps``).
 The specification's 24 mV per rail is shared with the chip's own drop, since
 the two add.
 
+Power
+-----
+
+Power is given at the typical corner (1.2 V, 25 C). On the tenth pass's
+layout the functional workload draws 95.90 mW, 44.13 mW of it in the clock
+network (sign-off's power check on its extraction). Scan shift with random
+data in every chain draws 92.15 mW (the project's own computation, with
+every scan flop toggling at 0.5 transitions per shift period and the
+functional inputs held), so the two modes need about the same supply. At
+1.25 times each mode's power, fed only at the five taps per rail, the
+worst static drop inside the block is 6.74 mV on VDD and 7.72 mV on VSS in
+functional mode and 9.58 mV and 13.55 mV in shift. ``make ir-drop`` writes
+the node voltages and the maps of both modes and rails
+(``build/checks/ir``, Verification document, section "Layout checks"), and
+``runs/ir`` keeps the maps of the tenth pass. The memories are idle in both
+scan modes.
+
 Clocks and resets
 -----------------
 
@@ -58,7 +75,7 @@ insertion delay. The table gives the latency at the registers that
 launch to an output port or capture from an input port, midway between
 early and late arrival, from the clock pin of the block. ``make views``
 writes it for the run of record (``kokyu_fst_latency.txt``). The figures
-below are the tenth pass's layout (commit 24402e1, runs/signoff.rst), on
+below are the tenth pass's layout (commit 24402e1, Sign-off run record), on
 sign-off's parasitics, written by the views of commit 2deacdd.
 
 =========== ====== ===== ======= ======= ======= =================
@@ -74,6 +91,7 @@ capture_clk slow   274   5.523   5.735   6.095   5.839
 capture_clk typ    274   3.468   3.601   3.837   3.672
 capture_clk fast   274   2.336   2.430   2.592   2.479
 =========== ====== ===== ======= ======= ======= =================
+
 Times are in ns from the ``clk``, ``hclk`` or ``test_clk`` pin. The four
 shift clocks are within 0.1 ns of ``capture_clk`` at each corner and are
 listed in the file. The timing models carry the same delay as clock tree
@@ -96,12 +114,15 @@ corner, and hold at the fast corner flat or with the fast model.
 Test
 ----
 
-Every flop of the block is a mux-D scan flop on one of 16 chains, and the
-chains of group ``k`` (``scan_in`` and ``scan_out`` ``4k`` to ``4k+3``) shift
-on the group's own clock. The tester drives only ``test_clk``, ``test_mode``,
-``scan_en`` and the scan ports. The block's test clock controller makes the
-group clocks from ``test_clk`` (Clocks and modes document, section "Clock
-structure"). ``make views`` writes the chains from the final database into
+Every flop of the block is a mux-D scan flop on one of 16 chains, except
+the registers of the test clock controller, which ``test_mode`` low clears
+and which are not scanned. The chains of group ``k`` (``scan_in`` and
+``scan_out`` ``4k`` to ``4k+3``) shift on the group's own clock. Of the
+three clocks the tester drives only ``test_clk``, besides ``test_mode``,
+``scan_en``, the scan ports and the pattern's values on the functional
+inputs. The block's test clock controller makes the group clocks from
+``test_clk`` (Clocks and modes document, section "Clock structure").
+``make views`` writes the chains from the final database into
 ``kokyu_fst_scan.txt``, which the gate-level scan simulation of ``make
 scan-sim`` reads, so the two cannot disagree.
 
@@ -111,7 +132,8 @@ Item                    Value
 test_clk                200 MHz (5 ns), free-running while ``test_mode`` is high
 shift                   each group 50 MHz, one pulse in four ``test_clk`` cycles, group
                         ``k`` in count ``k``, so the four groups are 5 ns apart
-capture                 one pulse to every group in count 0 of a 20 ns period
+capture                 one pulse to every group in count 0 of each 20 ns period
+                        for which the sampled ``scan_en`` is low
 scan_en                 sampled once a period, at the ``test_clk`` edge that sets the
                         count to 3; it may change at any time
 empty periods           one 20 ns period without pulses after the last shift and one
@@ -128,27 +150,32 @@ A pattern is applied as follows:
 
 1. Stop ``clk``, ``hclk`` and ``test_clk`` and hold them low. Hold ``rst_n``
    high. Raise ``test_mode``, which selects the test clocks at every group
-   clock multiplexer. ``test_mode`` stays high until
-   the clocks are stopped again.
+   clock multiplexer. ``test_mode`` stays high until the clocks are
+   stopped again.
 2. Raise ``scan_en`` and start ``test_clk``. The first shift pulse comes at
    least one empty period after the sampling edge. Shift the longest chain's
    length, applying ``scan_in`` of each group for that group's pulse and
    strobing ``scan_out`` before it.
 3. Lower ``scan_en``. After the empty period every group captures at once.
-   The functional inputs (``hresetn`` included) carry the pattern's values
-   and are held from before the empty period to after the capture pulse.
-   The functional outputs may be strobed after the capture, at the scan
-   ports' timing.
+   ``scan_en`` may rise again at any time after the sampling edge that saw
+   it low. If it is still low at the sampling edge after the capture pulse,
+   the groups capture again in the next period. The functional inputs
+   (``hresetn`` included) carry the pattern's values and are held from
+   before the empty period to after the capture pulse. The functional
+   outputs may be strobed after the capture, at the scan ports' timing.
 4. Raise ``scan_en`` again to unload. Unloading and loading the next pattern
    overlap.
 
 The controller counts from 0 once ``test_mode`` is high, so its phase is
-known from the first ``test_clk`` edge. ``rst_n`` must stay high in both
-scan modes: the reset synchronizer's flops are on the chains, so the
-pattern sets the core's reset state, and an asserted ``rst_n`` would clear
-them outside the pattern. During shift the functional inputs must be held
-steady, and the functional outputs carry no meaning. ``scan_out`` is low
-whenever ``test_mode`` is low. After the test, stop ``test_clk``, lower
+known from the first ``test_clk`` edge. Its first sampling edge is the
+third rising edge of ``test_clk``, and with ``scan_en`` low there the
+groups capture from the next period on, without an empty period. ``rst_n``
+must stay high in both scan modes. The reset synchronizer's flops are on
+the chains, so the pattern sets the core's reset state. The synchronizer's
+first stage captures ``rst_n`` like any functional input, and the patterns
+take it as high. During shift the functional inputs must be held steady,
+and the functional outputs carry no meaning. ``scan_out`` is low whenever
+``test_mode`` is low. After the test, stop ``test_clk``, lower
 ``test_mode`` and reset the block with ``rst_n`` and ``hresetn`` before
 functional use.
 
@@ -204,8 +231,10 @@ File                         Content and use
                              -40 C, memories -55 C), for hold
 ``kokyu_fst.v``              Final netlist without fill cells, for flat timing,
                              gate-level simulation and LVS at the top
-``kokyu_fst_slow.spef``,     Parasitics of each corner as sign-off extracted and
-``_typ.spef``, ``_fast.spef`` timed them, for flat timing at the top
+``kokyu_fst_slow.spef``      Parasitics of the slow corner as sign-off extracted and
+                             timed them, for flat timing at the top
+``kokyu_fst_typ.spef``       Parasitics of the typical corner, likewise
+``kokyu_fst_fast.spef``      Parasitics of the fast corner, likewise
 ``kokyu_fst_func.sdc``       Constraints of the functional mode
 ``kokyu_fst_shift.sdc``      Constraints of scan shift
 ``kokyu_fst_capture.sdc``    Constraints of scan capture
@@ -266,17 +295,19 @@ file states this, and the file starts with ``set_units -time ns
 -capacitance pF``. The register names are those of ``kokyu_fst.v``.
 
 ``make views`` times each hand-off SDC with OpenSTA alone, reading only
-``kokyu_fst.v``, the kit's Liberty, the corner's SPEF and the SDC, in a work folder where no path of the project resolves. In that
-session ``source`` is refused, as is any file under ``/opt/signoff``. The same
-netlist, Liberty and SPEF are then timed with the project's mode SDC in a
-second session. OpenSTA cannot clear the constraints of a session, so two
-sessions are needed. Each mode is checked at the slow and the fast corner,
-one corner a session. The check fails when the hand-off SDC names or sources
-a file, when reading it gives an error or a warning, when a worst slack is
-missing, or when the worst setup or hold slack differs by more than 5 ps
-from that of the mode SDC. ``make views-sdc-fault`` removes the first
-generated clock from a copy of the shift SDC and passes only when the check
-fails on that copy.
+``kokyu_fst.v``, the kit's Liberty, the corner's SPEF and the SDC, in a
+work folder where no path of the project resolves. In that session
+``source`` is refused, as is any file under ``/opt/signoff``. The same
+Liberty and SPEF are then timed with the project's mode SDC in a second
+session, in OpenROAD on the final database, as sign-off times it. OpenSTA
+cannot clear the constraints of a session, so two sessions are needed.
+Each mode is checked at the slow and the fast corner, one corner a
+session. The check fails when the hand-off SDC sources a file, defines a
+procedure or names the sign-off installation, when reading it gives an
+error or a warning, when a worst slack is missing, or when the worst setup
+or hold slack differs by more than 5 ps from that of the mode SDC. ``make
+views-sdc-fault`` removes the first generated clock from a copy of the
+shift SDC and passes only when the check fails on that copy.
 
 ``make views`` fails when a file is missing or empty, when a signal pin is
 not on exactly one edge of the die, or when the abstract does not read back
@@ -287,7 +318,7 @@ fails unless every clock-to-output delay falls from the slow to the typical
 and from the typical to the fast model.
 
 On the tenth pass's layout (``make signoff`` of commit 24402e1 from an
-empty build folder, runs/signoff.rst; the views of commit 2deacdd on its
+empty build folder, Sign-off run record; the views of commit 2deacdd on its
 database) the three models gave these arcs, at the smallest load of each
 table (the slowest clock-to-output and the largest setup arc of the slow
 model, and the hold arc of the same pin):
@@ -304,7 +335,7 @@ The clock-to-output figures include the block's clock insertion delay
 from the ``clk`` pin. Every clock-to-output entry falls from the slow to
 the typical and from the typical to the fast model (2,044 entries
 compared). The layout these views describe ended ``SIGNOFF FAIL`` on the
-slew of one memory input (runs/signoff.rst, tenth pass), and the views of
+slew of one memory input (Sign-off run record, tenth pass), and the views of
 its signed-off successor replace these figures.
 
 The views and the flow use the kit's standard-cell Liberty. Sign-off times

@@ -237,4 +237,5 @@ stopped. ``scan_en`` is sampled by the test clock controller once every four
 scan enable of the flops follows it only between pulses, so a tester may
 change ``scan_en`` at any time. The first shift pulse after ``scan_en``
 rises and the capture pulse after it falls each come at least one 20 ns
-period later.
+period later. Capture pulses then follow once a period for as long as the
+sampled ``scan_en`` stays low.

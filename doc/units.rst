@@ -23,8 +23,8 @@ kalman           gate, update, write-back, edge flag and data-cost weight
 cost_array       L lanes of dynamic programming, column minimum, pointer and buffer writes
 backtrack        pointer walk at two cycles a column, smoothed-bin writes
 bound_out        output-buffer reads and the boundary stream
-test_clocks      test clock controller and gates, group clock multiplexers, reset
-                 synchronizers, scan enable
+test_clocks      test clock controller and gates, group clock multiplexers, core reset
+                 synchronizer, scan enable
 sram_256x48      wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist with the pin register
 sram_256x64      wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist with the pin register
 sram_256x32      wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist with the pin register
@@ -32,6 +32,13 @@ clock_gate       wrapper of sg13g2_slgcp_1, test enable on test_mode
 clock_mux        clock multiplexer wrapper (sg13g2_mux2_2)
 sync2            two-stage synchronizer wrapper
 ================ ===========================================================================
+
+Smaller modules sit inside these units: the macro port selections
+(``state_select``, ``pointer_select``, ``bearing_select``, ``obuf_select``)
+in the top, the lanes and the minimum tree of the cost array (``cost_lane``,
+``cost_select``), the multiplier and divider of kalman
+(``kalman_multiplier``, ``kalman_divider``), and the warp's stages (section
+Warp below) with their multipliers, divider engines and write queues.
 
 Memory wrappers
 ---------------
@@ -111,19 +118,19 @@ Warp
 The warp is a pipeline of six stages, each in its own file. Sources enter in
 column order and leave as z-tested writes to the destination bank.
 
-============= ================ ===========================================================
-Stage         Clock group      Work
-============= ================ ===========================================================
-warp_source   GROUP_WARP_FETCH reads a source pair and its bearings every second cycle at
-                               most, keeps valid entries of the previous tag, queue of 4
-warp_project  gated arithmetic y, x1, y1 and the rotation, one source every two cycles on
-                               two 17x19 multipliers
-warp_divide   gated arithmetic ``2Y*2^14 / X`` and the in-view limits, four radix-4 engines
-                               of eight cycles in turn
+============= ================= ===========================================================
+Stage         Clock group       Work
+============= ================= ===========================================================
+warp_source   GROUP_WARP_FETCH  reads a source pair and its bearings every second cycle at
+                                most, keeps valid entries of the previous tag, queue of 4
+warp_project  gated arithmetic  y, x1, y1 and the rotation, one source every two cycles on
+                                two 17x19 multipliers
+warp_divide   gated arithmetic  ``2Y*2^14 / X`` and the in-view limits, four radix-4 engines
+                                of eight cycles in turn
 warp_search   GROUP_WARP_SEARCH target by the bearing window, queue of 4 records
-warp_fill     GROUP_WARP_FILL  span test and the interior columns, one candidate a cycle
-warp_merge    GROUP_WARP_MERGE read, z-test and write per parity, write queues of 2
-============= ================ ===========================================================
+warp_fill     GROUP_WARP_FILL   span test and the interior columns, one candidate a cycle
+warp_merge    GROUP_WARP_MERGE  read, z-test and write per parity, write queues of 2
+============= ================= ===========================================================
 
 The projection and the divider run on their own clock gate (``advance_gate``)
 from the arithmetic group's clock. The gate is closed while the divider

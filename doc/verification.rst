@@ -292,17 +292,17 @@ though ``dout`` no longer holds until the next read as the Units document
 Scan and reset simulation
 -------------------------
 
-The benches in ``tests/scan`` run on a netlist given as ``NETLIST`` (``make
-scan-sim``, by default on the final netlist) with the PDK's cell and SRAM
-models. They take the chains from the hand-off scan chain description
-(``SCAN_DESCRIPTION``, by default ``build/kokyu_fst/views/kokyu_fst_scan.txt``,
-which ``make scan-sim`` writes first when it is missing or out of date),
-so the simulation and the handed-off chains cannot disagree. As an
-independent check, the chains are also traced in the netlist from each
-``scan_out`` back to ``scan_in`` through the scan data inputs, buffers and
-the ``test_mode`` gate. Every flop of chain ``c`` must be clocked through
-the test clock gate of group ``c / 4``, and every scan flop must lie on
-exactly one chain.
+The benches in ``tests/scan`` run on a netlist given as ``SCAN_NETLIST`` to
+``make scan-sim`` (by default the final netlist, ``6_final.v``) with the
+PDK's cell and SRAM models. They take the chains from the hand-off scan
+chain description (``SCAN_DESCRIPTION``, by default
+``build/kokyu_fst/views/kokyu_fst_scan.txt``, which ``make scan-sim``
+writes first when it is missing or out of date), so the simulation and the
+handed-off chains cannot disagree. As an independent check, the chains are
+also traced in the netlist from each ``scan_out`` back to ``scan_in``
+through the scan data inputs, buffers and the ``test_mode`` gate. Every
+flop of chain ``c`` must be clocked through the test clock gate of group
+``c / 4``, and every scan flop must lie on exactly one chain.
 
 =========== ========== ================================================================
 Check       Simulator  Rule

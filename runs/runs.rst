@@ -46,11 +46,11 @@ ninth pass, make signoff  eb4c5f0  final      +0.223    0         +0.048 0      
 tenth pass, clean build   24402e1  final      +0.147    0         +0.004 0        0     empty build folder; 74,521 cells; SIGNOFF FAIL: one memory input slew
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
-Records: synthesis-lanes.rst (the cell count and L), placement.rst (the two
-placements), clock-tree.rst (the tree, its balance for the scan modes and
-the repairs, the fifth pass's far leaves and branches), routing.rst
-(global and detailed routing, ECO route trials), signoff.rst (the first
-full sign-off, the second to tenth pass, the clean-checkout runs, the
-run of commit 42b1af1 from the balance and the ECO trials; figures in
-signoff.csv, written by ``signoff run --record`` in the tenth pass),
-cells.rst (the final databases' cells by kind).
+Records: First synthesis and the number of lanes (the cell count and L),
+Placement (the two placements), Clock tree and repair (the tree, its
+balance for the scan modes and the repairs, the fifth pass's far leaves
+and branches), Routing (global and detailed routing, ECO route trials),
+Sign-off (the first full sign-off, the second to tenth pass, the
+clean-checkout runs, the run of commit 42b1af1 from the balance and the
+ECO trials; figures in ``signoff.csv``, written by ``signoff run --record``
+in the tenth pass), Cells by kind (the final databases' cells by kind).

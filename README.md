@@ -16,7 +16,7 @@ routed layout is in runs/kokyu_fst_route.png.
 
 **Status: not signed off.** The block was built once from an empty
 build folder, by `make signoff` of commit 24402e1 in a fresh clone (the
-tenth pass, runs/signoff.rst). It reached the GDS in 161 minutes, and the
+tenth pass, Sign-off run record). It reached the GDS in 161 minutes, and the
 sign-off command ended `SIGNOFF FAIL` on one item: a memory data input
 (`state_1_1.macro/A_DIN[8]`) has a slew of 0.616 ns at the slow corner
 against the memory's 0.595 ns, driven by a placement buffer 230 um away.
@@ -48,7 +48,7 @@ or a failing test, written in its commit message.
 Figures name the run and the commit that produced them. The routed
 figures come from the tenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
 SIGNOFF_THREADS=8` in a fresh clone of commit 24402e1 with an empty build
-folder (runs/signoff.rst, tenth pass). Checks whose scripts changed after
+folder (Sign-off run record, tenth pass). Checks whose scripts changed after
 that commit ran again on its database with the scripts named in the
 record.
 
@@ -65,8 +65,8 @@ record.
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals, tenth pass | met |
 | Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,683 at L = 6) | sign-off goals, tenth pass | met |
 | Outline at RTL freeze | 4,045,000 um² | 4,040,386 um² (3,763.68 x 1,073.52 um) | sign-off goals, tenth pass | met |
-| Lanes L | 6 to 12, nearest 30,000 cells | 6 | runs/synthesis-lanes.rst | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, buffers and ties aside; 74,521 placed (runs/cells.rst) | sign-off size, tenth pass | within the ceiling, far from the plan |
+| Lanes L | 6 to 12, nearest 30,000 cells | 6 | First synthesis and the number of lanes (run record) | set |
+| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, buffers and ties aside; 74,521 placed (Cells by kind run record) | sign-off size, tenth pass | within the ceiling, far from the plan |
 | Starting utilization | 52% | 52.09% | floorplan, tenth pass | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, tenth pass | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits), with the hand-off scan description | make scan-sim of commit 1cfa376, tenth pass | met |
@@ -78,11 +78,14 @@ record.
 
 ## Using the repository
 
-The project needs the machine's tools where they lie: Yosys (with
-read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the
-IHP SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`, and
-the `signoff` command, which is the project's sign-off and the only judge of
-it. Python 3 runs the reference model with its standard library alone.
+The project needs the machine's tools where they lie: GNU make, Yosys (with
+read_slang, which sign-off uses), OpenROAD and OpenSTA, Verilator, Icarus
+Verilog, KLayout, tclsh with tcllib (the Makefile reads `design.json` through
+its json package), the IHP SG13G2 kit in `$PDK_ROOT` (default `/opt/pdk`) and
+its OpenROAD platform in `$FLOW_HOME` (default `/opt/orfs/flow`), and the
+`signoff` command, which is the project's sign-off and the only judge of it.
+Python 3 runs the reference model with its standard library alone, and the
+IR maps of `make ir-drop` need numpy.
 
 The test command is
 
@@ -95,20 +98,24 @@ and scan check. CI calls it from `.ci/run`.
 
 | Target | What it builds |
 |---|---|
-| `make synth` | `build/synth/kokyu_fst.v`, reports per unit and scan group |
+| `make synth` | `build/synth/kokyu_fst.v`, reports per unit and scan group, and each mode's timing on the netlist alone |
 | `make floorplan`, `pdn`, `place` | `build/kokyu_fst/1_floorplan.odb`, `2_pdn.odb`, `3_place.odb` (scan chains stitched) |
 | `make cts` | `4_1_tree.odb`, `4_2_balance.odb` (spread leaves split, far branches fed from near taps, trees balanced for the scan modes), `4_2_func.odb` (groups balanced in functional mode), `4_3_setup.odb`, `4_4_hold_shift.odb`, `4_4_hold_capture.odb`, `4_cts.odb` (hold one mode a session, functional setup and hold last) |
 | `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route, antenna rounds) |
 | `make eco` | `5_eco_structure.odb` (clock leaves, clock fanout, port buffers, slow nets), `5_eco_skew.odb` (shift skew of each group on the routed tree), `5_eco_guard.txt` (nets the scan-mode repairs leave alone), `5_eco_capture_slow.odb` to `5_eco_shift_fast.odb` (hold, one mode and corner a session), `5_eco_func.odb` (functional setup and hold, both corners), `5_eco.odb` (detailed route again), each on extracted parasitics |
 | `make touch` | `5_touch_skew.odb` (shift skew of each group on the routed tree: clock buffers above late leaves sized up, buffers ahead of early subtrees), `5_touch_setup.odb`, `5_touch_func.odb`, `5_touch_shift.odb`, `5_touch_capture.odb` (cells on failing setup paths sized up, delay cells at register inputs failing hold in each mode at the fast corner), `5_touch.odb` (route of the changed nets alone) |
-| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_touch.odb`, and the functional timing report on the final extraction |
+| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_touch.odb`, and the functional timing reports on the final extraction with the kit's and with sign-off's standard-cell Liberty |
 | `make views` | hand-off views in `build/kokyu_fst/views/` (after `make signoff-command`, whose parasitics they read): LEF, pin order, netlist, SPEF per corner, Liberty per corner (one session a corner), plain SDC per mode (timed against the mode SDC at the slow and fast corners), scan chain description, clock insertion delay at the port registers |
 | `make views-sdc-fault` | the hand-off SDC check on a copy of the shift SDC without one generated clock, which must fail |
+| `make views-latency` | the clock insertion delay table alone (`kokyu_fst_latency.txt`), also part of `make views` |
+| `make taps` | `signoff/kokyu_fst.taps.toml` from the taps that the grid places, committed because `make signoff` does not rewrite it |
+| `make early` | `signoff run --early` on the placed database |
 | `make check` | the floorplan and scan check on the placed database |
 | `make scan-sim` | the scan chain description against the chains traced in the final netlist, then scan shift (every flop at its described position), scan_en at every phase and four-state reset on that netlist |
 | `make layout-checks` | shift skew, hold-buffer area, static drop of both modes and IR maps |
 | `make cell-kinds` | the final database's cells by kind, with their area (`build/checks/cell_kinds.txt`) |
-| `make signoff` | all of the above from a clean checkout to GDS, then `signoff run --record` with `scan-sim` and `hold-buffers` beside it, and `views`, `clock-skew` and `ir-drop` after it (their results and times in `build/steps/`) |
+| `make signoff-command` | `signoff run --record` on the final database and GDS |
+| `make signoff` | every stage from synthesis to GDS, then `signoff-command` with `scan-sim`, `hold-buffers` and `cell-kinds` beside it, and `views`, `clock-skew` and `ir-drop` after it (their results and times in `build/steps/`) |
 | `make picture`, `picture-final` | `runs/kokyu_fst_place.png`, `runs/kokyu_fst_route.png` |
 | `make bench` | the testbench under Verilator, outside signoff |
 
@@ -125,6 +132,24 @@ step writes its log, result and time to `build/steps/`. A make that touches
 the stages must be given the thread count that built them
 (`ROUTE_THREADS=12` here), which the content stamps include.
 
+### Rebuilding from a clean clone
+
+    git clone <repository> kokyu-fst
+    cd kokyu-fst
+    make signoff THREADS=4 ROUTE_THREADS=12 SIGNOFF_THREADS=8
+
+Make creates `build/`, which git ignores. It may also be a link to an
+empty folder elsewhere, made before the first make. Without the settings
+the defaults are `THREADS=4`, `ROUTE_THREADS=6` and `SIGNOFF_THREADS=8`,
+and the steps after the GDS run up to eight at a time. `make signoff`
+builds every stage from synthesis to the GDS and then runs its seven
+steps (`signoff-command`, `scan-sim`, `views`, `hold-buffers`,
+`cell-kinds`, `clock-skew`, `ir-drop`). Its last line counts the steps
+that passed and failed. The sign-off command's verdict is the last
+`SIGNOFF` line of `build/steps/signoff-command.log`, and `--record` writes
+its figures to `runs/signoff.csv`. The block is signed off when that line
+reads `SIGNOFF PASS` and every step has passed.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -134,12 +159,12 @@ the stages must be given the thread count that built them
 | `model/` | the bit-accurate reference model and the generator of the bench's cases |
 | `tests/cases/` | case files written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches of the warp, the array, the Kalman path and the control units |
-| `tests/scan/` | scan shift, scan_en phase and four-state reset simulations on a netlist |
+| `tests/scan/` | scan shift, scan_en phase and four-state reset simulations on a netlist, and the check of the scan chain description against the netlist |
 | `constraints/` | one SDC per mode (func, shift, capture), the flow's merged SDC, and the clocks, budgets and exceptions that all four read |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage |
-| `scripts/` | group report, floorplan check, layout checks |
+| `scripts/` | group report, floorplan check, layout checks, cell kinds |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, clocking, floorplan, units, model, verification, design review |
+| `doc/` | specification, interface, clocking, floorplan, units, model, verification, integration, design review |
 | `runs/` | run table, records and layout pictures |
 
 ## Open items
@@ -174,9 +199,9 @@ the stages must be given the thread count that built them
   SPEF. The plain hand-off SDCs with their check, the SPEF of each corner
   from sign-off, the scan chain description and the latency table are
   written by the scripts of later commits, on the same database, after
-  its sign-off command (runs/signoff.rst, tenth pass). The run of commit
+  its sign-off command (Sign-off run record, tenth pass). The run of commit
   bf6a82c still has the skew step's recipe and the views' SDC check of
   before commits 041be55 and 2deacdd, so both run again on its database.
 - About 1,300 inputs of logic cells are tied to a constant, and every scan
-  flop without a reset takes a tie cell on its reset pin (runs/cells.rst);
+  flop without a reset takes a tie cell on its reset pin (Cells by kind run record);
   both are left for area recovery.
