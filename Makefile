@@ -27,7 +27,7 @@ FLOW_SDC := constraints/flow.sdc
 GROUPS := $(SYNTH_DIR)/groups.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop cell-kinds views taps FORCE
+.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop cell-kinds views taps release FORCE
 
 all: synth
 
@@ -248,6 +248,12 @@ signoff: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 	echo "signoff: steps in $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# release bars on the block that make signoff built, with nothing pending.
+# It builds nothing, and its own folder keeps the sign-off run's parasitics
+# and power, which the views and the layout checks read.
+release:
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff_release
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-ci synth place early check

@@ -1,5 +1,5 @@
-Cells by kind
-=============
+Cells by kind run record
+========================
 
 ``make cell-kinds`` (``scripts/cell_kinds.tcl``) sorts every instance of a
 final database into one kind and fails on a cell that fits none. Clock

@@ -1,5 +1,5 @@
-Clock tree and repair
-=====================
+Clock tree and repair run record
+================================
 
 Five runs of the clock-tree stages decided the scripts ``flow/cts.tcl``,
 ``flow/cts_balance.tcl`` and ``flow/cts_repair.tcl`` and one line of

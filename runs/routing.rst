@@ -1,5 +1,5 @@
-Routing
-=======
+Routing run record
+==================
 
 The routing runs took the clock-tree database of commit 14ebe5c (faster
 warp, bridge toggles of design review R18) through ``flow/route.tcl`` on six

@@ -47,10 +47,10 @@ tenth pass, clean build   24402e1  final      +0.147    0         +0.004 0      
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: First synthesis and the number of lanes (the cell count and L),
-Placement (the two placements), Clock tree and repair (the tree, its
+Placement (the two placements), Clock tree and repair run record (the tree, its
 balance for the scan modes and the repairs, the fifth pass's far leaves
-and branches), Routing (global and detailed routing, ECO route trials),
-Sign-off (the first full sign-off, the second to tenth pass, the
+and branches), Routing run record (global and detailed routing, ECO route trials),
+Sign-off run record (the first full sign-off, the second to tenth pass, the
 clean-checkout runs, the run of commit 42b1af1 from the balance and the
 ECO trials; figures in ``signoff.csv``, written by ``signoff run --record``
-in the tenth pass), Cells by kind (the final databases' cells by kind).
+in the tenth pass), Cells by kind run record (the final databases' cells by kind).
