@@ -54,7 +54,7 @@ the test or run that covers it. A row whose test is still missing says so.
        every test_clk phase; the gate-level scan_en test of ``make
        scan-sim`` on the final netlist (40 sequences, scan_en moved 0.25 to
        19.75 ns after the sampling edge in 0.5 ns steps), passed on the
-       tenth pass
+       eleventh pass
    * - R5
      - A synchronized hresetn holds the slave in reset for two cycles after
        the fabric releases it, and the first write completes with OKAY and is
@@ -95,17 +95,19 @@ the test or run that covers it. A row whose test is still missing says so.
      - The clk multiplexers stand at the die centre below the clk pin, the
        hclk multiplexer beside the AHB logic.
      - floorplan script and check; the own clock-skew check's latency table
-       on sign-off's extraction, tenth pass: clk 4.67 to 5.29 ns at the
-       flops (mean 4.97 ns) and hclk 0.87 to 0.89 ns at the slow corner
+       on sign-off's extraction, eleventh pass: late arrival of clk 4.67 to
+       5.29 ns at the flops (mean 4.97 ns) and of hclk 0.87 to 0.89 ns at
+       the slow corner; the views' latency table, midway between early and
+       late arrival, gives clk a mean of 4.70 ns over every flop
    * - R10
      - Functional mode may draw 29 mW against 17 mW in shift, so a grid
        sized for shift drops about 33 mV in functional.
      - minor
      - The grid is sized from the larger mode, and both modes are analysed.
      - the own ir-drop check of both modes at 1.25 times each mode's power
-       on the routed grid, tenth pass: functional 6.74 mV VDD and 7.72 mV
+       on the routed grid, eleventh pass: functional 6.74 mV VDD and 7.72 mV
        VSS at 1.25 x 95.90 mW, shift 9.58 mV and 13.55 mV at 1.25 x
-       92.15 mW, against 24 mV; sign-off ir passed (4.87 mV)
+       92.16 mW, against 24 mV; sign-off ir passed (4.87 mV)
    * - R11
      - The estimates left out the 704 pin registers of the macros.
      - minor

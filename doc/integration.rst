@@ -42,10 +42,10 @@ the two add.
 Power
 -----
 
-Power is given at the typical corner (1.2 V, 25 C). On the tenth pass's
-layout the functional workload draws 95.90 mW, 44.13 mW of it in the clock
+Power is given at the typical corner (1.2 V, 25 C). On the eleventh pass's
+layout the functional workload draws 95.90 mW, 44.12 mW of it in the clock
 network (sign-off's power check on its extraction). Scan shift with random
-data in every chain draws 92.15 mW (the project's own computation, with
+data in every chain draws 92.16 mW (the project's own computation, with
 every scan flop toggling at 0.5 transitions per shift period and the
 functional inputs held), so the two modes need about the same supply. At
 1.25 times each mode's power, fed only at the five taps per rail, the
@@ -53,7 +53,7 @@ worst static drop inside the block is 6.74 mV on VDD and 7.72 mV on VSS in
 functional mode and 9.58 mV and 13.55 mV in shift. ``make ir-drop`` writes
 the node voltages and the maps of both modes and rails
 (``build/checks/ir``, Verification document, section "Layout checks"), and
-``runs/ir`` keeps the maps of the tenth pass. The memories are idle in both
+``runs/ir`` keeps the maps of the eleventh pass. The memories are idle in both
 scan modes.
 
 Clocks and resets
@@ -75,20 +75,20 @@ insertion delay. The table gives the latency at the registers that
 launch to an output port or capture from an input port, midway between
 early and late arrival, from the clock pin of the block. ``make views``
 writes it for the run of record (``kokyu_fst_latency.txt``). The figures
-below are the tenth pass's layout (commit 24402e1, Sign-off run record), on
-sign-off's parasitics, written by the views of commit 2deacdd.
+below are the eleventh pass's layout (commit bf6a82c, Sign-off run record),
+on sign-off's parasitics, written by the views of commit 818876b.
 
 =========== ====== ===== ======= ======= ======= =================
 Clock       Corner Ports Min     Mean    Max     Mean, every flop
 =========== ====== ===== ======= ======= ======= =================
-clk         slow   148   4.475   4.638   4.934   4.704
+clk         slow   148   4.475   4.638   4.933   4.704
 clk         typ    148   2.780   2.888   3.065   2.925
 clk         fast   148   1.865   1.938   2.054   1.957
 hclk        slow   94    0.821   0.830   0.839   0.830
 hclk        typ    94    0.506   0.512   0.518   0.512
 hclk        fast   94    0.332   0.336   0.339   0.336
-capture_clk slow   274   5.523   5.735   6.095   5.839
-capture_clk typ    274   3.468   3.601   3.837   3.672
+capture_clk slow   274   5.522   5.735   6.095   5.839
+capture_clk typ    274   3.468   3.600   3.836   3.672
 capture_clk fast   274   2.336   2.430   2.592   2.479
 =========== ====== ===== ======= ======= ======= =================
 
@@ -138,7 +138,7 @@ scan_en                 sampled once a period, at the ``test_clk`` edge that set
                         count to 3; it may change at any time
 empty periods           one 20 ns period without pulses after the last shift and one
                         after the capture, in which the flops' scan enable moves
-chains                  16, of 439 to 448 flops (tenth pass; the lengths of the run of
+chains                  16, of 439 to 448 flops (eleventh pass; the lengths of the run of
                         record are in ``kokyu_fst_scan.txt``)
 scan_in                 may change from 0 to 9 ns after the group's pulse
 scan_out                valid from 11 ns after the group's pulse to the next pulse
@@ -317,8 +317,8 @@ slowest clock-to-output arc and the largest setup arc of each model, and it
 fails unless every clock-to-output delay falls from the slow to the typical
 and from the typical to the fast model.
 
-On the tenth pass's layout (``make signoff`` of commit 24402e1 from an
-empty build folder, Sign-off run record; the views of commit 2deacdd on its
+On the eleventh pass's layout (``make signoff`` of commit bf6a82c from an
+empty build folder, Sign-off run record; the views of commit 818876b on its
 database) the three models gave these arcs, at the smallest load of each
 table (the slowest clock-to-output and the largest setup arc of the slow
 model, and the hold arc of the same pin):
@@ -334,9 +334,8 @@ fast  2.473 ns                1.224 ns              -0.450 ns   274    97
 The clock-to-output figures include the block's clock insertion delay
 from the ``clk`` pin. Every clock-to-output entry falls from the slow to
 the typical and from the typical to the fast model (2,044 entries
-compared). The layout these views describe ended ``SIGNOFF FAIL`` on the
-slew of one memory input (Sign-off run record, tenth pass), and the views of
-its signed-off successor replace these figures.
+compared). The layout these views describe ended ``SIGNOFF PASS``
+(Sign-off run record, eleventh pass).
 
 The views and the flow use the kit's standard-cell Liberty. Sign-off times
 the standard cells with the OpenROAD platform's copy of the same library,
@@ -344,8 +343,12 @@ an earlier revision, which is about 0.2 ns faster on the block's worst
 functional path at the slow corner (+0.223 ns against +0.014 ns of setup,
 and +0.118 ns against +0.069 ns of hold, on the ninth-pass layout with
 sign-off's parasitics). The models are therefore the more pessimistic of
-the two, and the top should be timed with the kit's Liberty as well. With
-the kit's Liberty and sign-off's parasitics, the tenth pass's layout has
--0.042 ns of hold in shift and -0.013 ns in capture at the fast corner,
-where sign-off reads +0.004 and +0.045 ns (the views' SDC check, which
-times each mode with the kit's Liberty).
+the two. With the kit's Liberty and sign-off's parasitics, the eleventh
+pass's layout has +0.029 ns of functional setup at the slow corner and,
+at the fast corner, +0.013 ns of hold in functional mode, +0.001 ns in
+shift and -0.014 ns in capture (``cost_array.base[1]`` into
+``cost_array.lanes[4].unit.centre[1]``), where sign-off reads +0.147,
++0.045, +0.049 and +0.044 ns (the views' SDC check, which times each mode
+with the kit's Liberty). A top timed flat with the kit's revision will
+therefore show that capture hold miss of 14 ps inside the block, which
+the block's sign-off does not.

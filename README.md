@@ -6,7 +6,8 @@ warps last frame's tracked boundary by the vehicle's ego-motion, fuses the
 two in a per-column Kalman update, smooths the result by dynamic programming
 over 96 depth bins and sends the smoothed boundary on. It is one flat block
 in IHP SG13G2 with 14 SRAM macros, timed at 137.5 MHz at the slow corner
-(1.08 V, 125 C), with full scan on four staggered shift clocks.
+(1.08 V, 125 C), with full scan on four staggered shift clocks. It is handed
+to chip integration as a hard macro (Integration document).
 
 ![placed layout](runs/kokyu_fst_place.png)
 
@@ -14,30 +15,21 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Status: not signed off.** The block was built once from an empty
-build folder, by `make signoff` of commit 24402e1 in a fresh clone (the
-tenth pass, Sign-off run record). It reached the GDS in 161 minutes, and the
-sign-off command ended `SIGNOFF FAIL` on one item: a memory data input
-(`state_1_1.macro/A_DIN[8]`) has a slew of 0.616 ns at the slow corner
-against the memory's 0.595 ns, driven by a placement buffer 230 um away.
-Every other check passed: setup and hold in all three modes at the slow,
-typical and fast corners (worst setup +0.147 ns; worst hold +0.004 ns in
-shift mode at the fast corner, +0.045 ns in the other modes), clocks, the
-function, the logic checks, routing, antennas, LVS, DRC, power and static
-drop, and the outline goal. The project's own checks pass on it: the scan
-simulations, the shift skew in every group (at most 0.505 ns), the
-hold-buffer area (2.66%) and the static drop of both modes (at most
-13.55 mV). The make ended `4 passed, 2 failed` after 4 hours 43 minutes;
-the second failure is the skew step's own recipe, which commit 041be55
-mends.
-
-The pending list holds the slew item with its cause. Commit bf6a82c
-repairs it in the touch-up (a strong buffer on any memory input over
-0.54 ns) and moves the thin shift hold's delay cell up its path. Its own
-`make signoff` from an empty build folder was still running when these
-records were written (open items). The last signed-off layout is the
-ninth pass's (commit eb4c5f0, `SIGNOFF PASS`), whose stages came from
-three `make` runs.
+**Release 1.0: this commit, tagged `v1.0`.** Its figures come from the
+eleventh pass, `make signoff THREADS=4 ROUTE_THREADS=12 SIGNOFF_THREADS=8`
+of commit bf6a82c in a fresh clone with an empty build folder, continued
+once on the same folder after the working session that started it had
+ended (Sign-off run record, eleventh pass). Its sign-off command ended
+`SIGNOFF PASS kokyu_fst: 29 passed`, and `signoff run
+signoff/kokyu_fst.toml --release` on the same build ended `SIGNOFF PASS`
+with nothing pending (at commit e836337). Commits after bf6a82c change
+the documents, the run records, the views' scripts, the skew step's
+recipe and the Makefile's `release` target, which the stages to the GDS
+do not read, and empty the pending list and record the run's figures,
+which sign-off reads. The changed steps ran again on the same database. Open: with the kit's newer standard-cell
+Liberty the block has a capture hold miss of 14 ps at the fast corner that
+sign-off's library does not show, and some area is left for recovery
+(open items).
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -45,36 +37,34 @@ or a failing test, written in its commit message.
 
 ## Targets
 
-Figures name the run and the commit that produced them. The routed
-figures come from the tenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
-SIGNOFF_THREADS=8` in a fresh clone of commit 24402e1 with an empty build
-folder (Sign-off run record, tenth pass). Checks whose scripts changed after
-that commit ran again on its database with the scripts named in the
-record.
+Every figure is the eleventh pass's: sign-off's from its sign-off command
+(`runs/signoff.csv`), the project's own checks from the same make, or from
+a later commit's script on the same database where the row says so.
 
-| Target (specification) | Limit | Measured | Run, commit | State |
+| Target (specification) | Limit | Measured | Check | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | func +0.147 ns (state_0_0's read into its pin register); shift and capture +2.92 ns | sign-off, tenth pass | met |
-| Hold, all modes, slow and fast | met | +0.103 ns slow; fast +0.045 ns in func and capture, +0.004 ns in shift (meas_data[13] into meas_in.tail_r[13]) | sign-off, tenth pass | met, shift thin (open items) |
-| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off, tenth pass | met |
-| Electrical limits | Liberty and SDC | one memory input at 0.616 ns against 0.595 ns of slew | sign-off electrical, tenth pass | missed (pending) |
-| Skew within each shift group | 0.6 ns | 0.470, 0.356, 0.421, 0.505 ns slow; 0.158 to 0.224 ns fast | own clock-skew check on sign-off's parasitics, tenth pass | met |
-| Hold buffers | 10% of cell area | 2.66% (1,835 cells, the ECO's and touch-up's hold cells counted) | own hold-buffers check of commit 1cfa376, tenth pass | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 6.74 mV VDD, 7.72 mV VSS at 1.25 x 95.90 mW (own check); sign-off ir passes (3.25 mV VDD, 4.87 mV VSS at the workload's power) | own ir-drop check and sign-off ir, tenth pass | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 9.58 mV VDD, 13.55 mV VSS at 1.25 x 92.15 mW | own ir-drop check, tenth pass | met |
-| Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals, tenth pass | met |
-| Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,683 at L = 6) | sign-off goals, tenth pass | met |
-| Outline at RTL freeze | 4,045,000 um² | 4,040,386 um² (3,763.68 x 1,073.52 um) | sign-off goals, tenth pass | met |
+| Setup, all modes, slow corner | met | func +0.147 ns (state_0_0's read into its pin register); shift and capture +2.92 ns | sign-off slack | met |
+| Hold, all modes, slow and fast | met, +0.03 ns kept | fast: func +0.045 ns, shift +0.049 ns, capture +0.044 ns; slow: at least +0.100 ns | sign-off slack | met |
+| Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off | met |
+| Electrical limits | Liberty and SDC | slew, capacitance and fanout clean in every mode and corner | sign-off electrical | met |
+| Skew within each shift group | 0.6 ns | 0.470, 0.356, 0.421, 0.500 ns slow; 0.158 to 0.224 ns fast | own clock-skew check on sign-off's parasitics (sessions of bf6a82c; step verdict from commit 818876b) | met |
+| Hold buffers | 10% of cell area | 2.67% (1,838 cells) | own hold-buffers check | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 6.74 mV VDD, 7.72 mV VSS at 1.25 x 95.90 mW (own check); sign-off ir passes (3.25 mV VDD, 4.87 mV VSS at the workload's power) | own ir-drop check, sign-off ir | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 9.58 mV VDD, 13.55 mV VSS at 1.25 x 92.16 mW | own ir-drop check | met |
+| Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals | met |
+| Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,683 at L = 6) | sign-off goals | met |
+| Outline at RTL freeze | 4,045,000 um² | 4,040,386 um² (3,763.68 x 1,073.52 um) | sign-off goals | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | First synthesis and the number of lanes (run record) | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, buffers and ties aside; 74,521 placed (Cells by kind run record) | sign-off size, tenth pass | within the ceiling, far from the plan |
-| Starting utilization | 52% | 52.09% | floorplan, tenth pass | met |
-| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement, tenth pass | met |
-| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits), with the hand-off scan description | make scan-sim of commit 1cfa376, tenth pass | met |
-| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim, tenth pass | met |
-| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage, tenth pass | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants, tenth pass | met |
-| LVS | clean | pass (218,511 instances, 75,164 nets, 228 ports) | sign-off lvs, tenth pass | met |
-| DRC | clean | pass (memories as the kit's black boxes; density not checked) | sign-off drc, tenth pass | met |
+| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, buffers and ties aside; 74,526 placed (Cells by kind run record) | sign-off size | within the ceiling, far from the plan |
+| Starting utilization | 52% | 52.09% | floorplan | met |
+| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits), with the hand-off scan description | own make scan-sim | met |
+| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim | met |
+| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants | met |
+| LVS | clean | pass (218,513 instances, 75,168 nets, 228 ports) | sign-off lvs | met |
+| DRC | clean | pass, 862 rules of the kit's deck (memories as the kit's black boxes; density not checked) | sign-off drc | met |
+| Power | none set | 95.90 mW in the functional workload at the typical corner | sign-off power | recorded |
 
 ## Using the repository
 
@@ -116,21 +106,26 @@ and scan check. CI calls it from `.ci/run`.
 | `make cell-kinds` | the final database's cells by kind, with their area (`build/checks/cell_kinds.txt`) |
 | `make signoff-command` | `signoff run --record` on the final database and GDS |
 | `make signoff` | every stage from synthesis to GDS, then `signoff-command` with `scan-sim`, `hold-buffers` and `cell-kinds` beside it, and `views`, `clock-skew` and `ir-drop` after it (their results and times in `build/steps/`) |
+| `make release` | `signoff run --release` on what the build folder holds, in `build/signoff_release` (it builds nothing) |
 | `make picture`, `picture-final` | `runs/kokyu_fst_place.png`, `runs/kokyu_fst_route.png` |
 | `make bench` | the testbench under Verilator, outside signoff |
 
 Each stage is redone when the content of its inputs changes. `make signoff`
 runs outside CI. From an empty build folder on this machine (15 cores) it
 took 4 hours 43 minutes with `make signoff THREADS=4 ROUTE_THREADS=12
-SIGNOFF_THREADS=8` (the tenth pass). The GDS came after 161 minutes
-(placement 9, the tree and its repairs 18, global and detailed route 50,
-the ECO 57 with its route, the touch-up 23 with its route). The sign-off
-command, whose DRC takes most of its 106 minutes, then runs beside the scan
-simulations (28 minutes) and the hold-buffer and cell checks. The views, the clock skew and the IR
-check read the command's extraction and power, so they follow it. Every
-step writes its log, result and time to `build/steps/`. A make that touches
-the stages must be given the thread count that built them
-(`ROUTE_THREADS=12` here), which the content stamps include.
+SIGNOFF_THREADS=8` in the tenth pass, the last run without a break. The
+GDS came after 161 minutes (placement 9, the tree and its repairs 18,
+global and detailed route 50, the ECO 57 with its route, the touch-up 23
+with its route). The sign-off command, whose DRC takes most of its 97 to
+106 minutes, then runs beside the scan simulations (30 minutes) and the
+hold-buffer and cell checks. The views, the clock skew and the IR check
+read the command's extraction and power, so they follow it. The eleventh
+pass, the run of record, was cut off by the end of a working session and
+continued on its build folder; it took 215 minutes to the GDS over both
+sessions, with other runs beside it. Every step writes its log, result and
+time to `build/steps/`. A make that touches the stages must be given the
+thread count that built them (`ROUTE_THREADS=12` here), which the content
+stamps include.
 
 ### Rebuilding from a clean clone
 
@@ -148,7 +143,10 @@ steps (`signoff-command`, `scan-sim`, `views`, `hold-buffers`,
 that passed and failed. The sign-off command's verdict is the last
 `SIGNOFF` line of `build/steps/signoff-command.log`, and `--record` writes
 its figures to `runs/signoff.csv`. The block is signed off when that line
-reads `SIGNOFF PASS` and every step has passed.
+reads `SIGNOFF PASS` and every step has passed. `make release` then
+applies the release bars to the same build (about 35 minutes, since a
+release of this size leaves out the kit's extra DRC rules, which the
+sign-off command has run).
 
 ## Layout of the repository
 
@@ -169,39 +167,28 @@ reads `SIGNOFF PASS` and every step has passed.
 
 ## Open items
 
-- Sign-off of one clean build. The tenth pass (commit 24402e1, from an
-  empty build folder) ended `SIGNOFF FAIL` on the slew of one memory data
-  input (0.616 ns against 0.595 ns, `signoff/pending`). The touch-up of
-  commit bf6a82c buffers such inputs; its `make signoff` from an empty
-  build folder was started during the tenth pass's sign-off and had not
-  ended when this was written. It is the next run of record.
-- Hold in shift mode at the fast corner is +0.004 ns in the tenth pass
-  (`meas_data[13]` into `meas_in.tail_r[13]`), under the +0.03 ns kept
-  elsewhere. Its D net also carries `meas_valid`'s select path, with under
-  0.3 ns of functional setup slack, so the touch-up left it. From commit
-  bf6a82c the touch-up puts such a cell on the nearest net up the path
-  with more functional slack (the multiplexer's data input); on the tenth
-  pass's databases that session ended at +0.01 ns on its own estimates.
-- Release 1.0 (`signoff run --release` on that run) has not been run.
-- The flow and the views use the kit's standard-cell Liberty, while
-  sign-off times with the OpenROAD platform's copy of an earlier revision.
-  On the tenth pass the kit's library gave +0.03 ns of functional setup at
-  the slow corner where sign-off gave +0.147 ns, and -0.042 ns of hold in
-  shift at the fast corner where sign-off gave +0.004 ns. The final stage
-  of commit 24402e1 reported only with the kit's library and so named
-  another worst path than sign-off. From commit 9a6a225 it also reports
-  with sign-off's library (`flow/final_report.tcl`), which on the tenth
-  pass's database named sign-off's path (`state_0_0.macro` into
-  `state_0_0.dout[31]`) at +0.1474 ns, as sign-off did. Which revision the
-  block should close against is open.
-- The views of the run of record were written by the scripts of commit
-  24402e1, which copied the mode SDCs as they are and wrote one nominal
-  SPEF. The plain hand-off SDCs with their check, the SPEF of each corner
-  from sign-off, the scan chain description and the latency table are
-  written by the scripts of later commits, on the same database, after
-  its sign-off command (Sign-off run record, tenth pass). The run of commit
-  bf6a82c still has the skew step's recipe and the views' SDC check of
-  before commits 041be55 and 2deacdd, so both run again on its database.
+- The flow and the views use the kit's standard-cell Liberty (revision
+  0.1.4), while sign-off times the standard cells with the OpenROAD
+  platform's copy of revision 0.1.3. With the kit's library and sign-off's
+  parasitics, the eleventh pass has +0.029 ns of functional setup at the
+  slow corner and, at the fast corner, +0.013 ns of hold in func,
+  +0.001 ns in shift and -0.014 ns in capture (`cost_array.base[1]` into
+  `cost_array.lanes[4].unit.centre[1]`), where sign-off gives +0.147,
+  +0.045, +0.049 and +0.044 ns. A top timed flat with the kit's revision
+  will show that capture miss inside the block. The touch-up's capture
+  session gave the register a plain buffer, since every net of that
+  two-cell path carries under 0.8 ns of functional setup slack, and
+  gained 0.01 ns of the 0.08 ns it needed on its own estimates. Which
+  revision the block closes against is open, and the capture and shift
+  hold margins against the kit's revision are the first to burn down.
+- The clock-skew step and the views of `make signoff` of bf6a82c are older
+  than commits 041be55 (the skew step's verdict line) and 2deacdd (the
+  views' SDC check in the database). The skew sessions of that make passed,
+  but its step failed on the old recipe. Both ran again at commit 818876b on
+  the same database (Sign-off run record, eleventh pass).
 - About 1,300 inputs of logic cells are tied to a constant, and every scan
-  flop without a reset takes a tie cell on its reset pin (Cells by kind run record);
-  both are left for area recovery.
+  flop without a reset takes a tie cell on its reset pin (Cells by kind run
+  record); both are left for area recovery.
+- Six mutants survive the sign-off mutant check, each argued in the
+  Verification document (section "Mutant survivors"); the bars pass with
+  them.
