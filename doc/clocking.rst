@@ -202,11 +202,14 @@ estimates. The next session sizes up the cells of failing functional
 setup paths (each candidate is tried, and the one that gains most without
 costing design slack is kept). Three sessions at the fast corner, in
 functional mode, shift and capture, put a delay cell in front of each
-register input that fails hold (a plain buffer where functional setup has
-less than 0.8 ns to spare, nothing where it has less than 0.3 ns; one
-cell a functional input over all sessions, two a scan input); the
-functional session mends the scan inputs whose clock the skew session
-delayed. The last session routes only the nets that changed. The final
+register input that fails hold (one cell a functional input over all
+sessions, two a scan input). Where the input's net has less than 0.8 ns
+of functional setup slack at the slow corner, the input still takes a
+delay cell when its own paths have that slack, a longer one for a deeper
+miss, and else a plain buffer. Where the net has less than 0.3 ns, the
+cell goes on the nearest net up the failing path with more, or is left
+out. The functional session mends the scan inputs whose clock the skew
+session delayed. The last session routes only the nets that changed. The final
 stage takes its database.
 
 Timing exceptions

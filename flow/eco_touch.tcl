@@ -23,8 +23,9 @@ set_thread_count $::env(THREADS)
 #   modes below, for the registers whose clock the skew session moved.
 # - shift, capture: the fast corner alone with each scan mode's SDC, a
 #   delay cell in front of each failing register input, a plain buffer
-#   where functional setup has less than 0.8 ns to spare and nothing under
-#   0.3 ns (lists of the setup session).
+#   where its net has less than 0.8 ns of functional setup slack and the
+#   input itself has less too, and under 0.3 ns the cell on the nearest
+#   net up the path with more (lists of the setup session).
 # - route: fill, detailed route of the changed nets, antenna rounds.
 #
 # The skew session reads the SPEF that the ECO route wrote of the routed
@@ -490,11 +491,19 @@ if {$step eq "skew"} {
     # slack gets a plain buffer (about 0.1 ns at the slow corner) in place
     # of the delay cell, and one under 0.3 ns is left alone.
     set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+    set medium_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+    set long_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
     set strict [dict create]
     set in [open $build/5_touch_guard_strict.txt r]
     while {[gets $in name] >= 0} {
         dict set strict $name 1
+    }
+    close $in
+    set input_slack [dict create]
+    set in [open $build/5_touch_guard_inputs.txt r]
+    while {[gets $in line] >= 0} {
+        dict set input_slack [lindex $line 0] [lindex $line 1]
     }
     close $in
     eco_guard_nets $block $build/5_touch_guard.txt 1
@@ -519,13 +528,35 @@ if {$step eq "skew"} {
             puts "$name: behind [[$driver getInst] getName] already, left"
             continue
         }
+        # A held net is held for its driver's worst path, which may end at
+        # another load. The cell drives this input alone, so an input whose
+        # own paths have 0.8 ns of functional setup slack takes the delay
+        # cell all the same (eleventh pass: cost_array.lanes[4].unit.centre[1]
+        # took a plain buffer in capture and stayed at -0.014 ns with the
+        # kit's Liberty, while its own input had 5.7 ns to spare).
+        set held_input [expr {[$net isDoNotTouch] && $pin ne "SCD"}]
+        set master $delay_master
+        if {$held_input && [dict exists $input_slack $name] && [dict get $input_slack $name] >= 0.8} {
+            puts "$name: on a held net, [format %.2f [dict get $input_slack $name]] ns of functional setup slack at the input"
+            set held_input 0
+            # The smallest delay cell gained 0.06 ns there, the next two
+            # about 0.04 and 0.17 ns more at the fast corner (0.08 and
+            # 0.38 ns more at the slow one).
+            set need [expr {$margin - [get_property $path slack]}]
+            if {$need > 0.1 && [dict get $input_slack $name] >= 1.2} {
+                set master $long_delay_master
+            } elseif {$need > 0.06} {
+                set master $medium_delay_master
+            }
+        }
+
         # A register input on a net with less than 0.3 ns of functional setup
         # slack takes its cell further up the failing path instead, on the
         # nearest net with more: on the tenth pass the shift hold of
         # meas_in.tail_r[13] from meas_data[13] stayed at +0.004 ns, since
         # its D net also carries meas_valid's late select path, while the
         # multiplexer's data input had about 3 ns to spare.
-        if {[$net isDoNotTouch] && $pin ne "SCD" && [dict exists $strict [$net getName]]} {
+        if {$held_input && [dict exists $strict [$net getName]]} {
             set upstream [touch_hold_upstream $block $path $strict]
             if {![llength $upstream]} {
                 puts "$name: on a net with less than 0.3 ns of functional setup slack, and none above it, left"
@@ -536,8 +567,7 @@ if {$step eq "skew"} {
         }
 
         # a scan input takes no functional path, so a held net is opened for it
-        set master $delay_master
-        if {[$net isDoNotTouch] && $pin ne "SCD"} {
+        if {$held_input && [$net isDoNotTouch]} {
             set master $buffer_master
         }
         set held [$net isDoNotTouch]
@@ -563,7 +593,23 @@ if {$step eq "setup"} {
         puts $out [join $names \n]
         close $out
         puts "[llength $names] nets with less than $guard ns of functional setup slack"
+        set held($guard) $names
     }
+
+    # register inputs on the held nets, with their own setup slack
+    set out [open $build/5_touch_guard_inputs.txt w]
+    set count 0
+    foreach name $held(0.8) {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+                set pin [sta::find_pin "[[$iterm getInst] getName]/D"]
+                puts $out [list [get_full_name $pin] [get_property $pin slack_max]]
+                incr count
+            }
+        }
+    }
+    close $out
+    puts "$count register inputs on those nets"
 }
 
 write_db $build/$output
