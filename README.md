@@ -15,21 +15,23 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Release 1.0: this commit, tagged `v1.0`.** Its figures come from the
-eleventh pass, `make signoff THREADS=4 ROUTE_THREADS=12 SIGNOFF_THREADS=8`
-of commit bf6a82c in a fresh clone with an empty build folder, continued
-once on the same folder after the working session that started it had
-ended (Sign-off run record, eleventh pass). Its sign-off command ended
-`SIGNOFF PASS kokyu_fst: 29 passed`, and `signoff run
-signoff/kokyu_fst.toml --release` on the same build ended `SIGNOFF PASS`
-with nothing pending (at commit e836337). Commits after bf6a82c change
-the documents, the run records, the views' scripts, the skew step's
-recipe and the Makefile's `release` target, which the stages to the GDS
-do not read, and empty the pending list and record the run's figures,
-which sign-off reads. The changed steps ran again on the same database. Open: with the kit's newer standard-cell
-Liberty the block has a capture hold miss of 14 ps at the fast corner that
-sign-off's library does not show, and some area is left for recovery
-(open items).
+**Release 1.0: commit b6f38f4.** Its figures come from the eleventh pass,
+`make signoff THREADS=4 ROUTE_THREADS=12 SIGNOFF_THREADS=8` of commit
+bf6a82c in a fresh clone with an empty build folder, continued once on
+the same folder after the working session that started it had ended
+(Sign-off run record, eleventh pass). Its sign-off command ended
+`SIGNOFF PASS kokyu_fst: 29 passed`, and `make release` (`signoff run
+signoff/kokyu_fst.toml --release`) of commit b6f38f4 on the same build
+ended `SIGNOFF PASS kokyu_fst: 30 passed` with nothing pending. Commits
+from bf6a82c to b6f38f4 change the documents, the run records, the
+views' scripts, the skew step's recipe and the Makefile's `release`
+target, which the stages to the GDS do not read, and empty the pending
+list and record the run's figures, which sign-off reads. The changed
+steps ran again on the same database. Commit d570d4e, after the release,
+changes the touch-up (open items); its build had not reached the GDS when this was written. Open: with
+the kit's newer standard-cell Liberty the block has a capture hold miss
+of 14 ps at the fast corner that sign-off's library does not show, and
+some area is left for recovery (open items).
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -181,6 +183,12 @@ sign-off command has run).
   gained 0.01 ns of the 0.08 ns it needed on its own estimates. Which
   revision the block closes against is open, and the capture and shift
   hold margins against the kit's revision are the first to burn down.
+  Commit d570d4e gives a held register input a delay cell when its own
+  paths keep 0.8 ns of functional setup slack (this one has 5.8 ns); on
+  the eleventh pass's touch-up databases its capture session ends at
+  0.00 ns on its estimates, from -0.05 ns. Its `make signoff` from an
+  empty build folder was started after the release and had not reached
+  the GDS when this was written.
 - The clock-skew step and the views of `make signoff` of bf6a82c are older
   than commits 041be55 (the skew step's verdict line) and 2deacdd (the
   views' SDC check in the database). The skew sessions of that make passed,
