@@ -27,7 +27,7 @@ FLOW_SDC := constraints/flow.sdc
 GROUPS := $(SYNTH_DIR)/groups.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop cell-kinds views taps release FORCE
+.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop cell-kinds kit-timing views taps release FORCE
 
 all: synth
 
@@ -177,6 +177,35 @@ clock-skew:
 	done; \
 	exit $$failed
 
+# The final database timed with the kit's own Liberty on sign-off's
+# extraction, every mode at the slow and the fast corner, one session
+# each, the six side by side. A negative slack, a session that ends with an
+# error or a mode and corner without its setup and hold line fails.
+kit-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then spef="$(SPEF_SLOW)"; else spef="$(SPEF_FAST)"; fi; \
+	  for mode in func shift capture; do \
+	    log=$(CHECKS_DIR)/kit_timing_$${mode}_$$corner.log; \
+	    { $(CHECK_ENV) CORNER=$$corner MODE=$$mode SPEF=$$spef $(OPENROAD) scripts/kit_timing.tcl > $$log 2>&1 \
+	      || echo "FAIL $$log: the session ended with an error" >> $$log; } & \
+	  done; \
+	done; \
+	wait
+	@failed=0; \
+	grep -h '^standard cells:' $(CHECKS_DIR)/kit_timing_func_slow.log $(CHECKS_DIR)/kit_timing_func_fast.log || failed=1; \
+	for corner in slow fast; do \
+	  for mode in func shift capture; do \
+	    log=$(CHECKS_DIR)/kit_timing_$${mode}_$$corner.log; \
+	    grep -E '^(PASS|FAIL)|^Error' $$log | sed "s/^/$$mode $$corner: /"; \
+	    for check in setup hold; do \
+	      grep -q "^kit timing: $$mode $$corner $$check " $$log || { echo "FAIL $$log: no $$check slack"; failed=1; }; \
+	    done; \
+	    if grep -qE '^(FAIL|Error)' $$log || ! grep -q "^kit timing: $$mode $$corner passed" $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	exit $$failed
+
 hold-buffers:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_ENV) $(OPENROAD) -log $(CHECKS_DIR)/hold_buffers.log scripts/hold_buffers.tcl
@@ -217,7 +246,7 @@ ir-drop:
 # checks. The clock skew and IR checks and the views read the command's
 # extraction and power, so they follow it. Every step runs, each
 # writes its result and time to $(STEPS_DIR), and the last line counts them.
-SIGNOFF_STEPS := signoff-command scan-sim views hold-buffers cell-kinds clock-skew ir-drop
+SIGNOFF_STEPS := signoff-command scan-sim views hold-buffers cell-kinds clock-skew ir-drop kit-timing
 SIGNOFF_THREADS ?= 8
 STEPS_DIR := $(BUILD)/steps
 
@@ -227,7 +256,7 @@ signoff-command: $(NETLIST) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 .PHONY: $(foreach step,$(SIGNOFF_STEPS),step-$(step))
 # The scan simulation writes the scan description, and the views, which
 # follow it, then find it built.
-step-clock-skew step-ir-drop: step-signoff-command
+step-clock-skew step-ir-drop step-kit-timing: step-signoff-command
 step-views: step-signoff-command step-scan-sim
 
 $(foreach step,$(SIGNOFF_STEPS),step-$(step)): step-%:

@@ -22,10 +22,11 @@ set_thread_count $::env(THREADS)
 # - func: the fast corner with the functional SDC, hold as in the scan
 #   modes below, for the registers whose clock the skew session moved.
 # - shift, capture: the fast corner alone with each scan mode's SDC, a
-#   delay cell in front of each failing register input, a plain buffer
-#   where its net has less than 0.8 ns of functional setup slack and the
-#   input itself has less too, and under 0.3 ns the cell on the nearest
-#   net up the path with more (lists of the setup session).
+#   delay cell in front of each failing register or memory input, a plain
+#   buffer where its net has less than 0.8 ns of functional setup slack
+#   and the input itself has less too, and under 0.3 ns the cell on the
+#   nearest net up the path with more (lists of the setup session); rounds
+#   that give a touch-up cell still under the margin the next longer delay.
 # - route: fill, detailed route of the changed nets, antenna rounds.
 #
 # The skew session reads the SPEF that the ECO route wrote of the routed
@@ -402,8 +403,13 @@ report_worst_slack -min
 remove_fillers
 set cells_before [eco_cell_snapshot $block]
 set nets_before [eco_net_snapshot $block]
-# The margins cover the gap between this view and sign-off's parasitics.
-set margin 0.02
+# The margins cover the gap between this view and sign-off's parasitics,
+# and between sign-off's Liberty and the kit's: on the eleventh pass,
+# margins of 0.02 ns left functional setup at +0.029 ns and hold at
+# -0.014 to +0.013 ns with the kit's Liberty on sign-off's extraction, where
+# this view had said +0.01 to +0.02 ns.
+set setup_margin 0.05
+set hold_margin 0.06
 if {$step eq "skew"} {
     # Groups over 0.5 ns are edited (0.1 ns inside the limit of 0.6 ns),
     # towards a spread of 0.45 ns; a sg13g2_buf_2 in the tree takes about
@@ -464,13 +470,13 @@ if {$step eq "skew"} {
     for {set round 0} {$round < 3} {incr round} {
         set sized 0
         set endpoints {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
             lappend endpoints [get_full_name [get_property $path endpoint]]
         }
         foreach endpoint $endpoints {
             set pin [get_pins $endpoint]
             set slack [get_property $pin slack_max]
-            if {$slack >= $margin} {
+            if {$slack >= $setup_margin} {
                 continue
             }
             set stage [touch_size_best_stage $block $endpoint]
@@ -490,10 +496,11 @@ if {$step eq "skew"} {
     # A register input on a net with less than 0.8 ns of functional setup
     # slack gets a plain buffer (about 0.1 ns at the slow corner) in place
     # of the delay cell, and one under 0.3 ns is left alone.
-    set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
-    set medium_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
-    set long_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+    # The cells from the shortest to the longest delay: the smallest delay
+    # cell gained 0.06 ns at the fast corner on the eleventh pass, the next
+    # two about 0.04 and 0.17 ns more (0.08 and 0.38 ns more at the slow
+    # corner).
+    set ladder {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set strict [dict create]
     set in [open $build/5_touch_guard_strict.txt r]
     while {[gets $in name] >= 0} {
@@ -506,77 +513,198 @@ if {$step eq "skew"} {
         dict set input_slack [lindex $line 0] [lindex $line 1]
     }
     close $in
+    set net_slack [dict create]
+    set in [open $build/5_touch_guard_slack.txt r]
+    while {[gets $in line] >= 0} {
+        dict set net_slack [lindex $line 0] [lindex $line 1]
+    }
+    close $in
     eco_guard_nets $block $build/5_touch_guard.txt 1
     set count 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-        set name [get_full_name [get_property $path endpoint]]
-        if {![regexp {^(.*)/(D|SCD)$} $name -> owner pin]} {
-            puts "$name: not a register input, left"
-            continue
+    # Each round times the edits of the one before on placement estimates
+    # and takes every input still under the margin again: a cell that the
+    # touch-up put in front of it alone takes the next longer delay, within
+    # what the input's functional setup slack allows. On the eleventh pass
+    # one round of cells, chosen by their expected gain, left the capture
+    # session at 0.00 ns on its own view.
+    for {set round 0} {$round < 4} {incr round} {
+        set edits 0
+        set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+        set endpoints {}
+        foreach path $paths {
+            lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $path]
         }
-        set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        # one touch-up cell a functional register input: the list of nets
-        # that functional setup needs does not know the nets of earlier
-        # sessions. A scan input takes a second one, since its net carries
-        # the scan path alone (on a make run of commit 29a5217 the capture
-        # session left a scan input at -0.05 ns behind the shift session's
-        # cell, and another behind the functional session's).
-        set driver [$net getFirstOutput]
-        if {$pin ne "SCD" && $driver ne "NULL" && [string match "touch_*" [[$driver getInst] getName]]} {
-            puts "$name: behind [[$driver getInst] getName] already, left"
-            continue
-        }
-        # A held net is held for its driver's worst path, which may end at
-        # another load. The cell drives this input alone, so an input whose
-        # own paths have 0.8 ns of functional setup slack takes the delay
-        # cell all the same (eleventh pass: cost_array.lanes[4].unit.centre[1]
-        # took a plain buffer in capture and stayed at -0.014 ns with the
-        # kit's Liberty, while its own input had 5.7 ns to spare).
-        set held_input [expr {[$net isDoNotTouch] && $pin ne "SCD"}]
-        set master $delay_master
-        if {$held_input && [dict exists $input_slack $name] && [dict get $input_slack $name] >= 0.8} {
-            puts "$name: on a held net, [format %.2f [dict get $input_slack $name]] ns of functional setup slack at the input"
-            set held_input 0
-            # The smallest delay cell gained 0.06 ns there, the next two
-            # about 0.04 and 0.17 ns more at the fast corner (0.08 and
-            # 0.38 ns more at the slow one).
-            set need [expr {$margin - [get_property $path slack]}]
-            if {$need > 0.1 && [dict get $input_slack $name] >= 1.2} {
-                set master $long_delay_master
-            } elseif {$need > 0.06} {
-                set master $medium_delay_master
-            }
-        }
-
-        # A register input on a net with less than 0.3 ns of functional setup
-        # slack takes its cell further up the failing path instead, on the
-        # nearest net with more: on the tenth pass the shift hold of
-        # meas_in.tail_r[13] from meas_data[13] stayed at +0.004 ns, since
-        # its D net also carries meas_valid's late select path, while the
-        # multiplexer's data input had about 3 ns to spare.
-        if {$held_input && [dict exists $strict [$net getName]]} {
-            set upstream [touch_hold_upstream $block $path $strict]
-            if {![llength $upstream]} {
-                puts "$name: on a net with less than 0.3 ns of functional setup slack, and none above it, left"
+        puts "round $round: [llength $endpoints] inputs under [format %.2f $hold_margin] ns"
+        foreach entry $endpoints {
+            lassign $entry name slack path
+            if {![regexp {^(.*)/([^/]+)$} $name -> owner pin]} {
+                puts "$name: not a cell input, left"
                 continue
             }
-            lassign $upstream inst iterm net
-            puts "$name: on a net with less than 0.3 ns of functional setup slack, cell at [$inst getName]/[[$iterm getMTerm] getName]"
-        }
+            set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
+            if {$inst eq "NULL"} {
+                puts "$name: not a cell input, left"
+                continue
+            }
+            set memory [[$inst getMaster] isBlock]
+            if {!$memory && $pin ni {D SCD}} {
+                puts "$name: not a register or memory input, left"
+                continue
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            set need [expr {$hold_margin - $slack}]
+            set known [dict exists $input_slack $name]
+            set own [expr {$known ? [dict get $input_slack $name] : 0.0}]
 
-        # a scan input takes no functional path, so a held net is opened for it
-        if {$held_input && [$net isDoNotTouch]} {
-            set master $buffer_master
+            # the longest cell that the input may take: a scan input takes
+            # no functional path; a functional input on a net that is not
+            # held has 0.8 ns of functional setup slack on its driver's worst
+            # path; on a held net the input's own slack counts, and a plain
+            # buffer is all that an input under 0.5 ns takes
+            set driver [$net getFirstOutput]
+            set behind [expr {$driver ne "NULL" && [string match "touch_*" [[$driver getInst] getName]]
+                              && [llength [$net getITerms]] == 2}]
+            set source_net $net
+            if {$behind} {
+                set source_net [[[$driver getInst] findITerm A] getNet]
+            }
+            if {$pin eq "SCD"} {
+                set longest 3
+            } elseif {$known && $own >= 1.2} {
+                set longest 3
+            } elseif {($known && $own >= 0.8) || ![$source_net isDoNotTouch]} {
+                set longest 2
+            } elseif {$known && $own >= 0.5} {
+                # the smallest delay cell, at most 0.3 ns at the slow corner
+                set longest 1
+            } else {
+                set longest 0
+            }
+
+            # a cell of the touch-up in front of this input alone: the next
+            # longer delay
+            if {$behind} {
+                set cell [$driver getInst]
+                set step_now [lsearch $ladder [[$cell getMaster] getName]]
+                if {$step_now < 0 || $step_now >= $longest} {
+                    puts [format "%s: hold slack %.3f ns, behind %s (%s), the longest that the input allows, left" \
+                        $name $slack [$cell getName] [[$cell getMaster] getName]]
+                    continue
+                }
+                set next [[ord::get_db] findMaster [lindex $ladder [expr {$step_now + 1}]]]
+                $cell swapMaster $next
+                puts [format "%s: hold slack %.3f ns, %s now %s" $name $slack [$cell getName] [$next getName]]
+                incr edits
+                continue
+            }
+            # One touch-up cell a functional input at a time: the list of
+            # nets that functional setup needs does not know the nets of
+            # earlier sessions. A scan input takes a second one, since its
+            # net carries the scan path alone (on a make run of commit
+            # 29a5217 the capture session left a scan input at -0.05 ns
+            # behind the shift session's cell, and another behind the
+            # functional session's).
+            if {$pin ne "SCD" && $driver ne "NULL" && [string match "touch_*" [[$driver getInst] getName]]} {
+                puts "$name: behind [[$driver getInst] getName] already, which drives other inputs, left"
+                continue
+            }
+
+            # A held net is held for its driver's worst path, which may end at
+            # another load. The cell drives this input alone, so an input whose
+            # own paths have 0.8 ns of functional setup slack takes a delay
+            # cell all the same (eleventh pass: cost_array.lanes[4].unit.centre[1]
+            # took a plain buffer in capture and stayed at -0.014 ns with the
+            # kit's Liberty, while its own input had 5.7 ns to spare).
+            set held_input [expr {[$net isDoNotTouch] && $pin ne "SCD"}]
+            if {$held_input && $known && $own >= 0.8} {
+                puts "$name: on a held net, [format %.2f $own] ns of functional setup slack at the input"
+                set held_input 0
+            }
+            # the first cell by the expected gain, within what the input allows
+            if {$need > 0.1 && $longest >= 3} {
+                set step_first 3
+            } elseif {$need > 0.06 && $longest >= 2} {
+                set step_first 2
+            } else {
+                set step_first [expr {min(1, $longest)}]
+            }
+            set master [[ord::get_db] findMaster [lindex $ladder $step_first]]
+
+            # A register input on a net with less than 0.3 ns of functional setup
+            # slack takes its cell further up the failing path instead, on the
+            # nearest net with more: on the tenth pass the shift hold of
+            # meas_in.tail_r[13] from meas_data[13] stayed at +0.004 ns, since
+            # its D net also carries meas_valid's late select path, while the
+            # multiplexer's data input had about 3 ns to spare.
+            set where $inst
+            if {$held_input && [dict exists $strict [$net getName]]} {
+                set upstream [touch_hold_upstream $block $path $strict]
+                if {![llength $upstream]} {
+                    puts "$name: on a net with less than 0.3 ns of functional setup slack, and none above it, left"
+                    continue
+                }
+                lassign $upstream where iterm net
+                # The cells in front of that pin add up, since the pin of a
+                # touch-up cell's own net is outside the list of held nets:
+                # as many as the functional setup slack of the net that they
+                # stand on allows, less 0.1 ns, at about 0.12 ns a plain
+                # buffer and 0.3 ns a delay cell at the slow corner, and at
+                # most four (a net missing from the list has 1.5 ns or more).
+                set ahead 0
+                set probe $net
+                while {1} {
+                    set cell_driver [$probe getFirstOutput]
+                    if {$cell_driver eq "NULL" || ![string match "touch_*" [[$cell_driver getInst] getName]]
+                        || [llength [$probe getITerms]] != 2} {
+                        break
+                    }
+                    incr ahead
+                    set probe [[[$cell_driver getInst] findITerm A] getNet]
+                }
+                set room [expr {[dict exists $net_slack [$probe getName]] ? [dict get $net_slack [$probe getName]] : 1.5}]
+                if {$room >= 0.8} {
+                    set master [[ord::get_db] findMaster [lindex $ladder 1]]
+                    set cost 0.3
+                } else {
+                    set master [[ord::get_db] findMaster [lindex $ladder 0]]
+                    set cost 0.12
+                }
+                set allowed [expr {min(4, int(($room - 0.1) / $cost))}]
+                if {$ahead >= $allowed} {
+                    puts [format "%s: hold slack %.3f ns, %d touch-up cells ahead of %s/%s already, as many as %.2f ns of setup slack allow, left" \
+                        $name $slack $ahead [$where getName] [[$iterm getMTerm] getName] $room]
+                    continue
+                }
+                set upstream_master $master
+                puts "$name: on a net with less than 0.3 ns of functional setup slack, cell at [$where getName]/[[$iterm getMTerm] getName]"
+            }
+
+            # a scan input takes no functional path, so a held net is opened for it
+            if {$held_input && [$net isDoNotTouch]} {
+                set master [[ord::get_db] findMaster [lindex $ladder 0]]
+            }
+            if {[info exists upstream_master]} {
+                set master $upstream_master
+                unset upstream_master
+            }
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            if {$memory && $where eq $inst} {
+                # beside the memory's pin, not at the memory's origin
+                lassign [$iterm getAvgXY] found x y
+            } else {
+                lassign [$where getLocation] x y
+            }
+            eco_buffer_loads $block $net [list $iterm] $master touch_${step}_$count $x $y 1
+            $net setDoNotTouch $held
+            puts [format "%s: hold slack %.3f ns, %s touch_%s_%d" $name $slack [$master getName] $step $count]
+            incr count
+            incr edits
         }
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        lassign [$inst getLocation] x y
-        eco_buffer_loads $block $net [list $iterm] $master touch_${step}_$count $x $y 1
-        $net setDoNotTouch $held
-        puts [format "%s: hold slack %.3f ns, %s touch_%s_%d" $name [get_property $path slack] [$master getName] $step $count]
-        incr count
+        if {!$edits} {
+            break
+        }
     }
     eco_guard_nets $block $build/5_touch_guard.txt 0
 }
@@ -596,13 +724,47 @@ if {$step eq "setup"} {
         set held($guard) $names
     }
 
+    # each net under 1.5 ns with its driver's functional setup slack (the
+    # worst load's where a port drives), for the cells that the hold
+    # sessions put up a path
+    set out [open $build/5_touch_guard_slack.txt w]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[$iterm isOutputSignal]} {
+                set pins [list $pin]
+                break
+            }
+            lappend pins $pin
+        }
+        set worst ""
+        foreach pin $pins {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+        if {$worst ne "" && $worst < 1.5} {
+            puts $out [list [$net getName] $worst]
+            incr count
+        }
+    }
+    close $out
+    puts "$count nets with less than 1.5 ns of functional setup slack"
+
     # register inputs on the held nets, with their own setup slack
     set out [open $build/5_touch_guard_inputs.txt w]
     set count 0
     foreach name $held(0.8) {
         foreach iterm [[$block findNet $name] getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
-                set pin [sta::find_pin "[[$iterm getInst] getName]/D"]
+            set memory [[[$iterm getInst] getMaster] isBlock]
+            if {[$iterm isInputSignal] && ($memory || [[$iterm getMTerm] getName] eq "D")} {
+                set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
                 puts $out [list [get_full_name $pin] [get_property $pin slack_max]]
                 incr count
             }

@@ -31,3 +31,32 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS_DIR)/${design}_$corner.lib
+
+# The model names the standard-cell Liberty that it was timed with, in the
+# library's comment, since the kit's revision and sign-off's differ in the
+# cells' input capacitance.
+proc liberty_revision {file} {
+    set in [open $file r]
+    set text [read $in 4000]
+    close $in
+    if {![regexp {revision\s*:\s*"\$Revision:\s*([^ $]+)\s*\$"} $text -> revision]} {
+        error "$file: no revision in its header"
+    }
+    return $revision
+}
+set cell_lib [lindex $::env(LIBS) 0]
+if {![string match "*sg13g2_stdcell_*" $cell_lib]} {
+    error "the first Liberty of LIBS is not the standard cells': $cell_lib"
+}
+set statement "timed with the standard-cell Liberty [file tail $cell_lib], revision [liberty_revision $cell_lib], and the memories' Liberty of the kit"
+set model $::env(VIEWS_DIR)/${design}_$corner.lib
+set in [open $model r]
+set text [read $in]
+close $in
+if {![regsub {comment(\s*):\s*"";} $text "comment\\1: \"$statement\";" text]} {
+    error "$model: no empty comment in the library header"
+}
+set out [open $model w]
+puts -nonewline $out $text
+close $out
+puts "model: $statement"
