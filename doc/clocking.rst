@@ -200,16 +200,29 @@ lane 4's history gate. The session then extracts the design, without the
 nets it changed, and every later session reads that SPEF over placement
 estimates. The next session sizes up the cells of failing functional
 setup paths (each candidate is tried, and the one that gains most without
-costing design slack is kept). Three sessions at the fast corner, in
-functional mode, shift and capture, put a delay cell in front of each
-register input that fails hold (one cell a functional input over all
-sessions, two a scan input). Where the input's net has less than 0.8 ns
-of functional setup slack at the slow corner, the input still takes a
-delay cell when its own paths have that slack, a longer one for a deeper
-miss, and else a plain buffer. Where the net has less than 0.3 ns, the
-cell goes on the nearest net up the failing path with more, or is left
-out. The functional session mends the scan inputs whose clock the skew
-session delayed. The last session routes only the nets that changed. The final
+costing design slack is kept) until each endpoint has 0.05 ns on the
+session's view. Three sessions at the fast corner, in functional mode,
+shift and capture, put a delay cell in front of each register or memory
+input with less than 0.06 ns of hold on their view (one cell a
+functional input over all sessions, two a scan input). The margins
+cover the gap between the sessions' view and sign-off's extraction, and
+the kit's Liberty, with which the sessions time, against sign-off's,
+whose input capacitances have no range (Sign-off run record, twelfth
+pass). Where the input's net has less than 0.8 ns of functional setup
+slack at the slow corner, the input still takes a delay cell when its
+own paths have that slack, a longer one for a deeper miss, and else a
+plain buffer. Where the net has less than 0.3 ns, the cell goes on the
+nearest net up the failing path with more, or is left out; cells there
+add up, as many as that net's setup slack allows at about 0.12 ns a
+buffer and 0.3 ns a delay cell at the slow corner, and at most four.
+Each session then times its edits again, up to four rounds, and gives a
+touch-up cell that drives a still failing input alone the next longer
+delay (sg13g2_buf_1, then sg13g2_dlygate4sd1_1 to sd3_1), as far as the
+input's functional setup slack allows: sd3_1 from 1.2 ns and at a scan
+input, which takes no functional path, sd2_1 from 0.8 ns or on a net
+that is not held, sd1_1 from 0.5 ns. The functional
+session mends the scan inputs whose clock the skew session delayed. The
+last session routes only the nets that changed. The final
 stage takes its database.
 
 Timing exceptions
