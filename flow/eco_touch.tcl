@@ -203,12 +203,14 @@ proc touch_size_best_stage {block endpoint} {
     return $best
 }
 
-# the clock cells above a register, nearest first, through buffers and
-# unit clock gates up to the first other cell (its group's or the AHB
-# slave's clock multiplexer), which ends the list
-# The load pin nearest the endpoint on a hold path whose net is not in
-# strict (a dict of net names), as {instance iterm net}, or {}.
-proc touch_hold_upstream {block path strict} {
+# The load pin nearest the endpoint on a hold path, outside the touch-up's
+# own cells and the nets in strict, whose net can take one more cell in
+# front of it: as many as the functional setup slack of the net under the
+# touch-up's cells there allows (net_slack, 1.5 ns where a net is missing),
+# less 0.1 ns, at about 0.12 ns a plain buffer and 0.3 ns a delay cell at
+# the slow corner, and at most four. Returns {instance iterm net master}
+# or {}.
+proc touch_hold_room {block path strict net_slack ladder} {
     set points [get_property $path points]
     foreach point [lreverse [lrange $points 0 end-1]] {
         set pin [get_property $point pin]
@@ -219,19 +221,46 @@ proc touch_hold_upstream {block path strict} {
             continue
         }
         set inst [$block findInst [string map {[ \\[ ] \\]} $owner]]
-        if {$inst eq "NULL"} {
+        if {$inst eq "NULL" || [string match "touch_*" [$inst getName]]} {
             continue
         }
         set iterm [$inst findITerm $pin_name]
         set net [$iterm getNet]
-        if {$net eq "NULL" || [dict exists $strict [$net getName]]} {
+        if {$net eq "NULL"} {
             continue
         }
-        return [list $inst $iterm $net]
+        set ahead 0
+        set probe $net
+        while {1} {
+            set driver [$probe getFirstOutput]
+            if {$driver eq "NULL" || ![string match "touch_*" [[$driver getInst] getName]]
+                || [llength [$probe getITerms]] != 2} {
+                break
+            }
+            incr ahead
+            set probe [[[$driver getInst] findITerm A] getNet]
+        }
+        if {[dict exists $strict [$probe getName]]} {
+            continue
+        }
+        set room [expr {[dict exists $net_slack [$probe getName]] ? [dict get $net_slack [$probe getName]] : 1.5}]
+        if {$room >= 0.8} {
+            set master [lindex $ladder 1]
+            set cost 0.3
+        } else {
+            set master [lindex $ladder 0]
+            set cost 0.12
+        }
+        if {$ahead < min(4, int(($room - 0.1) / $cost))} {
+            return [list $inst $iterm $net [[ord::get_db] findMaster $master]]
+        }
     }
     return {}
 }
 
+# the clock cells above a register, nearest first, through buffers and
+# unit clock gates up to the first other cell (its group's or the AHB
+# slave's clock multiplexer), which ends the list
 proc touch_clock_chain {inst} {
     set chain {}
     set net [[$inst findITerm CLK] getNet]
@@ -588,8 +617,30 @@ if {$step eq "skew"} {
                 set cell [$driver getInst]
                 set step_now [lsearch $ladder [[$cell getMaster] getName]]
                 if {$step_now < 0 || $step_now >= $longest} {
-                    puts [format "%s: hold slack %.3f ns, behind %s (%s), the longest that the input allows, left" \
-                        $name $slack [$cell getName] [[$cell getMaster] getName]]
+                    # a held functional input at its longest cell: a cell
+                    # up the path where a net has the room (on the twelfth
+                    # pass meas_in.tail_r[2], behind a plain buffer with
+                    # 0.31 ns of its own, ended at +0.009 ns in shift with
+                    # the kit's Liberty)
+                    set upstream {}
+                    if {$pin ne "SCD" && [$source_net isDoNotTouch]} {
+                        set upstream [touch_hold_room $block $path $strict $net_slack $ladder]
+                    }
+                    if {![llength $upstream]} {
+                        puts [format "%s: hold slack %.3f ns, behind %s (%s), the longest that the input allows, left" \
+                            $name $slack [$cell getName] [[$cell getMaster] getName]]
+                        continue
+                    }
+                    lassign $upstream where up_iterm up_net master
+                    set held [$up_net isDoNotTouch]
+                    $up_net setDoNotTouch 0
+                    lassign [$where getLocation] x y
+                    eco_buffer_loads $block $up_net [list $up_iterm] $master touch_${step}_$count $x $y 1
+                    $up_net setDoNotTouch $held
+                    puts [format "%s: hold slack %.3f ns, behind %s at the longest that the input allows, %s touch_%s_%d at %s/%s" \
+                        $name $slack [$cell getName] [$master getName] $step $count [$where getName] [[$up_iterm getMTerm] getName]]
+                    incr count
+                    incr edits
                     continue
                 }
                 set next [[ord::get_db] findMaster [lindex $ladder [expr {$step_now + 1}]]]
@@ -639,44 +690,12 @@ if {$step eq "skew"} {
             # multiplexer's data input had about 3 ns to spare.
             set where $inst
             if {$held_input && [dict exists $strict [$net getName]]} {
-                set upstream [touch_hold_upstream $block $path $strict]
+                set upstream [touch_hold_room $block $path $strict $net_slack $ladder]
                 if {![llength $upstream]} {
-                    puts "$name: on a net with less than 0.3 ns of functional setup slack, and none above it, left"
+                    puts "$name: on a net with less than 0.3 ns of functional setup slack, and no room above it, left"
                     continue
                 }
-                lassign $upstream where iterm net
-                # The cells in front of that pin add up, since the pin of a
-                # touch-up cell's own net is outside the list of held nets:
-                # as many as the functional setup slack of the net that they
-                # stand on allows, less 0.1 ns, at about 0.12 ns a plain
-                # buffer and 0.3 ns a delay cell at the slow corner, and at
-                # most four (a net missing from the list has 1.5 ns or more).
-                set ahead 0
-                set probe $net
-                while {1} {
-                    set cell_driver [$probe getFirstOutput]
-                    if {$cell_driver eq "NULL" || ![string match "touch_*" [[$cell_driver getInst] getName]]
-                        || [llength [$probe getITerms]] != 2} {
-                        break
-                    }
-                    incr ahead
-                    set probe [[[$cell_driver getInst] findITerm A] getNet]
-                }
-                set room [expr {[dict exists $net_slack [$probe getName]] ? [dict get $net_slack [$probe getName]] : 1.5}]
-                if {$room >= 0.8} {
-                    set master [[ord::get_db] findMaster [lindex $ladder 1]]
-                    set cost 0.3
-                } else {
-                    set master [[ord::get_db] findMaster [lindex $ladder 0]]
-                    set cost 0.12
-                }
-                set allowed [expr {min(4, int(($room - 0.1) / $cost))}]
-                if {$ahead >= $allowed} {
-                    puts [format "%s: hold slack %.3f ns, %d touch-up cells ahead of %s/%s already, as many as %.2f ns of setup slack allow, left" \
-                        $name $slack $ahead [$where getName] [[$iterm getMTerm] getName] $room]
-                    continue
-                }
-                set upstream_master $master
+                lassign $upstream where iterm net upstream_master
                 puts "$name: on a net with less than 0.3 ns of functional setup slack, cell at [$where getName]/[[$iterm getMTerm] getName]"
             }
 
