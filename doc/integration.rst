@@ -268,7 +268,12 @@ chains do not hold every scan flop (``sg13g2_sdfrbpq``). The AHB slave's
 flops take their group's test clock through ``test_clocks.ahb_clock_select``.
 
 Each timing model is written in a session of its own, with propagated clocks
-and that corner's parasitics from sign-off. With several corners loaded, the
+and that corner's parasitics from sign-off. Its library ``comment`` names the
+standard-cell Liberty that it was timed with and that file's revision: the
+kit's own, revision 0.1.4, for every corner (for example ``timed with the
+standard-cell Liberty sg13g2_stdcell_fast_1p32V_m40C.lib, revision 0.1.4,
+and the memories' Liberty of the kit``). Sign-off times with revision
+0.1.3 (below). With several corners loaded, the
 fast model would take the slow corner's clock-to-output delays and hide hold
 at the top. The models are written from the functional constraints without
 ``set_driving_cell``, since the driver of ``clk`` would otherwise be added
@@ -295,8 +300,9 @@ file states this, and the file starts with ``set_units -time ns
 -capacitance pF``. The register names are those of ``kokyu_fst.v``.
 
 ``make views`` times each hand-off SDC with OpenSTA alone, reading only
-``kokyu_fst.v``, the kit's Liberty, the corner's SPEF and the SDC, in a
-work folder where no path of the project resolves. In that session
+``kokyu_fst.v``, the kit's Liberty (standard cells at revision 0.1.4,
+which each result line names with its file), the corner's SPEF and the
+SDC, in a work folder where no path of the project resolves. In that session
 ``source`` is refused, as is any file under ``/opt/signoff``. The same
 Liberty and SPEF are then timed with the project's mode SDC in a second
 session, in OpenROAD on the final database, as sign-off times it. OpenSTA
@@ -335,20 +341,41 @@ The clock-to-output figures include the block's clock insertion delay
 from the ``clk`` pin. Every clock-to-output entry falls from the slow to
 the typical and from the typical to the fast model (2,044 entries
 compared). The layout these views describe ended ``SIGNOFF PASS``
-(Sign-off run record, eleventh pass).
+(Sign-off run record, eleventh pass). The twelfth pass's make wrote its
+models too, but its views step failed on the hand-off SDC check (11.1 ps
+at the functional fast corner against a limit of 5 ps; Sign-off run
+record, twelfth pass), so the table is the eleventh pass's.
 
-The views and the flow use the kit's standard-cell Liberty. Sign-off times
-the standard cells with the OpenROAD platform's copy of the same library,
-an earlier revision, which is about 0.2 ns faster on the block's worst
-functional path at the slow corner (+0.223 ns against +0.014 ns of setup,
-and +0.118 ns against +0.069 ns of hold, on the ninth-pass layout with
-sign-off's parasitics). The models are therefore the more pessimistic of
-the two. With the kit's Liberty and sign-off's parasitics, the eleventh
-pass's layout has +0.029 ns of functional setup at the slow corner and,
-at the fast corner, +0.013 ns of hold in functional mode, +0.001 ns in
-shift and -0.014 ns in capture (``cost_array.base[1]`` into
-``cost_array.lanes[4].unit.centre[1]``), where sign-off reads +0.147,
-+0.045, +0.049 and +0.044 ns (the views' SDC check, which times each mode
-with the kit's Liberty). A top timed flat with the kit's revision will
-therefore show that capture hold miss of 14 ps inside the block, which
-the block's sign-off does not.
+The views and the flow use the kit's standard-cell Liberty, revision
+0.1.4. Sign-off times the standard cells with the OpenROAD platform's copy
+of the same library, revision 0.1.3. The two have the same delay tables,
+but revision 0.1.4 gives every cell input a capacitance range of about
+10% either side of its nominal value, which OpenSTA applies low on early
+paths and high on late ones; revision 0.1.3 gives the nominal value alone.
+With 0.1.4 the block's long clock paths arrive earlier as launch clocks and
+later as capture clocks, so both setup and hold are thinner than
+sign-off reads them (Sign-off run record, twelfth pass). ``make
+kit-timing`` times the final database in every mode at the slow and fast
+corner with revision 0.1.4 on sign-off's parasitics and fails on a
+negative slack. On release 1.0.1's layout (the twelfth pass) it gives:
+
+============= ========= ========= ========= =========
+Mode, corner  Setup     Setup     Hold      Hold
+\              0.1.3     0.1.4     0.1.3     0.1.4
+============= ========= ========= ========= =========
+func, slow    +0.144    +0.088    +0.152    +0.114
+func, fast    +2.557    +2.486    +0.078    +0.056
+shift, slow   +2.916    +2.842    +0.244    +0.171
+shift, fast   +4.087    +4.046    +0.056    +0.009
+capture, slow +2.916    +2.842    +0.244    +0.195
+capture, fast +4.087    +4.046    +0.068    +0.059
+============= ========= ========= ========= =========
+
+A top timed flat with either revision sees no violation inside the
+block. The thinnest is shift hold with revision 0.1.4, +0.009 ns
+from ``meas_data[18]`` into ``meas_in.tail_r[2]``, against +0.03 ns that
+the block aims to keep; a top that times the scan modes flat with the
+kit's revision has that much on this path. Release 1.0 (the eleventh pass) had -0.014 ns of
+capture hold at the fast corner with revision 0.1.4
+(``cost_array.base[1]`` into ``cost_array.lanes[4].unit.centre[1]``),
+which its sign-off with revision 0.1.3 did not show.

@@ -14,7 +14,7 @@ tie cells, the eleventh pass, the clean build of commit bf6a82c (release
 eleventh and twelfth by ``make cell-kinds`` in their own ``make signoff``.
 Areas are in um².
 
-=============================== ================ ================ ================
+=============================== ====== ========= ====== ========= ====== =========
 Kind                            Tenth pass       Eleventh pass    Twelfth pass
 ------------------------------- ---------------- ---------------- ----------------
 \                               Cells  Area      Cells  Area      Cells  Area
