@@ -294,8 +294,20 @@ project's mode SDC on the final layout at the slow corner, with propagated
 clocks. The project's mode SDCs set the port budgets against the mean clock
 arrival at the registers. The hand-off files keep these budgets as ordinary
 ``set_input_delay`` and ``set_output_delay`` commands against a named clock,
-with ``-reference_pin`` naming the clock pin of the register nearest that
-mean, so a port budget counts from that pin's clock arrival. The head of each
+with ``-reference_pin`` naming the clock pin of a register, so a port
+budget counts from that pin's clock arrival. The mode SDC picks the register
+nearest the mean at the corner that its session loads, which may be a
+different register at each corner. The hand-off file names the register
+whose early and late arrivals are nearest those of the mode SDC's pick at
+the slow and at the fast corner (the largest of the four distances is
+least), each corner timed in a session of its own (with both corners in one
+session the timer mixes the generated clocks' latencies). Written with the
+slow corner's pick alone, the functional clock's register was 11.9 ps off
+the fast corner's pick on the twelfth pass's layout, and the check below
+failed; with the pick at both corners the largest distance on that layout
+is 5.0 ps (``shift_clk0``, late, fast corner) and every mode and corner of
+the check is within 1.1 ps (views of this change on the twelfth pass's
+database). The head of each
 file states this, and the file starts with ``set_units -time ns
 -capacitance pF``. The register names are those of ``kokyu_fst.v``.
 

@@ -73,7 +73,7 @@ $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc constraints/common.sdc
 .PRECIOUS: $(VIEWS_WORK)/timing_%.sha256
 
 $(VIEWS_WORK)/timing_%.sha256: FORCE
-	$(call stamp,flow/views_timing.tcl,$(VIEWS_LIBS_$*))
+	$(call stamp,flow/views_timing.tcl flow/liberty_revision.tcl,$(VIEWS_LIBS_$*))
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/timing_%.sha256 $(VIEWS_WORK)/func_model.sdc $(VIEWS_DATABASE) $(VIEWS_DIR)/$(DESIGN)_%.spef
 	@mkdir -p $(VIEWS_DIR)
@@ -84,16 +84,29 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/timing_%.sha256 $(VIEWS_WORK)/func_m
 	$(call unmatched,$(VIEWS_WORK)/timing_$*.log)
 
 # constraints of each mode, as plain SDC
-# The budgets name the register clock pins that the mode SDC picks on the
-# final layout at the slow corner, on sign-off's slow parasitics.
+# The budgets are written from the mode SDC on the final layout at the slow
+# corner, on sign-off's slow parasitics. Their reference pins are the
+# registers nearest each clock's mean arrival at the slow and the fast
+# corner; the fast arrivals come from a session of their own.
 VIEWS_SDC_HELPER := /opt/signoff/sdc.tcl
 
-$(VIEWS_WORK)/sdc.sha256: FORCE
-	$(call stamp,flow/views_sdc.tcl $(MODE_SDCS) $(VIEWS_SDC_HELPER),$(VIEWS_LIBS_slow))
+.PRECIOUS: $(VIEWS_WORK)/arrivals_%_fast.txt
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_WORK)/sdc.sha256 $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DATABASE)
+$(VIEWS_WORK)/sdc.sha256: FORCE
+	$(call stamp,flow/views_sdc.tcl $(MODE_SDCS) $(VIEWS_SDC_HELPER),$(VIEWS_LIBS_slow) $(VIEWS_LIBS_fast))
+
+$(VIEWS_WORK)/arrivals_%_fast.txt: $(VIEWS_WORK)/sdc.sha256 $(VIEWS_DIR)/$(DESIGN)_fast.spef $(VIEWS_DATABASE)
+	@mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) MODE=$* LIBS="$(VIEWS_LIBS_fast)" SPEF=$(VIEWS_DIR)/$(DESIGN)_fast.spef VIEWS_WORK=$(VIEWS_WORK) ARRIVALS_OUT=$@ \
+		$(OPENROAD) flow/views_sdc.tcl > $(VIEWS_WORK)/arrivals_$*_fast.log 2>&1 \
+		|| { tail -5 $(VIEWS_WORK)/arrivals_$*_fast.log; rm -f $@; exit 1; }
+	@grep -E '^arrivals:' $(VIEWS_WORK)/arrivals_$*_fast.log | sed 's/^/$*: /'
+	$(call unmatched,$(VIEWS_WORK)/arrivals_$*_fast.log)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_WORK)/sdc.sha256 $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DATABASE) $(VIEWS_WORK)/arrivals_%_fast.txt
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEWS_ENV) MODE=$* LIBS="$(VIEWS_LIBS_slow)" SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef VIEWS_WORK=$(VIEWS_WORK) \
+		ARRIVALS_IN=$(VIEWS_WORK)/arrivals_$*_fast.txt \
 		$(OPENROAD) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 		|| { tail -5 $(VIEWS_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 	@grep -E '^(worst slack|reference pin|hand-off constraints)' $(VIEWS_WORK)/sdc_$*.log | sed 's/^/$*: /'
@@ -105,7 +118,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_WORK)/sdc.sha256 $(VIEWS_DIR)/$(DESIGN)_sl
 VIEWS_SDC_CHECK_CORNERS := slow fast
 VIEWS_SDC_CHECK_ENV = DESIGN=$(DESIGN) NETLIST=$(VIEWS_DIR)/$(DESIGN).v DATABASE=$(VIEWS_DATABASE)
 VIEWS_SDC_CHECK_INPUTS := $(VIEWS_DIR)/$(DESIGN).v $(foreach corner,$(VIEWS_SDC_CHECK_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-	flow/views_sdc_check.tcl flow/views_sdc_slack.tcl
+	flow/views_sdc_check.tcl flow/views_sdc_slack.tcl flow/liberty_revision.tcl
 
 $(VIEWS_WORK)/sdc_check.txt: $(VIEWS_SDC) $(VIEWS_SDC_CHECK_INPUTS)
 	@rm -f $@.new

@@ -82,11 +82,8 @@ foreach name {messages setup hold} project $project_slacks hand $handoff_slacks 
 }
 # the standard-cell Liberty that both sessions read, by its revision
 set cell_lib [lindex $env(LIBS) 0]
-set channel [open $cell_lib r]
-set header [read $channel 4000]
-close $channel
-if {![string match "*sg13g2_stdcell_*" $cell_lib] ||
-    ![regexp {revision\s*:\s*"\$Revision:\s*([^ $]+)\s*\$"} $header -> revision]} {
+source flow/liberty_revision.tcl
+if {![string match "*sg13g2_stdcell_*" $cell_lib] || [catch {liberty_revision $cell_lib} revision]} {
     fail "no standard-cell Liberty with a revision first in LIBS ($cell_lib)"
 }
 puts "$label $result [join $report {, }] (ns, project and hand-off; standard cells [file tail $cell_lib], revision $revision)"

@@ -35,15 +35,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIE
 # The model names the standard-cell Liberty that it was timed with, in the
 # library's comment, since the kit's revision and sign-off's differ in the
 # cells' input capacitance.
-proc liberty_revision {file} {
-    set in [open $file r]
-    set text [read $in 4000]
-    close $in
-    if {![regexp {revision\s*:\s*"\$Revision:\s*([^ $]+)\s*\$"} $text -> revision]} {
-        error "$file: no revision in its header"
-    }
-    return $revision
-}
+source flow/liberty_revision.tcl
 set cell_lib [lindex $::env(LIBS) 0]
 if {![string match "*sg13g2_stdcell_*" $cell_lib]} {
     error "the first Liberty of LIBS is not the standard cells': $cell_lib"

@@ -33,16 +33,7 @@ if {[lsearch {func shift capture} $mode] < 0} {
 }
 lassign [dict get $views $corner] cell_view macro_view
 
-# the Liberty's revision, as its header states it
-proc revision {file} {
-    set in [open $file r]
-    set text [read $in 4000]
-    close $in
-    if {![regexp {revision\s*:\s*"\$Revision:\s*([^ $]+)\s*\$"} $text -> revision]} {
-        error "$file: no revision in its header"
-    }
-    return $revision
-}
+source flow/liberty_revision.tcl
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -60,7 +51,7 @@ foreach inst [$block getInsts] {
 if {![llength $macro_masters]} {
     result FAIL "memories" "no memory in $::env(DATABASE)"
 }
-puts "standard cells: kit's Liberty, revision [revision $cell_lib] ($cell_lib)"
+puts "standard cells: kit's Liberty, revision [liberty_revision $cell_lib] ($cell_lib)"
 
 # parasitics before and after the SDC, as sign-off reads them
 if {![file exists $::env(SPEF)]} {
