@@ -307,7 +307,9 @@ the fast corner's pick on the twelfth pass's layout, and the check below
 failed; with the pick at both corners the largest distance on that layout
 is 5.0 ps (``shift_clk0``, late, fast corner) and every mode and corner of
 the check is within 1.1 ps (views of this change on the twelfth pass's
-database). The head of each
+database). On release 1.0.1's layout (thirteenth pass) the largest
+distance is 6.1 ps (``shift_clk1``, late, slow corner) and the check
+agrees within 2.0 ps. The head of each
 file states this, and the file starts with ``set_units -time ns
 -capacitance pF``. The register names are those of ``kokyu_fst.v``.
 
@@ -335,28 +337,30 @@ slowest clock-to-output arc and the largest setup arc of each model, and it
 fails unless every clock-to-output delay falls from the slow to the typical
 and from the typical to the fast model.
 
-On the eleventh pass's layout (``make signoff`` of commit bf6a82c from an
-empty build folder, Sign-off run record; the views of commit 818876b on its
-database) the three models gave these arcs, at the smallest load of each
+On release 1.0.1's layout (the thirteenth pass, ``make signoff`` of commit
+31f4a12 from an empty build folder, Sign-off run record, whose views step
+wrote them) the three models gave these arcs, at the smallest load of each
 table (the slowest clock-to-output and the largest setup arc of the slow
 model, and the hold arc of the same pin):
 
 ===== ======================= ===================== =========== ====== =====
 Model clk to bound_valid      setup hresetn to hclk hold, same  Arcs   Holds
 ===== ======================= ===================== =========== ====== =====
-slow  6.153 ns                3.011 ns              -1.089 ns   274    97
-typ   3.772 ns                1.872 ns              -0.677 ns   274    97
-fast  2.473 ns                1.224 ns              -0.450 ns   274    97
+slow  6.118 ns                3.011 ns              -1.089 ns   274    97
+typ   3.753 ns                1.872 ns              -0.677 ns   274    97
+fast  2.463 ns                1.224 ns              -0.450 ns   274    97
 ===== ======================= ===================== =========== ====== =====
 
 The clock-to-output figures include the block's clock insertion delay
 from the ``clk`` pin. Every clock-to-output entry falls from the slow to
 the typical and from the typical to the fast model (2,044 entries
 compared). The layout these views describe ended ``SIGNOFF PASS``
-(Sign-off run record, eleventh pass). The twelfth pass's make wrote its
-models too, but its views step failed on the hand-off SDC check (11.1 ps
-at the functional fast corner against a limit of 5 ps; Sign-off run
-record, twelfth pass), so the table is the eleventh pass's.
+(Sign-off run record, thirteenth pass), and its hand-off SDC check
+passed in every mode and corner, the largest difference 2.0 ps (shift
+hold at the fast corner, +0.0361 ns with the mode SDC and +0.0341 ns with
+the hand-off SDC). Release 1.0's models (the eleventh pass) gave
+6.153, 3.772 and 2.473 ns from ``clk`` to ``bound_valid`` and the same
+setup and hold arcs.
 
 The views and the flow use the kit's standard-cell Liberty, revision
 0.1.4. Sign-off times the standard cells with the OpenROAD platform's copy
@@ -369,25 +373,25 @@ later as capture clocks, so both setup and hold are thinner than
 sign-off reads them (Sign-off run record, twelfth pass). ``make
 kit-timing`` times the final database in every mode at the slow and fast
 corner with revision 0.1.4 on sign-off's parasitics and fails on a
-negative slack. On release 1.0.1's layout (the twelfth pass) it gives:
+negative slack. On release 1.0.1's layout (the thirteenth pass) it gives,
+beside sign-off's figures with revision 0.1.3:
 
 ============= ========= ========= ========= =========
 Mode, corner  Setup     Setup     Hold      Hold
 \              0.1.3     0.1.4     0.1.3     0.1.4
 ============= ========= ========= ========= =========
-func, slow    +0.144    +0.088    +0.152    +0.114
-func, fast    +2.557    +2.486    +0.078    +0.056
-shift, slow   +2.916    +2.842    +0.244    +0.171
-shift, fast   +4.087    +4.046    +0.056    +0.009
-capture, slow +2.916    +2.842    +0.244    +0.195
-capture, fast +4.087    +4.046    +0.068    +0.059
+func, slow    +0.144    +0.088    +0.154    +0.115
+func, fast    +2.561    +2.490    +0.079    +0.056
+shift, slow   +2.916    +2.842    +0.248    +0.199
+shift, fast   +4.087    +4.046    +0.079    +0.036
+capture, slow +2.916    +2.842    +0.248    +0.199
+capture, fast +4.087    +4.046    +0.067    +0.059
 ============= ========= ========= ========= =========
 
 A top timed flat with either revision sees no violation inside the
-block. The thinnest is shift hold with revision 0.1.4, +0.009 ns
-from ``meas_data[18]`` into ``meas_in.tail_r[2]``, against +0.03 ns that
-the block aims to keep; a top that times the scan modes flat with the
-kit's revision has that much on this path. Release 1.0 (the eleventh pass) had -0.014 ns of
-capture hold at the fast corner with revision 0.1.4
-(``cost_array.base[1]`` into ``cost_array.lanes[4].unit.centre[1]``),
+block, and every hold is at least the +0.03 ns that the block aims to
+keep. The thinnest is shift hold with revision 0.1.4, +0.036 ns from
+``meas_data[31]`` into ``meas_in.tail_r[15]``. Release 1.0 (the eleventh
+pass) had -0.014 ns of capture hold at the fast corner with revision
+0.1.4 (``cost_array.base[1]`` into ``cost_array.lanes[4].unit.centre[1]``),
 which its sign-off with revision 0.1.3 did not show.

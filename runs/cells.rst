@@ -6,44 +6,48 @@ final database into one kind and fails on a cell that fits none. Clock
 cells are found by the clock nets that they drive (the flow SDC leaves
 ``test_mode`` free, so every mode's tree is found in one pass), the
 repair, hold and port cells by the names that the flow gives them, and
-logic by its name in the synthesized netlist. The table compares the
+logic by its name in the synthesized netlist. The table compares the 59,012   909,622
 tenth pass, the clean build of commit 24402e1, whose placement shares the
 tie cells, the eleventh pass, the clean build of commit bf6a82c (release
-1.0), and the twelfth pass, the clean build of commit 9d3b6e5 (release
-1.0.1). The tenth was counted by the script of commit 1cfa376, the
-eleventh and twelfth by ``make cell-kinds`` in their own ``make signoff``.
+1.0), the twelfth pass, the clean build of commit 9d3b6e5 (a candidate
+that was not released), and the thirteenth pass, the clean build of
+commit 31f4a12 (release 1.0.1). The tenth was counted by the script of
+commit 1cfa376, the later ones by ``make cell-kinds`` in their own
+``make signoff``.
 Areas are in um².
 
-=============================== ====== ========= ====== ========= ====== =========
-Kind                            Tenth pass       Eleventh pass    Twelfth pass
-------------------------------- ---------------- ---------------- ----------------
-\                               Cells  Area      Cells  Area      Cells  Area
-=============================== ====== ========= ====== ========= ====== =========
-tie cells                        2,137    15,510  2,137    15,510  2,137    15,510
-clock tree buffers               2,455    58,168  2,455    58,168  2,455    58,168
-clock balance buffers              693     7,477    693     7,477    693     7,477
-other buffers on clock nets          7       256      7       256      7       256
-clock gates                         43     1,326     43     1,326     43     1,326
-clock multiplexers                   5       100      5       100      5       100
-hold cells                       1,835    29,820  1,838    29,863  1,901    30,745
-setup and electrical repair      7,865    90,689  7,866    90,713  7,866    90,738
-port buffers                       150     2,177    150     2,177    150     2,177
-antenna diodes                     188     1,023    189     1,029    209     1,138
-scan-out gates                      16       145     16       145     16       145
-resized logic                      114     3,043    114     3,043    115     3,055
-logic                           59,013   909,631 59,013   909,631 59,012   909,622
-standard cells                  74,521 1,119,365 74,526 1,119,438 74,609 1,120,457
-memories                            14 1,040,437     14 1,040,437     14 1,040,437
-=============================== ====== ========= ====== ========= ====== =========
+=============================== ====== ========= ====== ========= ====== ========= ====== =========
+Kind                            Tenth pass       Eleventh pass    Twelfth pass     Thirteenth pass
+------------------------------- ---------------- ---------------- ---------------- ----------------
+\                               Cells  Area      Cells  Area      Cells  Area      Cells  Area
+=============================== ====== ========= ====== ========= ====== ========= ====== =========
+tie cells                        2,137    15,510  2,137    15,510  2,137    15,510  2,137    15,510
+clock tree buffers               2,455    58,168  2,455    58,168  2,455    58,168  2,455    58,168
+clock balance buffers              693     7,477    693     7,477    693     7,477    693     7,477
+other buffers on clock nets          7       256      7       256      7       256      7       256
+clock gates                         43     1,326     43     1,326     43     1,326     43     1,326
+clock multiplexers                   5       100      5       100      5       100      5       100
+hold cells                       1,835    29,820  1,838    29,863  1,901    30,745  1,904    30,781
+setup and electrical repair      7,865    90,689  7,866    90,713  7,866    90,738  7,866    90,738
+port buffers                       150     2,177    150     2,177    150     2,177    150     2,177
+antenna diodes                     188     1,023    189     1,029    209     1,138    209     1,138
+scan-out gates                      16       145     16       145     16       145     16       145
+resized logic                      114     3,043    114     3,043    115     3,055    115     3,055
+logic                           59,013   909,631 59,013   909,631 59,012   909,622 59,012   909,622
+standard cells                  74,521 1,119,365 74,526 1,119,438 74,609 1,120,457 74,612 1,120,494
+memories                            14 1,040,437     14 1,040,437     14 1,040,437     14 1,040,437
+=============================== ====== ========= ====== ========= ====== ========= ====== =========
 
 Synthesis gives 59,177 standard cells (two of them its own tie cells), so
-the flow adds 15,346 in the tenth pass, 15,351 in the eleventh and 15,434
-in the twelfth. The eleventh pass differs from the tenth in the touch-up
+the flow adds 15,346 in the tenth pass, 15,351 in the eleventh, 15,434
+in the twelfth and 15,437 in the thirteenth. The eleventh pass differs from the tenth in the touch-up
 alone: one memory input buffer more, and hold cells of its own. The
 twelfth differs from the eleventh in the touch-up alone as well: 63 hold
 cells more (its margin of 0.06 ns, memory inputs, longer cells in
 rounds), one more logic cell sized up for setup, and 20 antenna diodes
-more after its route.
+more after its route. The thirteenth differs from the twelfth in the touch-up alone again
+(a held input at its longest allowed cell takes the next cell up the
+path): three hold cells more, 36 um² of them.
 
 Tie cells
 ---------

@@ -47,14 +47,15 @@ tenth pass, clean build   24402e1  final      +0.147    0         +0.004 0      
 eleventh pass, clean      bf6a82c  final      +0.147    0         +0.044 0        0     empty build folder, continued once; 74,526 cells; SIGNOFF PASS; release 1.0
 touch-up trial            9d3b6e5  final      +0.144    0         +0.056 0        n/a   eleventh pass's ECO database; kit's Liberty: shift hold +0.009
 follow-up trial           9dd9108  final      +0.144    0         +0.067 0        n/a   same databases; kit's Liberty: every hold at least +0.036
-twelfth pass, clean       9d3b6e5  final      +0.144    0         +0.056 0        0     empty build folder; 74,609 cells; SIGNOFF PASS; views step failed; release 1.0.1 candidate
+twelfth pass, clean       9d3b6e5  final      +0.144    0         +0.056 0        0     empty build folder; 74,609 cells; SIGNOFF PASS; views step failed; not released
+thirteenth pass, clean    31f4a12  final      +0.144    0         +0.067 0        0     empty build folder; 74,612 cells; SIGNOFF PASS; 8 of 8 steps; release 1.0.1
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: First synthesis and the number of lanes (the cell count and L),
 Placement (the two placements), Clock tree and repair run record (the tree, its
 balance for the scan modes and the repairs, the fifth pass's far leaves
 and branches), Routing run record (global and detailed routing, ECO route trials),
-Sign-off run record (the first full sign-off, the second to twelfth pass, the
+Sign-off run record (the first full sign-off, the second to thirteenth pass, the
 clean-checkout runs, the run of commit 42b1af1 from the balance and the
 ECO trials; figures in ``signoff.csv``, written by ``signoff run --record``
-in the twelfth pass), Cells by kind run record (the final databases' cells by kind).
+in the thirteenth pass), Cells by kind run record (the final databases' cells by kind).

@@ -15,41 +15,42 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Release 1.0.1, candidate (not released).** The twelfth pass,
-`make signoff THREADS=4 ROUTE_THREADS=12 SIGNOFF_THREADS=8` of commit
-9d3b6e5 in a fresh clone with an empty build folder (Sign-off run record,
-twelfth pass), ended `SIGNOFF PASS kokyu_fst: 29 passed` in its sign-off
-command, but its make ended `7 passed, 1 failed`: the views step failed
-its hand-off SDC check, where the functional setup slack at the fast
-corner differs by 11.1 ps between the project's SDC and the hand-off SDC
-(limit 5 ps; open items). Its figures are in `runs/signoff.csv` (commit
-2ee1cc3). `make release` of commit 2ee1cc3 on the same build ended
-`SIGNOFF PASS kokyu_fst: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` in 1,374 s, with nothing pending. Until a clean run passes every step, release 1.0 stays the
-release. Commit 9dd9108, after the twelfth pass, changes the touch-up
-again for the one thin shift hold path (open items); it has not been
-through a clean run, so the stages from the touch-up on differ from the
-flow that made these figures.
+**Release 1.0.1: commit fd412e8**, the current release. Its figures come
+from the thirteenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
+SIGNOFF_THREADS=8` of commit 31f4a12 in a fresh clone with an empty build
+folder (Sign-off run record, thirteenth pass): its sign-off command ended
+`SIGNOFF PASS kokyu_fst: 29 passed` and the make `8 passed, 0 failed`,
+in 4 h 1 min. Commit fd412e8 adds that run's `runs/signoff.csv` and
+routed picture to 31f4a12 and changes nothing that a stage reads.
+`make release` of fd412e8 in a fresh clone, its build folder linked to
+the thirteenth pass's, ended `SIGNOFF PASS kokyu_fst: 30 passed; not
+applicable: frozen, rebuilt, levels, faults` in 1,422 s, with nothing
+pending.
 
-Against release 1.0 the candidate closes against both revisions of the
-standard-cell Liberty but for one shift hold path (open items). Sign-off
-times the standard cells with the OpenROAD platform's copy (revision 0.1.3); the flow, the hand-off timing
+Against release 1.0 it closes the block against both revisions of the
+standard-cell Liberty. Sign-off times the standard cells with the
+OpenROAD platform's copy (revision 0.1.3); the flow, the hand-off timing
 models and a chip team timing the block flat use the kit's own (revision
 0.1.4), whose cell inputs have a capacitance range of about 10% either
 side, which loads early paths light and late paths heavy. With 0.1.4,
 release 1.0 had a capture hold miss of 14 ps at the fast corner and
-+0.001 ns of shift hold. The candidate changes the touch-up alone (its
-margins, rounds that lengthen its own delay cells, memory inputs),
-adds the step `kit-timing` to `make signoff`, which fails on a negative
-slack with the kit's revision in any mode and corner, and has the models
-and the SDC check name the revision that they read. The RTL, the
-constraints and every stage before the touch-up are unchanged.
++0.001 ns of shift hold. Release 1.0.1 changes the touch-up alone (its
+margins, rounds that lengthen its own delay cells, memory inputs, and a
+cell on the next pin up a path where an input's own cell is at its
+longest), adds the step `kit-timing` to `make signoff`, which fails on
+a negative slack with the kit's revision in any mode and corner, has the
+models and the SDC check name the revision that they read, and picks
+the hand-off SDC's reference registers at both the slow and the fast
+corner. The RTL, the constraints and every stage before the touch-up are
+unchanged: the placement, tree, detailed-route and ECO databases are
+byte for byte release 1.0's (compared with cmp against the eleventh
+pass's build folder).
 
-**Release 1.0: commit b6f38f4**, the current release. Its figures came from the eleventh
-pass, `make signoff` of commit bf6a82c from an empty build folder,
-continued once on the same folder (Sign-off run record, eleventh pass):
-`SIGNOFF PASS kokyu_fst: 29 passed`, and `make release` of b6f38f4
-`SIGNOFF PASS kokyu_fst: 30 passed`.
+**Release 1.0: commit b6f38f4**, the previous release. Its figures came
+from the eleventh pass, `make signoff` of commit bf6a82c from an empty
+build folder, continued once on the same folder (Sign-off run record,
+eleventh pass): `SIGNOFF PASS kokyu_fst: 29 passed`, and `make release`
+of b6f38f4 `SIGNOFF PASS kokyu_fst: 30 passed`.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
@@ -57,7 +58,7 @@ or a failing test, written in its commit message.
 
 ## Targets
 
-Every figure is the twelfth pass's: sign-off's from its sign-off command
+Every figure is the thirteenth pass's (release 1.0.1): sign-off's from its sign-off command
 (`runs/signoff.csv`), with the platform's standard-cell Liberty (revision
 0.1.3), and the project's own checks from the same make, among them
 `kit-timing` with the kit's Liberty (revision 0.1.4) on sign-off's
@@ -66,45 +67,47 @@ parasitics.
 | Target (specification) | Limit | Measured | Check | State |
 |---|---|---|---|---|
 | Setup, all modes, slow corner | met | sign-off (0.1.3): func +0.144 ns (state_0_0's read into its pin register); shift and capture +2.92 ns; kit (0.1.4): func +0.088 ns (`backtrack.select_bin[12]` into `backtrack.bin[2]`); shift and capture +2.84 ns | sign-off slack; own kit-timing | met, both revisions |
-| Hold, all modes, slow and fast | met, +0.03 ns kept | sign-off (0.1.3): fast: func +0.078 ns, shift +0.056 ns, capture +0.068 ns; slow: at least +0.152 ns; kit (0.1.4): fast: func +0.056 ns, shift +0.009 ns (`meas_data[18]` into `meas_in.tail_r[2]`), capture +0.059 ns; slow: at least +0.114 ns | sign-off slack; own kit-timing | met; +0.03 ns kept with sign-off's revision, not with the kit's in shift (open items) |
+| Hold, all modes, slow and fast | met, +0.03 ns kept | sign-off (0.1.3): fast: func +0.079 ns, shift +0.079 ns, capture +0.067 ns; slow: at least +0.154 ns; kit (0.1.4): fast: func +0.056 ns, shift +0.036 ns (`meas_data[31]` into `meas_in.tail_r[15]`), capture +0.059 ns; slow: at least +0.115 ns | sign-off slack; own kit-timing | met, +0.03 ns kept with both revisions |
 | Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off | met |
 | Electrical limits | Liberty and SDC | slew, capacitance and fanout clean in every mode and corner | sign-off electrical | met |
-| Skew within each shift group | 0.6 ns | 0.470, 0.356, 0.423, 0.510 ns slow; 0.158 to 0.224 ns fast | own clock-skew check on sign-off's parasitics | met |
-| Hold buffers | 10% of cell area | 2.74% (1,901 cells) | own hold-buffers check | met |
+| Skew within each shift group | 0.6 ns | 0.470, 0.356, 0.423, 0.502 ns slow; 0.158 to 0.224 ns fast | own clock-skew check on sign-off's parasitics | met |
+| Hold buffers | 10% of cell area | 2.75% (1,904 cells) | own hold-buffers check | met |
 | Static IR drop, functional | 24 mV at 1.25 x power | 6.74 mV VDD, 7.71 mV VSS at 1.25 x 95.90 mW (own check); sign-off ir passes (3.25 mV VDD, 4.87 mV VSS at the workload's power) | own ir-drop check, sign-off ir | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 9.58 mV VDD, 13.55 mV VSS at 1.25 x 92.19 mW | own ir-drop check | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 9.59 mV VDD, 13.55 mV VSS at 1.25 x 92.19 mW | own ir-drop check | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals | met |
 | Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,683 at L = 6) | sign-off goals | met |
 | Outline at RTL freeze | 4,045,000 um² | 4,040,386 um² (3,763.68 x 1,073.52 um) | sign-off goals | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | First synthesis and the number of lanes (run record) | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, buffers and ties aside; 74,609 placed (Cells by kind run record) | sign-off size | within the ceiling, far from the plan |
+| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, buffers and ties aside; 74,612 placed (Cells by kind run record) | sign-off size | within the ceiling, far from the plan |
 | Starting utilization | 52% | 52.09% | floorplan | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits), with the hand-off scan description | own make scan-sim | met |
 | Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim | met |
 | Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants | met |
-| LVS | clean | pass (218,557 instances, 75,231 nets, 228 ports) | sign-off lvs | met |
+| LVS | clean | pass (218,557 instances, 75,234 nets, 228 ports) | sign-off lvs | met |
 | DRC | clean | pass, 862 rules of the kit's deck (memories as the kit's black boxes; density not checked) | sign-off drc | met |
-| Power | none set | 95.90 mW in the functional workload at the typical corner (44.13 mW in the clock) | sign-off power | recorded |
+| Power | none set | 95.90 mW in the functional workload at the typical corner | sign-off power | recorded |
 
-Worst slack by mode and corner on the twelfth pass's layout and sign-off's
+Worst slack by mode and corner on the thirteenth pass's layout and sign-off's
 parasitics, in ns: sign-off's figures with the platform's Liberty
 (revision 0.1.3), `make kit-timing` with the kit's (revision 0.1.4); hold
 includes the output ports.
 
 | Mode, corner | Setup 0.1.3 | Setup 0.1.4 | Hold 0.1.3 | Hold 0.1.4 |
 |---|---|---|---|---|
-| func, slow | +0.144 | +0.088 | +0.152 | +0.114 |
-| func, fast | +2.557 | +2.486 | +0.078 | +0.056 |
-| shift, slow | +2.916 | +2.842 | +0.244 | +0.171 |
-| shift, fast | +4.087 | +4.046 | +0.056 | +0.009 |
-| capture, slow | +2.916 | +2.842 | +0.244 | +0.195 |
-| capture, fast | +4.087 | +4.046 | +0.068 | +0.059 |
+| func, slow | +0.144 | +0.088 | +0.154 | +0.115 |
+| func, fast | +2.561 | +2.490 | +0.079 | +0.056 |
+| shift, slow | +2.916 | +2.842 | +0.248 | +0.199 |
+| shift, fast | +4.087 | +4.046 | +0.079 | +0.036 |
+| capture, slow | +2.916 | +2.842 | +0.248 | +0.199 |
+| capture, fast | +4.087 | +4.046 | +0.067 | +0.059 |
 
 Release 1.0 (the eleventh pass) had, with revision 0.1.4, +0.029 ns of
 functional setup at the slow corner and, at the fast corner, +0.013 ns of
-hold in func, +0.001 ns in shift and -0.014 ns in capture.
+hold in func, +0.001 ns in shift and -0.014 ns in capture. The twelfth
+pass (commit 9d3b6e5, not released) had +0.009 ns of shift hold with
+revision 0.1.4 and failed its views step.
 
 ## Using the repository
 
@@ -158,7 +161,8 @@ THREADS=4 ROUTE_THREADS=12 SIGNOFF_THREADS=8` from an empty build folder:
 | Run | Conditions | GDS after | Sign-off command | Whole make |
 |---|---|---|---|---|
 | Rebuild of commit b6f38f4 (release 1.0) from a clean clone | nothing else running | 88 min | 47 min | 2 h 21 min |
-| Twelfth pass, commit 9d3b6e5 (release 1.0.1) | touch-up trials beside it for its first two hours | 167 min | 80 min | 4 h 16 min |
+| Thirteenth pass, commit 31f4a12 (release 1.0.1) | nothing else running but single-thread sessions of a few minutes (Sign-off run record) | 158 min | 74 min | 4 h 1 min |
+| Twelfth pass, commit 9d3b6e5 | touch-up trials beside it for its first two hours | 167 min | 80 min | 4 h 16 min |
 | Tenth pass, commit 24402e1 | other runs beside it | 161 min | 97 to 106 min | 4 h 43 min |
 
 The stages to the GDS are placement, the tree and its repairs, global and
@@ -189,7 +193,7 @@ that passed and failed. The sign-off command's verdict is the last
 `SIGNOFF` line of `build/steps/signoff-command.log`, and `--record` writes
 its figures to `runs/signoff.csv`. The block is signed off when that line
 reads `SIGNOFF PASS` and every step has passed. `make release` then
-applies the release bars to the same build (about 35 minutes, since a
+applies the release bars to the same build (about 24 minutes, 1,422 s for release 1.0.1, since a
 release of this size leaves out the kit's extra DRC rules, which the
 sign-off command has run).
 
@@ -212,25 +216,16 @@ sign-off command has run).
 
 ## Open items
 
-- Views: in the twelfth pass's make the views step failed its hand-off SDC
-  check at one mode and corner. With the functional SDC at the fast
-  corner the worst setup slack is +2.4862 ns with the project's SDC and
-  +2.4973 ns with the hand-off SDC (limit 5 ps), on `meas_valid` into
-  `meas_in.head_r[6]`; every other mode and corner agrees within 2.6 ps.
-  The hand-off SDC counts each port budget from a reference register
-  chosen nearest the clock's mean arrival in a session that loads the
-  slow corner alone; at the fast corner that register is 11 ps off the
-  mean. The models, SPEF, abstract, netlist, scan description and latency
-  table were written. Not changed in this pass.
-- Shift hold with the kit's revision: +0.009 ns at the fast corner on
-  `meas_data[18]` into `meas_in.tail_r[2]` (+0.056 ns with sign-off's
-  revision). The register's D net is held for functional setup, and its
-  own input has 0.31 ns of it, so the touch-up gave it one plain buffer
-  and no more, and it ended at +0.028 ns on the session's view. Commit
-  9dd9108 puts the next cell up the path where a net has the room; on
-  the eleventh pass's ECO databases it gave at least +0.036 ns in every
-  mode and corner with the kit's revision (Sign-off run record, twelfth
-  pass). It has not been through a clean run.
+- The flow's own report after the touch-up's route (`5_touch_route.log`)
+  lists seven drivers over a fanout of 8, up to 16 (`eco_drive_904`),
+  while sign-off's electrical check counts at most 8 loads on any pin
+  and passes. The flow's report counts antenna diodes as loads: the net
+  of `eco_drive_904` has 12 diodes and 4 cell inputs, that of
+  `place29688` 5 diodes and 8 cell inputs (read from the thirteenth
+  pass's final database). The diodes' capacitance is inside sign-off's
+  capacitance and slew checks, which pass; a net that takes 12 diodes
+  would be better split or moved up a layer, which the antenna repair
+  does not do. Left as it is.
 - About 1,300 inputs of logic cells are tied to a constant, and every scan
   flop without a reset takes a tie cell on its reset pin (Cells by kind run
   record); both are left for area recovery.
