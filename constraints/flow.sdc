@@ -44,10 +44,11 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # The flops' scan enable is a controller register on test_clk that moves
-# only in the middle of an empty 20 ns period, 10 ns or more before the next
-# group pulse and 25 ns after the last one. It is bounded by two test_clk
-# periods and has no hold check, which would otherwise pad its whole tree
-# against the 4 to 6 ns of group clock latency. Sign-off's shift and capture
+# only in an empty 20 ns period. It falls 10 ns after the last shift pulse
+# and 15 ns before the capture pulse, and rises 25 ns after a capture pulse
+# and 15 ns before the next shift pulse. It is bounded by two test_clk
+# periods and has no hold check, since 10 ns exceeds the 4 to 6 ns of group
+# clock latency and a hold check would only pad its whole tree. Sign-off's shift and capture
 # modes hold it constant. The control unit bench and the gate-level scan_en
 # test move scan_en at every phase and check each group's pulses.
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins {*scan_enable_flop*/CLK}]

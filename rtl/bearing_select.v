@@ -25,11 +25,19 @@ module bearing_select (
     assign din = enable ? warp_din : regs_din;
     assign bm = enable ? warp_bm : {32{1'b1}};
 
+    // the warp is reset by the disable itself, so its registered request
+    // may still stand in the first cycle after enable falls
+    reg enable_last;
+
+    always @(posedge clk) begin
+        enable_last <= enable;
+    end
+
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(regs_men & warp_men));
             assert (!regs_men | !enable);
-            assert (!warp_men | enable);
+            assert (!warp_men | enable | enable_last);
         end
     end
 

@@ -92,8 +92,8 @@ module bound_out #(
     // interlock never sees the idle value of the finished frame again
     assign read_count = output_start ? 9'd0 : count;
 
-    // near and step are held for the frame, because the core copies the
-    // next frame's set before this frame's output starts
+    // near and step come from the array's copy of this frame, which the
+    // next frame reloads at its column 0 while this output still runs
     reg  [15:0] frame_near;
     reg  [15:0] frame_step;
 

@@ -33,7 +33,9 @@ module cost_array #(
     output wire [31:0]   obuf_din,
     output wire [31:0]   obuf_bm,
     output reg  [6:0]    last_best,
-    output reg           array_done
+    output reg           array_done,
+    output reg  [15:0]   frame_near,
+    output reg  [15:0]   frame_step
 );
 
     localparam STEPS  = 96 / LANES;
@@ -61,8 +63,6 @@ module cost_array #(
     reg         tracked_q;
     reg         measured_q;
 
-    reg  [15:0] frame_near;
-    reg  [15:0] frame_step;
     reg  [7:0]  frame_p1;
     reg  [7:0]  frame_p2;
     reg  [7:0]  frame_p2_edge;

@@ -107,6 +107,8 @@ module kokyu_fst #(
 
     wire [15:0] frame_near;
     wire [15:0] frame_step;
+    wire [15:0] array_near;
+    wire [15:0] array_step;
     wire [7:0]  frame_p1;
     wire [7:0]  frame_p2;
     wire [7:0]  frame_p2_edge;
@@ -472,7 +474,9 @@ module kokyu_fst #(
         .obuf_din      (array_obuf_din),
         .obuf_bm       (array_obuf_bm),
         .last_best     (last_best),
-        .array_done    (array_done)
+        .array_done    (array_done),
+        .frame_near    (array_near),
+        .frame_step    (array_step)
     );
 
     backtrack #(
@@ -502,8 +506,8 @@ module kokyu_fst #(
     ) bound_out (
         .clk_group      (clk_group),
         .rst            (unit_reset),
-        .near           (frame_near),
-        .step           (frame_step),
+        .near           (array_near),
+        .step           (array_step),
         .output_start   (output_start),
         .obuf_e_men     (output_obuf_men[0]),
         .obuf_e_addr    (output_obuf_addr[0]),

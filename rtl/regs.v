@@ -136,16 +136,17 @@ module regs #(
     );
 
     // A new request is taken into a flop first, which keeps the write
-    // strobes of every register off the synchronizer path. A write in the
-    // first cycle of a core reset is overridden by the reset itself, and
-    // one at hresetn was issued by the slave before it was reset.
+    // strobes of every register off the synchronizer path. An access taken
+    // in the cycle before either reset indication rises is dropped with it,
+    // because the slave's reset clears the request toggle and that change
+    // may cross a clk edge ahead of the indication.
     assign abandon = rst | ahb_reset;
     assign pending = (request_synced != bridge_acknowledge) & (access == IDLE) & ~accepted & ~abandon;
     assign bearing = bridge_address[9];
     assign refused = clearing | (bearing & enable);
-    assign register_write = accepted & ~refused & ~bearing & bridge_write;
-    assign register_read = accepted & ~refused & ~bearing & ~bridge_write;
-    assign bearing_start = accepted & ~refused & bearing;
+    assign register_write = accepted & ~abandon & ~refused & ~bearing & bridge_write;
+    assign register_read = accepted & ~abandon & ~refused & ~bearing & ~bridge_write;
+    assign bearing_start = accepted & ~abandon & ~refused & bearing;
 
     always @(posedge bridge_clk) begin
         if (abandon) begin
@@ -239,7 +240,7 @@ module regs #(
     end
 
     // control, status and interrupt
-    assign commit = register_write & (bridge_address == EGO_COMMIT) & bridge_wdata[0];
+    assign commit = register_write & (bridge_address == EGO_COMMIT) & bridge_wdata[0] & enable;
     assign ego_overrun = commit & ego_pending & ~frame_begin;
     assign irq_clear = (register_write & (bridge_address == IRQ_STATUS)) ? bridge_wdata[2:0] : 3'b000;
 
