@@ -242,11 +242,15 @@ hresetn into the core             it reaches the core only through the reset ind
 rst_n                             asynchronous at the port, bounded into the first synchronizer stage
 between different shift clocks    no chain crosses a group and scan_en selects the scan input, so
                                   a functional path between groups is never captured in shift (R8)
-scan enable register (flow only)  it moves only in the middle of an empty period, 10 ns or more
-                                  before the next group pulse and 25 ns after the last, so the
-                                  flow bounds it by 10 ns with no hold check; sign-off's scan
-                                  modes hold it constant, and the control unit bench and the
-                                  gate-level scan_en test move scan_en at every phase
+scan enable register (flow only)  it falls at the edge that ends count 1 of the empty period,
+                                  10 ns after group 3's last shift pulse (the period's first edge)
+                                  and 15 ns before the capture pulse, and rises 25 ns after a
+                                  capture pulse and 15 ns before the next shift pulse. The flow
+                                  bounds it by 10 ns with no hold check, because the last pulse
+                                  before either move is 10 ns or more earlier, against 4 to 6 ns
+                                  of group clock latency. Sign-off's scan modes hold it constant,
+                                  and the control unit bench and the gate-level scan_en test move
+                                  scan_en at every phase
 shift clocks and capture (flow)   separate modes, kept apart as logically exclusive groups
 ================================= ===================================================================
 

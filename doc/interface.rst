@@ -44,7 +44,7 @@ east       scan_out       16    out   shift     scan chain outputs
 Both streams use valid/ready handshakes. A word transfers on a rising edge
 of ``clk`` where valid and ready are both high. A source keeps its word and
 valid stable until the transfer. The block never lowers ``bound_valid``
-without a transfer, except under ``rst_n``.
+without a transfer, except under ``rst_n`` and when CTRL.enable is written 0.
 
 ``scan_out`` is low whenever ``test_mode`` is low. ``scan_in`` and
 ``scan_out`` of chain ``k`` belong to scan group ``k / 4``.
@@ -97,7 +97,8 @@ Other sizes, unaligned or unmapped addresses, writes to read-only registers
 and every access while the core is in reset or clearing its state receive a
 two-cycle ERROR response and change nothing. Register accesses cross to the
 core clock, so each transfer adds wait states (typically 6 to 10 ``hclk``
-cycles).
+cycles). ``hreadyout`` is high except during the data phase of a transfer to
+this slave, where it is low until the cycle that completes the transfer.
 
 ======= ============= ====== =========== ================================================
 Address Name          Access Reset       Fields
@@ -120,21 +121,25 @@ Address Name          Access Reset       Fields
 0x044   EGO_SIN       RW     0x0000_0000 [15:0] sin(yaw), signed Q1.14
 0x048   EGO_FORWARD   RW     0x0000_0000 [15:0] forward translation, signed Q8.8 m
 0x04C   EGO_LATERAL   RW     0x0000_0000 [15:0] lateral translation, signed Q8.8 m
-0x050   EGO_COMMIT    WO     none        writing 1 to [0] commits the four EGO registers
+0x050   EGO_COMMIT    WO     none        writing 1 to [0] commits the four EGO registers,
+                                         reads as 0
 0x800   BEARING[c]    RW     undefined   0x800 + 4c, c = 0 to 479: tan(bearing) of column c,
                                          signed Q2.30
 ======= ============= ====== =========== ================================================
 
-Bits not named read as zero and ignore writes. Bits 31:16 of the bearing
-table must increase strictly with the column, since the warp uses only
-those bits. Reads of EGO registers return the
-shadow set.
+Bits not named read as zero and ignore writes. STATUS.clearing reads 0,
+since accesses during a clear receive ERROR. Bits 31:16 of the bearing table
+must increase strictly with the column, since the warp uses only those bits.
+Reads of EGO registers return the shadow set.
 
 The bearing table is accessible only while ``CTRL.enable`` is 0. A bearing
 access while enabled, or beyond column 479 (0xF80 to 0xFFC), receives
-ERROR. Configuration registers may be written at any time, but the core
-samples them at the start of each frame's warp phase, so a change acts from
-the next frame on.
+ERROR. Configuration registers may be written at any time outside a reset
+or a state clear. The core samples them when a frame takes its ego-motion
+set, so a write acts from the next frame that takes a set. A frame uses the
+configuration that it sampled from its warp through its last boundary word.
+The output of frame ``n`` is computed with the NEAR and STEP of frame ``n``
+even when frame ``n+1`` has already taken its set.
 
 Ego-motion commit
 ~~~~~~~~~~~~~~~~~
@@ -144,9 +149,10 @@ set) and then writes 1 to EGO_COMMIT, which copies the shadow set into the
 committed set and sets STATUS.ego_pending. Every frame consumes exactly one
 committed set, the first frame after enable included, whose warp is skipped.
 The frame's warp phase waits with ``meas_ready`` low and STATUS.ego_wait set
-until a set is pending, then latches it and clears STATUS.ego_pending. Commit
+until a set is pending, then takes it and clears STATUS.ego_pending. Commit
 ``n`` after enable therefore always belongs to frame ``n``. A commit while a
-set is still pending replaces it and sets IRQ_STATUS.ego_overrun.
+set is still pending replaces it and sets IRQ_STATUS.ego_overrun. A commit
+while CTRL.enable is 0 is ignored.
 
 Interrupt
 ~~~~~~~~~
@@ -155,17 +161,24 @@ Interrupt
 formed in the core clock domain and passes a two-stage synchronizer to
 ``hclk``, so it follows a write to IRQ_STATUS or IRQ_ENABLE after 2 to 3
 ``hclk`` cycles. frame_done is set when the last boundary word of a frame
-(column 479) is transferred.
+(column 479) is transferred. Only a write and a core reset clear bits of
+IRQ_STATUS and IRQ_ENABLE, so both keep their values across a disable and
+the next enable.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
 
 Writing CTRL.enable from 0 to 1 starts the state clear (STATUS.clearing, 240
-core cycles) and then the first frame. Writing it to 0 stops the block at
-once: the frame in progress is abandoned, ``meas_ready`` and ``bound_valid``
-fall, and a pending ego-motion set is dropped. A word already offered on the
-boundary stream is withdrawn, which is the one case where ``bound_valid``
-falls without a transfer.
+core cycles) and then the first frame. The next measurement word taken is
+column 0 of frame 0, whatever its column field, including a word held since
+before the disable or reset. A measurement source that was stopped in
+mid-frame must be reset with the block, or the frames that follow are
+misaligned and set IRQ_STATUS.order.
+
+Writing CTRL.enable to 0 stops the block. ``meas_ready`` and ``bound_valid``
+are low before the response to the CTRL write completes. The frame in
+progress is abandoned, a word already offered on the boundary stream is
+withdrawn and a pending ego-motion set is dropped.
 
 Resets
 ------
@@ -182,13 +195,19 @@ two-stage reset indication in the other domain, and the return of the
 bridge acknowledge to the requesting side.
 
 ``rst_n`` alone resets every core register to the values above, so
-CTRL.enable returns to 0 and the tracker stops. During the reset and while
-CTRL.enable is 0 after it, ``meas_ready`` and ``bound_valid`` are low. An
-AHB access to any address during the core reset receives ERROR. An access
-that was waiting for the core when ``rst_n`` fell receives ERROR and
-changes no register. The first access after the core reset ends (including
-one in the first ``hclk`` cycle after the reset indication falls) completes
-normally.
+CTRL.enable returns to 0 and the tracker stops. ``rst_n`` reaches the core
+through a two-stage synchronizer, and the reset takes effect in the core 2
+to 3 ``clk`` cycles after the port falls. ``meas_ready`` and ``bound_valid``
+fall within 4 ``clk`` cycles after ``rst_n`` falls and stay low until
+CTRL.enable is written 1 again.
+
+An access that the core has not completed when its reset takes effect
+receives ERROR and changes no register. One that it completed before is
+answered normally, and a written value then holds until the reset clears
+it. After ``rst_n`` rises the core clears its state for 240 ``clk`` cycles
+and holds the reset indication to the AHB slave high until the clear ends.
+The first access after the indication falls, including one in its first
+``hclk`` cycle, completes normally.
 
 ``hresetn`` alone resets the AHB slave. The core keeps its configuration,
 its frame in progress and both streams. An access interrupted by
@@ -202,10 +221,14 @@ Requests that meet
 ======================================= ==============================================================
 Case                                    Outcome
 ======================================= ==============================================================
-register access and ``rst_n``           ERROR; the register keeps its reset value
+register access and ``rst_n``           ERROR unless the core completed it before its reset took
+                                        effect (Resets)
 register access and ``hresetn``         the slave abandons it; the core side either completed it
                                         before the reset or never sees it
 two commits before a frame's warp       the later set is used, IRQ_STATUS.ego_overrun is set
+commit in the cycle a frame takes a set the frame takes the earlier set, and the new set stays
+                                        pending for the next frame without setting
+                                        IRQ_STATUS.ego_overrun
 bearing access while enabled            ERROR, table unchanged
 output buffer: cost_array write and     cost_array wins; bound_out reads in the next cycle. The
 bound_out read in one cycle             input is held not ready while accepting column c would let

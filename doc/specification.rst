@@ -79,8 +79,11 @@ bearing. The source is in view when ``0 < X < 65536`` and
 
 Its target is then the largest column ``t`` >= 1 with
 ``X * (T(t-1) + T(t)) <= 2 Y * 2^14``, or column 0 when there is none, and it
-is a candidate ``(X, v)`` for column ``t``. With no motion every source
-keeps its column.
+is a candidate ``(X, v)`` for column ``t``. With no motion a source ``s``
+keeps its column when ``z * (T(s) - T(s-1)) >= 2^14`` and
+``z * (T(s+1) - T(s)) > 2^14`` (columns 0 and 479 use their one neighbour
+for both). A nearer source can move to another column, because ``y`` is
+rounded to Q8.8.
 
 Two sources ``s-1`` and ``s`` that are both in view, with targets ``t0`` and
 ``t1`` and depths ``z0`` and ``z1``, form a span. A span is filled when
