@@ -18,7 +18,10 @@ CTRL.enable does. ``process_frame(ego, words)`` takes the committed ego-motion
 set (cos, sin, forward, lateral as signed integers) and the 480 measurement
 words in the order they are offered, and returns the 480 boundary words and
 the 480 warped priors of that frame. Frame 0 consumes its ego-motion set
-without a warp.
+without a warp. A ``Config`` given as a third argument replaces the one in
+use from that frame on. The core takes the registers when a frame takes its
+ego-motion set, so the frame keeps them from its warp to its last boundary
+word, although the next frame may take new values before that word is sent.
 
 The methods follow the sections of the specification:
 
@@ -60,9 +63,12 @@ hexadecimal word per line.
 ================ ====== ============================================================
 File             Width  Contents
 ================ ====== ============================================================
-NAME.setup.hex   48     [47:44] 1 for an AHB write and 0 for the end of the list,
-                        [43:32] byte address, [31:0] data. The list writes NEAR to
-                        SPAN_CAP and the 480 BEARING entries, never CTRL.
+NAME.setup.hex   48     [47:44] 1 for an AHB write, 2 for a frame marker and 0 for
+                        the end of the list, [43:32] byte address, [31:0] data.
+                        The list writes NEAR to SPAN_CAP and the 480 BEARING
+                        entries, never CTRL. The writes after a marker with
+                        frame n in [31:0] change registers from frame n on, and
+                        the testbench makes them during frame n-1.
 NAME.ego.hex     64     one set per frame: [63:48] cos, [47:32] sin, [31:16]
                         forward, [15:0] lateral. Frame n commits line n.
 NAME.meas.hex    48     measurement words, 480 per frame, in the order offered
@@ -79,44 +85,64 @@ Cases
 -----
 
 The camera is a pinhole with a focal length of 400 pixels and its centre at
-column 239.5, so BEARING[c] is (c - 239.5)/400 rounded to signed Q2.30. A
-scene is a set of line segments in the ground plane. Each column's depth is
-the forward distance to the nearest segment along its ray. Its standard
+column 239.5, so BEARING[c] is (c - 239.5)/400 rounded to signed Q2.30. The
+cases reconfigure and jumps have a 90-degree field instead, with bits 31:16
+of BEARING[c] equal to 16384 (c - 239.5)/239.5 rounded, and the lower bits
+the nearest Q2.30 value that keeps them. A scene is a set of line segments in
+the ground plane. Each column's depth is the forward distance to the nearest
+segment along its ray. Its standard
 deviation grows with depth as for a stereo matcher, 0.22 m plus 0.0006 z² (z in
 metres), and the variance is kept between 0.05 and 2.5 m². Noise follows that
 variance. Each case has
 its own seed, so the files are the same on every run.
 
-========= ====== ================================================================
-Case      Frames Scene and purpose
-========= ====== ================================================================
-workload  6      street with a wall at 31 to 45 m, cars, a pedestrian, a post and
-                 a fence at 5 to 25 m, 0.5 to 1.0 m forward a frame with a small
-                 yaw, 3% of columns and a block of eight absent, 1% outliers
-fold      3      wall at 40 m, an object at 5 m in columns 100 to 119, 1 m
-                 forward without yaw. Frame 1 has its priors near 4 m in columns
-                 65 to 89 although background sources land there as well.
-reversed  4      post at 5 m in columns 300 and 301 before a wall at 50 m,
-                 0.5 m forward, SPAN_CAP 6 and EDGE_STEP 52 m, so that only the
-                 direction of a span keeps it from being filled
-gate      5      wall at 20 m and a box at 10 m, 0.25 m forward. Columns 300 to
-                 339 of frame 2 report 6 m with 0.1 m², which the gate rejects,
-                 and return to the wall in frame 3.
-order     3      street of the workload. Frame 1 has wrong column fields at
-                 positions 50, 120, 300 to 302 and 479, and reserved bits at
-                 positions 10, 200 and 400.
-empty     4      street, every column absent in frames 0 and 2 (with random depth
-                 and variance fields) and present in frames 1 and 3
-fence     3      wall at 30 m behind a wire-mesh fence at 3 m with wires in every
-                 other column (odd to 69, even from 70 to 126), a tenth of the
-                 usual noise, columns 0 to 7 absent in frame 0. Frame 1 goes
-                 2.85 m forward, so the warp starts at column 8 and the wires end
-                 up beside the camera between wall sources in view. Frame 2
-                 reverses 3 m with a small yaw, so sources share targets.
-motion    5      street with two more boxes at the sides, 1 m forward, yaw of up
-                 to 3.5 degrees alternating in sign and up to 0.4 m lateral, so
-                 that sources leave the view on both sides
-========= ====== ================================================================
+============ ====== ================================================================
+Case         Frames Scene and purpose
+============ ====== ================================================================
+workload     6      street with a wall at 31 to 45 m, cars, a pedestrian, a post and
+                    a fence at 5 to 25 m, 0.5 to 1.0 m forward a frame with a small
+                    yaw, 3% of columns and a block of eight absent, 1% outliers
+fold         3      wall at 40 m, an object at 5 m in columns 100 to 119, 1 m
+                    forward without yaw. Frame 1 has its priors near 4 m in columns
+                    65 to 89 although background sources land there as well.
+reversed     4      post at 5 m in columns 300 and 301 before a wall at 50 m,
+                    0.5 m forward, SPAN_CAP 6 and EDGE_STEP 52 m, so that only the
+                    direction of a span keeps it from being filled
+gate         5      wall at 20 m and a box at 10 m, 0.25 m forward. Columns 300 to
+                    339 of frame 2 report 6 m with 0.1 m², which the gate rejects,
+                    and return to the wall in frame 3.
+order        3      street of the workload. Frame 1 has wrong column fields at
+                    positions 50, 120, 300 to 302 and 479, and reserved bits at
+                    positions 10, 200 and 400.
+empty        4      street, every column absent in frames 0 and 2 (with random depth
+                    and variance fields) and present in frames 1 and 3
+fence        3      wall at 30 m behind a wire-mesh fence at 3 m with wires in every
+                    other column (odd to 69, even from 70 to 126), a tenth of the
+                    usual noise, columns 0 to 7 absent in frame 0. Frame 1 goes
+                    2.85 m forward, so the warp starts at column 8 and the wires end
+                    up beside the camera between wall sources in view. Frame 2
+                    reverses 3 m with a small yaw, so sources share targets.
+motion       5      street with two more boxes at the sides, 1 m forward, yaw of up
+                    to 3.5 degrees alternating in sign and up to 0.4 m lateral, so
+                    that sources leave the view on both sides
+reconfigure  4      street in the 90-degree field, 0.5 m forward, columns 100 to
+                    119 and 300 to 329 absent. Frame 0 has no measurement, so
+                    every word is the centre of bin 0. NEAR is 2 m in frame 0,
+                    16 m in frames 1 and 2 and 2 m again in frame 3, and STEP is
+                    0 in frame 2, so that every word on a bin centre depends on
+                    the frame's own registers.
+jumps        8      90-degree field. Frames 0 to 4 report every column at a
+                    random 3.5 to 4.3 m with a variance of 0.04 to 0.16 m², with
+                    SPAN_CAP 511 and EDGE_STEP 0xFFFF. Odd frames go 1.7 m
+                    forward, even ones 1.5 m back with 0.3 m lateral and a yaw
+                    of 0.01 rad. Frames 5 to 7 have the reset configuration and
+                    a road boundary drawn anew each frame, a random walk from 1
+                    to 60 m in steps of up to 0.2 m with a jump to a random
+                    depth in about one column of 50, 93% of columns present,
+                    1.5 m forward. The targets of neighbouring sources jump
+                    apart in every frame, which gives the warp its heaviest
+                    load.
+============ ====== ================================================================
 
 Regenerating the cases
 ----------------------
@@ -138,5 +164,9 @@ reversed-span depth between the post and the wall, the gated jump and its
 return, the order errors and their unmeasured columns, the empty
 and full frames, sources leaving on both sides, and for the fence a warp that
 starts above column 3, at least 20 sources beside the camera next to one in
-view and at least 20 sources on a taken target. A case that fails its check
+view and at least 20 sources on a taken target. The reconfigure case must
+have no tracked column in frame 0, at least 20 words on the centre of a bin
+above 0 in frame 1 and at least 20 on a bin centre in frame 2. The jumps
+case must fill at least 100 spans in each of frames 1 to 4 and have at least
+10 spans over the cap in each of frames 5 to 7. A case that fails its check
 is reported, the program exits with status 1 and no file is written.

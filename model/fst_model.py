@@ -158,8 +158,12 @@ class Tracker:
         self.frame = 0
         self.record = FrameRecord(0)
 
-    def process_frame(self, ego, words):
+    # A frame takes the configuration with its ego-motion set and keeps it
+    # until its last boundary word.
+    def process_frame(self, ego, words, config=None):
         assert len(words) == COLUMNS
+        if config is not None:
+            self.config = config
         n = self.frame
         self.record = FrameRecord(n)
         bank = self.banks[n % 2]

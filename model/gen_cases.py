@@ -28,6 +28,21 @@ def column_tan(c):
     return (c - CENTRE) / FOCAL
 
 
+# 90-degree field: bits 31:16 of BEARING[c] are round(16384 (c - 239.5) / 239.5)
+def field_bearing():
+    table = []
+    for c in range(COLUMNS):
+        upper = (2 * 16384 * (2 * c - 479) + 479) // (2 * 479)
+        exact = (2 * ((2 * c - 479) << 30) + 479) // (2 * 479)
+        word = min(max(exact, upper << 16), (upper << 16) + 0xFFFF)
+        table.append(word & 0xFFFFFFFF)
+    return table
+
+
+def field_tan(c):
+    return (c - CENTRE) / CENTRE
+
+
 def ego_set(forward, lateral=0.0, sin=0):
     cos = math.isqrt((1 << 28) - sin * sin)
     return cos, sin, q88(forward), q88(lateral)
@@ -67,11 +82,11 @@ class Pose:
         return dx * self.hx + dy * self.hy, dy * self.hx - dx * self.hy
 
 
-def render(segments, pose):
+def render(segments, pose, bearing_tan=column_tan):
     local = [(pose.local(p), pose.local(q)) for p, q in segments]
     depths = []
     for c in range(COLUMNS):
-        tan = column_tan(c)
+        tan = bearing_tan(c)
         nearest = None
         for (px, py), (qx, qy) in local:
             dx = qx - px
@@ -124,19 +139,30 @@ def measure(depths, rng, noise=1.0, absent=0.03, blocks=(), garbage=False,
 # cases
 
 class Case:
-    def __init__(self, name, config, seed):
+    def __init__(self, name, config, seed, field=False):
         self.name = name
         self.config = config
         self.rng = random.Random(seed)
         self.pose = Pose()
         self.egos = []
         self.frames = []
+        self.configs = []
+        self.bearing = field_bearing() if field else pinhole_bearing()
+        self.tan = field_tan if field else column_tan
 
-    def frame(self, segments, ego, **options):
+    # a frame keeps the configuration of the frame before unless it is given
+    def add(self, words, ego, config=None):
+        if config is None:
+            config = self.configs[-1] if self.configs else self.config
+        self.egos.append(ego)
+        self.frames.append(words)
+        self.configs.append(config)
+
+    def frame(self, segments, ego, config=None, **options):
         if self.egos:
             self.pose.move(ego)
-        self.egos.append(ego)
-        self.frames.append(measure(render(segments, self.pose), self.rng, **options))
+        depths = render(segments, self.pose, self.tan)
+        self.add(measure(depths, self.rng, **options), ego, config)
 
 
 def street():
@@ -225,6 +251,51 @@ def fence():
     case.frame(scene, ego_set(0.0), noise=0.1, absent=0, blocks=[(0, 7)])
     case.frame(scene, ego_set(2.85), noise=0.1, absent=0)
     case.frame(scene, ego_set(-3.0, 0.0, -400), noise=0.1, absent=0)
+    return case
+
+
+def reconfigure():
+    case = Case("reconfigure", Config(), 19, field=True)
+    scene = street()
+    blocks = [(100, 119), (300, 329)]
+    case.frame(scene, ego_set(0.5), absent=1.0)
+    case.frame(scene, ego_set(0.5), blocks=blocks, config=Config(near=0x1000))
+    case.frame(scene, ego_set(0.5), blocks=blocks, config=Config(near=0x1000, step=0))
+    case.frame(scene, ego_set(0.5), blocks=blocks, config=Config())
+    return case
+
+
+def clutter_words(rng):
+    return [measurement_word(rng.randint(900, 1100), rng.randint(10, 40), c, 1)
+            for c in range(COLUMNS)]
+
+
+def road_words(rng):
+    words = []
+    depth = rng.uniform(1, 60)
+    for c in range(COLUMNS):
+        if rng.random() < 1 / 50:
+            depth = rng.uniform(1, 60)
+        else:
+            depth = min(60.0, max(1.0, depth + rng.uniform(-0.2, 0.2)))
+        if rng.random() < 0.07:
+            words.append(measurement_word(0, 0, c, 0))
+        else:
+            words.append(measurement_word(q88(depth), max(1, q88(stereo_variance(depth))), c, 1))
+    return words
+
+
+# Clutter at 3.5 to 4.3 m with every span filled, then a road boundary with
+# depth jumps. The targets jump in every frame, which loads the warp most.
+def jumps():
+    case = Case("jumps", Config(span_cap=511, edge_step=0xFFFF), 20, field=True)
+    yaw = round(math.sin(0.01) * 16384)
+    for n in range(5):
+        ego = ego_set(1.7) if n % 2 else ego_set(-1.5, 0.3, yaw)
+        case.add(clutter_words(case.rng), ego)
+    case.add(road_words(case.rng), ego_set(1.5), Config())
+    for n in range(2):
+        case.add(road_words(case.rng), ego_set(1.5))
     return case
 
 
@@ -379,12 +450,45 @@ def check_motion(case, records, priors):
     return failures
 
 
+def centre_words(record, lowest_bin=0):
+    count = 0
+    for c in range(COLUMNS):
+        tracked = record.posterior[c][2]
+        smoothed = record.smoothed[c]
+        if smoothed >= lowest_bin and not (tracked and smoothed == record.best[c]):
+            count += 1
+    return count
+
+
+def check_reconfigure(case, records, priors):
+    failures = []
+    if records[0].tracked:
+        failures.append("frame 0 has a tracked column")
+    if centre_words(records[1], 1) < 20:
+        failures.append("frame 1 has %d words on a centre above bin 0" % centre_words(records[1], 1))
+    if centre_words(records[2]) < 20:
+        failures.append("frame 2 has %d words on a centre" % centre_words(records[2]))
+    return failures
+
+
+def check_jumps(case, records, priors):
+    failures = []
+    for record in records[1:5]:
+        if record.spans_filled < 100:
+            failures.append("frame %d fills %d spans" % (record.frame, record.spans_filled))
+    for record in records[5:]:
+        if record.spans_capped < 10:
+            failures.append("frame %d has %d spans over the cap" % (record.frame, record.spans_capped))
+    return failures
+
+
 def smoothed_columns(case, record):
+    config = case.configs[record.frame]
     count = 0
     for c in range(COLUMNS):
         z, p, tracked, measured = record.posterior[c]
-        difference = abs(centre(case.config, record.smoothed[c]) - z)
-        if tracked and difference > 2 * case.config.step:
+        difference = abs(centre(config, record.smoothed[c]) - z)
+        if tracked and difference > 2 * config.step:
             count += 1
     return count
 
@@ -398,9 +502,19 @@ def write(path, words, digits):
             handle.write("%0*x\n" % (digits, word))
 
 
-def setup_words(config, bearing):
-    writes = config.registers() + [(0x800 + 4 * c, word) for c, word in enumerate(bearing)]
-    return [1 << 44 | address << 32 | data for address, data in writes] + [0]
+# Registers that change in frame n follow a marker word with n, and the
+# testbench writes them during frame n-1.
+def setup_words(case):
+    writes = case.configs[0].registers()
+    writes += [(0x800 + 4 * c, word) for c, word in enumerate(case.bearing)]
+    words = [1 << 44 | address << 32 | data for address, data in writes]
+    for n in range(1, len(case.configs)):
+        before = case.configs[n - 1].registers()
+        changed = [write for write, old in zip(case.configs[n].registers(), before) if write != old]
+        if changed:
+            words.append(2 << 44 | n)
+            words += [1 << 44 | address << 32 | data for address, data in changed]
+    return words + [0]
 
 
 def ego_word(ego):
@@ -408,13 +522,13 @@ def ego_word(ego):
     return cos << 48 | sin << 32 | forward << 16 | lateral
 
 
-def run(case, bearing):
-    tracker = Tracker(case.config, bearing)
+def run(case):
+    tracker = Tracker(case.configs[0], case.bearing)
     bound = []
     priors = []
     records = []
-    for ego, words in zip(case.egos, case.frames):
-        frame_bound, frame_priors = tracker.process_frame(ego, words)
+    for ego, words, config in zip(case.egos, case.frames, case.configs):
+        frame_bound, frame_priors = tracker.process_frame(ego, words, config)
         bound.append(frame_bound)
         priors.append(frame_priors)
         records.append(tracker.record)
@@ -422,7 +536,7 @@ def run(case, bearing):
 
 
 def summary(case, records):
-    return ("%-9s frames %d  tracked %d  measured %d  gated %d  edges %d  "
+    return ("%-11s frames %d  tracked %d  measured %d  gated %d  edges %d  "
             "spans filled %d  capped %d  edge %d  reversed %d  smoothed %d  "
             "order %d  out left %d right %d" % (
                 case.name, len(records),
@@ -442,16 +556,16 @@ def summary(case, records):
 
 
 def main():
-    bearing = pinhole_bearing()
     builders = [(workload, check_workload), (fold, check_fold),
                 (reversed_span, check_reversed), (gate, check_gate),
                 (order, check_order), (empty, check_empty), (motion, check_motion),
-                (fence, check_fence)]
+                (fence, check_fence), (reconfigure, check_reconfigure),
+                (jumps, check_jumps)]
     results = []
     failed = False
     for build, check in builders:
         case = build()
-        bound, priors, records = run(case, bearing)
+        bound, priors, records = run(case)
         print(summary(case, records))
         for failure in check(case, records, priors):
             print("%s: %s" % (case.name, failure))
@@ -464,7 +578,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     for case, bound, priors in results:
         base = os.path.join(CASES, case.name)
-        write(base + ".setup.hex", setup_words(case.config, bearing), 12)
+        write(base + ".setup.hex", setup_words(case), 12)
         write(base + ".ego.hex", [ego_word(ego) for ego in case.egos], 16)
         write(base + ".meas.hex", [w for frame in case.frames for w in frame], 12)
         write(base + ".bound.hex", [w for frame in bound for w in frame], 12)

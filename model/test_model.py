@@ -234,6 +234,13 @@ class Frames(unittest.TestCase):
         self.assertEqual(bound[COLUMNS - 1], 0x300 | (COLUMNS - 1) << 32 | 1 << 44)
         self.assertTrue(all(word & 0xFFFF == 0x300 for word in bound))
 
+    def test_configuration_from_its_frame_on(self):
+        tracker = make_tracker()
+        bound, priors = tracker.process_frame((16384, 0, 0, 0), absent_frame(), Config(near=0x1000))
+        self.assertEqual(bound[0] & 0xFFFF, 0x1000)
+        bound, priors = tracker.process_frame((16384, 0, 0, 0), absent_frame())
+        self.assertEqual(bound[0] & 0xFFFF, 0x1000)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -107,6 +107,8 @@ module kokyu_fst_tb;
   string test_name;
   string case_name;
   int frame_total;
+  string next_case;
+  int next_frames;
   int seed;
   int stall;
   real clk_period;
@@ -789,6 +791,10 @@ module kokyu_fst_tb;
       fail($sformatf("CAPABILITY reads 0x%08x", value));
   endtask
 
+  // configuration that changes in frame n, written after word CHANGE_WORD of frame n-1
+  localparam int CHANGE_WORD = 100;
+  int change_index = 0;
+
   // setup list of the case, eight writes at a time back to back
   task automatic apply_setup();
     int count;
@@ -809,8 +815,36 @@ module kokyu_fst_tb;
       end
       i = i + count;
     end
+    change_index = i;
+    while (setup_words[i][47:44] == 4'h1 || setup_words[i][47:44] == 4'h2)
+      i = i + 1;
     if (setup_words[i][63:44] != 0)
       fatal($sformatf("%s.setup.hex has no end marker", case_name));
+  endtask
+
+  function automatic bit change_due();
+    logic [63:0] marker;
+    marker = setup_words[change_index];
+    return marker[47:44] == 4'h2 && accepted >= (marker[31:0] - 1) * COLUMNS + CHANGE_WORD;
+  endfunction
+
+  // a frame samples the configuration when it takes its set, so the set of
+  // frame n is committed only after the changes for frame n are written
+  function automatic bit change_ahead(input int frame);
+    logic [63:0] marker;
+    marker = setup_words[change_index];
+    return marker[47:44] == 4'h2 && marker[31:0] <= frame;
+  endfunction
+
+  task automatic apply_change();
+    int frame;
+    frame = setup_words[change_index][31:0];
+    change_index = change_index + 1;
+    while (setup_words[change_index][47:44] == 4'h1) begin
+      write_config(setup_words[change_index][43:32], setup_words[change_index][31:0]);
+      change_index = change_index + 1;
+    end
+    $display("configuration of frame %0d written by cycle %0d, %0d words accepted", frame, clk_cycle, accepted);
   endtask
 
   // resets
@@ -907,20 +941,38 @@ module kokyu_fst_tb;
   int overrun_seen = 0;
   bit overrun_allowed = 0;
 
-  task automatic commit_set(input int frame);
+  // With commit_spread the shadow set is written right after the commit before, and the commit
+  // itself waits until 10 to 300 cycles after column 0 of the frame before.
+  bit commit_spread = 0;
+  int shadow_set = -1;
+  int commit_wait = 0;
+
+  task automatic write_shadow(input int frame);
     logic [63:0] set;
     set = ego_words[frame][63:0];
     write_clearing(EGO_COS, {16'h0, set[63:48]});
     write_clearing(EGO_SIN, {16'h0, set[47:32]});
     write_clearing(EGO_FORWARD, {16'h0, set[31:16]});
     write_clearing(EGO_LATERAL, {16'h0, set[15:0]});
-    write_clearing(EGO_COMMIT, 32'h1);
     config_written(EGO_COS, {16'h0, set[63:48]});
     config_written(EGO_SIN, {16'h0, set[47:32]});
     config_written(EGO_FORWARD, {16'h0, set[31:16]});
     config_written(EGO_LATERAL, {16'h0, set[15:0]});
-    commits = commits + 1;
+    shadow_set = frame;
   endtask
+
+  task automatic commit_set(input int frame);
+    if (!commit_spread || shadow_set != frame)
+      write_shadow(frame);
+    write_clearing(EGO_COMMIT, 32'h1);
+    commits = commits + 1;
+    if (commit_spread)
+      commit_wait = 10 + random_below(291);
+  endtask
+
+  function automatic bit commit_time();
+    return !commit_spread || commits == 0 || clk_cycle >= column0_cycle[commits - 1] + commit_wait;
+  endfunction
 
   task automatic service_interrupt();
     logic [31:0] status;
@@ -947,8 +999,12 @@ module kokyu_fst_tb;
   endtask
 
   task automatic host_step();
-    if (commit_auto && commits < expect_frames && frames_started >= commits)
+    if (commit_auto && commit_spread && commits < expect_frames && shadow_set != commits)
+      write_shadow(commits);
+    else if (commit_auto && commits < expect_frames && frames_started >= commits && commit_time() && !change_ahead(commits))
       commit_set(commits);
+    else if (change_due())
+      apply_change();
     else if (irq)
       service_interrupt();
     else
@@ -993,6 +1049,7 @@ module kokyu_fst_tb;
     for (int i = 0; i < MAX_FRAMES; i++)
       frame_mismatches[i] = 0;
     commits = 0;
+    shadow_set = -1;
     frame_done_seen = 0;
     order_seen = 0;
     overrun_seen = 0;
@@ -1023,11 +1080,38 @@ module kokyu_fst_tb;
 
   // tests
 
+  // the first frame after an enable has no period
+  int longest_period = 0;
+  string longest_frame = "none";
+  int longest_latency = 0;
+
   task automatic report_frames();
-    for (int f = 0; f < expect_frames; f++)
-      $display("frame %0d: column 0 accepted at cycle %0d, %0d cycles after the previous frame, latency %0d cycles, %0d words wrong",
-               f, column0_cycle[f], f > 0 ? column0_cycle[f] - column0_cycle[f - 1] : 0,
-               first_out_cycle[f] - column479_cycle[f], frame_mismatches[f]);
+    int period;
+    int latency;
+    for (int f = 0; f < expect_frames; f++) begin
+      period = f > 0 ? column0_cycle[f] - column0_cycle[f - 1] : 0;
+      latency = first_out_cycle[f] - column479_cycle[f];
+      $display("%s frame %0d: column 0 accepted at cycle %0d, %0d cycles after the previous frame, latency %0d cycles, %0d words wrong",
+               case_name, f, column0_cycle[f], period, latency, frame_mismatches[f]);
+      if (period > longest_period) begin
+        longest_period = period;
+        longest_frame = $sformatf("%s frame %0d", case_name, f);
+      end
+      if (latency > longest_latency)
+        longest_latency = latency;
+    end
+  endtask
+
+  // a second case from a new enable, after its own setup
+  task automatic run_next_case();
+    stop_segment();
+    case_name = next_case;
+    frame_total = next_frames;
+    load_case();
+    configure_case();
+    start_segment(frame_total);
+    host_until_done();
+    report_frames();
   endtask
 
   task automatic test_stream();
@@ -1037,11 +1121,11 @@ module kokyu_fst_tb;
     start_segment(frame_total);
     host_until_done();
     report_frames();
+    if (next_case != "")
+      run_next_case();
   endtask
 
   task automatic test_workload();
-    int frame_cycles;
-    int latency;
     power_on();
     load_case();
     configure_case();
@@ -1050,14 +1134,14 @@ module kokyu_fst_tb;
     host_until_done();
     if (frame_total < 4)
       fail("the workload needs at least 4 frames");
-    frame_cycles = column0_cycle[frame_total - 1] - column0_cycle[frame_total - 2];
-    latency = 0;
-    for (int f = 0; f < frame_total; f++)
-      if (first_out_cycle[f] - column479_cycle[f] > latency)
-        latency = first_out_cycle[f] - column479_cycle[f];
     report_frames();
-    $display("FIGURE frame_cycles %0d", frame_cycles);
-    $display("FIGURE latency_cycles %0d", latency);
+    if (next_case != "") begin
+      commit_spread = 1;
+      run_next_case();
+    end
+    $display("longest frame: %s, %0d cycles", longest_frame, longest_period);
+    $display("FIGURE frame_cycles %0d", longest_period);
+    $display("FIGURE latency_cycles %0d", longest_latency);
     $display("FIGURE lanes %0d", lanes);
   endtask
 
@@ -1072,6 +1156,8 @@ module kokyu_fst_tb;
   task automatic test_core_reset();
     int reset_frame;
     int after;
+    logic [31:0] value;
+    realtime wait_end;
     power_on();
     load_case();
     configure_case();
@@ -1083,8 +1169,24 @@ module kokyu_fst_tb;
     wait_core_ready(0, 1);
     check_reset_state("after rst_n");
     configure_case();
+
+    // a set committed while disabled belongs to no frame
+    write_config(EGO_COS, 32'h0000_3b21);
+    write_config(EGO_SIN, 32'h0000_1872);
+    write_config(EGO_FORWARD, 32'h0000_0c00);
+    write_config(EGO_LATERAL, 32'h0000_fa00);
+    write_ok(EGO_COMMIT, 32'h1);
     after = frame_total > 3 ? 3 : frame_total;
+    commit_auto = 0;
     start_segment(after);
+    wait_end = $realtime + (CLEAR_CYCLES + 1000) * clk_period;
+    while ($realtime < wait_end)
+      @(negedge hclk);
+    read_ok(STATUS, value);
+    if (accepted != 0 || value[5:0] != 6'b000010)
+      fail($sformatf("commit while disabled: %0d words accepted and STATUS 0x%08x %0d cycles after the enable, expected frame 0 to wait for its set",
+                     accepted, value, CLEAR_CYCLES + 1000));
+    commit_auto = 1;
     host_until_done();
     report_frames();
   endtask
@@ -1232,6 +1334,11 @@ module kokyu_fst_tb;
     read_ok(STATUS, value);
     if (value[5])
       fail("frame 0 did not take its ego-motion set");
+    write_ok(EGO_COMMIT, 32'h1);
+    repeat (100) @(negedge hclk);
+    read_ok(STATUS, value);
+    if (value[5])
+      fail("frame 1 did not take its ego-motion set in the forward pass of frame 0");
     for (int i = 0; i < fillers; i++)
       read_check(NEAR, config_expected[CONFIG_NEAR], "filler read");
     write_ok(EGO_COMMIT, 32'h1);
@@ -1335,10 +1442,13 @@ module kokyu_fst_tb;
       fail($sformatf("STATUS bit %0d never became %0d (0x%08x)", bit_index, level, value));
   endtask
 
+  localparam int DISABLE_SWEEP = 8;
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] near;
     realtime wait_end;
+    int offset;
     power_on();
     load_case();
 
@@ -1442,15 +1552,20 @@ module kokyu_fst_tb;
       fail($sformatf("waiting for frame 0's set: %0d words accepted, STATUS 0x%08x", accepted, value));
     commit_set(0);
 
-    // phase, tag and locked bearing table in frame 0
+    // phase, tag and locked bearing table in frame 0, while frame 1 waits for its set
     host_until_words(COLUMNS / 4);
     read_ok(STATUS, value);
-    if (value[2:0] != 3'b100 || value[17:16] != 0)
+    if (value[5:0] != 6'b000110 || value[17:16] != 0)
       fail($sformatf("STATUS reads 0x%08x in the forward pass of frame 0", value));
     expect_error(0, BEARING + 4 * 7, 0, 3'd2, "bearing read while enabled");
     expect_error(1, BEARING + 4 * 7, 32'h1234_5678, 3'd2, "bearing write while enabled");
 
-    // two commits before the warp of frame 1
+    // frame 1 takes its set at once, then two commits before frame 2 takes one
+    commit_set(1);
+    repeat (20) @(negedge hclk);
+    read_ok(STATUS, value);
+    if (value[5] || value[1])
+      fail($sformatf("STATUS reads 0x%08x after the commit of set 1, expected frame 1 to take it", value));
     write_config(EGO_COS, 32'h0000_3b21);
     write_config(EGO_SIN, 32'h0000_1872);
     write_config(EGO_FORWARD, 32'h0000_0c00);
@@ -1460,7 +1575,7 @@ module kokyu_fst_tb;
     if (!value[5])
       fail($sformatf("STATUS reads 0x%08x after a commit, expected ego_pending", value));
     overrun_allowed = 1;
-    commit_set(1);
+    commit_set(2);
     read_ok(IRQ_STATUS, value);
     if (!value[2])
       fail($sformatf("IRQ_STATUS reads 0x%08x after two commits, expected ego_overrun", value));
@@ -1482,15 +1597,21 @@ module kokyu_fst_tb;
       read_check(CONFIG_ADDRESS[i], config_expected[i], "EGO register after commit");
     write_config(IRQ_ENABLE, 32'h7);
 
-    // frame 2 waits for its set with the input stalled
+    // frame 3 waits for its set with the input stalled
     host_until_words(COLUMNS + COLUMNS / 2);
     read_ok(STATUS, value);
     if (value[17:16] != 1)
       fail($sformatf("STATUS reads 0x%08x in frame 1", value));
-    poll_status(1, 1, 2000, value);
-    if (accepted != 2 * COLUMNS || frames_started != 2)
-      fail($sformatf("%0d words accepted while frame 2 waits for its set", accepted));
-    commit_set(2);
+    host_until_words(3 * COLUMNS);
+    wait_end = $realtime + 2000 * clk_period;
+    while ($realtime < wait_end)
+      @(negedge hclk);
+    read_ok(STATUS, value);
+    if (value[2:1] != 2'b01 || value[17:16] != 2)
+      fail($sformatf("STATUS reads 0x%08x while frame 3 waits for its set", value));
+    if (accepted != 3 * COLUMNS || frames_started != 3)
+      fail($sformatf("%0d words accepted while frame 3 waits for its set", accepted));
+    commit_set(3);
     commit_auto = 1;
     host_until_done();
     if (overrun_seen != 0)
@@ -1505,6 +1626,35 @@ module kokyu_fst_tb;
     if (value[5:0] != 0)
       fail($sformatf("STATUS reads 0x%08x after disable", value));
     read_check(BEARING + 4 * 7, bearing_expected[7], "after refused bearing write");
+
+    // Disable while the warp of frame 1 reads the bearing table. With set 1 committed early the
+    // warp runs behind the kalman of frame 0, with set 1 committed after the last word of frame 0
+    // it runs during the backtrack; one offset in each stretch of 136 cycles after that word.
+    bound_stall = 0;
+    for (int i = 0; i < DISABLE_SWEEP; i++) begin
+      start_segment(2);
+      if (i % 2 == 0) begin
+        host_until_words(COLUMNS / 8);
+        offset = 1000 + random_below(6500);
+        while (clk_cycle < column0_cycle[0] + offset)
+          @(negedge clk);
+        $display("CTRL.enable written to 0 %0d cycles after the first word of frame 0", clk_cycle - column0_cycle[0]);
+      end else begin
+        commit_auto = 0;
+        commit_set(0);
+        host_until_words(COLUMNS);
+        commit_set(1);
+        commit_auto = 1;
+        offset = 50 + 136 * (i / 2) + random_below(136);
+        while (clk_cycle < column479_cycle[0] + offset)
+          @(negedge clk);
+        $display("CTRL.enable written to 0 %0d cycles after the last word of frame 0", clk_cycle - column479_cycle[0]);
+      end
+      stop_segment();
+      read_ok(STATUS, value);
+      if (value[5:0] != 0)
+        fail($sformatf("STATUS reads 0x%08x after a disable in the warp", value));
+    end
 
     // a new start from an empty state
     bound_stall = 0;
@@ -1522,6 +1672,10 @@ module kokyu_fst_tb;
       case_name = "none";
     if (!$value$plusargs("frames=%d", frame_total))
       frame_total = 0;
+    if (!$value$plusargs("next_case=%s", next_case))
+      next_case = "";
+    if (!$value$plusargs("next_frames=%d", next_frames))
+      next_frames = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("stall=%d", stall))
@@ -1539,8 +1693,9 @@ module kokyu_fst_tb;
     end
     config_reset();
 
-    // every run has its own time limit
-    watchdog_limit = 600_000.0 + frame_total * (stall > 0 || test_name == "backpressure" ? 200_000.0 : 100_000.0);
+    // every run has its own time limit, and each disable of the sweep counts as a frame
+    watchdog_limit = 600_000.0 + (frame_total + next_frames + (test_name == "registers" ? DISABLE_SWEEP : 0))
+                     * (stall > 0 || test_name == "backpressure" ? 200_000.0 : 100_000.0);
     fork
       begin
         #(watchdog_limit);
