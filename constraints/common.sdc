@@ -121,9 +121,11 @@ proc kokyu_core_reset {} {
 # indications are synchronized too. Every path between the two clocks is
 # bounded by one period of the capturing clock, with no hold check.
 # hresetn reaches the core only through the reset indication's synchronizer.
-# It must arrive there ahead of the request toggle, which it clears at the
-# next hclk edge, so it is bounded by one hclk period and not by the clk
-# period of the bridge's held registers.
+# It must arrive there no later than the change of the request toggle, which
+# it clears at the next hclk edge, so it is bounded by one hclk period and not
+# by the clk period of the bridge's held registers. The core drops an access
+# taken in the cycle before the indication rises, which covers a toggle that
+# resolves one clk edge earlier.
 proc kokyu_clock_crossings {} {
     set_max_delay 7.272 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

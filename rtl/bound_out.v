@@ -93,7 +93,7 @@ module bound_out #(
     assign read_count = output_start ? 9'd0 : count;
 
     // near and step come from the array's copy of this frame, which the
-    // next frame reloads at its column 0 while this output still runs
+    // next frame reloads at its forward start while this output still runs
     reg  [15:0] frame_near;
     reg  [15:0] frame_step;
 

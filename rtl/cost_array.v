@@ -9,6 +9,7 @@ module cost_array #(
     input  wire          rst,
     input  wire          test_mode,
     input  wire          enable,
+    input  wire          frame_load,
     input  wire [15:0]   near,
     input  wire [15:0]   step,
     input  wire [7:0]    p1,
@@ -54,7 +55,6 @@ module cost_array #(
     reg  [22:0] base;
     wire        step_last;
     wire        accept;
-    wire        frame_load;
 
     reg  [8:0]  column_q;
     reg  [15:0] z_q;
@@ -71,7 +71,6 @@ module cost_array #(
     assign step_last = step_0 == STEPS - 1;
     assign post_ready = ~clear & (~step_valid | step_last);
     assign accept = post_valid & post_ready;
-    assign frame_load = accept & (post_column == 9'd0);
 
     always @(posedge control_clock) begin
         if (clear)
@@ -85,7 +84,7 @@ module cost_array #(
     always @(posedge control_clock) begin
         if (accept) begin
             step_0 <= 4'd0;
-            base <= {7'd0, frame_load ? near : frame_near};
+            base <= {7'd0, frame_near};
         end else if (step_valid) begin
             step_0 <= step_0 + 4'd1;
             base <= base + lane_step;
@@ -111,8 +110,8 @@ module cost_array #(
         measured_q <= post_measured;
     end
 
-    // The configuration is copied with column 0 because the next frame may
-    // load new values while this one drains.
+    // The configuration is copied at the forward start, because the next
+    // frame takes its own set during this forward pass.
     clock_gate frame_gate (
         .clk       (control_clock),
         .enable    (frame_load),

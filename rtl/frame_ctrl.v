@@ -6,18 +6,22 @@ module frame_ctrl #(
     input  wire       enable,
     input  wire       ego_pending,
     input  wire       warp_done,
+    input  wire       kalman_pair,
     input  wire       kalman_done,
     input  wire       array_done,
     input  wire       backtrack_done,
     input  wire       frame_sent,
     output reg        frame_begin,
+    output reg        forward_start,
     output reg        warp_start,
+    output reg  [1:0] warp_tag,
+    output reg  [1:0] warp_destination,
+    output wire [7:0] source_pairs,
     output wire       bank,
     output reg  [1:0] tag,
     output reg        accept,
     output reg        backtrack_start,
     output reg        output_start,
-    output reg  [1:0] state_owner,
     output reg        clearing,
     output reg  [7:0] clear_addr,
     output wire       ego_wait,
@@ -26,47 +30,51 @@ module frame_ctrl #(
     output reg        outputting
 );
 
-    localparam CLEAR     = 3'd0;
-    localparam IDLE      = 3'd1;
-    localparam EGO_WAIT  = 3'd2;
-    localparam WARP      = 3'd3;
-    localparam BACK_WAIT = 3'd4;
-    localparam FORWARD   = 3'd5;
+    localparam CLEAR   = 2'd0;
+    localparam IDLE    = 2'd1;
+    localparam WAIT    = 2'd2;
+    localparam FORWARD = 2'd3;
+
+    localparam WARP_IDLE  = 2'd0;
+    localparam WARP_EGO   = 2'd1;
+    localparam WARP_RUN   = 2'd2;
+    localparam WARP_READY = 2'd3;
 
     localparam BACK_IDLE   = 2'd0;
     localparam DRAIN       = 2'd1;
     localparam BACKTRACK   = 2'd2;
     localparam OUTPUT_WAIT = 2'd3;
 
-    localparam OWNER_CLEAR  = 2'd0;
-    localparam OWNER_WARP   = 2'd1;
-    localparam OWNER_KALMAN = 2'd2;
-
     wire clk = clk_group[GROUP];
 
-    reg [2:0] front;
-    reg [2:0] next_front;
+    reg [1:0] front;
+    reg [1:0] next_front;
+    reg [1:0] warp_state;
     reg [1:0] back;
     reg       first_frame;
     reg       array_finished;
+    reg [7:0] pairs_written;
 
     wire      stop;
     wire      clear_last;
+    wire      start_forward;
 
     assign stop = ~enable & (front != CLEAR);
     assign clear_last = clear_addr == 8'd239;
 
-    // front of the frame: clear, ego-motion, warp and forward pass
+    // The next frame takes its set and runs its warp while this frame's
+    // forward pass is still under way, so it may start only once this
+    // frame's copies are taken at its forward start.
+    assign start_forward = (front == WAIT) & (warp_state == WARP_READY) & (back == BACK_IDLE) & ~output_start;
+
+    // forward pass: one frame after the other
     always @(*) begin
         next_front = front;
         case (front)
-            CLEAR:     next_front = clear_last ? (enable ? EGO_WAIT : IDLE) : CLEAR;
-            IDLE:      next_front = enable ? CLEAR : IDLE;
-            EGO_WAIT:  next_front = ego_pending ? (first_frame ? BACK_WAIT : WARP) : EGO_WAIT;
-            WARP:      next_front = warp_done ? BACK_WAIT : WARP;
-            BACK_WAIT: next_front = ((back == BACK_IDLE) & ~output_start) ? FORWARD : BACK_WAIT;
-            FORWARD:   next_front = kalman_done ? EGO_WAIT : FORWARD;
-            default:   next_front = IDLE;
+            CLEAR:   next_front = clear_last ? (enable ? WAIT : IDLE) : CLEAR;
+            IDLE:    next_front = enable ? CLEAR : IDLE;
+            WAIT:    next_front = start_forward ? FORWARD : WAIT;
+            default: next_front = kalman_done ? WAIT : FORWARD;
         endcase
         if (stop)
             next_front = IDLE;
@@ -78,48 +86,103 @@ module frame_ctrl #(
             clearing <= 1'b1;
             clear_addr <= 8'd0;
             accept <= 1'b0;
-            state_owner <= OWNER_CLEAR;
-            first_frame <= 1'b1;
+            forward_start <= 1'b0;
             tag <= 2'd0;
-            frame_begin <= 1'b0;
-            warp_start <= 1'b0;
         end else begin
             front <= next_front;
             clearing <= next_front == CLEAR;
             accept <= next_front == FORWARD;
-
-            if (next_front == WARP)
-                state_owner <= OWNER_WARP;
-            else if ((next_front == BACK_WAIT) | (next_front == FORWARD))
-                state_owner <= OWNER_KALMAN;
-            else
-                state_owner <= OWNER_CLEAR;
+            forward_start <= ~stop & start_forward;
 
             if (front == CLEAR)
                 clear_addr <= clear_addr + 8'd1;
             else
                 clear_addr <= 8'd0;
 
+            // frame n works in bank n mod 2 with tag n mod 4
+            if ((front == CLEAR) | stop)
+                tag <= 2'd0;
+            else if (start_forward)
+                tag <= warp_tag;
+        end
+    end
+
+    assign bank = tag[0];
+    assign forward = front == FORWARD;
+
+    // The warp of frame n+1 reads bank n behind the kalman write-backs of
+    // frame n, one column pair at a time.
+    always @(posedge clk) begin
+        if (rst | start_forward) begin
+            pairs_written <= 8'd0;
+        end else if (kalman_pair) begin
+            pairs_written <= pairs_written + 8'd1;
+        end
+    end
+
+    assign source_pairs = (front == FORWARD) ? pairs_written : 8'd240;
+
+    // ego-motion set and warp of the next frame
+    always @(posedge clk) begin
+        if (rst) begin
+            warp_state <= WARP_IDLE;
+            warp_destination <= 2'b00;
+            first_frame <= 1'b1;
+            warp_tag <= 2'd0;
+            frame_begin <= 1'b0;
+            warp_start <= 1'b0;
+        end else begin
+            frame_begin <= 1'b0;
+            warp_start <= 1'b0;
+
+            case (warp_state)
+                WARP_EGO: begin
+                    if (ego_pending) begin
+                        frame_begin <= 1'b1;
+                        warp_state <= first_frame ? WARP_READY : WARP_RUN;
+                        // the running warp owns the state macros of its destination bank
+                        if (~first_frame) begin
+                            warp_tag <= tag + 2'd1;
+                            warp_destination <= tag[0] ? 2'b01 : 2'b10;
+                        end
+                    end
+                end
+                WARP_RUN: begin
+                    // the warp starts a cycle after frame_begin, once the frame copy holds
+                    warp_start <= frame_begin;
+                    if (warp_done) begin
+                        warp_state <= WARP_READY;
+                        warp_destination <= 2'b00;
+                    end
+                end
+                WARP_READY: begin
+                    if (start_forward)
+                        warp_state <= WARP_EGO;
+                end
+                default: begin
+                    if ((front == CLEAR) & clear_last & enable)
+                        warp_state <= WARP_EGO;
+                end
+            endcase
+
             if (front == CLEAR)
                 first_frame <= 1'b1;
             else if (frame_begin)
                 first_frame <= 1'b0;
 
-            // frame n works in bank n mod 2 with tag n mod 4
             if ((front == CLEAR) | stop)
-                tag <= 2'd0;
-            else if ((front == FORWARD) & kalman_done)
-                tag <= tag + 2'd1;
+                warp_tag <= 2'd0;
 
-            // the warp starts a cycle after frame_begin, once the frame copy holds
-            frame_begin <= ~stop & (front == EGO_WAIT) & ego_pending;
-            warp_start <= ~stop & frame_begin & (front == WARP);
+            if (stop) begin
+                warp_state <= WARP_IDLE;
+                warp_destination <= 2'b00;
+                frame_begin <= 1'b0;
+                warp_start <= 1'b0;
+            end
         end
     end
 
-    assign bank = tag[0];
-    assign ego_wait = front == EGO_WAIT;
-    assign forward = front == FORWARD;
+    assign ego_wait = warp_state == WARP_EGO;
 
     // back of the frame: drain, backtrack and output
     always @(posedge clk) begin

@@ -42,6 +42,7 @@ module kalman #(
     output wire        post_measured,
     input  wire        post_ready,
 
+    output wire        access_next,
     output reg         kalman_done
 );
 
@@ -310,6 +311,9 @@ module kalman #(
     assign write_odd = stage[14] & b_column[0];
     assign read_even = take & ~column[0];
     assign read_odd = take & column[0];
+
+    // the warp's source reads of this bank use the cycles left free
+    assign access_next = write_even | read_even | write_odd | read_odd;
 
     always @(posedge clk_front) begin
         if (rst) begin

@@ -47,10 +47,10 @@ module kokyu_fst #(
     localparam GROUP_WARP_SEARCH      = 2;
     localparam GROUP_WARP_FILL        = 1;
     localparam GROUP_KALMAN_FRONT     = 2;
-    localparam GROUP_KALMAN_DIVIDE    = 0;
+    localparam GROUP_KALMAN_DIVIDE    = 2;
     localparam GROUP_KALMAN_BACK      = 2;
     localparam GROUP_STATE_PINS       = 2;
-    localparam GROUP_OBUF_PINS        = 3;
+    localparam GROUP_OBUF_PINS        = 0;
     localparam GROUP_ARRAY_POINTER    = 3;
     localparam GROUP_ARRAY_CONTROL    = 3;
     localparam GROUP_BACKTRACK_WALK   = 0;
@@ -84,13 +84,17 @@ module kokyu_fst #(
     wire        unit_reset;
     wire        ego_pending;
     wire        frame_begin;
+    wire        forward_start;
     wire        warp_start;
+    wire [1:0]  warp_tag;
+    wire [1:0]  warp_destination;
+    wire [7:0]  source_pairs;
+    wire        warp_bank;
     wire        bank;
     wire [1:0]  tag;
     wire        accept;
     wire        backtrack_start;
     wire        output_start;
-    wire [1:0]  state_owner;
     wire        clearing;
     wire [7:0]  clear_addr;
     wire        ego_wait;
@@ -99,6 +103,7 @@ module kokyu_fst #(
     wire        outputting;
     wire        warp_done;
     wire        kalman_done;
+    wire        kalman_access;
     wire        array_done;
     wire        backtrack_done;
     wire        frame_sent;
@@ -117,6 +122,10 @@ module kokyu_fst #(
     wire [7:0]  frame_weight;
     wire [15:0] frame_edge_step;
     wire [8:0]  frame_span_cap;
+    wire [15:0] forward_q;
+    wire [7:0]  forward_gate;
+    wire [7:0]  forward_weight;
+    wire [15:0] forward_edge_step;
     wire [15:0] ego_cos;
     wire [15:0] ego_sin;
     wire [15:0] ego_forward;
@@ -258,6 +267,7 @@ module kokyu_fst #(
         .enable             (enable),
         .ego_pending        (ego_pending),
         .frame_begin        (frame_begin),
+        .forward_start      (forward_start),
         .clearing           (clearing),
         .ego_wait           (ego_wait),
         .forward            (forward),
@@ -282,6 +292,10 @@ module kokyu_fst #(
         .frame_weight       (frame_weight),
         .frame_edge_step    (frame_edge_step),
         .frame_span_cap     (frame_span_cap),
+        .forward_q          (forward_q),
+        .forward_gate       (forward_gate),
+        .forward_weight     (forward_weight),
+        .forward_edge_step  (forward_edge_step),
         .ego_cos            (ego_cos),
         .ego_sin            (ego_sin),
         .ego_forward        (ego_forward),
@@ -296,18 +310,22 @@ module kokyu_fst #(
         .enable          (enable),
         .ego_pending     (ego_pending),
         .warp_done       (warp_done),
+        .kalman_pair     (kalman_men[1] & kalman_wen[1]),
         .kalman_done     (kalman_done),
         .array_done      (array_done),
         .backtrack_done  (backtrack_done),
         .frame_sent      (frame_sent),
         .frame_begin     (frame_begin),
+        .forward_start   (forward_start),
         .warp_start      (warp_start),
+        .warp_tag        (warp_tag),
+        .warp_destination (warp_destination),
+        .source_pairs    (source_pairs),
         .bank            (bank),
         .tag             (tag),
         .accept          (accept),
         .backtrack_start (backtrack_start),
         .output_start    (output_start),
-        .state_owner     (state_owner),
         .clearing        (clearing),
         .clear_addr      (clear_addr),
         .ego_wait        (ego_wait),
@@ -352,7 +370,9 @@ module kokyu_fst #(
         .rst         (unit_reset),
         .test_mode   (test_mode),
         .start       (warp_start),
-        .tag         (tag),
+        .tag         (warp_tag),
+        .source_pairs (source_pairs),
+        .kalman_access (kalman_access),
         .span_cap    (frame_span_cap),
         .edge_step   (frame_edge_step),
         .ego_cos     (ego_cos),
@@ -365,25 +385,25 @@ module kokyu_fst #(
         .src_e_addr  (warp_src_addr[0]),
         .src_e_din   (warp_src_din[0]),
         .src_e_bm    (warp_src_bm[0]),
-        .src_e_dout  (state_dout[{~bank, 1'b0}]),
+        .src_e_dout  (state_dout[{~warp_bank, 1'b0}]),
         .src_o_men   (warp_src_men[1]),
         .src_o_wen   (warp_src_wen[1]),
         .src_o_addr  (warp_src_addr[1]),
         .src_o_din   (warp_src_din[1]),
         .src_o_bm    (warp_src_bm[1]),
-        .src_o_dout  (state_dout[{~bank, 1'b1}]),
+        .src_o_dout  (state_dout[{~warp_bank, 1'b1}]),
         .dst_e_men   (warp_dst_men[0]),
         .dst_e_wen   (warp_dst_wen[0]),
         .dst_e_addr  (warp_dst_addr[0]),
         .dst_e_din   (warp_dst_din[0]),
         .dst_e_bm    (warp_dst_bm[0]),
-        .dst_e_dout  (state_dout[{bank, 1'b0}]),
+        .dst_e_dout  (state_dout[{warp_bank, 1'b0}]),
         .dst_o_men   (warp_dst_men[1]),
         .dst_o_wen   (warp_dst_wen[1]),
         .dst_o_addr  (warp_dst_addr[1]),
         .dst_o_din   (warp_dst_din[1]),
         .dst_o_bm    (warp_dst_bm[1]),
-        .dst_o_dout  (state_dout[{bank, 1'b1}]),
+        .dst_o_dout  (state_dout[{warp_bank, 1'b1}]),
         .bear_e_men  (warp_bear_men[0]),
         .bear_e_wen  (warp_bear_wen[0]),
         .bear_e_addr (warp_bear_addr[0]),
@@ -406,10 +426,10 @@ module kokyu_fst #(
         .clk_group     (clk_group),
         .rst           (unit_reset),
         .tag           (tag),
-        .q             (frame_q),
-        .gate          (frame_gate),
-        .edge_step     (frame_edge_step),
-        .weight        (frame_weight),
+        .q             (forward_q),
+        .gate          (forward_gate),
+        .edge_step     (forward_edge_step),
+        .weight        (forward_weight),
         .column_valid  (column_valid),
         .column        (column),
         .zm            (zm),
@@ -436,6 +456,7 @@ module kokyu_fst #(
         .post_tracked  (post_tracked),
         .post_measured (post_measured),
         .post_ready    (post_ready),
+        .access_next   (kalman_access),
         .kalman_done   (kalman_done)
     );
 
@@ -450,6 +471,7 @@ module kokyu_fst #(
         .rst           (rst),
         .test_mode     (test_mode),
         .enable        (enable),
+        .frame_load    (forward_start),
         .near          (frame_near),
         .step          (frame_step),
         .p1            (frame_p1),
@@ -524,28 +546,39 @@ module kokyu_fst #(
         .bound_ready    (bound_ready)
     );
 
-    // tracked state: bank B, parity P; the warp reads bank n-1 and writes bank n
+    // tracked state: bank B, parity P. The warp of frame n+1 writes bank n+1
+    // and reads bank n, which it shares with the kalman of frame n.
+    localparam OWNER_CLEAR  = 2'd0;
+    localparam OWNER_WARP   = 2'd1;
+    localparam OWNER_KALMAN = 2'd2;
+
+    assign warp_bank = warp_tag[0];
+
     wire        state_0_0_men;
     wire        state_0_0_wen;
     wire [7:0]  state_0_0_addr;
     wire [47:0] state_0_0_din;
     wire [47:0] state_0_0_bm;
-    wire        state_0_0_working;
+    wire        state_0_0_destination;
+    wire        state_0_0_source;
+    wire [1:0]  state_0_0_owner;
 
-    assign state_0_0_working = ~bank;
+    assign state_0_0_destination = warp_destination[0];
+    assign state_0_0_source = warp_bank;
+    assign state_0_0_owner = clearing ? OWNER_CLEAR : (state_0_0_destination ? OWNER_WARP : OWNER_KALMAN);
 
     state_select state_select_0_0 (
         .clk         (clk_group[GROUP_STATE_PINS]),
         .rst         (rst),
-        .owner       (state_owner),
+        .owner       (state_0_0_owner),
         .clear_men   (clearing),
         .clear_addr  (clear_addr),
-        .warp_men    (state_0_0_working ? warp_dst_men[0] : warp_src_men[0]),
-        .warp_wen    (state_0_0_working ? warp_dst_wen[0] : warp_src_wen[0]),
-        .warp_addr   (state_0_0_working ? warp_dst_addr[0] : warp_src_addr[0]),
-        .warp_din    (state_0_0_working ? warp_dst_din[0] : warp_src_din[0]),
-        .warp_bm     (state_0_0_working ? warp_dst_bm[0] : warp_src_bm[0]),
-        .kalman_men  (state_0_0_working & kalman_men[0]),
+        .warp_men    (state_0_0_destination ? warp_dst_men[0] : (state_0_0_source & warp_src_men[0])),
+        .warp_wen    (state_0_0_destination ? warp_dst_wen[0] : warp_src_wen[0]),
+        .warp_addr   (state_0_0_destination ? warp_dst_addr[0] : warp_src_addr[0]),
+        .warp_din    (state_0_0_destination ? warp_dst_din[0] : warp_src_din[0]),
+        .warp_bm     (state_0_0_destination ? warp_dst_bm[0] : warp_src_bm[0]),
+        .kalman_men  (~bank & kalman_men[0]),
         .kalman_wen  (kalman_wen[0]),
         .kalman_addr (kalman_addr[0]),
         .kalman_din  (kalman_din[0]),
@@ -573,22 +606,26 @@ module kokyu_fst #(
     wire [7:0]  state_0_1_addr;
     wire [47:0] state_0_1_din;
     wire [47:0] state_0_1_bm;
-    wire        state_0_1_working;
+    wire        state_0_1_destination;
+    wire        state_0_1_source;
+    wire [1:0]  state_0_1_owner;
 
-    assign state_0_1_working = ~bank;
+    assign state_0_1_destination = warp_destination[0];
+    assign state_0_1_source = warp_bank;
+    assign state_0_1_owner = clearing ? OWNER_CLEAR : (state_0_1_destination ? OWNER_WARP : OWNER_KALMAN);
 
     state_select state_select_0_1 (
         .clk         (clk_group[GROUP_STATE_PINS]),
         .rst         (rst),
-        .owner       (state_owner),
+        .owner       (state_0_1_owner),
         .clear_men   (clearing),
         .clear_addr  (clear_addr),
-        .warp_men    (state_0_1_working ? warp_dst_men[1] : warp_src_men[1]),
-        .warp_wen    (state_0_1_working ? warp_dst_wen[1] : warp_src_wen[1]),
-        .warp_addr   (state_0_1_working ? warp_dst_addr[1] : warp_src_addr[1]),
-        .warp_din    (state_0_1_working ? warp_dst_din[1] : warp_src_din[1]),
-        .warp_bm     (state_0_1_working ? warp_dst_bm[1] : warp_src_bm[1]),
-        .kalman_men  (state_0_1_working & kalman_men[1]),
+        .warp_men    (state_0_1_destination ? warp_dst_men[1] : (state_0_1_source & warp_src_men[1])),
+        .warp_wen    (state_0_1_destination ? warp_dst_wen[1] : warp_src_wen[1]),
+        .warp_addr   (state_0_1_destination ? warp_dst_addr[1] : warp_src_addr[1]),
+        .warp_din    (state_0_1_destination ? warp_dst_din[1] : warp_src_din[1]),
+        .warp_bm     (state_0_1_destination ? warp_dst_bm[1] : warp_src_bm[1]),
+        .kalman_men  (~bank & kalman_men[1]),
         .kalman_wen  (kalman_wen[1]),
         .kalman_addr (kalman_addr[1]),
         .kalman_din  (kalman_din[1]),
@@ -616,22 +653,26 @@ module kokyu_fst #(
     wire [7:0]  state_1_0_addr;
     wire [47:0] state_1_0_din;
     wire [47:0] state_1_0_bm;
-    wire        state_1_0_working;
+    wire        state_1_0_destination;
+    wire        state_1_0_source;
+    wire [1:0]  state_1_0_owner;
 
-    assign state_1_0_working = bank;
+    assign state_1_0_destination = warp_destination[1];
+    assign state_1_0_source = ~warp_bank;
+    assign state_1_0_owner = clearing ? OWNER_CLEAR : (state_1_0_destination ? OWNER_WARP : OWNER_KALMAN);
 
     state_select state_select_1_0 (
         .clk         (clk_group[GROUP_STATE_PINS]),
         .rst         (rst),
-        .owner       (state_owner),
+        .owner       (state_1_0_owner),
         .clear_men   (clearing),
         .clear_addr  (clear_addr),
-        .warp_men    (state_1_0_working ? warp_dst_men[0] : warp_src_men[0]),
-        .warp_wen    (state_1_0_working ? warp_dst_wen[0] : warp_src_wen[0]),
-        .warp_addr   (state_1_0_working ? warp_dst_addr[0] : warp_src_addr[0]),
-        .warp_din    (state_1_0_working ? warp_dst_din[0] : warp_src_din[0]),
-        .warp_bm     (state_1_0_working ? warp_dst_bm[0] : warp_src_bm[0]),
-        .kalman_men  (state_1_0_working & kalman_men[0]),
+        .warp_men    (state_1_0_destination ? warp_dst_men[0] : (state_1_0_source & warp_src_men[0])),
+        .warp_wen    (state_1_0_destination ? warp_dst_wen[0] : warp_src_wen[0]),
+        .warp_addr   (state_1_0_destination ? warp_dst_addr[0] : warp_src_addr[0]),
+        .warp_din    (state_1_0_destination ? warp_dst_din[0] : warp_src_din[0]),
+        .warp_bm     (state_1_0_destination ? warp_dst_bm[0] : warp_src_bm[0]),
+        .kalman_men  (bank & kalman_men[0]),
         .kalman_wen  (kalman_wen[0]),
         .kalman_addr (kalman_addr[0]),
         .kalman_din  (kalman_din[0]),
@@ -659,22 +700,26 @@ module kokyu_fst #(
     wire [7:0]  state_1_1_addr;
     wire [47:0] state_1_1_din;
     wire [47:0] state_1_1_bm;
-    wire        state_1_1_working;
+    wire        state_1_1_destination;
+    wire        state_1_1_source;
+    wire [1:0]  state_1_1_owner;
 
-    assign state_1_1_working = bank;
+    assign state_1_1_destination = warp_destination[1];
+    assign state_1_1_source = ~warp_bank;
+    assign state_1_1_owner = clearing ? OWNER_CLEAR : (state_1_1_destination ? OWNER_WARP : OWNER_KALMAN);
 
     state_select state_select_1_1 (
         .clk         (clk_group[GROUP_STATE_PINS]),
         .rst         (rst),
-        .owner       (state_owner),
+        .owner       (state_1_1_owner),
         .clear_men   (clearing),
         .clear_addr  (clear_addr),
-        .warp_men    (state_1_1_working ? warp_dst_men[1] : warp_src_men[1]),
-        .warp_wen    (state_1_1_working ? warp_dst_wen[1] : warp_src_wen[1]),
-        .warp_addr   (state_1_1_working ? warp_dst_addr[1] : warp_src_addr[1]),
-        .warp_din    (state_1_1_working ? warp_dst_din[1] : warp_src_din[1]),
-        .warp_bm     (state_1_1_working ? warp_dst_bm[1] : warp_src_bm[1]),
-        .kalman_men  (state_1_1_working & kalman_men[1]),
+        .warp_men    (state_1_1_destination ? warp_dst_men[1] : (state_1_1_source & warp_src_men[1])),
+        .warp_wen    (state_1_1_destination ? warp_dst_wen[1] : warp_src_wen[1]),
+        .warp_addr   (state_1_1_destination ? warp_dst_addr[1] : warp_src_addr[1]),
+        .warp_din    (state_1_1_destination ? warp_dst_din[1] : warp_src_din[1]),
+        .warp_bm     (state_1_1_destination ? warp_dst_bm[1] : warp_src_bm[1]),
+        .kalman_men  (bank & kalman_men[1]),
         .kalman_wen  (kalman_wen[1]),
         .kalman_addr (kalman_addr[1]),
         .kalman_din  (kalman_din[1]),

@@ -19,6 +19,7 @@ module regs #(
     output reg         enable,
     output reg         ego_pending,
     input  wire        frame_begin,
+    input  wire        forward_start,
     input  wire        clearing,
     input  wire        ego_wait,
     input  wire        forward,
@@ -43,6 +44,10 @@ module regs #(
     output reg  [7:0]  frame_weight,
     output reg  [15:0] frame_edge_step,
     output reg  [8:0]  frame_span_cap,
+    output reg  [15:0] forward_q,
+    output reg  [7:0]  forward_gate,
+    output reg  [7:0]  forward_weight,
+    output reg  [15:0] forward_edge_step,
     output reg  [15:0] ego_cos,
     output reg  [15:0] ego_sin,
     output reg  [15:0] ego_forward,
@@ -316,6 +321,17 @@ module regs #(
             frame_weight <= weight;
             frame_edge_step <= edge_step;
             frame_span_cap <= span_cap;
+        end
+    end
+
+    // The next frame takes its set during this frame's forward pass, so the
+    // kalman keeps this frame's values from its forward start.
+    always @(posedge config_clk) begin
+        if (forward_start) begin
+            forward_q <= frame_q;
+            forward_gate <= frame_gate;
+            forward_weight <= frame_weight;
+            forward_edge_step <= frame_edge_step;
         end
     end
 

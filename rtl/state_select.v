@@ -36,9 +36,9 @@ module state_select (
                 bm = warp_bm;
             end
             OWNER_KALMAN: begin
-                men = kalman_men;
-                wen = kalman_wen;
-                addr = kalman_addr;
+                men = kalman_men | warp_men;
+                wen = kalman_men & kalman_wen;
+                addr = kalman_men ? kalman_addr : warp_addr;
                 din = kalman_din;
                 bm = kalman_bm;
             end
@@ -52,13 +52,15 @@ module state_select (
         endcase
     end
 
-    // one owner at a time, and only the owner asks
+    // The kalman's bank is shared with the warp's source reads, which are
+    // issued only in cycles that the kalman leaves free.
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(clear_men & warp_men));
             assert (!(clear_men & kalman_men));
             assert (!(warp_men & kalman_men));
-            assert (!warp_men | (owner == OWNER_WARP));
+            assert (!warp_men | (owner != OWNER_CLEAR));
+            assert (!warp_men | (owner == OWNER_WARP) | !warp_wen);
             assert (!kalman_men | (owner == OWNER_KALMAN));
             assert (!clear_men | (owner == OWNER_CLEAR));
         end

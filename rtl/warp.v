@@ -11,6 +11,8 @@ module warp #(
     input  wire        test_mode,
     input  wire        start,
     input  wire [1:0]  tag,
+    input  wire [7:0]  source_pairs,
+    input  wire        kalman_access,
     input  wire [8:0]  span_cap,
     input  wire [15:0] edge_step,
     input  wire [15:0] ego_cos,
@@ -86,7 +88,6 @@ module warp #(
     wire [15:0] source_depth;
     wire [15:0] source_variance;
     wire [15:0] source_bearing;
-    wire [8:0]  source_column;
     wire        source_adjacent;
     wire        source_pop;
 
@@ -164,10 +165,13 @@ module warp #(
 
     assign previous_tag = frame_tag - 2'd1;
 
-    // bearing macros: search reads for the head record come first, then
-    // source fetches, then window reads ahead of need
-    assign grant_search = busy & search_request & (search_urgent | ~fetch_request);
-    assign grant_fetch = busy & fetch_request & ~grant_search;
+    // bearing macros: the search's table loads at start come first, then
+    // source fetches, then search probes. A fetch takes at most one cycle in
+    // two and 240 in a warp, so the probes never wait long, and the source
+    // queue never runs dry behind them. A fetch also reads the source bank,
+    // so it waits while the kalman uses that bank.
+    assign grant_search = busy & search_request & (search_urgent | ~fetch_request | kalman_access);
+    assign grant_fetch = busy & fetch_request & ~grant_search & ~kalman_access;
 
     always @(posedge clk_fetch) begin
         if (rst) begin
@@ -216,6 +220,7 @@ module warp #(
         .rst             (rst),
         .start           (start),
         .previous_tag    (previous_tag),
+        .source_pairs    (source_pairs),
         .fetch_request   (fetch_request),
         .fetch_address   (fetch_address),
         .fetch_presented (src_e_men),
@@ -227,7 +232,6 @@ module warp #(
         .head_depth      (source_depth),
         .head_variance   (source_variance),
         .head_bearing    (source_bearing),
-        .head_column     (source_column),
         .head_adjacent   (source_adjacent),
         .pop             (source_pop),
         .idle            (source_idle)
@@ -286,8 +290,6 @@ module warp #(
         .record_depth         (result_depth),
         .record_variance      (result_variance),
         .record_adjacent      (result_adjacent),
-        .hint_valid           (source_pop),
-        .hint_column          (source_column),
         .even_bearing         (bear_e_dout[31:16]),
         .odd_bearing          (bear_o_dout[31:16]),
         .request_valid        (search_request),

@@ -9,14 +9,12 @@ module warp_search (
     input  wire [15:0] record_depth,
     input  wire [15:0] record_variance,
     input  wire        record_adjacent,
-    input  wire        hint_valid,
-    input  wire [8:0]  hint_column,
     input  wire [15:0] even_bearing,
     input  wire [15:0] odd_bearing,
-    output reg         request_valid,
-    output reg         request_urgent,
-    output reg  [7:0]  request_even_address,
-    output reg  [7:0]  request_odd_address,
+    output wire        request_valid,
+    output wire        request_urgent,
+    output wire [7:0]  request_even_address,
+    output wire [7:0]  request_odd_address,
     input  wire        grant,
     output wire        stall,
     output wire        out_valid,
@@ -29,42 +27,33 @@ module warp_search (
 );
 
     localparam DEPTH = 4;
-    localparam FIRST = 2'd0;
-    localparam RIGHT = 2'd1;
-    localparam LEFT = 2'd2;
-    localparam LAST = 2'd3;
+    localparam LOADS = 4'd9;
 
-    reg                first_pending;
-    reg                last_pending;
+    reg  [3:0]         load_issue;
+    reg  [3:0]         load_arrival;
     reg  signed [17:0] left_edge;
     reg  signed [17:0] right_edge;
     reg  signed [16:0] first_middle;
     reg  signed [16:0] last_middle;
+    reg  signed [16:0] cached_middle [0:6];
     reg                last_in_view;
 
     reg  [16:0]        entry_quotient [0:DEPTH-1];
-    reg                entry_outer [0:DEPTH-1];
-    reg                entry_top [0:DEPTH-1];
     reg  [15:0]        entry_depth [0:DEPTH-1];
     reg  [15:0]        entry_variance [0:DEPTH-1];
     reg                entry_link [0:DEPTH-1];
+    reg  [8:0]         entry_target [0:DEPTH-1];
+    reg  [2:0]         entry_level [0:DEPTH-1];
+    reg  [DEPTH-1:0]   searching;
     reg  [1:0]         read_pointer;
     reg  [1:0]         write_pointer;
     reg  [2:0]         count;
 
-    reg  signed [16:0] window_sum [0:15];
-    reg  signed [15:0] window_odd [0:7];
-    reg  signed [15:0] below;
-    reg  [7:0]         next_right;
-    reg  [3:0]         filled;
-    reg                full;
-    reg                started;
-    reg  [1:0]         pending_right;
-    reg  [1:0]         pending_left;
-    reg  [2:0]         slide_valid;
-    reg  [1:0]         slide_kind [0:2];
-    reg  [8:0]         last_target;
+    reg  [2:0]         read_valid;
+    reg  [2:0]         read_load;
+    reg  [1:0]         read_slot [0:2];
 
+    wire               loading;
     wire signed [17:0] quotient;
     wire               above_first;
     wire               below_last;
@@ -74,39 +63,72 @@ module warp_search (
     wire               in_view;
     wire               space;
     wire               write;
-    wire [7:0]         hint;
+    wire [6:0]         cached_above;
+    wire [2:0]         coarse;
+    wire [8:0]         entry_start;
 
-    wire               head_valid;
-    wire signed [16:0] head_quotient;
-    wire               head_outer;
-    wire               head_top;
-    wire [7:0]         bottom;
-    wire [7:0]         right_address;
-    wire [7:0]         left_address;
-    wire [7:0]         left_odd_address;
-    wire [15:0]        not_above;
     wire signed [16:0] even_value;
     wire signed [16:0] odd_value;
     wire signed [16:0] pair_sum;
-    wire signed [16:0] right_sum;
-    wire signed [16:0] left_sum;
-    wire               resolved;
+    wire               arriving;
+    wire               probe_arrival;
+    wire [1:0]         arrival_slot;
+    wire signed [16:0] arrival_quotient;
+    wire [2:0]         arrival_level;
+    wire [8:0]         arrival_bit;
+    wire               not_above;
+    wire [8:0]         arrival_target;
+    wire               arrival_more;
+
+    wire [DEPTH-1:0]   wants;
+    reg  [1:0]         selected;
+    reg  [1:0]         slot;
+    wire               selected_arrives;
+    wire [2:0]         next_level;
+    wire [7:0]         arrival_even_address;
+    wire [7:0]         arrival_odd_address;
+    wire [7:0]         slot_even_address;
+    wire [7:0]         slot_odd_address;
+    reg  [7:0]         load_even_address;
+    reg  [7:0]         load_odd_address;
+
+    wire               head_valid;
     wire               pop;
-    reg  [3:0]         offset;
-    wire               filling;
-    wire               need_right;
-    wire               need_left;
-    wire               right_open;
-    wire               left_open;
-    wire               prefetch;
-    wire [1:0]         request_kind;
-    wire               arrival;
-    wire [1:0]         arrival_kind;
 
     integer i;
 
+    // address offsets of the probe m = target + 2^level. An even m has T(m)
+    // at even address m/2 and T(m-1) at odd address m/2 - 1, an odd m has
+    // both at (m-1)/2.
+    function [7:0] even_step;
+        input [2:0] level;
+        begin
+            case (level)
+                3'd5: even_step = 8'd16;
+                3'd4: even_step = 8'd8;
+                3'd3: even_step = 8'd4;
+                3'd2: even_step = 8'd2;
+                3'd1: even_step = 8'd1;
+                default: even_step = 8'd0;
+            endcase
+        end
+    endfunction
+
+    function [7:0] odd_step;
+        input [2:0] level;
+        begin
+            case (level)
+                3'd5: odd_step = 8'd15;
+                3'd4: odd_step = 8'd7;
+                3'd3: odd_step = 8'd3;
+                3'd2: odd_step = 8'd1;
+                default: odd_step = 8'd0;
+            endcase
+        end
+    endfunction
+
     // in-view test against the outer edges of columns 0 and 479; a record
-    // left of the first midpoint or right of the last one needs no window
+    // left of the first midpoint or right of the last one needs no search
     assign quotient = $signed(record_quotient);
     assign above_first = (left_edge <= quotient);
     assign below_last = (quotient < right_edge);
@@ -129,7 +151,21 @@ module warp_search (
         end
     end
 
-    // record queue
+    // first three steps on the cached midpoints M(256), M(128), M(384),
+    // M(64), M(192), M(320) and M(448)
+    genvar node;
+    generate
+        for (node = 0; node < 7; node = node + 1) begin : cached
+            assign cached_above[node] = (cached_middle[node] <= quotient);
+        end
+    endgenerate
+
+    assign coarse[2] = cached_above[0];
+    assign coarse[1] = coarse[2] ? cached_above[2] : cached_above[1];
+    assign coarse[0] = cached_above[{1'b0, coarse[2:1]} + 3'd3];
+    assign entry_start = below_middle ? 9'd0 : (above_middle ? 9'd479 : {coarse, 6'd0});
+
+    // record queue, every entry a search context
     always @(posedge clk) begin
         if (rst | start) begin
             read_pointer <= 2'd0;
@@ -149,207 +185,158 @@ module warp_search (
     always @(posedge clk) begin
         if (write) begin
             entry_quotient[write_pointer] <= record_quotient[16:0];
-            entry_outer[write_pointer] <= below_middle | above_middle;
-            entry_top[write_pointer] <= above_middle;
             entry_depth[write_pointer] <= record_depth;
             entry_variance[write_pointer] <= record_variance;
             entry_link[write_pointer] <= record_adjacent & last_in_view;
         end
     end
 
-    assign head_valid = (count != 3'd0);
-    assign head_quotient = $signed(entry_quotient[read_pointer]);
-    assign head_outer = entry_outer[read_pointer];
-    assign head_top = entry_top[read_pointer];
-
-    // window of eight bearing pairs from column 2*bottom, held as the 16
-    // sums T(t-1) + T(t) of its columns; the target is the largest column
-    // whose sum does not exceed the quotient
-    assign bottom = next_right - 8'd8;
-
-    genvar position;
-    generate
-        for (position = 0; position < 16; position = position + 1) begin : compare
-            assign not_above[position] = (window_sum[position] <= head_quotient);
+    // Column 480 does not exist, so a record at or above M(448) starts one
+    // level lower.
+    always @(posedge clk) begin
+        if (write) begin
+            entry_target[write_pointer] <= entry_start;
+            entry_level[write_pointer] <= (coarse == 3'b111) ? 3'd4 : 3'd5;
         end
-    endgenerate
-
-    always @(*) begin
-        offset = 4'd0;
-        for (i = 1; i < 15; i = i + 1) begin
-            if (not_above[i]) begin
-                offset = i;
-            end
+        if (probe_arrival) begin
+            entry_target[arrival_slot] <= arrival_target;
+            entry_level[arrival_slot] <= next_level;
         end
     end
 
-    assign resolved = head_valid & (head_outer | (full & not_above[0] & ~not_above[15]));
-    assign pop = resolved & out_ready;
-
-    assign out_valid = resolved;
-    assign out_target = head_outer ? (head_top ? 9'd479 : 9'd0) : ({bottom, 1'b0} + {5'd0, offset});
-    assign out_depth = entry_depth[read_pointer];
-    assign out_variance = entry_variance[read_pointer];
-    assign out_link = entry_link[read_pointer];
-
-    // window slides: urgent for the head record, ahead of time otherwise
-    assign filling = started & ~full & ({1'b0, filled} + {3'b000, pending_right} < 5'd9);
-    assign need_right = filling | (head_valid & ~head_outer & not_above[15]);
-    assign need_left = head_valid & ~head_outer & full & ~not_above[0];
-    assign right_address = next_right + {6'd0, pending_right};
-    assign left_address = bottom - 8'd1 - {6'd0, pending_left};
-    assign left_odd_address = (left_address == 8'd0) ? 8'd0 : (left_address - 8'd1);
-    assign right_open = (pending_left == 2'd0) & (pending_right != 2'd3) & (right_address <= 8'd239);
-    assign left_open = (pending_right == 2'd0) & (pending_left != 2'd3) & (bottom > {6'd0, pending_left});
-    assign prefetch = full & (~head_valid | pop) & ({1'b0, last_target[8:1]} + 9'd4 >= {1'b0, right_address});
-
-    assign request_kind = first_pending ? FIRST : (last_pending ? LAST : (need_left ? LEFT : RIGHT));
-
-    always @(*) begin
-        request_valid = 1'b0;
-        request_urgent = 1'b1;
-        request_even_address = right_address;
-        request_odd_address = right_address;
-        if (first_pending) begin
-            request_valid = 1'b1;
-            request_even_address = 8'd0;
-            request_odd_address = 8'd0;
-        end else if (last_pending) begin
-            request_valid = 1'b1;
-            request_even_address = 8'd239;
-            request_odd_address = 8'd239;
-        end else if (need_right) begin
-            request_valid = right_open;
-        end else if (need_left) begin
-            request_valid = left_open;
-            request_even_address = left_address;
-            request_odd_address = left_odd_address;
+    always @(posedge clk) begin
+        if (rst | start) begin
+            searching <= {DEPTH{1'b0}};
         end else begin
-            request_valid = prefetch & right_open;
-            request_urgent = 1'b0;
-        end
-    end
-
-    assign arrival = slide_valid[2];
-    assign arrival_kind = slide_kind[2];
-
-    always @(posedge clk) begin
-        if (rst | start) begin
-            first_pending <= ~rst;
-            last_pending <= ~rst;
-            slide_valid <= 3'b000;
-            pending_right <= 2'd0;
-            pending_left <= 2'd0;
-        end else begin
-            if (grant) begin
-                first_pending <= 1'b0;
-                last_pending <= last_pending & first_pending;
+            if (write) begin
+                searching[write_pointer] <= ~(below_middle | above_middle);
             end
-            slide_valid <= {slide_valid[1:0], grant};
-            pending_right <= pending_right + {1'b0, grant & (request_kind == RIGHT)} - {1'b0, arrival & (arrival_kind == RIGHT)};
-            pending_left <= pending_left + {1'b0, grant & (request_kind == LEFT)} - {1'b0, arrival & (arrival_kind == LEFT)};
-        end
-    end
-
-    always @(posedge clk) begin
-        slide_kind[0] <= request_kind;
-        slide_kind[1] <= slide_kind[0];
-        slide_kind[2] <= slide_kind[1];
-    end
-
-    // the first source issued places the window around its own column, so
-    // that the window is loaded before the first record arrives; the fill
-    // starts one pair below the window for the odd bearing under its first
-    // sum, except at column 0
-    assign hint = (hint_column[8:1] < 8'd2) ? 8'd0 : ((hint_column[8:1] > 8'd233) ? 8'd231 : (hint_column[8:1] - 8'd2));
-
-    always @(posedge clk) begin
-        if (rst | start) begin
-            started <= 1'b0;
-            filled <= 4'd0;
-            full <= 1'b0;
-        end else begin
-            if (hint_valid) begin
-                started <= 1'b1;
-            end
-            if (hint_valid & ~started) begin
-                filled <= {3'b000, (hint_column[8:1] < 8'd2)};
-            end else if (arrival & (arrival_kind == RIGHT) & ~full) begin
-                filled <= filled + 4'd1;
-                full <= (filled == 4'd8);
+            if (probe_arrival & ~arrival_more) begin
+                searching[arrival_slot] <= 1'b0;
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (hint_valid & ~started) begin
-            next_right <= hint;
-        end else if (arrival & (arrival_kind == RIGHT)) begin
-            next_right <= next_right + 8'd1;
-        end else if (arrival & (arrival_kind == LEFT)) begin
-            next_right <= next_right - 8'd1;
-        end
-    end
-
-    // outer midpoints T(0) + T(1) and T(478) + T(479), outer edges
-    // 3*T(0) - T(1) = 4*T(0) - (T(0) + T(1)) and 3*T(479) - T(478)
+    // probe result
     assign even_value = $signed(even_bearing);
     assign odd_value = $signed(odd_bearing);
     assign pair_sum = even_value + odd_value;
 
-    always @(posedge clk) begin
-        if (arrival & (arrival_kind == FIRST)) begin
-            left_edge <= (even_value <<< 2) - pair_sum;
-            first_middle <= pair_sum;
+    assign arriving = read_valid[2];
+    assign probe_arrival = arriving & ~read_load[2];
+    assign arrival_slot = read_slot[2];
+    assign arrival_quotient = $signed(entry_quotient[arrival_slot]);
+    assign arrival_level = entry_level[arrival_slot];
+    assign arrival_bit = 9'd1 << arrival_level;
+    assign not_above = (pair_sum <= arrival_quotient);
+    assign arrival_target = entry_target[arrival_slot] | (not_above ? arrival_bit : 9'd0);
+    assign arrival_more = (arrival_level != 3'd0);
+    assign next_level = arrival_level - 3'd1;
+
+    // Contexts ask for the port oldest first. A context whose probe arrives
+    // asks again in the same cycle with its next address, so that one
+    // context probes every third cycle.
+    genvar index;
+    generate
+        for (index = 0; index < DEPTH; index = index + 1) begin : contexts
+            wire in_flight;
+            assign in_flight = (read_valid[0] & ~read_load[0] & (read_slot[0] == index)) | (read_valid[1] & ~read_load[1] & (read_slot[1] == index));
+            assign wants[index] = searching[index] & ~in_flight & (~probe_arrival | (arrival_slot != index) | arrival_more);
         end
-        if (arrival & (arrival_kind == LAST)) begin
-            right_edge <= (odd_value <<< 2) - pair_sum;
-            last_middle <= pair_sum;
+    endgenerate
+
+    always @(*) begin
+        selected = read_pointer;
+        for (i = DEPTH - 1; i >= 0; i = i - 1) begin
+            slot = read_pointer + i[1:0];
+            if (wants[slot]) begin
+                selected = slot;
+            end
         end
     end
 
-    // the odd bearings of the window and the one below it give the sums
-    // across a pair boundary, and a left slide reads the odd bearing one
-    // pair lower, T(2b-3) with T(2b-2). Column 0 has no sum of its own and
-    // holds T(0) + T(1), which every record in the window passes.
-    assign right_sum = (next_right == 8'd0) ? pair_sum : (window_odd[7] + even_value);
-    assign left_sum = even_value + below;
+    assign selected_arrives = probe_arrival & (selected == arrival_slot);
+    assign arrival_even_address = arrival_target[8:1] | even_step(next_level);
+    assign arrival_odd_address = arrival_target[8:1] | odd_step(next_level);
+    assign slot_even_address = entry_target[selected][8:1] | even_step(entry_level[selected]);
+    assign slot_odd_address = entry_target[selected][8:1] | odd_step(entry_level[selected]);
 
+    // table loads, cached midpoints first
+    always @(*) begin
+        case (load_issue)
+            4'd0: {load_even_address, load_odd_address} = {8'd128, 8'd127};
+            4'd1: {load_even_address, load_odd_address} = {8'd64, 8'd63};
+            4'd2: {load_even_address, load_odd_address} = {8'd192, 8'd191};
+            4'd3: {load_even_address, load_odd_address} = {8'd32, 8'd31};
+            4'd4: {load_even_address, load_odd_address} = {8'd96, 8'd95};
+            4'd5: {load_even_address, load_odd_address} = {8'd160, 8'd159};
+            4'd6: {load_even_address, load_odd_address} = {8'd224, 8'd223};
+            4'd7: {load_even_address, load_odd_address} = {8'd0, 8'd0};
+            default: {load_even_address, load_odd_address} = {8'd239, 8'd239};
+        endcase
+    end
+
+    assign loading = (load_issue != LOADS);
+    assign request_valid = loading | (|wants);
+    assign request_urgent = loading;
+    assign request_even_address = selected_arrives ? arrival_even_address : (loading ? load_even_address : slot_even_address);
+    assign request_odd_address = selected_arrives ? arrival_odd_address : (loading ? load_odd_address : slot_odd_address);
+
+    // read pipeline: grant, macro port, macro, pin register
     always @(posedge clk) begin
-        if (arrival & (arrival_kind == RIGHT)) begin
-            for (i = 0; i < 14; i = i + 1) begin
-                window_sum[i] <= window_sum[i + 2];
+        if (rst | start) begin
+            read_valid <= 3'b000;
+            load_issue <= rst ? LOADS : 4'd0;
+            load_arrival <= 4'd0;
+        end else begin
+            read_valid <= {read_valid[1:0], grant};
+            if (grant & loading) begin
+                load_issue <= load_issue + 4'd1;
             end
-            window_sum[14] <= right_sum;
-            window_sum[15] <= pair_sum;
-            below <= window_odd[0];
-            for (i = 0; i < 7; i = i + 1) begin
-                window_odd[i] <= window_odd[i + 1];
+            if (arriving & read_load[2]) begin
+                load_arrival <= load_arrival + 4'd1;
             end
-            window_odd[7] <= odd_bearing;
-        end
-        if (arrival & (arrival_kind == LEFT)) begin
-            for (i = 2; i < 16; i = i + 1) begin
-                window_sum[i] <= window_sum[i - 2];
-            end
-            window_sum[0] <= pair_sum;
-            window_sum[1] <= left_sum;
-            below <= odd_bearing;
-            for (i = 1; i < 8; i = i + 1) begin
-                window_odd[i] <= window_odd[i - 1];
-            end
-            window_odd[0] <= below;
         end
     end
 
     always @(posedge clk) begin
-        if (start) begin
-            last_target <= 9'd0;
-        end else if (pop) begin
-            last_target <= out_target;
+        read_load <= {read_load[1:0], loading};
+        read_slot[0] <= selected;
+        read_slot[1] <= read_slot[0];
+        read_slot[2] <= read_slot[1];
+    end
+
+    // outer midpoints T(0) + T(1) and T(478) + T(479), outer edges
+    // 3*T(0) - T(1) = 4*T(0) - (T(0) + T(1)) and 3*T(479) - T(478)
+    always @(posedge clk) begin
+        if (arriving & read_load[2]) begin
+            if (load_arrival == 4'd7) begin
+                left_edge <= (even_value <<< 2) - pair_sum;
+                first_middle <= pair_sum;
+            end else if (load_arrival == 4'd8) begin
+                right_edge <= (odd_value <<< 2) - pair_sum;
+                last_middle <= pair_sum;
+            end else begin
+                cached_middle[load_arrival[2:0]] <= pair_sum;
+            end
         end
     end
 
-    assign idle = ~first_pending & ~last_pending & (count == 3'd0) & (slide_valid == 3'b000);
+    always @(posedge clk) begin
+        if (~rst) begin
+            assert (~(record_valid & loading));
+        end
+    end
+
+    // retire in order
+    assign head_valid = (count != 3'd0);
+    assign out_valid = head_valid & ~searching[read_pointer];
+    assign pop = out_valid & out_ready;
+    assign out_target = entry_target[read_pointer];
+    assign out_depth = entry_depth[read_pointer];
+    assign out_variance = entry_variance[read_pointer];
+    assign out_link = entry_link[read_pointer];
+
+    assign idle = ~loading & (count == 3'd0) & (read_valid == 3'b000);
 
 endmodule

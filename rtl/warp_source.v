@@ -3,6 +3,7 @@ module warp_source (
     input  wire        rst,
     input  wire        start,
     input  wire [1:0]  previous_tag,
+    input  wire [7:0]  source_pairs,
     output wire        fetch_request,
     output wire [7:0]  fetch_address,
     input  wire        fetch_presented,
@@ -14,7 +15,6 @@ module warp_source (
     output wire [15:0] head_depth,
     output wire [15:0] head_variance,
     output wire [15:0] head_bearing,
-    output wire [8:0]  head_column,
     output wire        head_adjacent,
     input  wire        pop,
     output wire        idle
@@ -25,13 +25,11 @@ module warp_source (
     reg         remaining;
     reg  [7:0]  next_pair;
     reg  [1:0]  in_flight;
-    reg  [7:0]  arrival_pair;
     reg         odd_written;
 
     reg  [15:0] entry_depth [0:DEPTH-1];
     reg  [15:0] entry_variance [0:DEPTH-1];
     reg  [15:0] entry_bearing [0:DEPTH-1];
-    reg  [8:0]  entry_column [0:DEPTH-1];
     reg         entry_adjacent [0:DEPTH-1];
     reg  [1:0]  read_pointer;
     reg  [1:0]  write_pointer;
@@ -47,12 +45,13 @@ module warp_source (
     wire [1:0]  odd_slot;
     wire [2:0]  written;
 
-    // fetch one pair of sources when the queue has room for it and for
-    // every pair still in flight; the pair counter follows the registered
-    // request at the macro port, so requests are at least two cycles apart
+    // fetch one pair of sources when the kalman has written it back and the
+    // queue has room for it and for every pair still in flight; the pair
+    // counter follows the registered request at the macro port, so requests
+    // are at least two cycles apart
     assign pending = {1'b0, fetch_presented} + {1'b0, in_flight[0]} + {1'b0, in_flight[1]};
     assign reserved = {1'b0, count} + {1'b0, pending, 1'b0} + 4'd2;
-    assign fetch_request = remaining & ~fetch_presented & (reserved <= DEPTH);
+    assign fetch_request = remaining & ~fetch_presented & (reserved <= DEPTH) & (next_pair < source_pairs);
     assign fetch_address = next_pair;
 
     // source filter: valid and written in the previous frame
@@ -82,14 +81,12 @@ module warp_source (
     always @(posedge clk) begin
         if (start) begin
             next_pair <= 8'd0;
-            arrival_pair <= 8'd0;
             odd_written <= 1'b0;
         end else begin
             if (fetch_presented) begin
                 next_pair <= next_pair + 8'd1;
             end
             if (arriving) begin
-                arrival_pair <= arrival_pair + 8'd1;
                 odd_written <= odd_present;
             end
         end
@@ -115,14 +112,12 @@ module warp_source (
             entry_depth[write_pointer] <= even_entry[15:0];
             entry_variance[write_pointer] <= even_entry[31:16];
             entry_bearing[write_pointer] <= even_bearing;
-            entry_column[write_pointer] <= {arrival_pair, 1'b0};
             entry_adjacent[write_pointer] <= odd_written;
         end
         if (write_odd) begin
             entry_depth[odd_slot] <= odd_entry[15:0];
             entry_variance[odd_slot] <= odd_entry[31:16];
             entry_bearing[odd_slot] <= odd_bearing;
-            entry_column[odd_slot] <= {arrival_pair, 1'b1};
             entry_adjacent[odd_slot] <= even_present;
         end
     end
@@ -131,7 +126,6 @@ module warp_source (
     assign head_depth = entry_depth[read_pointer];
     assign head_variance = entry_variance[read_pointer];
     assign head_bearing = entry_bearing[read_pointer];
-    assign head_column = entry_column[read_pointer];
     assign head_adjacent = entry_adjacent[read_pointer];
 
     assign idle = ~remaining & ~fetch_presented & (in_flight == 2'b00) & (count == 3'd0);
