@@ -15,6 +15,7 @@ module tb_array;
     reg        enable = 1'b0;
 
     // configuration and posterior stream
+    reg         frame_load = 1'b0;
     reg  [15:0] near = 16'd0;
     reg  [15:0] step = 16'd0;
     reg  [7:0]  p1 = 8'd0;
@@ -41,6 +42,8 @@ module tb_array;
     wire [31:0]  array_obuf_bm;
     wire [6:0]   last_best;
     wire         array_done;
+    wire [15:0]  array_near;
+    wire [15:0]  array_step;
 
     reg          start = 1'b0;
     wire [5:0]   walk_ptr_men;
@@ -64,6 +67,7 @@ module tb_array;
         .rst        (rst),
         .test_mode  (1'b0),
         .enable     (enable),
+        .frame_load (frame_load),
         .near       (near),
         .step       (step),
         .p1         (p1),
@@ -88,7 +92,9 @@ module tb_array;
         .obuf_din   (array_obuf_din),
         .obuf_bm    (array_obuf_bm),
         .last_best  (last_best),
-        .array_done (array_done)
+        .array_done (array_done),
+        .frame_near (array_near),
+        .frame_step (array_step)
     );
 
     backtrack walk (
@@ -300,6 +306,17 @@ module tb_array;
         end
     endtask
 
+    // the next frame takes its set while this forward pass runs
+    task next_config;
+        begin
+            near <= $random;
+            step <= $random;
+            p1 <= $random;
+            p2 <= $random;
+            p2_edge <= $random;
+        end
+    endtask
+
     // watchdog
     always @(posedge clk) begin
         if (cycle > 400000) begin
@@ -340,7 +357,11 @@ module tb_array;
             if (frame == 4) begin
                 @(negedge clk);
                 set_config(config_words[frame]);
+                frame_load <= 1'b1;
                 limit = 150;
+                @(negedge clk);
+                frame_load <= 1'b0;
+                next_config;
                 sent <= 0;
                 feeding <= 1'b1;
                 @(negedge clk);
@@ -353,12 +374,17 @@ module tb_array;
                 repeat (2) @(negedge clk);
             end
 
+            // the forward start copies the configuration ahead of column 0
             @(negedge clk);
             set_config(config_words[frame]);
+            frame_load <= 1'b1;
             limit = 480;
             interval_min = 0;
             interval_max = 0;
             done_count = 0;
+            @(negedge clk);
+            frame_load <= 1'b0;
+            next_config;
             sent <= 0;
             feeding <= 1'b1;
             @(negedge clk);
@@ -366,12 +392,12 @@ module tb_array;
             @(negedge clk);
             feeding <= 1'b0;
 
-            // the next frame's configuration may arrive while this one drains
-            near <= ~near;
-            step <= ~step;
-            p1 <= ~p1;
-            p2 <= ~p2;
-            p2_edge <= ~p2_edge;
+            // and it may change again while this one drains
+            near <= ~config_words[frame][15:0];
+            step <= ~config_words[frame][31:16];
+            p1 <= ~config_words[frame][39:32];
+            p2 <= ~config_words[frame][47:40];
+            p2_edge <= ~config_words[frame][55:48];
 
             wait (done_count == 1);
             repeat (2) @(negedge clk);
@@ -398,6 +424,12 @@ module tb_array;
             end
             if (walk_cycles != 960) begin
                 $display("ERROR frame %0d: backtrack took %0d cycles", frame, walk_cycles);
+                errors = errors + 1;
+            end
+
+            // bound_out takes NEAR and STEP of its frame from the array
+            if ((array_near !== config_words[frame][15:0]) || (array_step !== config_words[frame][31:16])) begin
+                $display("ERROR frame %0d: array copy of NEAR %h and STEP %h, expected %h and %h", frame, array_near, array_step, config_words[frame][15:0], config_words[frame][31:16]);
                 errors = errors + 1;
             end
         end

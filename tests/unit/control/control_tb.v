@@ -49,13 +49,19 @@ module control_tb;
     wire        enable;
     wire        ego_pending;
     wire        frame_begin;
+    wire        forward_start;
     wire        warp_start;
+    wire [1:0]  warp_tag;
+    wire [1:0]  warp_destination;
+    wire        warp_running;
+
+    assign warp_running = |warp_destination;
+    wire [7:0]  source_pairs;
     wire        bank;
     wire [1:0]  tag;
     wire        accept;
     wire        backtrack_start;
     wire        output_start;
-    wire [1:0]  state_owner;
     wire        clearing;
     wire [7:0]  clear_addr;
     wire        ego_wait;
@@ -64,6 +70,7 @@ module control_tb;
     wire        outputting;
 
     reg         warp_done;
+    wire        kalman_pair;
     reg         kalman_done;
     reg         array_done;
     reg         backtrack_done;
@@ -87,6 +94,10 @@ module control_tb;
     wire [7:0]  frame_weight;
     wire [15:0] frame_edge_step;
     wire [8:0]  frame_span_cap;
+    wire [15:0] forward_q;
+    wire [7:0]  forward_gate;
+    wire [7:0]  forward_weight;
+    wire [15:0] forward_edge_step;
     wire [15:0] ego_cos;
     wire [15:0] ego_sin;
     wire [15:0] ego_forward;
@@ -146,6 +157,7 @@ module control_tb;
         .enable             (enable),
         .ego_pending        (ego_pending),
         .frame_begin        (frame_begin),
+        .forward_start      (forward_start),
         .clearing           (clearing),
         .ego_wait           (ego_wait),
         .forward            (forward),
@@ -170,6 +182,10 @@ module control_tb;
         .frame_weight       (frame_weight),
         .frame_edge_step    (frame_edge_step),
         .frame_span_cap     (frame_span_cap),
+        .forward_q          (forward_q),
+        .forward_gate       (forward_gate),
+        .forward_weight     (forward_weight),
+        .forward_edge_step  (forward_edge_step),
         .ego_cos            (ego_cos),
         .ego_sin            (ego_sin),
         .ego_forward        (ego_forward),
@@ -182,18 +198,22 @@ module control_tb;
         .enable          (enable),
         .ego_pending     (ego_pending),
         .warp_done       (warp_done),
+        .kalman_pair     (kalman_pair),
         .kalman_done     (kalman_done),
         .array_done      (array_done),
         .backtrack_done  (backtrack_done),
         .frame_sent      (frame_sent),
         .frame_begin     (frame_begin),
+        .forward_start   (forward_start),
         .warp_start      (warp_start),
+        .warp_tag        (warp_tag),
+        .warp_destination (warp_destination),
+        .source_pairs    (source_pairs),
         .bank            (bank),
         .tag             (tag),
         .accept          (accept),
         .backtrack_start (backtrack_start),
         .output_start    (output_start),
-        .state_owner     (state_owner),
         .clearing        (clearing),
         .clear_addr      (clear_addr),
         .ego_wait        (ego_wait),
@@ -509,7 +529,10 @@ module control_tb;
             registers.shadow_sin = $urandom(random_state);
             registers.shadow_forward = $urandom(random_state);
             registers.shadow_lateral = $urandom(random_state);
-            sequencer.front = $urandom(random_state) % 6;
+            sequencer.front = $urandom(random_state);
+            sequencer.warp_state = $urandom(random_state);
+            sequencer.warp_tag = $urandom(random_state);
+            sequencer.pairs_written = $urandom(random_state);
             sequencer.back = $urandom(random_state);
             sequencer.clearing = $urandom(random_state);
             sequencer.clear_addr = $urandom(random_state);
@@ -695,9 +718,26 @@ module control_tb;
                 fail("irq not masked within 3 hclk cycles");
             write_expect(12'h00c, 32'h1, OKAY);
 
-            // commits while disabled stay pending until a write of enable = 0
+            // commits while disabled are ignored
             write_expect(12'h050, 32'h1, OKAY);
-            read_expect(12'h008, 32'h20, OKAY);
+            write_expect(12'h050, 32'h1, OKAY);
+            read_expect(12'h008, 32'h0, OKAY);
+            read_expect(12'h00c, 32'h0, OKAY);
+            if (irq !== 1'b0)
+                fail("irq raised by commits while disabled");
+
+            // With the stand-ins idle the warp of frame 1 never ends, so the
+            // third commit stays pending and the fourth overruns it.
+            write_expect(12'h004, 32'h1, OKAY);
+            wait_ready;
+            read_expect(12'h008, 32'h2, OKAY);
+            write_expect(12'h050, 32'h1, OKAY);
+            read_expect(12'h008, 32'h6, OKAY);
+            write_expect(12'h050, 32'h1, OKAY);
+            read_expect(12'h008, 32'h4, OKAY);
+            write_expect(12'h050, 32'h1, OKAY);
+            read_expect(12'h008, 32'h24, OKAY);
+            read_expect(12'h00c, 32'h0, OKAY);
             write_expect(12'h050, 32'h1, OKAY);
             read_expect(12'h00c, 32'h4, OKAY);
             repeat (4) @(posedge hclk);
@@ -705,12 +745,100 @@ module control_tb;
                 fail("irq not raised by ego_overrun");
             write_expect(12'h050, 32'h0, OKAY);
             read_expect(12'h00c, 32'h4, OKAY);
+            read_expect(12'h008, 32'h24, OKAY);
+
+            // a disable drops the pending set
             write_expect(12'h004, 32'h0, OKAY);
             read_expect(12'h008, 32'h0, OKAY);
             write_expect(12'h00c, 32'h7, OKAY);
             read_expect(12'h00c, 32'h0, OKAY);
             write_expect(12'h010, 32'h0, OKAY);
             expected[4] = 32'h0;
+        end
+    endtask
+
+    // The reset indication is held off until the cleared request toggle is in
+    // the first stage of its synchronizer, which puts the toggle one clk edge
+    // ahead of hresetn at the core. The toggle must stand at 1 beforehand, or
+    // clearing it changes nothing.
+    task toggle_ahead_reset;
+        begin
+            if (slave.bridge_request !== 1'b1)
+                fail("toggle ahead: request toggle not at 1");
+            force registers.ahb_reset_request = 1'b0;
+            fork
+                ahb_reset;
+                begin
+                    wait (registers.request_sync.first_stage === 1'b0);
+                    #1;
+                    release registers.ahb_reset_request;
+                end
+            join
+        end
+    endtask
+
+    // a read first when the next write would leave the toggle at 0
+    task toggle_parity;
+        begin
+            if (slave.bridge_request !== 1'b0)
+                read_expect(12'h000, 32'h01e0_6008, OKAY);
+        end
+    endtask
+
+    // hresetn after a write, with the toggle seen ahead of the reset
+    task automatic toggle_ahead_case;
+        reg [63:0] set;
+        reg [31:0] rdata;
+        integer result;
+        begin
+            // last write a single commit, pending behind the warp of frame 1,
+            // which never ends with the stand-ins idle
+            write_expect(12'h004, 32'h0, OKAY);
+            write_expect(12'h00c, 32'h7, OKAY);
+            write_expect(12'h004, 32'h1, OKAY);
+            wait_ready;
+            write_expect(12'h050, 32'h1, OKAY);
+            write_expect(12'h050, 32'h1, OKAY);
+            read_expect(12'h008, 32'h4, OKAY);
+            set = {$urandom(random_state), $urandom(random_state)};
+            write_expect(12'h040, {16'h0, set[63:48]}, OKAY);
+            write_expect(12'h044, {16'h0, set[47:32]}, OKAY);
+            write_expect(12'h048, {16'h0, set[31:16]}, OKAY);
+            write_expect(12'h04c, {16'h0, set[15:0]}, OKAY);
+            toggle_parity;
+            write_expect(12'h050, 32'h1, OKAY);
+            toggle_ahead_reset;
+            read_value(12'h00c, rdata, result);
+            if ((result != OKAY) || (rdata[2] !== 1'b0))
+                fail("toggle ahead: commit repeated after hresetn, ego_overrun set");
+            read_value(12'h008, rdata, result);
+            if ((result != OKAY) || (rdata[5] !== 1'b1))
+                fail("toggle ahead: ego_pending lost after hresetn");
+            write_expect(12'h004, 32'h0, OKAY);
+            write_expect(12'h00c, 32'h7, OKAY);
+
+            // last write a W1C, the bit set again before the reset
+            @(posedge clk_group[0]);
+            #1;
+            order_error = 1'b1;
+            @(posedge clk_group[0]);
+            #1;
+            order_error = 1'b0;
+            toggle_parity;
+            write_expect(12'h00c, 32'h2, OKAY);
+            @(posedge clk_group[0]);
+            #1;
+            order_error = 1'b1;
+            @(posedge clk_group[0]);
+            #1;
+            order_error = 1'b0;
+            toggle_ahead_reset;
+            read_value(12'h00c, rdata, result);
+            if ((result != OKAY) || (rdata !== 32'h2))
+                fail("toggle ahead: W1C repeated after hresetn, order bit cleared");
+            write_expect(12'h00c, 32'h7, OKAY);
+            read_expect(12'h00c, 32'h0, OKAY);
+            read_expect(12'h008, 32'h0, OKAY);
         end
     endtask
 
@@ -900,7 +1028,11 @@ module control_tb;
 
     // stand-ins for the units around frame_ctrl
     integer frame_index;
+    integer set_index;
+    integer ready_index;
+    integer start_index;
     integer warp_count;
+    integer warp_pairs;
     integer column_count;
     integer column_gap;
     integer kalman_count;
@@ -910,26 +1042,28 @@ module control_tb;
     integer clear_count;
     integer frames_done;
     integer frames_begun;
+    integer forwards_started;
     integer warp_frames;
-    reg     warp_running;
+    reg     warp_busy;
     reg     previous_open;
-    reg     warp_finished;
-    reg     kalman_seen;
-    reg     frame_begin_seen;
     reg     output_running;
     reg     backtrack_running;
-    reg     array_seen;
     reg     last_clearing;
     reg     last_enable;
     reg     last_warp_begin;
+    reg     last_output_start;
+    reg [15:0] pair_delay;
 
     reg [63:0] committed [0:15];
     reg [63:0] latched;
     reg [63:0] frame_ego;
-    integer    commit_count;
+    reg [47:0] frame_settings [0:3];
     integer    stall_output;
 
     wire sequencer_clk = clk_group[1];
+
+    // the kalman writes an odd column back 16 cycles after taking it
+    assign kalman_pair = pair_delay[15];
 
     // every reset ends with the acknowledge equal to the request
     reg last_abandon;
@@ -951,9 +1085,10 @@ module control_tb;
             $display("%0.3f us clear addr %0d count %0d front %0d", $realtime / 1000.0, clear_addr, clear_count, sequencer.front);
     end
     always @(posedge clk_group[1]) begin
-        if (trace && (frame_begin || warp_start || warp_done || kalman_done || array_done || backtrack_start || backtrack_done || output_start || frame_sent))
-            $display("%0.3f us frame %0d begin %b warp %b/%b kalman %b array %b backtrack %b/%b output %b/%b front %0d back %0d tag %0d", $realtime / 1000.0, frame_index,
-                     frame_begin, warp_start, warp_done, kalman_done, array_done, backtrack_start, backtrack_done, output_start, frame_sent, sequencer.front, sequencer.back, tag);
+        if (trace && (frame_begin || forward_start || warp_start || warp_done || kalman_done || array_done || backtrack_start || backtrack_done || output_start || frame_sent))
+            $display("%0.3f us frame %0d/%0d begin %b forward %b warp %b/%b kalman %b array %b backtrack %b/%b output %b/%b front %0d warp %0d back %0d tag %0d/%0d", $realtime / 1000.0, frame_index, set_index,
+                     frame_begin, forward_start, warp_start, warp_done, kalman_done, array_done, backtrack_start, backtrack_done, output_start, frame_sent,
+                     sequencer.front, sequencer.warp_state, sequencer.back, tag, warp_tag);
     end
 
     always @(posedge hclk) begin
@@ -961,17 +1096,70 @@ module control_tb;
             $display("%0.3f us ahb state %0d req %b acks %b busy %b hresetn %b addr %h write %b", $realtime / 1000.0, slave.state, bridge_request, slave.acknowledge_synced, slave.busy_synced, hresetn, bridge_address, bridge_write);
     end
 
+    // sequencer outputs against a model built from its other outputs
+    reg     last_rst;
+    reg     last_forward;
+    reg     last_warp_done;
+    reg     last_take;
+    reg     first_set;
+    reg     wait_model;
+    reg     run_model;
+    reg     expected_wait;
+    reg     expected_run;
+    integer pair_count;
+
     always @(posedge sequencer_clk) begin
-        // clear: 240 cycles, addresses in order, clear owns the state macros
+        // a frame waits for its set from the clear or the previous forward start
+        expected_wait = !last_rst && last_enable && !frame_begin && (wait_model || forward_start || (last_clearing && !clearing));
+
+        // every frame but the first after the clear warps until warp_done
+        expected_run = !last_rst && last_enable && ((frame_begin && !first_set) || (run_model && !last_warp_done));
+
+        if (monitor_on && !rst) begin
+            if (ego_wait !== expected_wait)
+                fail("ego_wait differs from the frame schedule");
+            if (warp_running !== expected_run)
+                fail("warp_running differs from the frame schedule");
+            if (warp_running && (warp_destination !== (warp_tag[0] ? 2'b10 : 2'b01)))
+                fail("warp destination is not the bank of the warp's frame");
+            if (frame_begin !== last_take)
+                fail("pending set not taken at once");
+            if (forward_start !== (forward && !last_forward))
+                fail("forward_start not in the first cycle of the forward pass");
+            if (accept !== forward)
+                fail("accept differs from the forward pass");
+            if (source_pairs !== (forward ? pair_count : 240))
+                fail("source_pairs differs from the kalman write-backs");
+        end
+
+        wait_model <= expected_wait;
+        run_model <= expected_run;
+        last_rst <= rst;
+        last_forward <= forward & ~rst;
+        last_warp_done <= warp_done;
+        last_take <= ego_wait & ego_pending & enable & ~rst;
+        if (rst || clearing)
+            first_set <= 1'b1;
+        else if (frame_begin)
+            first_set <= 1'b0;
+        if (!forward)
+            pair_count <= 0;
+        else if (kalman_pair)
+            pair_count <= pair_count + 1;
+    end
+
+    always @(posedge sequencer_clk) begin
+        // clear: 240 cycles, addresses in order, no frame work
         last_clearing <= clearing & ~rst;
         last_enable <= enable;
+        last_output_start <= output_start;
         if (rst) begin
             clear_count <= 0;
         end else if (clearing) begin
             if (monitor_on && (clear_addr != clear_count[7:0]))
                 fail("clear address out of order");
-            if (monitor_on && (state_owner != 2'd0))
-                fail("state macros not with the clear");
+            if (monitor_on && (warp_running || warp_start || frame_begin))
+                fail("warp during the clear");
             if (monitor_on && accept)
                 fail("accept during the clear");
             clear_count <= clear_count + 1;
@@ -987,22 +1175,26 @@ module control_tb;
             array_done <= 1'b0;
             backtrack_done <= 1'b0;
             frame_sent <= 1'b0;
-            warp_running <= 1'b0;
-            warp_finished <= 1'b0;
+            pair_delay <= 16'd0;
+            warp_busy <= 1'b0;
             kalman_count <= 0;
             array_count <= 0;
             column_count <= 0;
             column_gap <= 0;
             warp_count <= 0;
+            warp_pairs <= 0;
             backtrack_count <= 0;
             backtrack_running <= 1'b0;
             output_count <= 0;
             output_running <= 1'b0;
             previous_open <= 1'b0;
             frame_index <= 0;
-            frame_begin_seen <= 1'b0;
+            set_index <= 0;
+            ready_index <= 0;
+            start_index <= 0;
             last_warp_begin <= 1'b0;
-            if (monitor_on && !enable && !last_enable && !rst && (accept || warp_start || backtrack_start || output_start || outputting || frame_begin))
+            if (monitor_on && !enable && !last_enable && !rst && (accept || forward_start || frame_begin || warp_start || warp_running || ego_wait ||
+                                                                  backtrack_start || output_start || outputting))
                 fail("activity while disabled");
         end else begin
             warp_done <= 1'b0;
@@ -1012,67 +1204,106 @@ module control_tb;
             frame_sent <= 1'b0;
             last_warp_begin <= frame_begin;
 
-            // frame_begin takes a pending set
+            // frame_begin takes a pending set, never ahead of the previous forward start
             if (frame_begin) begin
                 latched = {registers.committed_cos, registers.committed_sin, registers.committed_forward, registers.committed_lateral};
-                if (latched !== committed[frame_index % 16])
+                if (latched !== committed[set_index % 16])
                     fail("frame took the wrong ego-motion set");
-                frame_begin_seen <= 1'b1;
+                if (start_index < set_index)
+                    fail("frame_begin before the previous frame's forward start");
+                if (warp_tag !== set_index[1:0])
+                    fail("warp_tag at frame_begin");
+                set_index <= set_index + 1;
+                if (set_index == 0)
+                    ready_index <= 1;
                 frames_begun <= frames_begun + 1;
-                warp_finished <= (frame_index == 0);
             end
             if (last_warp_begin)
                 frame_ego <= {ego_cos, ego_sin, ego_forward, ego_lateral};
             if (last_warp_begin && ({ego_cos, ego_sin, ego_forward, ego_lateral} !== latched))
                 fail("frame copy of the ego-motion set");
-            if ((warp_running || warp_start) && !last_warp_begin && ({ego_cos, ego_sin, ego_forward, ego_lateral} !== frame_ego))
+            if ((warp_busy || warp_start) && !last_warp_begin && ({ego_cos, ego_sin, ego_forward, ego_lateral} !== frame_ego))
                 fail("ego-motion set changed during the warp");
             if (last_warp_begin) begin
                 if ((frame_near !== expected[5][15:0]) || (frame_p2_edge !== expected[7][23:16]) || (frame_span_cap !== expected[12][8:0]))
                     fail("frame copy of the configuration");
+                if ((frame_q !== expected[8][15:0]) || (frame_gate !== expected[9][7:0]) || (frame_weight !== expected[10][7:0]) || (frame_edge_step !== expected[11][15:0]))
+                    fail("frame copy of the kalman configuration");
+                frame_settings[(set_index - 1) % 4] = {frame_q, frame_gate, frame_weight, frame_edge_step};
             end
 
-            // warp
+            // The warp of frame n+1 reads bank n behind the kalman of frame n
+            // and writes bank n+1.
             if (warp_start) begin
                 if (!last_warp_begin)
                     fail("warp_start not one cycle after frame_begin");
-                if (frame_index == 0)
+                if (!warp_running)
+                    fail("warp_start outside warp_running");
+                if (set_index == 1)
                     fail("warp started in frame 0");
-                if ((bank !== frame_index[0]) || (tag !== frame_index[1:0]))
-                    fail("warp bank or tag");
-                warp_running <= 1'b1;
+                if ((warp_tag !== set_index[1:0] - 2'd1) || (tag !== set_index[1:0] - 2'd2) || (bank === warp_tag[0]))
+                    fail("warp_start tag or bank");
+                warp_busy <= 1'b1;
+                warp_pairs <= 0;
                 warp_count <= 40 + $urandom(random_state) % 400;
                 warp_frames <= warp_frames + 1;
             end
-            if (warp_running) begin
-                if (state_owner != 2'd1)
-                    fail("state macros not with the warp");
-                if (warp_count == 0) begin
+            if (warp_busy) begin
+                if (!warp_running)
+                    fail("warp runs outside warp_running");
+                if ((warp_tag !== set_index[1:0] - 2'd1) || (tag !== warp_tag - 2'd1))
+                    fail("warp tag during the warp");
+                if (forward && (bank === warp_tag[0]))
+                    fail("warp writes the kalman's bank");
+                if (source_pairs < warp_pairs)
+                    fail("source_pairs fell during the warp");
+                if (warp_pairs < 240) begin
+                    if ((warp_pairs < source_pairs) && $urandom(random_state) % 2)
+                        warp_pairs <= warp_pairs + 1;
+                end else if (warp_count == 0) begin
                     warp_done <= 1'b1;
-                    warp_running <= 1'b0;
-                    warp_finished <= 1'b1;
+                    warp_busy <= 1'b0;
+                    ready_index <= ready_index + 1;
                 end else begin
                     warp_count <= warp_count - 1;
                 end
             end
 
+            // forward start: set taken, warp done, previous output started
+            if (forward_start) begin
+                if (start_index != frame_index)
+                    fail("forward start before the previous forward pass ended");
+                if (set_index <= frame_index)
+                    fail("forward start before frame_begin");
+                if (ready_index <= frame_index)
+                    fail("forward start before the warp ended");
+                if (previous_open || last_output_start)
+                    fail("forward start before the previous output started");
+                start_index <= start_index + 1;
+                forwards_started <= forwards_started + 1;
+            end
+
             // forward pass: 480 columns, then kalman_done and array_done
-            if (accept && !kalman_done && !frame_begin_seen)
+            if (accept && !kalman_done && (set_index <= frame_index))
                 fail("accept before frame_begin");
-            if (accept && !kalman_done && !warp_finished)
+            if (accept && !kalman_done && (ready_index <= frame_index))
                 fail("accept before the warp ended");
             if (accept && !kalman_done && previous_open)
                 fail("accept before the previous output started");
-            if (accept && (state_owner != 2'd2))
-                fail("state macros not with kalman");
+            if (accept && warp_running && (warp_tag[0] === bank))
+                fail("kalman's bank given to the warp");
+            if (accept && !forward_start && ({forward_q, forward_gate, forward_weight, forward_edge_step} !== frame_settings[frame_index % 4]))
+                fail("forward copy of the kalman configuration");
+            pair_delay <= {pair_delay[14:0], 1'b0};
             if (accept && !kalman_done && (column_count < 480)) begin
                 if ((bank !== frame_index[0]) || (tag !== frame_index[1:0]))
                     fail("forward bank or tag");
                 if (column_gap == 0) begin
                     column_count <= column_count + 1;
                     column_gap <= $urandom(random_state) % 3;
+                    pair_delay <= {pair_delay[14:0], column_count[0]};
                     if (column_count == 479) begin
-                        kalman_count <= 2 + $urandom(random_state) % 12;
+                        kalman_count <= 16 + $urandom(random_state) % 12;
                         array_count <= 1 + $urandom(random_state) % 30;
                     end
                 end else begin
@@ -1085,8 +1316,9 @@ module control_tb;
                     kalman_done <= 1'b1;
             end
             if (kalman_done) begin
+                if (pair_count != 240)
+                    fail("kalman_done before the last write-back");
                 column_count <= 0;
-                frame_begin_seen <= 1'b0;
                 previous_open <= 1'b1;
                 frame_index <= frame_index + 1;
                 frames_done <= frames_done + 1;
@@ -1164,12 +1396,39 @@ module control_tb;
         end
     endtask
 
-    task automatic wait_frame(input integer count);
-        integer start;
+    // waits until frame n has taken its set, started its forward pass or ended it
+    task automatic wait_begun(input integer n);
         begin
-            start = frames_done;
-            while (frames_done < start + count)
+            while (frames_begun <= n)
                 @(posedge clk);
+        end
+    endtask
+
+    task automatic wait_forward(input integer n);
+        begin
+            while (forwards_started <= n)
+                @(posedge clk);
+        end
+    endtask
+
+    task automatic wait_done(input integer n);
+        begin
+            while (frames_done <= n)
+                @(posedge clk);
+        end
+    endtask
+
+    // A frame copies these at its frame_begin, so they are written only
+    // while no set is pending.
+    task automatic new_kalman_configuration;
+        reg [31:0] value;
+        integer i;
+        begin
+            for (i = 8; i <= 11; i = i + 1) begin
+                value = $urandom(random_state) & field_mask(i);
+                write_expect(i * 4, value, OKAY);
+                expected[i] = value;
+            end
         end
     endtask
 
@@ -1182,6 +1441,7 @@ module control_tb;
         begin
             frames_done = 0;
             frames_begun = 0;
+            forwards_started = 0;
             warp_frames = 0;
             stall_output = 1200;
             stub_enable = 1'b1;
@@ -1201,73 +1461,94 @@ module control_tb;
             read_expect(12'h800, bearing[0], ERROR);
             write_expect(12'h804, 32'h0, ERROR);
 
-            // the set of frame n+1 is committed while frame n runs
+            // The set of frame n+1 is committed once frame n has its own. It
+            // is taken at the forward start of frame n, or at once when the
+            // commit comes later.
             committed[0] = {$urandom(random_state), $urandom(random_state)};
             commit_set(committed[0]);
             for (n = 0; n < 6; n = n + 1) begin
-                while (frames_begun <= n)
-                    @(posedge clk);
+                wait_begun(n);
+                new_kalman_configuration;
                 committed[n + 1] = {$urandom(random_state), $urandom(random_state)};
                 if (n == 2) begin
                     // two commits before the frame: the later one counts
+                    write_expect(12'h030, 32'h0000_0011, OKAY);
+                    expected[12] = 32'h0000_0011;
                     commit_set(~committed[n + 1]);
                     commit_set(committed[n + 1]);
                     read_value(12'h00c, rdata, result);
                     if ((result != OKAY) || (rdata[2] !== 1'b1))
                         fail("ego_overrun not set by two commits");
                     write_expect(12'h00c, 32'h7, OKAY);
-                    write_expect(12'h030, 32'h0000_0011, OKAY);
-                    expected[12] = 32'h0000_0011;
-                    wait_frame(1);
+                    wait_forward(n);
                 end else if (n == 4) begin
-                    // a late commit leaves the next frame waiting for its set
-                    wait_frame(1);
+                    // a late commit leaves the next frame waiting for its set during this forward pass
+                    wait_forward(n);
                     repeat (20) @(posedge clk);
                     read_value(12'h008, rdata, result);
-                    if ((result != OKAY) || (rdata[1] !== 1'b1) || (rdata[5] !== 1'b0))
+                    if ((result != OKAY) || (rdata[1] !== 1'b1) || (rdata[2] !== 1'b1) || (rdata[5] !== 1'b0) || (rdata[17:16] !== 2'd0))
                         fail("STATUS while waiting for a set");
                     commit_set(committed[n + 1]);
                 end else if (n == 5) begin
-                    wait_frame(1);
+                    wait_done(n);
                 end else begin
                     // the shadow set may change again before the frame takes the committed one
                     commit_set(committed[n + 1]);
                     write_expect(12'h040, ~committed[n + 1][63:48], OKAY);
                     write_expect(12'h04c, ~committed[n + 1][15:0], OKAY);
-                    wait_frame(1);
+                    wait_forward(n);
                 end
             end
             repeat (20) @(posedge clk);
             read_value(12'h008, rdata, result);
-            if ((result != OKAY) || (rdata[1] !== 1'b1) || (rdata[17:16] !== 2'd2))
+            if ((result != OKAY) || (rdata[1] !== 1'b1) || (rdata[2] !== 1'b0) || (rdata[5] !== 1'b0) || (rdata[17:16] !== 2'd1))
                 fail("STATUS while waiting for the set of frame 6");
             if (warp_frames != 5)
                 fail("warp count over six frames");
 
-            // disable in the middle of frame 6
+            // Disable in the middle of frame 6. The set of frame 7 is pending
+            // until the forward start of frame 6, which the disable may come
+            // before or after.
             commit_set(committed[6]);
+            committed[7] = {$urandom(random_state), $urandom(random_state)};
+            commit_set(committed[7]);
+            read_value(12'h008, rdata, result);
+            if ((result != OKAY) || (rdata[5] !== 1'b1))
+                fail("set of frame 7 not pending during the warp of frame 6");
             repeat (300 + $urandom(random_state) % 800) @(posedge clk);
             write_expect(12'h004, 32'h0, OKAY);
             read_expect(12'h008, 32'h0, OKAY);
             repeat (50) @(posedge clk);
-            if (accept || outputting || clearing)
+            if (accept || outputting || clearing || warp_running || ego_wait)
                 fail("still busy after disable");
 
-            // enable again: clear, then frame 0 without warp
-            committed[0] = {$urandom(random_state), $urandom(random_state)};
-            commit_set(committed[0]);
+            // commits while disabled are ignored
+            write_expect(12'h00c, 32'h7, OKAY);
+            commit_set({$urandom(random_state), $urandom(random_state)});
+            commit_set({$urandom(random_state), $urandom(random_state)});
+            read_expect(12'h008, 32'h0, OKAY);
+            read_expect(12'h00c, 32'h0, OKAY);
+
+            // enable again: clear, frame 0 waits for a new set and has no warp
             warp_frames = 0;
             frames_begun = 0;
+            forwards_started = 0;
+            frames_done = 0;
             write_expect(12'h004, 32'h1, OKAY);
             wait_ready;
+            read_expect(12'h008, 32'h2, OKAY);
+            repeat (50) @(posedge clk);
+            if (frames_begun != 0)
+                fail("frame took a set committed while disabled");
+            committed[0] = {$urandom(random_state), $urandom(random_state)};
+            commit_set(committed[0]);
             for (n = 0; n < 2; n = n + 1) begin
-                while (frames_begun <= n)
-                    @(posedge clk);
+                wait_begun(n);
                 committed[n + 1] = {$urandom(random_state), $urandom(random_state)};
                 commit_set(committed[n + 1]);
-                wait_frame(1);
+                wait_done(n);
             end
-            if (warp_frames != 1)
+            if (warp_frames != 2)
                 fail("warp count after enable");
 
             // core reset in the middle of a frame
@@ -1301,6 +1582,7 @@ module control_tb;
             pipelined_case;
             bearing_case;
             irq_case;
+            toggle_ahead_case;
             hang_case;
             for (kind = 0; kind < 3; kind = kind + 1)
                 for (operation = 0; operation < 4; operation = operation + 1)

@@ -43,6 +43,7 @@ module kalman_tb;
     wire        post_tracked;
     wire        post_measured;
     reg         post_ready;
+    wire        access_next;
     wire        kalman_done;
 
     kalman #(
@@ -83,6 +84,7 @@ module kalman_tb;
         .post_tracked  (post_tracked),
         .post_measured (post_measured),
         .post_ready    (post_ready),
+        .access_next   (access_next),
         .kalman_done   (kalman_done)
     );
 
@@ -523,6 +525,8 @@ module kalman_tb;
     integer post_count;
     integer done_count;
     integer write_count;
+    integer even_count;
+    integer odd_count;
     integer first_take;
     integer last_post;
     integer take_cycle;
@@ -546,6 +550,23 @@ module kalman_tb;
             if (k_e_men && k_e_wen && k_o_men && k_o_wen) begin
                 errors = errors + 1;
                 $display("ERROR two write-backs in one cycle");
+            end
+
+            // The warp reads a column pair once its odd write-back has been
+            // requested, so both halves must be written in column order.
+            if (k_e_men && k_e_wen) begin
+                if (k_e_addr != even_count) begin
+                    errors = errors + 1;
+                    $display("ERROR even write-back of pair %0d, expected pair %0d", k_e_addr, even_count);
+                end
+                even_count = even_count + 1;
+            end
+            if (k_o_men && k_o_wen) begin
+                if ((k_o_addr != odd_count) || (even_count <= odd_count)) begin
+                    errors = errors + 1;
+                    $display("ERROR odd write-back of pair %0d after %0d odd and %0d even write-backs", k_o_addr, odd_count, even_count);
+                end
+                odd_count = odd_count + 1;
             end
             if (post_valid && post_ready) begin
                 if (post_count >= 480) begin
@@ -580,6 +601,23 @@ module kalman_tb;
         end
     end
 
+    // access_next announces every state macro request one cycle ahead
+    reg access_last;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            access_last <= 1'b0;
+        end else begin
+            if ((k_e_men || k_o_men) !== access_last) begin
+                errors = errors + 1;
+                if (errors < 20) begin
+                    $display("ERROR cycle %0d: state macro request %b/%b, access_next a cycle before %b", cycle, k_e_men, k_o_men, access_last);
+                end
+            end
+            access_last <= access_next;
+        end
+    end
+
     task run_frame;
         input integer feed_percent;
         input integer mode;
@@ -596,6 +634,8 @@ module kalman_tb;
             post_count = 0;
             done_count = 0;
             write_count = 0;
+            even_count = 0;
+            odd_count = 0;
             takes = 0;
             latency_min = 1000000;
             latency_max = 0;

@@ -72,6 +72,8 @@ module tb_warp;
         .test_mode   (1'b0),
         .start       (start),
         .tag         (config_word[0][1:0]),
+        .source_pairs (8'd240),
+        .kalman_access (1'b0),
         .span_cap    (config_word[1][8:0]),
         .edge_step   (config_word[2]),
         .ego_cos     (config_word[3]),
@@ -213,6 +215,12 @@ module tb_warp;
             end
             $display("scene %0s pass %0d cycles %0d", scene, pass_number, finished_at - started_at);
             $display("  sources %0d, stalled %0d, issue starved %0d, fetches %0d, bearing reads %0d, candidates %0d", issued, stalled, starved, fetches, slides, candidates);
+
+            // nine table loads, then at most six probes a source
+            if (slides > 9 + 6 * issued) begin
+                $display("ERROR %0d search reads for %0d sources", slides, issued);
+                errors = errors + 1;
+            end
             repeat (20) @(negedge clk);
         end
     endtask

@@ -26,34 +26,41 @@ def pinhole_bearing(focal, centre=239.5):
     return table
 
 
-def warp(scene):
-    """Warped destination bank by the rule of the specification."""
-    table = [signed16(word >> 16) for word in scene["bearing"]]
-    cos, sin, forward, lateral = scene["ego"]
-    tag = scene["tag"]
-    previous = (tag - 1) & 3
+def place(table, motion, source, depth):
+    """Target and new depth of one source, or None when it is out of view."""
+    cos, sin, forward, lateral = motion
     half = 1 << 13
     left_edge = 3 * table[0] - table[1]
     right_edge = 3 * table[COLUMNS - 1] - table[COLUMNS - 2]
+    lateral_position = (depth * table[source] + half) >> 14
+    x1 = depth - forward
+    y1 = lateral_position - lateral
+    new_depth = (cos * x1 + sin * y1 + half) >> 14
+    new_lateral = (cos * y1 - sin * x1 + half) >> 14
+    if not 0 < new_depth < 65536:
+        return None
+    scaled = 2 * new_lateral * (1 << 14)
+    if not (new_depth * left_edge <= scaled <= new_depth * right_edge):
+        return None
+    target = max([t for t in range(1, COLUMNS) if new_depth * (table[t - 1] + table[t]) <= scaled],
+                 default=0)
+    return target, new_depth
+
+
+def warp(scene):
+    """Warped destination bank by the rule of the specification."""
+    table = [signed16(word >> 16) for word in scene["bearing"]]
+    tag = scene["tag"]
+    previous = (tag - 1) & 3
     placed = [None] * COLUMNS
     for source, word in enumerate(scene["source"]):
         if not ((word >> 34) & 1 and ((word >> 32) & 3) == previous):
             continue
         depth = word & 0xFFFF
         variance = (word >> 16) & 0xFFFF
-        lateral_position = (depth * table[source] + half) >> 14
-        x1 = depth - forward
-        y1 = lateral_position - lateral
-        new_depth = (cos * x1 + sin * y1 + half) >> 14
-        new_lateral = (cos * y1 - sin * x1 + half) >> 14
-        if not 0 < new_depth < 65536:
-            continue
-        scaled = 2 * new_lateral * (1 << 14)
-        if not (new_depth * left_edge <= scaled <= new_depth * right_edge):
-            continue
-        target = max([t for t in range(1, COLUMNS) if new_depth * (table[t - 1] + table[t]) <= scaled],
-                     default=0)
-        placed[source] = (target, new_depth, variance)
+        moved = place(table, scene["ego"], source, depth)
+        if moved is not None:
+            placed[source] = (moved[0], moved[1], variance)
     candidates = [[] for _ in range(COLUMNS)]
     for source in range(COLUMNS):
         if placed[source] is not None:
@@ -170,6 +177,47 @@ def scene_yaw(rng, name, yaw, lateral):
     scene = base_scene(name, rng)
     fill_profile(scene, lambda c: 9.0 + 25.0 * rng.random() if c % 37 == 0 else 15.0 + 0.02 * c)
     scene["ego"] = ego(yaw=yaw, forward=0.4, lateral=lateral)
+    return scene
+
+
+def wide_bearing():
+    """A 90-degree field, T(c) = round(16384 (c - 239.5) / 239.5)."""
+    return [(round(16384 * (c - 239.5) / 239.5) << 16) & 0xFFFFFFFF for c in range(COLUMNS)]
+
+
+def scene_scattered(rng):
+    """Every column at a random depth, so that consecutive targets step back
+    and forth by up to about ten columns."""
+    scene = base_scene("scattered", rng)
+    scene["bearing"] = wide_bearing()
+    scene["span_cap"] = 511
+    scene["edge_step"] = 0xFFFF
+    fill_profile(scene, lambda c: rng.uniform(3.5, 4.3))
+    scene["ego"] = ego(yaw=0.01, forward=-1.5, lateral=0.3)
+    return scene
+
+
+def scene_alternating(rng):
+    """Under a large yaw and lateral step the target of a source sweeps a
+    wide range as its depth varies. Even sources take the lowest target of a
+    set of depths and odd sources the highest, so that consecutive targets
+    lie about 300 columns apart."""
+    scene = base_scene("alternating", rng)
+    scene["bearing"] = wide_bearing()
+    scene["ego"] = ego(yaw=0.5, forward=0.5, lateral=-3.0)
+    table = [signed16(word >> 16) for word in scene["bearing"]]
+    depths = [round(256 * 0.3 * (250 / 0.3) ** (step / 15)) for step in range(16)]
+    previous = (scene["tag"] - 1) & 3
+    source = []
+    for column in range(COLUMNS):
+        reach = []
+        for depth in depths:
+            moved = place(table, scene["ego"], column, depth)
+            if moved is not None:
+                reach.append((moved[0], depth))
+        depth = (max(reach) if column % 2 else min(reach))[1]
+        source.append(entry(depth, 0x0100 + column, previous, 1))
+    scene["source"] = source
     return scene
 
 
@@ -368,6 +416,8 @@ def main():
         scene_edge(rng, "edge_left_out", 0, 32767 / 256),
         # an even step gives exact midpoints of even value
         scene_edge(rng, "midpoint_even", 0, 128.0, lateral=-40),
+        scene_scattered(rng),
+        scene_alternating(rng),
     ]
     with open(os.path.join(arguments.directory, "scenes.txt"), "w") as listing:
         for scene in scenes:
