@@ -235,10 +235,12 @@ clk to hclk and back              the register bridge holds address, data and re
                                   while the toggle crosses, so these paths are bounded by one
                                   destination period with set_max_delay and have no hold check
 hresetn into the core             it reaches the core only through the reset indication's
-                                  synchronizer and must arrive there ahead of the request toggle
-                                  that it clears at the next ``hclk`` edge, so it is bounded by one
-                                  ``hclk`` period (10 ns, the AHB input delay included) and has no
-                                  hold check
+                                  synchronizer and must arrive there no later than the change of
+                                  the request toggle that it clears at the next ``hclk`` edge, so
+                                  it is bounded by one ``hclk`` period (10 ns, the AHB input delay
+                                  included) and has no hold check. A synchronizer can still resolve
+                                  the toggle one ``clk`` edge ahead of the indication, and the core
+                                  drops an access accepted in that cycle, so no access acts twice
 rst_n                             asynchronous at the port, bounded into the first synchronizer stage
 between different shift clocks    no chain crosses a group and scan_en selects the scan input, so
                                   a functional path between groups is never captured in shift (R8)

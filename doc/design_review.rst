@@ -189,3 +189,28 @@ the test or run that covers it. A row whose test is still missing says so.
        request.
      - four-state reset simulation on the netlist; bench runs ahb_reset,
        core_reset and reset_sweep; control unit bench
+   * - R19
+     - Input offered every cycle, each set committed 10 to 300 cycles after
+       the previous frame's first word, every column present at random
+       depths of 3.5 to 4.3 m, a 90-degree bearing table, SPAN_CAP 511,
+       and motions of 1.7 m forward, or 0.01 rad of yaw with 1.5 m back and
+       0.3 m lateral. Frames took up to 10,983 cycles at L = 6 against
+       7,680 + 1,100, and a road scene with a depth jump every 50 columns
+       up to 9,650. The warp started only after the last kalman write-back,
+       and its search slid a window of eight bearing pairs by one pair a
+       read, so its time grew with the distance between consecutive
+       targets (68,628 reads for targets alternating across the field).
+     - serious
+     - The warp of frame n+1 runs during the forward pass of frame n and
+       reads each column pair of bank n once the kalman has written it
+       back, in cycles that the kalman leaves free. The search is a
+       bisection with the first three levels of midpoints held from the
+       start, at most six bearing probes a record and four records in
+       flight, so its port work is at most 6.52 cycles a source. Every
+       stage then keeps pace with the kalman when SPAN_CAP is at most
+       96/L (Specification, Frame schedule).
+     - bench workload run with the jumps case (five frames of this input
+       and three of the road scene after the workload frames), longest
+       frame 8,672 cycles; warp unit bench, scattered and alternating
+       scenes (3,167 and 3,056 cycles against 1,114 and 92,630 before);
+       control unit bench (frame order of the sequencer)

@@ -128,7 +128,10 @@ Address Name          Access Reset       Fields
 ======= ============= ====== =========== ================================================
 
 Bits not named read as zero and ignore writes. STATUS.clearing reads 0,
-since accesses during a clear receive ERROR. Bits 31:16 of the bearing table
+since accesses during a clear receive ERROR. STATUS.ego_wait is set while a
+frame waits for its ego-motion set, which overlaps the forward pass of the
+frame before, and the frame tag is that of the frame in, or last in, its
+forward pass. Bits 31:16 of the bearing table
 must increase strictly with the column, since the warp uses only those bits.
 Reads of EGO registers return the shadow set.
 
@@ -148,11 +151,14 @@ The host writes EGO_COS, EGO_SIN, EGO_FORWARD and EGO_LATERAL (the shadow
 set) and then writes 1 to EGO_COMMIT, which copies the shadow set into the
 committed set and sets STATUS.ego_pending. Every frame consumes exactly one
 committed set, the first frame after enable included, whose warp is skipped.
-The frame's warp phase waits with ``meas_ready`` low and STATUS.ego_wait set
-until a set is pending, then takes it and clears STATUS.ego_pending. Commit
-``n`` after enable therefore always belongs to frame ``n``. A commit while a
-set is still pending replaces it and sets IRQ_STATUS.ego_overrun. A commit
-while CTRL.enable is 0 is ignored.
+Frame 0 waits for its set from the end of the state clear, and frame ``n+1``
+from the start of the forward pass of frame ``n``. While a frame waits,
+STATUS.ego_wait is set. It takes the set as soon as one is pending, which
+clears STATUS.ego_pending, and its warp then runs during the forward pass of
+frame ``n``. Frame ``n+1`` accepts no measurement word before it has its set
+and its warp has ended. Commit ``n`` after enable therefore always belongs
+to frame ``n``. A commit while a set is still pending replaces it and sets
+IRQ_STATUS.ego_overrun. A commit while CTRL.enable is 0 is ignored.
 
 Interrupt
 ~~~~~~~~~
@@ -225,7 +231,7 @@ register access and ``rst_n``           ERROR unless the core completed it befor
                                         effect (Resets)
 register access and ``hresetn``         the slave abandons it; the core side either completed it
                                         before the reset or never sees it
-two commits before a frame's warp       the later set is used, IRQ_STATUS.ego_overrun is set
+two commits before a frame takes a set  the later set is used, IRQ_STATUS.ego_overrun is set
 commit in the cycle a frame takes a set the frame takes the earlier set, and the new set stays
                                         pending for the next frame without setting
                                         IRQ_STATUS.ego_overrun
@@ -235,9 +241,10 @@ bound_out read in one cycle             input is held not ready while accepting 
                                         cost_array overwrite entry c before bound_out has read it
 output buffer: backtrack                backtrack owns both output-buffer macros from its start to
                                         column 0; bound_out starts after column 0 is written
-state macros: warp and kalman           never in one cycle: kalman owns the working bank during the
-                                        forward pass, the warp of the next frame starts after the
-                                        last kalman write-back
+state macros: warp and kalman           never in one cycle: the warp of frame n+1 writes bank n+1
+                                        and reads a column pair of bank n only after the kalman of
+                                        frame n has written it back, in a cycle that the kalman
+                                        leaves free
 state macros: clear                     the clear owns all four macros and ends before any frame
 back pointers                           cost_array writes during the forward pass, backtrack reads
                                         afterwards; the next forward pass waits for the backtrack

@@ -203,25 +203,46 @@ Frame schedule
 
 A frame passes through these phases:
 
-============== ============================ =====================================================
-Phase          Cycles (L = 8)               Work
-============== ============================ =====================================================
-ego wait       until a set is committed     none
-warp           about 490 to 1,100           warp reads bank n-1, writes bank n
-forward pass   480 x 96/L = 5,760           meas_in, kalman on bank n, cost_array, one column
-                                            each 96/L cycles
-drain          about 40                     last column through kalman, the lanes and the minimum
-backtrack      960                          two cycles a column
-output         480 or more                  bound_out, overlapping the next frame
-============== ============================ =====================================================
+============== ================================ ===================================================
+Phase          Cycles (L = 8)                   Work
+============== ================================ ===================================================
+ego wait       until a set is committed         none, from the forward start of the frame before
+warp           behind the kalman of the frame   warp reads bank n-1, writes bank n
+               before
+forward pass   480 x 96/L = 5,760               meas_in, kalman on bank n, cost_array, one column
+                                                each 96/L cycles
+drain          about 40                         last column through kalman, the lanes and the
+                                                minimum
+backtrack      960                              two cycles a column
+output         480 or more                      bound_out, overlapping the next frame
+============== ================================ ===================================================
 
 The block is built with L = 6 (the ``LANES`` parameter of ``kokyu_fst``),
 where the forward pass takes 480 x 16 = 7,680 cycles.
 
-The warp of frame ``n+1`` starts after the last kalman write-back of frame
-``n`` and runs during the backtrack of frame ``n``. ``meas_ready`` is low
-during the clear, the ego wait, the warp and the backtrack, and while
-accepting column ``c`` would let the array overwrite output-buffer entry
-``c`` before bound_out has read it for the previous frame. Without
-backpressure a frame takes about 6,800 cycles at L = 8, and the latency from
-the last column accepted to the first boundary word is about 1,000 cycles.
+Frame ``n+1`` waits for its ego-motion set from the forward start of frame
+``n`` and takes it as soon as one is pending. Its warp reads each column
+pair of bank ``n`` once the kalman of frame ``n`` has written it back, in a
+cycle that the kalman leaves free, and writes bank ``n+1``, which frame
+``n`` does not use. The warp's target search takes at most six bearing
+reads a source, and with the source fetches at most 3,129 bearing-port
+cycles a frame, whatever the scene and the motion (Units, Warp). The span
+fill takes one cycle for each source and each column inside a filled span,
+so a source costs the fill at most SPAN_CAP cycles. While SPAN_CAP is at
+most 96/L (16 at L = 6, 8 at L = 12, reset value 6), every stage of the warp
+keeps pace with the kalman, and the warp ends shortly after the last
+kalman write-back, inside the drain and the backtrack. A wider
+SPAN_CAP lets a scene with many wide spans delay the warp by the columns
+of those spans beyond 96/L.
+
+The forward pass of frame ``n+1`` starts when its warp has ended and the
+output of frame ``n`` has started. A set committed after the forward pass
+of frame ``n`` has ended starts the warp that late, and the warp then takes
+up to about 3,200 cycles. ``meas_ready`` is low during the clear, while a
+frame waits for its set, its warp or the backtrack of the frame before, and
+while accepting column ``c`` would let the array overwrite output-buffer
+entry ``c`` before bound_out has read it for the previous frame. Without
+backpressure, and with each set committed before the forward pass of the
+frame before ends, a frame takes 480 x 96/L + about 990 cycles (6,750 at
+L = 8), and the latency from the last column accepted to the first boundary
+word is about 1,070 cycles.

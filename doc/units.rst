@@ -65,8 +65,12 @@ Each backtrack step reads all three pointer macros of the column's parity
 at once, so the pointer macros' enables never depend on a pointer (design
 review, R16).
 
-Macro ports are chosen in the top. The state macros follow
-``frame_ctrl.state_owner`` (0 clear, 1 warp, 2 kalman). The bearing macros
+Macro ports are chosen in the top. The clear owns every state macro while
+it runs. Otherwise the running warp owns the two macros of its destination
+bank, and the kalman's bank takes the kalman's requests and the warp's
+source reads, which the warp issues only in cycles that the kalman leaves
+free (``kalman.access_next``) and only for pairs that the kalman has written
+back (``frame_ctrl.source_pairs``). The bearing macros
 belong to regs while CTRL.enable is 0 and to the warp otherwise. A pointer
 macro takes the cost_array write when it is requested and the backtrack read
 otherwise. An output-buffer macro takes, in order of priority, the
@@ -83,9 +87,14 @@ All pulses below last one core cycle.
 From            To             Signals
 =============== ============== =============================================================
 regs            all            frame configuration (copied at ``frame_begin``), ``enable``
+regs            kalman         forward copy of Q, GATE, WEIGHT and EDGE_STEP (``forward_start``)
 regs            frame_ctrl     ``ego_pending``
 frame_ctrl      regs, warp     ``frame_begin`` (takes the pending ego-motion set)
-frame_ctrl      warp           ``warp_start``, ``bank``, ``tag``
+frame_ctrl      regs,          ``forward_start`` (the frame's forward pass opens; the array
+                cost_array     copies NEAR, STEP and PENALTY)
+frame_ctrl      warp           ``warp_start``, ``warp_tag``, ``source_pairs`` (pairs written
+                               back in the kalman's bank)
+kalman          warp           ``access_next`` (the kalman uses its bank in the next cycle)
 warp            frame_ctrl     ``warp_done``
 frame_ctrl      meas_in        ``accept`` (forward pass open)
 bound_out       meas_in        ``read_count`` (0 to 480, 480 when idle)
@@ -94,7 +103,8 @@ kalman          meas_in        ``column_ready``
 kalman          cost_array     ``post_valid``, ``column``, ``z``, ``w``, ``edge``,
                                ``tracked``, ``measured``
 cost_array      kalman         ``post_ready`` (one column each 96/L cycles)
-kalman          frame_ctrl     ``kalman_done`` (column 479 written back)
+kalman          frame_ctrl     odd-column write-backs, ``kalman_done`` (column 479 written
+                               back)
 cost_array      frame_ctrl     ``array_done`` (column 479 and best(479) stored)
 frame_ctrl      backtrack      ``backtrack_start``
 backtrack       frame_ctrl     ``backtrack_done`` (column 0 written)
@@ -108,9 +118,9 @@ top             bound_out      ``obuf_e_refused``, ``obuf_o_refused`` (read not 
 
 meas_in, warp, kalman and bound_out have no enable of their own. The top
 holds them in reset while CTRL.enable is 0, so a disable abandons their work
-at once. cost_array and backtrack take ``enable`` directly. The warp learns
-its banks from the top, which maps its source and destination ports to the
-state macros by the frame's bank.
+at once. cost_array and backtrack take ``enable`` directly. The warp of frame
+``n+1`` runs with that frame's tag (``warp_tag``), and the top maps its
+destination ports to bank ``n+1`` and its source ports to bank ``n``.
 
 Warp
 ----
@@ -122,12 +132,14 @@ column order and leave as z-tested writes to the destination bank.
 Stage         Clock group       Work
 ============= ================= ===========================================================
 warp_source   GROUP_WARP_FETCH  reads a source pair and its bearings every second cycle at
-                                most, keeps valid entries of the previous tag, queue of 4
+                                most, once the kalman has written the pair back and in a
+                                cycle that the kalman leaves free, keeps valid entries of
+                                the previous tag, queue of 4
 warp_project  gated arithmetic  y, x1, y1 and the rotation, one source every two cycles on
                                 two 17x19 multipliers
 warp_divide   gated arithmetic  ``2Y*2^14 / X`` and the in-view limits, four radix-4 engines
                                 of eight cycles in turn
-warp_search   GROUP_WARP_SEARCH target by the bearing window, queue of 4 records
+warp_search   GROUP_WARP_SEARCH target by bisection, four records in flight
 warp_fill     GROUP_WARP_FILL   span test and the interior columns, one candidate a cycle
 warp_merge    GROUP_WARP_MERGE  read, z-test and write per parity, write queues of 2
 ============= ================= ===========================================================
@@ -138,34 +150,35 @@ holds a result that the search queue cannot take, so both stages stand still
 and no record is lost. Reset and ``start`` open it. The source stage is not
 gated and stops issuing while the gate is closed.
 
-The search keeps a window of eight bearing pairs, held as the 16 sums
-``T(t-1) + T(t)`` of their columns, and resolves a record when its quotient
-lies between the first and the last sum. A record outside the window slides
-it by one pair per bearing read, at most three reads in flight, and these
-reads go ahead of source fetches. While no record waits, the window is
-moved ahead of time until it reaches four pairs beyond the last target.
+The search holds the midpoints ``M(t) = T(t-1) + T(t)`` of columns 64, 128,
+192, 256, 320, 384 and 448, the first three levels of a bisection of columns
+1 to 479, read at the start together with the outer pairs. A record takes
+its first three target bits from them and the other six (five at or above
+``M(448)``) from bearing probes, one read of each macro a probe. A search
+asks for its next probe in the cycle in which the data of the last one
+arrives, three cycles after the grant. Each of the four queue entries is a
+search, so the port can probe in every cycle, and records leave in order.
+The table loads have the bearing port first, then the source fetches, then
+the probes. A frame's port work is at most 9 loads, 240 fetches and six
+probes for each source in view: 3,129 cycles, or 6.52 a source, for every
+scene and motion.
 
 The merge accepts a candidate for a state macro while at most two earlier
 candidates of that macro wait for their write. The newest of three is then
 still in the read pipeline when the oldest write leaves, so the write queue
 of two entries never overflows.
 
-With all 480 sources valid the projection sets the pace at two cycles a
-source, about 985 cycles in all. Target jumps at depth edges and span fills
-wait in the queues and add up to about 120 cycles in the bench cases. A warp
-that ends within about 1,010 cycles of its start is hidden by the drain and
-the backtrack, which give a frame overhead of 992 cycles at L = 6. The bench
-runs of commit f9181d0 give the longest frame of each case:
+The warp of frame ``n+1`` follows the kalman of frame ``n`` at one column
+every 96/L cycles. It keeps pace while the search (at most 6.52 cycles a
+source), the projection (two cycles a source) and the fill (one cycle for a
+source and one for each column inside its span, at most SPAN_CAP) each stay
+within 96/L cycles a source, and then ends shortly after the last
+write-back (Specification, Frame schedule). A warp whose set is committed
+after that forward pass has ended runs alone and takes about 3,100 cycles
+with every source in view (3,167 for the scattered scene of the warp unit
+bench, 3,056 for targets alternating across the field).
 
-============================ =============== ===============
-Run                          Overhead        Before, 00d38f5
-============================ =============== ===============
-workload (FIGURE)            1,003           1,238
-stream motion, stall 50      1,074           1,470
-stream fold                  1,017           1,068
-stream order, stream empty   992             1,072, 1,026
-stream reversed, stream gate 992             1,019, 992
-============================ =============== ===============
-
-The overhead is the frame time less 480 x 96/L. The backpressure run's
-longest frame comes from its output stall, not from the warp.
+The overhead is the frame time less 480 x 96/L. In the bench runs the
+longest frame is 8,672 cycles (overhead 992) wherever the output is not
+stalled, the jumps frames of the workload run included. The backpressure
+run's longest frame comes from its output stall, not from the warp.

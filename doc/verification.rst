@@ -68,6 +68,18 @@ column 0 of frame n has been accepted, so that every frame, frame 0 included,
 consumes exactly one commit. When ``irq`` is high it reads IRQ_STATUS, notes
 the bits and writes them back.
 
+A case can change configuration registers from a later frame n on. The host
+writes them once word 100 of frame n-1 has been accepted and commits set n
+only after them, so the new values belong to frame n and every later frame
+(Interface, Registers).
+
+A run can add a second case with ``+next_case=NAME +next_frames=N``. After
+the frames of the first case the host writes CTRL.enable to 0, writes the
+setup list of the second case, bearing table included, and starts it from a
+new enable. In the workload run each shadow set of the second case is
+written right after the commit before, and the commit itself follows at a
+random point 10 to 300 cycles after column 0 of the frame before.
+
 After a core reset, and after enable while the state is cleared, core
 registers answer ERROR. Writes in that window are repeated until they answer
 OKAY, up to 280 ``clk`` plus 60 ``hclk`` cycles after the reset or the enable
@@ -135,13 +147,17 @@ backtrack shows as a longer frame.
    * - Plusargs
      - Stimulus and checks
      - Covers
-   * - ``+test=workload +case=workload +frames=6``
-     - Street scene, input offered every cycle, no backpressure. Prints
-       ``FIGURE frame_cycles`` (between column 0 of the last two frames),
-       ``FIGURE latency_cycles`` (worst frame, from the transfer of column
-       479 to the transfer of the frame's first boundary word) and
-       ``FIGURE lanes`` (CAPABILITY[7:0]). Gives the activity for power.
-     - throughput and latency targets, R14
+   * - ``+test=workload +case=workload +frames=6 +next_case=jumps +next_frames=8``
+     - Street scene, input offered every cycle, no backpressure, then the
+       jumps case from a new enable with the same streams. Prints the period
+       of every frame (from column 0 of the frame before to its own column 0)
+       and the longest one, ``FIGURE frame_cycles`` (the longest period over
+       every frame but the first after an enable), ``FIGURE latency_cycles``
+       (worst frame, from the transfer of column 479 to the transfer of the
+       frame's first boundary word) and ``FIGURE lanes`` (CAPABILITY[7:0]).
+       Gives the activity for power.
+     - throughput and latency targets, R14, warp with target jumps in every
+       frame
    * - ``+test=backpressure +case=motion +frames=5 +seed=2``
      - Input gaps and random ``bound_ready`` at 30%, and a stall of 3,000 to
        5,000 cycles in the output of every odd frame.
@@ -151,8 +167,13 @@ backtrack shows as a longer frame.
        from the first ``hclk`` cycle after ``rst_n`` rises until it answers
        OKAY, every register read at its reset value, the case set up again
        and frames 0 to 2 compared with the model started empty. Frame 1 then
-       meets entries of bank 1 with tag 1 written before the reset.
-     - R2, core reset in mid-traffic, first access after the reset
+       meets entries of bank 1 with tag 1 written before the reset. Before
+       that start a set (22.5 degrees, 12 m) is committed with CTRL.enable
+       at 0. For 1,000 cycles after the clear no word may be accepted and
+       STATUS must read 0b000010 in bits 5:0, until the first commit after
+       the enable.
+     - R2, core reset in mid-traffic, first access after the reset, commit
+       while disabled
    * - ``+test=ahb_reset +case=fence +frames=3 +seed=4``
      - ``hresetn`` for the minimum length in frames 1 and 2, 3 and 6 cycles
        into a write (EGO_LATERAL, IRQ_ENABLE). A write of EGO_SIN in the first
@@ -171,7 +192,8 @@ backtrack shows as a longer frame.
        both together in even cycles 0 to 10. A read is correct or ERROR, every
        register holds its reset value after ``rst_n``, and after ``hresetn``
        alone only the cut register may differ, with its old or its new value.
-       Then ``hresetn`` after a commit that is still pending, twice, 11
+       Then ``hresetn`` after a commit that is still pending (the third after
+       the enable, since frames 0 and 1 take the first two), twice, 11
        transfers apart, so the request toggle stands once at each value: the
        commit must not repeat (ego_overrun stays clear).
      - R6, R12, resets at minimum length, an access cut by a reset
@@ -184,21 +206,32 @@ backtrack shows as a longer frame.
        middle. The whole bearing table read back. ERROR for the first access
        after enable (clearing). Frame 0 waits 2,000 cycles with
        ``meas_ready`` low and STATUS.ego_wait set until its commit. STATUS
-       phase and frame tag in frames 0 and 1. Two commits before frame 1's
-       warp: ego_pending, ego_overrun, ``irq`` masked and enabled within 4
-       ``hclk`` cycles, write-one-to-clear, and frame 1 compared, which the
-       earlier set (22.5 degrees, 12 m) would change. Frame 2 waits for its
-       commit with the input stalled. Then CTRL.enable written to 0 in frame 1
-       of a new start under backpressure, and a third start compared from the
-       empty state.
-     - R14, registers, enable and disable, R2 for enable
+       phase and frame tag in frames 0 and 1, with STATUS.ego_wait set for
+       frame 1 during the forward pass of frame 0. Frame 1 takes its set at
+       once. Two commits before frame 2 takes a set: ego_pending,
+       ego_overrun, ``irq`` masked and enabled within 4 ``hclk`` cycles,
+       write-one-to-clear, and frame 2 compared, which the earlier set (22.5
+       degrees, 12 m) would change. Frame 3 waits for its commit with the
+       input stalled. Then CTRL.enable written to 0 in frame 1 of a new start
+       under backpressure. Eight more starts are each stopped while the warp
+       of frame 1 reads the bearing table: four with set 1 committed early,
+       by a write of CTRL.enable to 0 at a random point 1,000 to 7,500 cycles
+       after the first word of frame 0, while the warp runs behind the
+       kalman, and four with set 1 committed after the last word of frame 0,
+       by a write 50 to 593 cycles after that word, at a random point of each
+       136-cycle stretch. A last start is compared from the empty state.
+     - R14, registers, enable and disable, disable during the warp, R2 for
+       enable
    * - ``+test=stream +case=order +frames=3 +stall=10 +seed=7``
      - Wrong column fields in frame 1, light stalls.
      - IRQ_STATUS.order, a frame keeps its length
-   * - ``+test=stream +case=fold +frames=3``
+   * - ``+test=stream +case=fold +frames=3 +next_case=reconfigure +next_frames=4``
      - Object at 5 m over a background at 40 m, 1 m forward (frame 1 warps
-       frame 0's posterior over a fold).
-     - R1
+       frame 0's posterior over a fold). Then the reconfigure case, whose
+       NEAR and STEP change during frames 0, 1 and 2, before set n+1 is
+       committed. Frame n+1 takes the new values during the forward pass of
+       frame n, before frame n's output starts.
+     - R1, configuration taken once a frame
    * - ``+test=stream +case=reversed +frames=4 +stall=20 +seed=9``
      - Post at 5 m, forward motion, span cap 6, stalls on both streams.
      - R15
@@ -228,8 +261,9 @@ following readings:
 * A read cut by ``rst_n`` that answers OKAY must return the value from before
   the reset. OKAY with the reset value counts as a failure, since the access
   was then still waiting when ``rst_n`` fell.
-* Ego-motion sets are committed only while CTRL.enable is 1. A read of
-  EGO_COMMIT is not tested.
+* A set committed while CTRL.enable is 0 belongs to no frame, so frame 0
+  waits for the first commit after the enable. Every other commit is made
+  while CTRL.enable is 1. A read of EGO_COMMIT is not tested.
 * ``irq`` must follow a write of IRQ_STATUS or IRQ_ENABLE within 4 ``hclk``
   cycles after the write completes.
 * STATUS reads 0b000010 in bits 5:0 while frame 0 waits for its set, 0b100 in
