@@ -80,14 +80,14 @@
       "+test=workload +case=workload +frames=6 +next_case=jumps +next_frames=8",
       "+test=backpressure +case=motion +frames=5 +seed=2",
       "+test=core_reset +case=workload +frames=6 +seed=3 +hclk_phase_ns=1.7",
-      "+test=ahb_reset +case=fence +frames=3 +seed=4",
+      "+test=ahb_reset +case=fence +frames=3 +seed=4 +commit_late",
       "+test=reset_sweep +seed=5 +hclk_phase_ns=6.9",
       "+test=registers +case=gate +frames=5 +seed=6",
       "+test=stream +case=order +frames=3 +stall=10 +seed=7",
-      "+test=stream +case=fold +frames=3 +next_case=reconfigure +next_frames=4",
+      "+test=stream +case=fold +frames=3 +next_case=reconfigure +next_frames=4 +commit_late",
       "+test=stream +case=reversed +frames=4 +stall=20 +seed=9",
       "+test=stream +case=motion +frames=5 +stall=50 +seed=10",
-      "+test=stream +case=empty +frames=4 +stall=15 +seed=11",
+      "+test=stream +case=empty +frames=4 +stall=15 +seed=11 +next_case=crowd +next_frames=3 +commit_late",
       "+test=stream +case=gate +frames=5 +stall=5 +seed=12 +hclk_phase_ns=4.4"
     ]
   },

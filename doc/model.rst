@@ -142,6 +142,11 @@ jumps        8      90-degree field. Frames 0 to 4 report every column at a
                     1.5 m forward. The targets of neighbouring sources jump
                     apart in every frame, which gives the warp its heaviest
                     load.
+crowd        3      a stretch of 60 to 240 columns, a new one each frame, with 90%
+                    of its columns at a random 1.2 to 6 m, SPAN_CAP 511 and
+                    EDGE_STEP 8 m, random motions of up to 2 m forward or back,
+                    0.6 m lateral and a yaw of up to 1 degree, so that forward
+                    and backward spans put many candidates on the same columns
 ============ ====== ================================================================
 
 Regenerating the cases
@@ -168,5 +173,6 @@ view and at least 20 sources on a taken target. The reconfigure case must
 have no tracked column in frame 0, at least 20 words on the centre of a bin
 above 0 in frame 1 and at least 20 on a bin centre in frame 2. The jumps
 case must fill at least 100 spans in each of frames 1 to 4 and have at least
-10 spans over the cap in each of frames 5 to 7. A case that fails its check
+10 spans over the cap in each of frames 5 to 7, and the crowd case at least
+40 filled and 40 reversed spans in each of frames 1 and 2. A case that fails its check
 is reported, the program exits with status 1 and no file is written.

@@ -174,16 +174,19 @@ backtrack shows as a longer frame.
        the enable.
      - R2, core reset in mid-traffic, first access after the reset, commit
        while disabled
-   * - ``+test=ahb_reset +case=fence +frames=3 +seed=4``
+   * - ``+test=ahb_reset +case=fence +frames=3 +seed=4 +commit_late``
      - ``hresetn`` for the minimum length in frames 1 and 2, 3 and 6 cycles
        into a write (EGO_LATERAL, IRQ_ENABLE). A write of EGO_SIN in the first
        ``hclk`` cycle after ``hresetn`` rises, read back. The cut register
        holds its old or its new value. The frames go on and are compared.
        The fence case starts the warp of frame 1 at column 8, puts its wires
        beside the camera between wall sources that stay in view, and
-       reverses in frame 2.
-     - R5, ``hresetn`` in mid-traffic, warp window start and sources beside
-       the camera
+       reverses in frame 2. Sets are committed after the last word of the
+       frame before, so the divider's engines take records at full pace,
+       with sources beside the camera (quotient overflow) between sources
+       in view.
+     - R5, ``hresetn`` in mid-traffic, sources beside the camera, the
+       divider's overflow flag per engine
    * - ``+test=reset_sweep +seed=5 +hclk_phase_ns=6.9``
      - Random register contents first. ``hresetn`` alone, ``rst_n`` alone and
        both together at the minimum length. ``rst_n`` asserted in each of
@@ -225,9 +228,12 @@ backtrack shows as a longer frame.
    * - ``+test=stream +case=order +frames=3 +stall=10 +seed=7``
      - Wrong column fields in frame 1, light stalls.
      - IRQ_STATUS.order, a frame keeps its length
-   * - ``+test=stream +case=fold +frames=3 +next_case=reconfigure +next_frames=4``
+   * - ``+test=stream +case=fold +frames=3 +next_case=reconfigure +next_frames=4 +commit_late``
      - Object at 5 m over a background at 40 m, 1 m forward (frame 1 warps
-       frame 0's posterior over a fold). Then the reconfigure case, whose
+       frame 0's posterior over a fold). Every set is committed only after
+       the last word of the frame before, so each warp runs on its own at
+       full pace and its candidates meet in the merge's write queues. Then
+       the reconfigure case, whose
        NEAR and STEP change during frames 0, 1 and 2, before set n+1 is
        committed. Frame n+1 takes the new values during the forward pass of
        frame n, before frame n's output starts.
@@ -238,9 +244,15 @@ backtrack shows as a longer frame.
    * - ``+test=stream +case=motion +frames=5 +stall=50 +seed=10``
      - Yaw and lateral motion with sources leaving the view, heavy stalls.
      - warp view limits under stalls
-   * - ``+test=stream +case=empty +frames=4 +stall=15 +seed=11``
-     - Every column absent in one frame, all present in the next.
-     - untracked columns, restart of tracking
+   * - ``+test=stream +case=empty +frames=4 +stall=15 +seed=11 +next_case=crowd +next_frames=3 +commit_late``
+     - Every column absent in one frame, all present in the next. Then the
+       crowd case: near sources at random depths of 1.2 to 6 m over a
+       stretch of columns, with SPAN_CAP 511, so that many forward and
+       backward spans put candidates of several sources on the same
+       columns, and sets committed after the last word of the frame before,
+       so that these candidates reach the merge at full pace.
+     - untracked columns, restart of tracking, forwarding in the merge's
+       write queues
    * - ``+test=stream +case=gate +frames=5 +stall=5 +seed=12 +hclk_phase_ns=4.4``
      - Measurements far from the prior and back.
      - Kalman gate
@@ -304,7 +316,7 @@ though ``dout`` no longer holds until the next read as the Units document
        backtrack address in cycles without a request. Their data reaches
        ``dout`` in cycles that backtrack does not use.
    * - ``stage[2]`` inverted as the load condition of ``a_column``
-     - ``kalman.v`` line 130
+     - ``kalman.v`` line 131
      - ``a_column`` then copies ``in_column`` in every cycle except stage 2.
        ``in_column`` changes only when a column is taken, at least 8 cycles
        apart, so ``a_column`` holds the same column in stages 3 and 8, the

@@ -299,6 +299,29 @@ def jumps():
     return case
 
 
+# Near sources at random depths over a stretch of columns: many spans run
+# forward and backward, so that candidates of many sources and spans meet on
+# the same columns in the merge while the warp runs at full pace.
+def crowd():
+    case = Case("crowd", Config(span_cap=511, edge_step=0x800), 256)
+    rng = case.rng
+    for n in range(3):
+        low = rng.randint(0, 240)
+        high = min(COLUMNS, low + rng.randint(60, 240))
+        words = []
+        for c in range(COLUMNS):
+            if low <= c < high and rng.random() < 0.9:
+                words.append(measurement_word(q88(rng.uniform(1.2, 6)), rng.randint(10, 60), c, 1))
+            else:
+                words.append(measurement_word(0, 0, c, 0))
+        if n == 0:
+            ego = ego_set(0.0)
+        else:
+            ego = ego_set(rng.uniform(-2, 2), rng.uniform(-0.6, 0.6), rng.choice([0, 100, -100, 300, -300]))
+        case.add(words, ego)
+    return case
+
+
 def motion():
     case = Case("motion", Config(p2=160, p2_edge=32, span_cap=8), 17)
     scene = street() + box(16, 20, -12, -9) + box(14, 17, 8, 11)
@@ -482,6 +505,15 @@ def check_jumps(case, records, priors):
     return failures
 
 
+def check_crowd(case, records, priors):
+    failures = []
+    for record in records[1:]:
+        if record.spans_filled < 40 or len(record.spans_reversed) < 40:
+            failures.append("frame %d fills %d spans and reverses %d" % (
+                record.frame, record.spans_filled, len(record.spans_reversed)))
+    return failures
+
+
 def smoothed_columns(case, record):
     config = case.configs[record.frame]
     count = 0
@@ -560,7 +592,7 @@ def main():
                 (reversed_span, check_reversed), (gate, check_gate),
                 (order, check_order), (empty, check_empty), (motion, check_motion),
                 (fence, check_fence), (reconfigure, check_reconfigure),
-                (jumps, check_jumps)]
+                (jumps, check_jumps), (crowd, check_crowd)]
     results = []
     failed = False
     for build, check in builders:

@@ -944,6 +944,10 @@ module kokyu_fst_tb;
   // With commit_spread the shadow set is written right after the commit before, and the commit
   // itself waits until 10 to 300 cycles after column 0 of the frame before.
   bit commit_spread = 0;
+
+  // With commit_late set n is committed only after the last word of frame n-1, so that the warp
+  // runs on its own at full pace instead of behind the kalman.
+  bit commit_late = 0;
   int shadow_set = -1;
   int commit_wait = 0;
 
@@ -1001,7 +1005,8 @@ module kokyu_fst_tb;
   task automatic host_step();
     if (commit_auto && commit_spread && commits < expect_frames && shadow_set != commits)
       write_shadow(commits);
-    else if (commit_auto && commits < expect_frames && frames_started >= commits && commit_time() && !change_ahead(commits))
+    else if (commit_auto && commits < expect_frames && frames_started >= commits && commit_time() && !change_ahead(commits)
+             && (!commit_late || accepted >= commits * COLUMNS))
       commit_set(commits);
     else if (change_due())
       apply_change();
@@ -1674,6 +1679,7 @@ module kokyu_fst_tb;
       frame_total = 0;
     if (!$value$plusargs("next_case=%s", next_case))
       next_case = "";
+    commit_late = $test$plusargs("commit_late");
     if (!$value$plusargs("next_frames=%d", next_frames))
       next_frames = 0;
     if (!$value$plusargs("seed=%d", seed))
