@@ -203,6 +203,59 @@ proc touch_size_best_stage {block endpoint} {
     return $best
 }
 
+# The delay cell on an endpoint's worst path whose next shorter delay gains
+# the endpoint most without losing design slack, shortened. Scan-mode hold
+# repairs before the route put delay cells on paths that the route left
+# short of functional setup (the fourteenth pass: three of the longest on
+# the backtrack's 32-way select into backtrack.bin[2], -0.47 ns after the
+# ECO route, where no stage gains by its size); the hold sessions below
+# then restore hold at the fast corner up the path, on nets with setup
+# slack. Returns {instance old new gain} or {}.
+proc touch_shorten_delay {block endpoint} {
+    set shorter {
+        sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+        sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+        sg13g2_dlygate4sd1_1 sg13g2_buf_1
+    }
+    set pin [get_pins $endpoint]
+    set start [get_property $pin slack_max]
+    set worst [sta::worst_slack -max]
+    set path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    set names {}
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] eq "output"} {
+            lappend names [file dirname [get_full_name $point_pin]]
+        }
+    }
+    set best {}
+    set best_gain 0.001
+    foreach name [lsort -unique $names] {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set old [[$inst getMaster] getName]
+        if {![dict exists $shorter $old]} {
+            continue
+        }
+        set new [dict get $shorter $old]
+        replace_cell [get_cells $name] [get_lib_cells */$new]
+        set gain [expr {[get_property $pin slack_max] - $start}]
+        set loss [expr {$worst - [sta::worst_slack -max]}]
+        replace_cell [get_cells $name] [get_lib_cells */$old]
+        if {$gain > $best_gain && $loss < 0.001} {
+            set best [list $name $old $new $gain]
+            set best_gain $gain
+        }
+    }
+    if {[llength $best]} {
+        lassign $best name old new
+        replace_cell [get_cells $name] [get_lib_cells */$new]
+    }
+    return $best
+}
+
 # The load pin nearest the endpoint on a hold path, outside the touch-up's
 # own cells and the nets in strict, whose net can take one more cell in
 # front of it: as many as the functional setup slack of the net under the
@@ -495,8 +548,10 @@ if {$step eq "skew"} {
     set ::eco_tag touch
     puts "[eco_buffer_slow_nets $block 0.54 100.0 1.0 sg13g2_buf_8] slow memory nets buffered"
 
-    # up to three stages a failing endpoint, worst endpoint first
-    for {set round 0} {$round < 3} {incr round} {
+    # up to three stages a failing endpoint, worst endpoint first; a delay
+    # cell on the path is shortened before any stage is sized, up to three
+    # steps of the delay ladder
+    for {set round 0} {$round < 6} {incr round} {
         set sized 0
         set endpoints {}
         foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
@@ -508,7 +563,10 @@ if {$step eq "skew"} {
             if {$slack >= $setup_margin} {
                 continue
             }
-            set stage [touch_size_best_stage $block $endpoint]
+            set stage [touch_shorten_delay $block $endpoint]
+            if {![llength $stage] && $round < 3} {
+                set stage [touch_size_best_stage $block $endpoint]
+            }
             if {![llength $stage]} {
                 puts "$endpoint: slack $slack ns, no stage gains"
                 continue

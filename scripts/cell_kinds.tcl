@@ -137,6 +137,11 @@ foreach inst [$block getInsts] {
             set label [lindex $flow_names 0 1]
         } elseif {$original ne "" && [regexp {^sg13g2_s?lgcp_} $master_name]} {
             set kind {clock gates}
+        } elseif {[regexp {^clone_\d+_(.+)$} $name -> cloned] && [dict exists $synthesized [plain $cloned]]
+                  && [regexp {^sg13g2_s?lgcp_} $master_name]} {
+            # a clock gate that the timing repair cloned to split its fanout
+            set kind {clock gates}
+            set label clone_*
         } elseif {$original ne "" && [regexp {^sg13g2_mux} $master_name]} {
             set kind {clock multiplexers}
         } else {
