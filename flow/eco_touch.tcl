@@ -489,8 +489,11 @@ set nets_before [eco_net_snapshot $block]
 # and between sign-off's Liberty and the kit's: on the eleventh pass,
 # margins of 0.02 ns left functional setup at +0.029 ns and hold at
 # -0.014 to +0.013 ns with the kit's Liberty on sign-off's extraction, where
-# this view had said +0.01 to +0.02 ns.
-set setup_margin 0.05
+# this view had said +0.01 to +0.02 ns. On the fourteenth pass the route of
+# the changed nets took 0.09 ns from a setup session that ended at +0.05 ns
+# (the kit's Liberty at -0.04 ns on the final extraction), so setup keeps
+# 0.15 ns here.
+set setup_margin 0.15
 set hold_margin 0.06
 if {$step eq "skew"} {
     # Groups over 0.5 ns are edited (0.1 ns inside the limit of 0.6 ns),
