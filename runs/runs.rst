@@ -49,6 +49,9 @@ touch-up trial            9d3b6e5  final      +0.144    0         +0.056 0      
 follow-up trial           9dd9108  final      +0.144    0         +0.067 0        n/a   same databases; kit's Liberty: every hold at least +0.036
 twelfth pass, clean       9d3b6e5  final      +0.144    0         +0.056 0        0     empty build folder; 74,609 cells; SIGNOFF PASS; views step failed; not released
 thirteenth pass, clean    31f4a12  final      +0.144    0         +0.067 0        0     empty build folder; 74,612 cells; SIGNOFF PASS; 8 of 8 steps; release 1.0.1
+fourteenth, first start   c5c3be9  final      -0.128    n/a       +0.202 0        n/a   design repairs, empty folder; capture-mode hold cells on backtrack.bin
+fourteenth, second start  29a806e  final      +0.130    0         +0.050 0        0     delay cells shortened; SIGNOFF PASS; kit-timing -0.038
+fourteenth pass           8e69d03  final      +0.304    0         +0.045 0        0     setup margin 0.15 ns; 72,538 cells; SIGNOFF PASS; 8 of 8 steps; release 1.1
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: First synthesis and the number of lanes (the cell count and L),

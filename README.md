@@ -15,99 +15,105 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Release 1.0.1: commit fd412e8**, the current release. Its figures come
-from the thirteenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
-SIGNOFF_THREADS=8` of commit 31f4a12 in a fresh clone with an empty build
-folder (Sign-off run record, thirteenth pass): its sign-off command ended
-`SIGNOFF PASS kokyu_fst: 29 passed` and the make `8 passed, 0 failed`,
-in 4 h 1 min. Commit fd412e8 adds that run's `runs/signoff.csv` and
-routed picture to 31f4a12 and changes nothing that a stage reads.
-`make release` of fd412e8 in a fresh clone, its build folder linked to
-the thirteenth pass's, ended `SIGNOFF PASS kokyu_fst: 30 passed; not
-applicable: frozen, rebuilt, levels, faults` in 1,422 s, with nothing
-pending.
+**Release 1.1: commit e319fb6**, the current release. Its figures come
+from the fourteenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
+SIGNOFF_THREADS=6` of commit 8e69d03 (Sign-off run record, fourteenth
+pass): its sign-off command ended `SIGNOFF PASS kokyu_fst: 29 passed`
+and the make `8 passed, 0 failed`. The make ran on a copy of a build folder that
+had been filled from empty by the same chain: every stage before the
+touch-up is content for content the one that commit c5c3be9 built,
+since no input of those stages changed after it, and the make redid the
+touch-up and everything after it. Commit e319fb6 adds that run's
+`runs/signoff.csv` and pictures to 8e69d03 and changes nothing that a
+stage reads. `make release` of e319fb6 in a fresh clone, its build folder linked to
+the fourteenth pass's, ended `SIGNOFF PASS kokyu_fst: 30 passed; not
+applicable: frozen, rebuilt, levels, faults` in about 31 minutes, beside
+the end of the second start's steps, with nothing pending.
 
-Against release 1.0 it closes the block against both revisions of the
-standard-cell Liberty. Sign-off times the standard cells with the
-OpenROAD platform's copy (revision 0.1.3); the flow, the hand-off timing
-models and a chip team timing the block flat use the kit's own (revision
-0.1.4), whose cell inputs have a capacitance range of about 10% either
-side, which loads early paths light and late paths heavy. With 0.1.4,
-release 1.0 had a capture hold miss of 14 ps at the fast corner and
-+0.001 ns of shift hold. Release 1.0.1 changes the touch-up alone (its
-margins, rounds that lengthen its own delay cells, memory inputs, and a
-cell on the next pin up a path where an input's own cell is at its
-longest), adds the step `kit-timing` to `make signoff`, which fails on
-a negative slack with the kit's revision in any mode and corner, has the
-models and the SDC check name the revision that they read, and picks
-the hand-off SDC's reference registers at both the slow and the fast
-corner. The RTL, the constraints and every stage before the touch-up are
-unchanged: the placement, tree, detailed-route and ECO databases are
-byte for byte release 1.0's (compared with cmp against the eleventh
-pass's build folder).
+Against release 1.0.1 it mends four functional faults and one reset
+order, with a test for each in the testbench or a unit bench (Design
+review R19, Verification document):
 
-**Release 1.0: commit b6f38f4**, the previous release. Its figures came
-from the eleventh pass, `make signoff` of commit bf6a82c from an empty
-build folder, continued once on the same folder (Sign-off run record,
-eleventh pass): `SIGNOFF PASS kokyu_fst: 29 passed`, and `make release`
-of b6f38f4 `SIGNOFF PASS kokyu_fst: 30 passed`.
+- Boundary words take the bin centres of their own frame's NEAR and STEP,
+  from the array's copy, and not the next frame's.
+- A commit while CTRL.enable is 0 is ignored, so commit n after an enable
+  belongs to frame n.
+- The bearing select's assertion allows the warp's registered request in
+  the cycle after a disable.
+- The warp of frame n+1 runs during the forward pass of frame n, behind
+  the kalman's write-backs, and finds its targets by a bisection of at
+  most six bearing reads a source, so the frame overhead no longer grows
+  with the distance between targets (992 cycles on every bench run,
+  against 3,231 on the frames with large target jumps before).
+- No register access acts while a reset indication is set, so an
+  `hresetn` whose request toggle crosses one `clk` edge ahead of its
+  reset indication repeats no write.
+
+The RTL changed for these at commits ba0d2d2 and 4de4ee4, the outline
+shrank with the smaller warp (3,730.56 x 1,065.96 um against 3,763.68 x
+1,073.52 um), and the touch-up shortens delay cells on failing setup
+paths before it sizes a stage and keeps 0.15 ns of setup on its view.
+
+**Release 1.0.1: commit fd412e8**, the previous release, and **release
+1.0: commit b6f38f4**, the one before. Their figures came from the
+thirteenth and eleventh passes (Sign-off run record). Neither has the
+mends above.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
-or a failing test, written in its commit message.
+or a failing test, written in its commit message; ba0d2d2 and 4de4ee4 are
+such changes.
 
 ## Targets
 
-Every figure is the thirteenth pass's (release 1.0.1): sign-off's from its sign-off command
-(`runs/signoff.csv`), with the platform's standard-cell Liberty (revision
-0.1.3), and the project's own checks from the same make, among them
-`kit-timing` with the kit's Liberty (revision 0.1.4) on sign-off's
-parasitics.
+Every figure is the fourteenth pass's (release 1.1): sign-off's from its
+sign-off command (`runs/signoff.csv`), with the platform's standard-cell
+Liberty (revision 0.1.3), and the project's own checks from the same make,
+among them `kit-timing` with the kit's Liberty (revision 0.1.4) on
+sign-off's parasitics.
 
 | Target (specification) | Limit | Measured | Check | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | sign-off (0.1.3): func +0.144 ns (state_0_0's read into its pin register); shift and capture +2.92 ns; kit (0.1.4): func +0.088 ns (`backtrack.select_bin[12]` into `backtrack.bin[2]`); shift and capture +2.84 ns | sign-off slack; own kit-timing | met, both revisions |
-| Hold, all modes, slow and fast | met, +0.03 ns kept | sign-off (0.1.3): fast: func +0.079 ns, shift +0.079 ns, capture +0.067 ns; slow: at least +0.154 ns; kit (0.1.4): fast: func +0.056 ns, shift +0.036 ns (`meas_data[31]` into `meas_in.tail_r[15]`), capture +0.059 ns; slow: at least +0.115 ns | sign-off slack; own kit-timing | met, +0.03 ns kept with both revisions |
+| Setup, all modes, slow corner | met | sign-off (0.1.3): func +0.304 ns; shift and capture +2.93 ns; kit (0.1.4): func +0.148 ns (`warp.search.read_slot[2][0]` into `warp.bear_o_addr[4]`); shift and capture +2.85 ns | sign-off slack; own kit-timing | met, both revisions |
+| Hold, all modes, slow and fast | met, +0.03 ns kept | sign-off (0.1.3): fast: func +0.068 ns, shift +0.068 ns, capture +0.045 ns; slow: at least +0.203 ns; kit (0.1.4): fast: func +0.048 ns, shift +0.048 ns, capture +0.0025 ns (`meas_data[26]` into `meas_in.head_r[10]`, 10 endpoints under 0.03 ns); slow: at least +0.165 ns | sign-off slack; own kit-timing | met with both revisions; +0.03 ns kept with sign-off's, not in capture at the fast corner with the kit's (open items) |
 | Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off | met |
 | Electrical limits | Liberty and SDC | slew, capacitance and fanout clean in every mode and corner | sign-off electrical | met |
-| Skew within each shift group | 0.6 ns | 0.470, 0.356, 0.423, 0.502 ns slow; 0.158 to 0.224 ns fast | own clock-skew check on sign-off's parasitics | met |
-| Hold buffers | 10% of cell area | 2.75% (1,904 cells) | own hold-buffers check | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 6.74 mV VDD, 7.71 mV VSS at 1.25 x 95.90 mW (own check); sign-off ir passes (3.25 mV VDD, 4.87 mV VSS at the workload's power) | own ir-drop check, sign-off ir | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 9.59 mV VDD, 13.55 mV VSS at 1.25 x 92.19 mW | own ir-drop check | met |
+| Skew within each shift group | 0.6 ns | 0.439, 0.476, 0.455, 0.470 ns slow; 0.146 to 0.214 ns fast | own clock-skew check on sign-off's parasitics | met |
+| Hold buffers | 10% of cell area | 2.59% (1,753 cells) | own hold-buffers check | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 6.86 mV VDD, 7.45 mV VSS at 1.25 x 94.56 mW (own check); sign-off ir passes (3.96 mV at the workload's power) | own ir-drop check, sign-off ir | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 11.10 mV VDD, 14.15 mV VSS at 1.25 x 91.62 mW | own ir-drop check | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals | met |
-| Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 1,003 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,683 at L = 6) | sign-off goals | met |
-| Outline at RTL freeze | 4,045,000 um² | 4,040,386 um² (3,763.68 x 1,073.52 um) | sign-off goals | met |
+| Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6, the longest frame of the workload run, its frames with large target jumps included) | sign-off goals | met |
+| Outline at RTL freeze | 4,045,000 um² | 3,976,628 um² (3,730.56 x 1,065.96 um) | sign-off goals | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | First synthesis and the number of lanes (run record) | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 59,109 synthesized, buffers and ties aside; 74,612 placed (Cells by kind run record) | sign-off size | within the ceiling, far from the plan |
-| Starting utilization | 52% | 52.09% | floorplan | met |
-| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,787 / 1,785 / 1,791 / 1,756 flops; chains of 439 to 448 (2.1%) | placement | met |
-| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist (16 chains of 996 bits), with the hand-off scan description | own make scan-sim | met |
+| Cells | about 30,000 (locked ceiling 60,000) | 56,916 synthesized; 72,538 placed (Cells by kind run record) | sign-off size | within the ceiling, far from the plan |
+| Starting utilization | 52% | 52.00% | floorplan | met |
+| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,732 / 1,745 / 1,702 / 1,692 flops; chains of 423 to 437 (3.3%) | placement | met |
+| Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist, with the hand-off scan description | own make scan-sim | met |
 | Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim | met |
-| Coverage | 90% of lines and branches | 96.97% lines, 94.75% branches | sign-off coverage | met |
+| Coverage | 90% of lines and branches | 97.09% lines, 95.25% branches | sign-off coverage | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants | met |
-| LVS | clean | pass (218,557 instances, 75,234 nets, 228 ports) | sign-off lvs | met |
-| DRC | clean | pass, 862 rules of the kit's deck (memories as the kit's black boxes; density not checked) | sign-off drc | met |
-| Power | none set | 95.90 mW in the functional workload at the typical corner | sign-off power | recorded |
+| LVS | clean | pass | sign-off lvs | met |
+| DRC | clean | pass, the kit's deck (memories as the kit's black boxes; density not checked) | sign-off drc | met |
+| Power | none set | 94.56 mW in the functional workload at the typical corner | sign-off power | recorded |
 
-Worst slack by mode and corner on the thirteenth pass's layout and sign-off's
+Worst slack by mode and corner on the fourteenth pass's layout and sign-off's
 parasitics, in ns: sign-off's figures with the platform's Liberty
 (revision 0.1.3), `make kit-timing` with the kit's (revision 0.1.4); hold
 includes the output ports.
 
 | Mode, corner | Setup 0.1.3 | Setup 0.1.4 | Hold 0.1.3 | Hold 0.1.4 |
 |---|---|---|---|---|
-| func, slow | +0.144 | +0.088 | +0.154 | +0.115 |
-| func, fast | +2.561 | +2.490 | +0.079 | +0.056 |
-| shift, slow | +2.916 | +2.842 | +0.248 | +0.199 |
-| shift, fast | +4.087 | +4.046 | +0.079 | +0.036 |
-| capture, slow | +2.916 | +2.842 | +0.248 | +0.199 |
-| capture, fast | +4.087 | +4.046 | +0.067 | +0.059 |
+| func, slow | +0.304 | +0.148 | +0.203 | +0.170 |
+| func, fast | +2.600 | +2.574 | +0.068 | +0.048 |
+| shift, slow | +2.930 | +2.852 | +0.222 | +0.189 |
+| shift, fast | +4.093 | +4.054 | +0.068 | +0.048 |
+| capture, slow | +2.930 | +2.852 | +0.222 | +0.165 |
+| capture, fast | +4.093 | +4.054 | +0.045 | +0.0025 |
 
-Release 1.0 (the eleventh pass) had, with revision 0.1.4, +0.029 ns of
-functional setup at the slow corner and, at the fast corner, +0.013 ns of
-hold in func, +0.001 ns in shift and -0.014 ns in capture. The twelfth
-pass (commit 9d3b6e5, not released) had +0.009 ns of shift hold with
-revision 0.1.4 and failed its views step.
+Release 1.0.1 (the thirteenth pass) had +0.144 ns of functional setup and
++0.067 ns of capture hold with revision 0.1.3, and +0.036 ns of shift hold
+with revision 0.1.4, on the RTL before the mends.
 
 ## Using the repository
 
@@ -161,6 +167,7 @@ THREADS=4 ROUTE_THREADS=12 SIGNOFF_THREADS=8` from an empty build folder:
 | Run | Conditions | GDS after | Sign-off command | Whole make |
 |---|---|---|---|---|
 | Rebuild of commit b6f38f4 (release 1.0) from a clean clone | nothing else running | 88 min | 47 min | 2 h 21 min |
+| Fourteenth pass, commit 8e69d03 (release 1.1) | stages to the ECO from an empty folder in its first start (20:42 to 22:22); the last make on a copy of that folder from the touch-up on, beside the second start's sign-off steps (Sign-off run record) | 24 min after the last make's start (2 h 4 min for the first start's GDS) | 75 min | 1 h 51 min (last make) |
 | Thirteenth pass, commit 31f4a12 (release 1.0.1) | nothing else running but single-thread sessions of a few minutes (Sign-off run record) | 158 min | 74 min | 4 h 1 min |
 | Twelfth pass, commit 9d3b6e5 | touch-up trials beside it for its first two hours | 167 min | 80 min | 4 h 16 min |
 | Tenth pass, commit 24402e1 | other runs beside it | 161 min | 97 to 106 min | 4 h 43 min |
@@ -216,19 +223,33 @@ sign-off command has run).
 
 ## Open items
 
-- The flow's own report after the touch-up's route (`5_touch_route.log`)
-  lists seven drivers over a fanout of 8, up to 16 (`eco_drive_904`),
-  while sign-off's electrical check counts at most 8 loads on any pin
-  and passes. The flow's report counts antenna diodes as loads: the net
-  of `eco_drive_904` has 12 diodes and 4 cell inputs, that of
-  `place29688` 5 diodes and 8 cell inputs (read from the thirteenth
-  pass's final database). The diodes' capacitance is inside sign-off's
-  capacitance and slew checks, which pass; a net that takes 12 diodes
-  would be better split or moved up a layer, which the antenna repair
-  does not do. Left as it is.
-- About 1,300 inputs of logic cells are tied to a constant, and every scan
-  flop without a reset takes a tie cell on its reset pin (Cells by kind run
-  record); both are left for area recovery.
+- With the kit's Liberty (revision 0.1.4), capture hold at the fast
+  corner is +0.0025 ns, and 10 endpoints, the measurement inputs into
+  `meas_in` (worst `meas_data[26]` into `meas_in.head_r[10]`), keep less
+  than the +0.03 ns that the block aims at; with sign-off's Liberty the
+  same mode and corner has +0.045 ns. The touch-up's capture session
+  ended at -0.01 ns on its own view on output ports, which it cannot
+  edit. Not yet repaired.
+- The warp keeps pace with the kalman while SPAN_CAP is at most 96/L
+  (Specification, Frame schedule). A wider SPAN_CAP lets a scene with
+  many wide spans delay the warp by the columns of those spans beyond
+  96/L; no bound is measured for that case. A set committed after the
+  forward pass of the frame before starts a warp of about 3,100 cycles.
+- The block is built and signed off at L = 6 only. A copy of the bench
+  built by hand with LANES = 12 (not one of the project's runs) gave
+  frames of 4,832 cycles (3,840 + 992) with every word correct.
+- The flow's own report after the touch-up's route may count antenna
+  diodes as loads of a net (on the thirteenth pass up to 12 diodes and 4
+  cell inputs on one net), while sign-off's electrical check counts cell
+  loads and passes. Not read again on the fourteenth pass.
+- Cells tied to a constant and a tie cell on the reset pin of every scan
+  flop without a reset (Cells by kind run record) are left for area
+  recovery.
+- The Integration document's measured figures (clock insertion delays,
+  timing arcs, chain lengths, IR maps' pass) are still those of the
+  passes that it names, not the fourteenth pass's; the hand-off views of
+  the fourteenth pass were written and checked by its make (views step
+  passed) but not read into that document.
 - Six mutants survive the sign-off mutant check, each argued in the
   Verification document (section "Mutant survivors"); the bars pass with
   them.
