@@ -278,9 +278,10 @@ following readings:
   while CTRL.enable is 1. A read of EGO_COMMIT is not tested.
 * ``irq`` must follow a write of IRQ_STATUS or IRQ_ENABLE within 4 ``hclk``
   cycles after the write completes.
-* STATUS reads 0b000010 in bits 5:0 while frame 0 waits for its set, 0b100 in
-  bits 2:0 during a forward pass, and its frame tag is n mod 4 during the
-  forward pass of frame n.
+* STATUS reads 0b000010 in bits 5:0 while frame 0 waits for its set. During
+  a forward pass it reads 0b100 in bits 2:0 once the next frame has its set,
+  and 0b110 while that frame waits for it. Its frame tag is n mod 4 during
+  the forward pass of frame n.
 
 Mutant survivors
 ----------------
