@@ -86,8 +86,8 @@ Cases
 
 The camera is a pinhole with a focal length of 400 pixels and its centre at
 column 239.5, so BEARING[c] is (c - 239.5)/400 rounded to signed Q2.30. The
-cases reconfigure and jumps have a 90-degree field instead, with bits 31:16
-of BEARING[c] equal to 16384 (c - 239.5)/239.5 rounded, and the lower bits
+cases reconfigure, jumps and avenue have a 90-degree field instead, with bits
+31:16 of BEARING[c] equal to 16384 (c - 239.5)/239.5 rounded, and the lower bits
 the nearest Q2.30 value that keeps them. A scene is a set of line segments in
 the ground plane. Each column's depth is the forward distance to the nearest
 segment along its ray. Its standard
@@ -147,6 +147,14 @@ crowd        3      a stretch of 60 to 240 columns, a new one each frame, with 9
                     EDGE_STEP 8 m, random motions of up to 2 m forward or back,
                     0.6 m lateral and a yaw of up to 1 degree, so that forward
                     and backward spans put many candidates on the same columns
+avenue       6      90-degree field and the reset configuration. A straight street
+                    with curbs 4 m to either side, a box 25 to 29 m ahead and 1.5
+                    to 3 m to one side, a post 18 to 18.3 m ahead and 1.0 to 1.3 m
+                    to the other and a wall at 80 m, seen from 2.5 m further along
+                    in each frame. Every column is present, with depth noise of up
+                    to 5 cm and a variance of 8 + z²/4 steps of 1/256 m² at z
+                    metres. Every column is a source, so the warp has its full
+                    load whenever its set arrives.
 ============ ====== ================================================================
 
 Regenerating the cases
@@ -174,5 +182,9 @@ have no tracked column in frame 0, at least 20 words on the centre of a bin
 above 0 in frame 1 and at least 20 on a bin centre in frame 2. The jumps
 case must fill at least 100 spans in each of frames 1 to 4 and have at least
 10 spans over the cap in each of frames 5 to 7, and the crowd case at least
-40 filled and 40 reversed spans in each of frames 1 and 2. A case that fails its check
+40 filled and 40 reversed spans in each of frames 1 and 2. In every frame of
+the avenue case, each column nearer than 40 m without a depth step of more
+than 2 m to a neighbour must be within 0.5 m plus that step of the scene, and
+the box and the post must each cover at least four columns, 90% of them
+within 0.5 m. A case that fails its check
 is reported, the program exits with status 1 and no file is written.

@@ -322,6 +322,36 @@ def crowd():
     return case
 
 
+# A straight street 8 m wide with a car-sized box and a post, closed by a wall
+# at 80 m, every column present. The camera drives 2.5 m down it a frame.
+def avenue_parts():
+    street = polyline([(0, -4), (80, -4)]) + polyline([(0, 4), (80, 4)]) + [((80, -10), (80, 10))]
+    return street, box(25, 29, 1.5, 3), box(18, 18.3, -1.3, -1.0)
+
+
+def avenue_words(depths, rng):
+    words = []
+    for c, depth in enumerate(depths):
+        measured = depth + rng.uniform(-0.05, 0.05)
+
+        # 8 + z²/4 in steps of 1/256 m², with z in metres
+        variance = round(8 + depth * depth / 4)
+        words.append(measurement_word(q88(measured), variance, c, 1))
+    return words
+
+
+def avenue():
+    case = Case("avenue", Config(), 21, field=True)
+    street, car, post = avenue_parts()
+    ego = ego_set(2.5)
+    for n in range(6):
+        if case.egos:
+            case.pose.move(ego)
+        depths = render(street + car + post, case.pose, case.tan)
+        case.add(avenue_words(depths, case.rng), ego)
+    return case
+
+
 def motion():
     case = Case("motion", Config(p2=160, p2_edge=32, span_cap=8), 17)
     scene = street() + box(16, 20, -12, -9) + box(14, 17, 8, 11)
@@ -514,6 +544,43 @@ def check_crowd(case, records, priors):
     return failures
 
 
+def boundary_depth(case, record, c):
+    z, p, tracked, measured = record.posterior[c]
+    b = record.smoothed[c]
+    if tracked and b == record.best[c]:
+        return z
+    return min(65535, centre(case.configs[record.frame], b))
+
+
+def check_avenue(case, records, priors):
+    failures = []
+    street, car, post = avenue_parts()
+    pose = Pose()
+    for record in records:
+        if record.frame > 0:
+            pose.move(case.egos[record.frame])
+        truth = render(street + car + post, pose, case.tan)
+        output = [boundary_depth(case, record, c) / 256 for c in range(COLUMNS)]
+
+        # A smoothed boundary on a slope may sit one column off, so each
+        # column is allowed a bin step plus the depth step to its neighbours.
+        for c in range(COLUMNS):
+            step = max(abs(truth[c] - truth[d]) for d in (c - 1, c + 1) if 0 <= d < COLUMNS)
+            if truth[c] < 40 and step <= 2 and abs(output[c] - truth[c]) > 0.5 + step:
+                failures.append("frame %d column %d at %.2f m where the scene is at %.2f m"
+                                % (record.frame, c, output[c], truth[c]))
+
+        # car and post kept
+        for name, hidden in (("car", render(street + post, pose, case.tan)),
+                             ("post", render(street + car, pose, case.tan))):
+            columns = [c for c in range(COLUMNS) if truth[c] < hidden[c]]
+            close = [c for c in columns if abs(output[c] - truth[c]) <= 0.5]
+            if len(columns) < 4 or len(close) < 0.9 * len(columns):
+                failures.append("frame %d: the %s covers %d columns, %d of them within 0.5 m"
+                                % (record.frame, name, len(columns), len(close)))
+    return failures
+
+
 def smoothed_columns(case, record):
     config = case.configs[record.frame]
     count = 0
@@ -592,7 +659,8 @@ def main():
                 (reversed_span, check_reversed), (gate, check_gate),
                 (order, check_order), (empty, check_empty), (motion, check_motion),
                 (fence, check_fence), (reconfigure, check_reconfigure),
-                (jumps, check_jumps), (crowd, check_crowd)]
+                (jumps, check_jumps), (crowd, check_crowd),
+                (avenue, check_avenue)]
     results = []
     failed = False
     for build, check in builders:
