@@ -63,9 +63,9 @@ Host
 
 The host writes the case's setup list (all configuration registers and the
 480 BEARING words, eight writes to a batch), sets IRQ_ENABLE to 7 and writes
-CTRL.enable. It commits ego-motion set 0 at once and set n+1 as soon as
-column 0 of frame n has been accepted, so that every frame, frame 0 included,
-consumes exactly one commit. When ``irq`` is high it reads IRQ_STATUS, notes
+CTRL.enable. It commits ego-motion set 0 at once and set n+1 during frame n
+(as soon as column 0 has been accepted, unless the run sets another commit
+mode), so that every frame, frame 0 included, consumes exactly one commit. When ``irq`` is high it reads IRQ_STATUS, notes
 the bits and writes them back.
 
 A case can change configuration registers from a later frame n on. The host
@@ -73,12 +73,31 @@ writes them once word 100 of frame n-1 has been accepted and commits set n
 only after them, so the new values belong to frame n and every later frame
 (Interface, Registers).
 
-A run can add a second case with ``+next_case=NAME +next_frames=N``. After
-the frames of the first case the host writes CTRL.enable to 0, writes the
-setup list of the second case, bearing table included, and starts it from a
-new enable. In the workload run each shadow set of the second case is
-written right after the commit before, and the commit itself follows at a
-random point 10 to 300 cycles after column 0 of the frame before.
+A run can add further cases with ``+next_case=NAME,NAME +next_frames=N,N``.
+After the frames of each case the host writes CTRL.enable to 0, writes the
+setup list of the next case, bearing table included, and starts it from a
+new enable.
+
+Each case runs in one of four commit modes. ``+commit_late`` and
+``+commit_end`` set the mode of every case of the run, and
+``+next_commit=MODE,MODE`` that of each further case. Without them the
+further cases of the workload run commit spread and those of other runs
+keep the mode of the first case.
+
+======== ======================================================================
+Mode     Commit of set n+1
+======== ======================================================================
+early    as soon as column 0 of frame n has been accepted
+spread   at a random point 10 to 300 cycles after column 0 of frame n, with the
+         shadow set written right after the commit before
+late     after the last word of frame n has been accepted, so the warp runs on
+         its own at full pace
+end      with the shadow set written right after the commit before, once the
+         columns left in frame n take 80 cycles at 96/L cycles a column. The
+         write must complete within the last 100 cycles before the last word
+         of frame n is accepted, so the warp of frame n+1 starts at the end of
+         the forward pass of frame n.
+======== ======================================================================
 
 After a core reset, and after enable while the state is cleared, core
 registers answer ERROR. Writes in that window are repeated until they answer
@@ -122,6 +141,11 @@ every access                                    completes within 100 wait states
 watchdog                                        a stream transfer at least every 40,000 ``clk`` cycles
                                                 while frames are due, and a run limit of 600 us plus
                                                 100 us a frame (200 us a frame with stalls)
+frame period, in runs without stalls on either  at most 480 x 96/L + 1,100 cycles for every frame whose
+stream                                          set was committed before the last word of the frame
+                                                before was accepted (Specification, Frame schedule)
+commit window, in the end mode                  set n+1 committed within the last 100 cycles before the
+                                                last word of frame n is accepted
 =============================================== ======================================================
 
 Register access after a core reset is checked by back-to-back attempts two

@@ -107,12 +107,28 @@ module kokyu_fst_tb;
   string test_name;
   string case_name;
   int frame_total;
-  string next_case;
+  typedef string string_list [$];
+  string_list next_cases;
+  int next_frame_counts [$];
   int next_frames;
+  string_list next_commits;
+  string first_commit;
   int seed;
   int stall;
   real clk_period;
   real hclk_phase;
+
+  function automatic string_list split_list(input string text);
+    string_list items;
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    return items;
+  endfunction
 
   initial begin
     clk = 1'b0;
@@ -948,8 +964,30 @@ module kokyu_fst_tb;
   // With commit_late set n is committed only after the last word of frame n-1, so that the warp
   // runs on its own at full pace instead of behind the kalman.
   bit commit_late = 0;
+
+  // With commit_end the shadow set is written right after the commit before, and set n is
+  // committed once the columns left in frame n-1 take COMMIT_END_CYCLES, so that its warp starts
+  // at the end of the forward pass. The commit must complete within the last COMMIT_WINDOW cycles
+  // before the last word of frame n-1 is accepted.
+  localparam int COMMIT_END_CYCLES = 80;
+  localparam int COMMIT_WINDOW = 100;
+  bit commit_end = 0;
+
   int shadow_set = -1;
   int commit_wait = 0;
+  int commit_cycle [MAX_FRAMES];
+
+  task automatic set_commit_mode(input string mode);
+    commit_spread = mode == "spread";
+    commit_late = mode == "late";
+    commit_end = mode == "end";
+    if (mode != "early" && !commit_spread && !commit_late && !commit_end)
+      fatal($sformatf("unknown commit mode %s", mode));
+  endtask
+
+  function automatic bit shadow_ahead();
+    return commit_spread || commit_end;
+  endfunction
 
   task automatic write_shadow(input int frame);
     logic [63:0] set;
@@ -966,16 +1004,22 @@ module kokyu_fst_tb;
   endtask
 
   task automatic commit_set(input int frame);
-    if (!commit_spread || shadow_set != frame)
+    if (!shadow_ahead() || shadow_set != frame)
       write_shadow(frame);
     write_clearing(EGO_COMMIT, 32'h1);
+    if (frame < MAX_FRAMES)
+      commit_cycle[frame] = clk_cycle;
     commits = commits + 1;
     if (commit_spread)
       commit_wait = 10 + random_below(291);
   endtask
 
   function automatic bit commit_time();
-    return !commit_spread || commits == 0 || clk_cycle >= column0_cycle[commits - 1] + commit_wait;
+    if (commits == 0)
+      return 1;
+    if (commit_end)
+      return accepted >= commits * COLUMNS - COMMIT_END_CYCLES * lanes / 96;
+    return !commit_spread || clk_cycle >= column0_cycle[commits - 1] + commit_wait;
   endfunction
 
   task automatic service_interrupt();
@@ -1003,7 +1047,7 @@ module kokyu_fst_tb;
   endtask
 
   task automatic host_step();
-    if (commit_auto && commit_spread && commits < expect_frames && shadow_set != commits)
+    if (commit_auto && shadow_ahead() && commits < expect_frames && shadow_set != commits)
       write_shadow(commits);
     else if (commit_auto && commits < expect_frames && frames_started >= commits && commit_time() && !change_ahead(commits)
              && (!commit_late || accepted >= commits * COLUMNS))
@@ -1055,6 +1099,8 @@ module kokyu_fst_tb;
       frame_mismatches[i] = 0;
     commits = 0;
     shadow_set = -1;
+    for (int i = 0; i < MAX_FRAMES; i++)
+      commit_cycle[i] = -1;
     frame_done_seen = 0;
     order_seen = 0;
     overrun_seen = 0;
@@ -1081,6 +1127,8 @@ module kokyu_fst_tb;
   task automatic configure_case();
     apply_setup();
     write_config(IRQ_ENABLE, 32'h7);
+    if (commit_end && lanes == 0)
+      check_capability();
   endtask
 
   // tests
@@ -1090,12 +1138,21 @@ module kokyu_fst_tb;
   string longest_frame = "none";
   int longest_latency = 0;
 
+  // Specification, Frame schedule: without backpressure and with each set committed before the
+  // forward pass of the frame before ends, a frame takes 480 x 96/L cycles plus its overhead.
+  localparam int FRAME_OVERHEAD_LIMIT = 1100;
+
   task automatic report_frames();
     int period;
     int latency;
+    int lead;
+    int limit;
+    bit free_flow;
+    free_flow = meas_stall == 0 && bound_stall == 0 && !long_stalls;
     for (int f = 0; f < expect_frames; f++) begin
       period = f > 0 ? column0_cycle[f] - column0_cycle[f - 1] : 0;
       latency = first_out_cycle[f] - column479_cycle[f];
+      lead = f > 0 ? column479_cycle[f - 1] - commit_cycle[f] : 0;
       $display("%s frame %0d: column 0 accepted at cycle %0d, %0d cycles after the previous frame, latency %0d cycles, %0d words wrong",
                case_name, f, column0_cycle[f], period, latency, frame_mismatches[f]);
       if (period > longest_period) begin
@@ -1104,14 +1161,30 @@ module kokyu_fst_tb;
       end
       if (latency > longest_latency)
         longest_latency = latency;
+
+      // commit window
+      if (f > 0 && commit_end && (lead <= 0 || lead > COMMIT_WINDOW))
+        fail($sformatf("%s set %0d committed %0d cycles %s the last column of frame %0d, outside the last %0d cycles before it",
+                       case_name, f, lead > 0 ? lead : -lead, lead > 0 ? "before" : "after", f - 1, COMMIT_WINDOW));
+
+      // frame time
+      if (f > 0 && free_flow && commit_cycle[f] >= 0 && lead > 0) begin
+        if (lanes == 0)
+          check_capability();
+        limit = COLUMNS * 96 / lanes + FRAME_OVERHEAD_LIMIT;
+        if (period > limit)
+          fail($sformatf("%s frame %0d period %0d cycles over %0d with its set committed %0d cycles before the last column of frame %0d",
+                         case_name, f, period, limit, lead, f - 1));
+      end
     end
   endtask
 
-  // a second case from a new enable, after its own setup
-  task automatic run_next_case();
+  // a further case from a new enable, after its own setup
+  task automatic run_next_case(input int index, input string default_commit);
     stop_segment();
-    case_name = next_case;
-    frame_total = next_frames;
+    case_name = next_cases[index];
+    frame_total = next_frame_counts[index];
+    set_commit_mode(index < next_commits.size() ? next_commits[index] : default_commit);
     load_case();
     configure_case();
     start_segment(frame_total);
@@ -1126,8 +1199,8 @@ module kokyu_fst_tb;
     start_segment(frame_total);
     host_until_done();
     report_frames();
-    if (next_case != "")
-      run_next_case();
+    for (int i = 0; i < next_cases.size(); i++)
+      run_next_case(i, first_commit);
   endtask
 
   task automatic test_workload();
@@ -1140,10 +1213,8 @@ module kokyu_fst_tb;
     if (frame_total < 4)
       fail("the workload needs at least 4 frames");
     report_frames();
-    if (next_case != "") begin
-      commit_spread = 1;
-      run_next_case();
-    end
+    for (int i = 0; i < next_cases.size(); i++)
+      run_next_case(i, "spread");
     $display("longest frame: %s, %0d cycles", longest_frame, longest_period);
     $display("FIGURE frame_cycles %0d", longest_period);
     $display("FIGURE latency_cycles %0d", longest_latency);
@@ -1671,17 +1742,32 @@ module kokyu_fst_tb;
   realtime watchdog_limit;
 
   initial begin : main
+    string text;
+    string_list items;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = "none";
     if (!$value$plusargs("frames=%d", frame_total))
       frame_total = 0;
-    if (!$value$plusargs("next_case=%s", next_case))
-      next_case = "";
-    commit_late = $test$plusargs("commit_late");
-    if (!$value$plusargs("next_frames=%d", next_frames))
-      next_frames = 0;
+    if ($value$plusargs("next_case=%s", text))
+      next_cases = split_list(text);
+    if ($value$plusargs("next_frames=%s", text)) begin
+      items = split_list(text);
+      foreach (items[i])
+        next_frame_counts.push_back(items[i].atoi());
+    end
+    if ($value$plusargs("next_commit=%s", text))
+      next_commits = split_list(text);
+    if (next_frame_counts.size() != next_cases.size() || (next_commits.size() != 0 && next_commits.size() != next_cases.size()))
+      fatal("+next_case, +next_frames and +next_commit do not list the same segments");
+    next_frames = 0;
+    foreach (next_frame_counts[i])
+      next_frames = next_frames + next_frame_counts[i];
+    if ($test$plusargs("commit_late") && $test$plusargs("commit_end"))
+      fatal("+commit_late and +commit_end exclude each other");
+    first_commit = $test$plusargs("commit_late") ? "late" : $test$plusargs("commit_end") ? "end" : "early";
+    set_commit_mode(first_commit);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("stall=%d", stall))
