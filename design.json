@@ -77,7 +77,7 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload +frames=6 +next_case=jumps +next_frames=8",
+      "+test=workload +case=workload +frames=6 +next_case=avenue,jumps +next_frames=6,8 +next_commit=end,spread",
       "+test=backpressure +case=motion +frames=5 +seed=2",
       "+test=core_reset +case=workload +frames=6 +seed=3 +hclk_phase_ns=1.7",
       "+test=ahb_reset +case=fence +frames=3 +seed=4 +commit_late",

@@ -171,9 +171,11 @@ backtrack shows as a longer frame.
    * - Plusargs
      - Stimulus and checks
      - Covers
-   * - ``+test=workload +case=workload +frames=6 +next_case=jumps +next_frames=8``
-     - Street scene, input offered every cycle, no backpressure, then the
-       jumps case from a new enable with the same streams. Prints the period
+   * - ``+test=workload +case=workload +frames=6 +next_case=avenue,jumps +next_frames=6,8 +next_commit=end,spread``
+     - Street scene, input offered every cycle, no backpressure, then from
+       new enables with the same streams the avenue case, each set committed
+       at the end of the forward pass of the frame before, and the jumps
+       case with spread commits. Prints the period
        of every frame (from column 0 of the frame before to its own column 0)
        and the longest one, ``FIGURE frame_cycles`` (the longest period over
        every frame but the first after an enable), ``FIGURE latency_cycles``
@@ -181,7 +183,7 @@ backtrack shows as a longer frame.
        frame's first boundary word) and ``FIGURE lanes`` (CAPABILITY[7:0]).
        Gives the activity for power.
      - throughput and latency targets, R14, warp with target jumps in every
-       frame
+       frame, warp of a full frame started at the end of the forward pass
    * - ``+test=backpressure +case=motion +frames=5 +seed=2``
      - Input gaps and random ``bound_ready`` at 30%, and a stall of 3,000 to
        5,000 cycles in the output of every odd frame.
