@@ -65,8 +65,9 @@ The host writes the case's setup list (all configuration registers and the
 480 BEARING words, eight writes to a batch), sets IRQ_ENABLE to 7 and writes
 CTRL.enable. It commits ego-motion set 0 at once and set n+1 during frame n
 (as soon as column 0 has been accepted, unless the run sets another commit
-mode), so that every frame, frame 0 included, consumes exactly one commit. When ``irq`` is high it reads IRQ_STATUS, notes
-the bits and writes them back.
+mode), so that every frame, frame 0 included, consumes exactly one commit.
+When ``irq`` is high it reads IRQ_STATUS, notes the bits and writes them
+back.
 
 A case can change configuration registers from a later frame n on. The host
 writes them once word 100 of frame n-1 has been accepted and commits set n
