@@ -51,7 +51,7 @@ odb::dbDoubleProperty_create $block starting_area_um2 [expr {$cell_area + $macro
 # outline
 # The die is 3.5 times as wide as it is tall. The core margin of 30.24 um
 # lies on both the site grid (0.48 um) and the row grid (3.78 um).
-set utilization 0.52
+set utilization 0.525
 set aspect 3.5
 set margin 30.24
 set core_target [expr {($cell_area + $macro_area) / $utilization}]

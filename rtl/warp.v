@@ -124,6 +124,7 @@ module warp #(
     wire        search_idle;
     wire        fill_idle;
     wire        merge_idle;
+    wire        records_pending;
 
     assign clk_fetch = clk_group[GROUP_FETCH];
     assign clk_arithmetic = clk_group[GROUP_ARITHMETIC];
@@ -279,6 +280,8 @@ module warp #(
         .idle            (divide_idle)
     );
 
+    assign records_pending = ~(source_idle & project_idle & divide_idle);
+
     warp_search search (
         .clk                  (clk_search),
         .rst                  (rst),
@@ -290,6 +293,7 @@ module warp #(
         .record_depth         (result_depth),
         .record_variance      (result_variance),
         .record_adjacent      (result_adjacent),
+        .records_pending      (records_pending),
         .even_bearing         (bear_e_dout[31:16]),
         .odd_bearing          (bear_o_dout[31:16]),
         .request_valid        (search_request),

@@ -9,6 +9,7 @@ module warp_search (
     input  wire [15:0] record_depth,
     input  wire [15:0] record_variance,
     input  wire        record_adjacent,
+    input  wire        records_pending,
     input  wire [15:0] even_bearing,
     input  wire [15:0] odd_bearing,
     output wire        request_valid,
@@ -28,6 +29,12 @@ module warp_search (
 
     localparam DEPTH = 4;
     localparam LOADS = 4'd9;
+    localparam PAIRS = 8;
+    localparam WIDTH = 2 * PAIRS;
+    localparam LEAD = 9'd4;
+    localparam REACH = 9'd2;
+    localparam LOWEST = 9'd2;
+    localparam HIGHEST = 9'd480 - WIDTH;
 
     reg  [3:0]         load_issue;
     reg  [3:0]         load_arrival;
@@ -95,6 +102,50 @@ module warp_search (
     wire               head_valid;
     wire               pop;
 
+    reg  signed [16:0] window [0:WIDTH-1];
+    reg  signed [15:0] window_top;
+    reg  [7:0]         next_pair;
+    reg  [3:0]         filled;
+    reg                full;
+    reg  [1:0]         pending;
+    reg  [8:0]         aim;
+    reg  [2:0]         read_window;
+    reg                aimed;
+    reg                close;
+    reg  [DEPTH-1:0]   hit_since;
+    wire               searching_write;
+    reg  [2:0]         credit;
+    wire               found;
+    wire [8:0]         found_target;
+    wire [8:0]         step;
+    wire               window_first;
+    wire               context_granted;
+    reg                filling;
+    wire [8:0]         reload_base;
+    wire [7:0]         reload_pair;
+    reg  [WIDTH-1:0]   window_below;
+    reg  [3:0]         window_offset;
+    wire [8:0]         window_base;
+    wire [8:0]         window_last;
+    wire               hit;
+    wire [8:0]         hit_target;
+    wire signed [18:0] window_span;
+    wire signed [18:0] beyond;
+    wire               near;
+    wire               wait_near;
+    wire               outer;
+    wire               window_active;
+    wire               window_far;
+    wire               window_reload;
+    wire               window_slide;
+    wire               window_request;
+    wire               window_granted;
+    wire               window_arrival;
+    wire [7:0]         window_pair;
+    wire [8:0]         resolved_target;
+    wire               resolved;
+    wire               context_request;
+
     integer i;
 
     // address offsets of the probe m = target + 2^level. An even m has T(m)
@@ -136,20 +187,56 @@ module warp_search (
     assign in_view = record_in_range & above_first & (below_last | (at_last & record_exact));
     assign below_middle = (quotient < first_middle);
     assign above_middle = (last_middle <= quotient);
+    assign outer = below_middle | above_middle;
+    assign searching_write = ~(outer | hit);
     assign space = (count != DEPTH);
-    assign write = record_valid & in_view & space;
+    assign write = record_valid & in_view & space & ~wait_near;
 
-    // a record that finds the queue full stays in the divider, whose
-    // stages stand still with the projection until the queue has room
-    assign stall = record_valid & ~space;
+    // A record that finds the queue full, or that lies just above the
+    // window while the window slides towards it, stays in the divider,
+    // whose stages stand still with the projection until it can go on.
+    assign stall = record_valid & (~space | wait_near);
 
     always @(posedge clk) begin
         if (rst | start) begin
             last_in_view <= 1'b0;
-        end else if (record_valid & space) begin
+        end else if (record_valid & ~stall) begin
             last_in_view <= in_view;
         end
     end
+
+    // window of sums M(b) to M(b+15) from an even column b, from the
+    // bearing pairs b/2 to b/2+7; T(b+15) is kept for the next pair's sum
+    assign window_base = {next_pair, 1'b0} - WIDTH;
+    assign window_last = window_base + WIDTH - 9'd1;
+
+    genvar place;
+    generate
+        for (place = 0; place < WIDTH; place = place + 1) begin : windowed
+            always @(*) begin
+                window_below[place] = (window[place] <= quotient);
+            end
+        end
+    endgenerate
+
+    always @(*) begin
+        window_offset = 4'd0;
+        for (i = 1; i < WIDTH - 1; i = i + 1) begin
+            if (window_below[i]) begin
+                window_offset = i;
+            end
+        end
+    end
+
+    assign hit = full & in_view & ~outer & window_below[0] & ~window_below[WIDTH-1];
+    assign hit_target = window_base + {5'd0, window_offset};
+
+    // A record less than half a window above the window, judged by the
+    // slope across the window, waits for the window rather than search.
+    assign window_span = window[WIDTH-1] - window[0];
+    assign beyond = quotient - window[WIDTH-1];
+    assign near = (beyond < (window_span >>> 1));
+    assign wait_near = record_valid & full & ~window_far & (next_pair != 8'd240) & in_view & ~outer & window_below[WIDTH-1] & near;
 
     // first three steps on the cached midpoints M(256), M(128), M(384),
     // M(64), M(192), M(320) and M(448)
@@ -195,7 +282,7 @@ module warp_search (
     // level lower.
     always @(posedge clk) begin
         if (write) begin
-            entry_target[write_pointer] <= entry_start;
+            entry_target[write_pointer] <= hit ? hit_target : entry_start;
             entry_level[write_pointer] <= (coarse == 3'b111) ? 3'd4 : 3'd5;
         end
         if (probe_arrival) begin
@@ -209,7 +296,7 @@ module warp_search (
             searching <= {DEPTH{1'b0}};
         end else begin
             if (write) begin
-                searching[write_pointer] <= ~(below_middle | above_middle);
+                searching[write_pointer] <= searching_write;
             end
             if (probe_arrival & ~arrival_more) begin
                 searching[arrival_slot] <= 1'b0;
@@ -223,7 +310,7 @@ module warp_search (
     assign pair_sum = even_value + odd_value;
 
     assign arriving = read_valid[2];
-    assign probe_arrival = arriving & ~read_load[2];
+    assign probe_arrival = arriving & ~read_load[2] & ~read_window[2];
     assign arrival_slot = read_slot[2];
     assign arrival_quotient = $signed(entry_quotient[arrival_slot]);
     assign arrival_level = entry_level[arrival_slot];
@@ -240,7 +327,8 @@ module warp_search (
     generate
         for (index = 0; index < DEPTH; index = index + 1) begin : contexts
             wire in_flight;
-            assign in_flight = (read_valid[0] & ~read_load[0] & (read_slot[0] == index)) | (read_valid[1] & ~read_load[1] & (read_slot[1] == index));
+            assign in_flight = (read_valid[0] & ~read_load[0] & ~read_window[0] & (read_slot[0] == index))
+                             | (read_valid[1] & ~read_load[1] & ~read_window[1] & (read_slot[1] == index));
             assign wants[index] = searching[index] & ~in_flight & (~probe_arrival | (arrival_slot != index) | arrival_more);
         end
     endgenerate
@@ -277,19 +365,121 @@ module warp_search (
     end
 
     assign loading = (load_issue != LOADS);
-    assign request_valid = loading | (|wants);
+    assign context_request = |wants;
+    assign request_valid = loading | context_request | window_request;
     assign request_urgent = loading;
-    assign request_even_address = selected_arrives ? arrival_even_address : (loading ? load_even_address : slot_even_address);
-    assign request_odd_address = selected_arrives ? arrival_odd_address : (loading ? load_odd_address : slot_odd_address);
+    assign context_granted = context_request & ~window_first;
+    assign request_even_address = loading ? load_even_address : (context_granted ? (selected_arrives ? arrival_even_address : slot_even_address) : window_pair);
+    assign request_odd_address = loading ? load_odd_address : (context_granted ? (selected_arrives ? arrival_odd_address : slot_odd_address) : window_pair);
+
+    // Window upkeep. The window is filled around the last target found
+    // once two targets in a row lie close, at most once in eight records,
+    // and then follows the targets upwards a pair a read. A fill, and a
+    // slide that a waiting record needs, go ahead of the searches, other
+    // slides take only cycles that nothing else wants. It reads only while
+    // records remain, so that the search goes idle with the rest of the warp.
+    assign resolved = probe_arrival & ~arrival_more;
+    assign resolved_target = arrival_target;
+    assign window_active = record_valid | (count != 3'd0) | records_pending;
+    assign window_far = (aim < window_base) | (aim > window_last + REACH);
+    assign window_reload = aimed & close & (credit == 3'd7) & ~filling & (~full | window_far) & (pending == 2'd0);
+    assign window_slide = full & ~window_far & (pending != 2'd3) & (next_pair + {6'd0, pending} <= 8'd239)
+                        & (wait_near | (aim > {next_pair + {6'd0, pending}, 1'b0} - WIDTH + LEAD));
+    assign window_request = window_active & ~loading & (filling ? ({1'b0, filled} + {3'd0, pending} <= PAIRS) & (pending != 2'd3) : window_slide);
+    assign window_first = window_request & (filling | wait_near);
+    assign window_granted = grant & ~loading & ~context_granted & window_request;
+    assign window_pair = next_pair + {6'd0, pending};
+    assign window_arrival = arriving & read_window[2];
+
+    // The window aims at the newest target found, from a search only when
+    // no later record has hit the window.
+    // A frame starts with the window at column 2, since the sources come in
+    // column order from column 0.
+    assign found = (write & hit) | (resolved & ~hit_since[arrival_slot]);
+    assign found_target = (write & hit) ? hit_target : resolved_target;
+    assign step = (found_target > aim) ? (found_target - aim) : (aim - found_target);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            aimed <= 1'b0;
+        end else if (start) begin
+            aimed <= 1'b1;
+            close <= 1'b1;
+            aim <= 9'd0;
+        end else if (found) begin
+            aim <= found_target;
+            close <= (step <= 9'd8);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write & hit) begin
+            hit_since <= {DEPTH{1'b1}};
+        end else if (write) begin
+            hit_since[write_pointer] <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst | (window_reload & window_active)) begin
+            credit <= 3'd0;
+        end else if (start) begin
+            credit <= 3'd7;
+        end else if (write & (credit != 3'd7)) begin
+            credit <= credit + 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst | start) begin
+            full <= 1'b0;
+            filling <= 1'b0;
+            pending <= 2'd0;
+        end else begin
+            pending <= pending + {1'b0, window_granted} - {1'b0, window_arrival};
+            if (window_reload & window_active) begin
+                full <= 1'b0;
+                filling <= 1'b1;
+                filled <= 4'd0;
+                next_pair <= reload_pair;
+            end else if (window_arrival) begin
+                next_pair <= next_pair + 8'd1;
+                if (filling) begin
+                    filled <= filled + 4'd1;
+                    if (filled == PAIRS) begin
+                        filling <= 1'b0;
+                        full <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // the first pair of a fill only brings T(b-1)
+    assign reload_base = (aim < 9'd4) ? LOWEST : ({aim[8:1], 1'b0} - 9'd2);
+    assign reload_pair = ((reload_base > HIGHEST) ? HIGHEST[8:1] : reload_base[8:1]) - 8'd1;
+
+    always @(posedge clk) begin
+        if (window_arrival) begin
+            for (i = 0; i < WIDTH - 2; i = i + 1) begin
+                window[i] <= window[i + 2];
+            end
+            window[WIDTH-2] <= window_top + even_value;
+            window[WIDTH-1] <= pair_sum;
+            window_top <= odd_bearing;
+        end
+    end
 
     // read pipeline: grant, macro port, macro, pin register
     always @(posedge clk) begin
         if (rst | start) begin
             read_valid <= 3'b000;
+            read_window <= 3'b000;
             load_issue <= rst ? LOADS : 4'd0;
             load_arrival <= 4'd0;
         end else begin
             read_valid <= {read_valid[1:0], grant};
+            read_window <= {read_window[1:0], window_granted};
             if (grant & loading) begin
                 load_issue <= load_issue + 4'd1;
             end

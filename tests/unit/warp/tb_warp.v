@@ -216,8 +216,10 @@ module tb_warp;
             $display("scene %0s pass %0d cycles %0d", scene, pass_number, finished_at - started_at);
             $display("  sources %0d, stalled %0d, issue starved %0d, fetches %0d, bearing reads %0d, candidates %0d", issued, stalled, starved, fetches, slides, candidates);
 
-            // nine table loads, then at most six probes a source
-            if (slides > 9 + 6 * issued) begin
+            // nine table loads, a window fill at the start and at most one
+            // in eight records, at most six probes a source, and window
+            // slides, at most 232 pairs upwards after each fill
+            if (slides > 9 + (9 + 232) * (1 + issued / 8) + 6 * issued) begin
                 $display("ERROR %0d search reads for %0d sources", slides, issued);
                 errors = errors + 1;
             end

@@ -197,6 +197,33 @@ def scene_scattered(rng):
     return scene
 
 
+def scene_curbs(rng):
+    """A straight street in a 90-degree field after 2.5 m forward: curbs 4 m
+    to either side, a box and a post ahead of a far wall, so that consecutive
+    targets step by one to three columns outwards."""
+    scene = base_scene("curbs", rng)
+    scene["bearing"] = wide_bearing()
+
+    def depth(c):
+        slope = (c - 239.5) / 239.5
+        nearest = 80.0
+        if slope != 0:
+            nearest = min(nearest, 4.0 / abs(slope))
+        if -3.0 <= 25.0 * slope <= -1.5:
+            nearest = min(nearest, 25.0)
+        if slope < 0 and 25.0 <= -1.5 / slope <= 29.0:
+            nearest = min(nearest, -1.5 / slope)
+        if 1.0 <= 18.0 * slope <= 1.3:
+            nearest = min(nearest, 18.0)
+        if slope > 0 and 18.0 <= 1.0 / slope <= 18.3:
+            nearest = min(nearest, 1.0 / slope)
+        return min(nearest, 127.0) + rng.uniform(-0.05, 0.05)
+
+    fill_profile(scene, depth)
+    scene["ego"] = ego(forward=2.5)
+    return scene
+
+
 def scene_alternating(rng):
     """Under a large yaw and lateral step the target of a source sweeps a
     wide range as its depth varies. Even sources take the lowest target of a
@@ -418,6 +445,7 @@ def main():
         scene_edge(rng, "midpoint_even", 0, 128.0, lateral=-40),
         scene_scattered(rng),
         scene_alternating(rng),
+        scene_curbs(rng),
     ]
     with open(os.path.join(arguments.directory, "scenes.txt"), "w") as listing:
         for scene in scenes:
