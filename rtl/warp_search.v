@@ -232,11 +232,13 @@ module warp_search (
     assign hit_target = window_base + {5'd0, window_offset};
 
     // A record less than half a window above the window, judged by the
-    // slope across the window, waits for the window rather than search.
+    // slope across the window, waits for the window rather than search,
+    // if no search is under way. The window then only slides up, so the
+    // record finds its target there.
     assign window_span = window[WIDTH-1] - window[0];
     assign beyond = quotient - window[WIDTH-1];
     assign near = (beyond < (window_span >>> 1));
-    assign wait_near = record_valid & full & ~window_far & (next_pair != 8'd240) & in_view & ~outer & window_below[WIDTH-1] & near;
+    assign wait_near = record_valid & full & ~(|searching) & (next_pair != 8'd240) & in_view & ~outer & window_below[WIDTH-1] & near;
 
     // first three steps on the cached midpoints M(256), M(128), M(384),
     // M(64), M(192), M(320) and M(448)
@@ -382,9 +384,9 @@ module warp_search (
     assign resolved_target = arrival_target;
     assign window_active = record_valid | (count != 3'd0) | records_pending;
     assign window_far = (aim < window_base) | (aim > window_last + REACH);
-    assign window_reload = aimed & close & (credit == 3'd7) & ~filling & (~full | window_far) & (pending == 2'd0);
-    assign window_slide = full & ~window_far & (pending != 2'd3) & (next_pair + {6'd0, pending} <= 8'd239)
-                        & (wait_near | (aim > {next_pair + {6'd0, pending}, 1'b0} - WIDTH + LEAD));
+    assign window_reload = aimed & close & (credit == 3'd7) & ~filling & (~full | window_far) & (pending == 2'd0) & ~wait_near;
+    assign window_slide = full & (pending != 2'd3) & (next_pair + {6'd0, pending} <= 8'd239)
+                        & (wait_near | (~window_far & (aim > {next_pair + {6'd0, pending}, 1'b0} - WIDTH + LEAD)));
     assign window_request = window_active & ~loading & (filling ? ({1'b0, filled} + {3'd0, pending} <= PAIRS) & (pending != 2'd3) : window_slide);
     assign window_first = window_request & (filling | wait_near);
     assign window_granted = grant & ~loading & ~context_granted & window_request;
