@@ -49,12 +49,16 @@ foreach inst [$block getInsts] {
 odb::dbDoubleProperty_create $block starting_area_um2 [expr {$cell_area + $macro_area}]
 
 # outline
-# The die is 3.5 times as wide as it is tall. The core margin of 30.24 um
-# lies on both the site grid (0.48 um) and the row grid (3.78 um).
-set utilization 0.525
+# The outline is solved for 52% utilization of the cell area at RTL freeze
+# and stays fixed, so that a later netlist keeps the die of the outline
+# goal; the floorplan check holds its own utilization to 52 +- 0.5%. The die
+# is 3.5 times as wide as it is tall. The core margin of 30.24 um lies on
+# both the site grid (0.48 um) and the row grid (3.78 um).
+set frozen_cell_area 913899
+set utilization 0.52
 set aspect 3.5
 set margin 30.24
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_target [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]

@@ -70,7 +70,6 @@ module warp_search (
     wire               in_view;
     wire               space;
     wire               write;
-    wire [6:0]         cached_above;
     wire [2:0]         coarse;
     wire [8:0]         entry_start;
 
@@ -123,14 +122,19 @@ module warp_search (
     reg                filling;
     wire [8:0]         reload_base;
     wire [7:0]         reload_pair;
-    reg  [WIDTH-1:0]   window_below;
-    reg  [3:0]         window_offset;
+    wire               window_first_below;
+    wire               window_last_below;
+    wire [1:0]         window_group;
+    wire [3:1]         window_inside;
+    wire [3:0]         window_offset;
     wire [8:0]         window_base;
     wire [8:0]         window_last;
     wire               hit;
     wire [8:0]         hit_target;
-    wire signed [18:0] window_span;
-    wire signed [18:0] beyond;
+    reg  signed [18:0] window_limit;
+    reg                waiting;
+    reg                found_late;
+    reg  [8:0]         found_late_target;
     wire               near;
     wire               wait_near;
     wire               outer;
@@ -210,48 +214,36 @@ module warp_search (
     assign window_base = {next_pair, 1'b0} - WIDTH;
     assign window_last = window_base + WIDTH - 9'd1;
 
+    // position in the window in two steps: the group of four sums from
+    // M(b+4), M(b+8) and M(b+12), then the three sums inside the group
+    assign window_first_below = (window[0] <= quotient);
+    assign window_last_below = (window[WIDTH-1] <= quotient);
+    assign window_group = (window[12] <= quotient) ? 2'd3 : ((window[8] <= quotient) ? 2'd2 : ((window[4] <= quotient) ? 2'd1 : 2'd0));
+
     genvar place;
     generate
-        for (place = 0; place < WIDTH; place = place + 1) begin : windowed
-            always @(*) begin
-                window_below[place] = (window[place] <= quotient);
-            end
+        for (place = 1; place < 4; place = place + 1) begin : grouped
+            assign window_inside[place] = (window[{window_group, 2'b00} + place] <= quotient);
         end
     endgenerate
 
-    always @(*) begin
-        window_offset = 4'd0;
-        for (i = 1; i < WIDTH - 1; i = i + 1) begin
-            if (window_below[i]) begin
-                window_offset = i;
-            end
-        end
-    end
+    assign window_offset = {window_group, window_inside[3] ? 2'd3 : (window_inside[2] ? 2'd2 : (window_inside[1] ? 2'd1 : 2'd0))};
 
-    assign hit = full & in_view & ~outer & window_below[0] & ~window_below[WIDTH-1];
+    assign hit = full & in_view & ~outer & window_first_below & ~window_last_below;
     assign hit_target = window_base + {5'd0, window_offset};
 
     // A record less than half a window above the window, judged by the
     // slope across the window, waits for the window rather than search,
     // if no search is under way. The window then only slides up, so the
     // record finds its target there.
-    assign window_span = window[WIDTH-1] - window[0];
-    assign beyond = quotient - window[WIDTH-1];
-    assign near = (beyond < (window_span >>> 1));
-    assign wait_near = record_valid & full & ~(|searching) & (next_pair != 8'd240) & in_view & ~outer & window_below[WIDTH-1] & near;
+    assign near = (quotient < window_limit);
+    assign wait_near = record_valid & full & ~(|searching) & (next_pair != 8'd240) & in_view & ~outer & window_last_below & near;
 
     // first three steps on the cached midpoints M(256), M(128), M(384),
     // M(64), M(192), M(320) and M(448)
-    genvar node;
-    generate
-        for (node = 0; node < 7; node = node + 1) begin : cached
-            assign cached_above[node] = (cached_middle[node] <= quotient);
-        end
-    endgenerate
-
-    assign coarse[2] = cached_above[0];
-    assign coarse[1] = coarse[2] ? cached_above[2] : cached_above[1];
-    assign coarse[0] = cached_above[{1'b0, coarse[2:1]} + 3'd3];
+    assign coarse[2] = (cached_middle[0] <= quotient);
+    assign coarse[1] = coarse[2] ? (cached_middle[2] <= quotient) : (cached_middle[1] <= quotient);
+    assign coarse[0] = (cached_middle[{1'b0, coarse[2:1]} + 3'd3] <= quotient);
     assign entry_start = below_middle ? 9'd0 : (above_middle ? 9'd479 : {coarse, 6'd0});
 
     // record queue, every entry a search context
@@ -376,19 +368,19 @@ module warp_search (
 
     // Window upkeep. The window is filled around the last target found
     // once two targets in a row lie close, at most once in eight records,
-    // and then follows the targets upwards a pair a read. A fill, and a
-    // slide that a waiting record needs, go ahead of the searches, other
-    // slides take only cycles that nothing else wants. It reads only while
-    // records remain, so that the search goes idle with the rest of the warp.
+    // and then follows the targets upwards a pair a read. A fill goes ahead
+    // of the searches, slides take only cycles that nothing else wants. It
+    // reads only while records remain, so that the search goes idle with
+    // the rest of the warp.
     assign resolved = probe_arrival & ~arrival_more;
     assign resolved_target = arrival_target;
     assign window_active = record_valid | (count != 3'd0) | records_pending;
     assign window_far = (aim < window_base) | (aim > window_last + REACH);
     assign window_reload = aimed & close & (credit == 3'd7) & ~filling & (~full | window_far) & (pending == 2'd0) & ~wait_near;
     assign window_slide = full & (pending != 2'd3) & (next_pair + {6'd0, pending} <= 8'd239)
-                        & (wait_near | (~window_far & (aim > {next_pair + {6'd0, pending}, 1'b0} - WIDTH + LEAD)));
+                        & (waiting | (~window_far & (aim > {next_pair + {6'd0, pending}, 1'b0} - WIDTH + LEAD)));
     assign window_request = window_active & ~loading & (filling ? ({1'b0, filled} + {3'd0, pending} <= PAIRS) & (pending != 2'd3) : window_slide);
-    assign window_first = window_request & (filling | wait_near);
+    assign window_first = window_request & filling;
     assign window_granted = grant & ~loading & ~context_granted & window_request;
     assign window_pair = next_pair + {6'd0, pending};
     assign window_arrival = arriving & read_window[2];
@@ -399,7 +391,18 @@ module warp_search (
     // column order from column 0.
     assign found = (write & hit) | (resolved & ~hit_since[arrival_slot]);
     assign found_target = (write & hit) ? hit_target : resolved_target;
-    assign step = (found_target > aim) ? (found_target - aim) : (aim - found_target);
+    assign step = (found_late_target > aim) ? (found_late_target - aim) : (aim - found_late_target);
+
+    always @(posedge clk) begin
+        if (rst | start) begin
+            found_late <= 1'b0;
+            waiting <= 1'b0;
+        end else begin
+            found_late <= found;
+            waiting <= wait_near;
+        end
+        found_late_target <= found_target;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -408,8 +411,8 @@ module warp_search (
             aimed <= 1'b1;
             close <= 1'b1;
             aim <= 9'd0;
-        end else if (found) begin
-            aim <= found_target;
+        end else if (found_late) begin
+            aim <= found_late_target;
             close <= (step <= 9'd8);
         end
     end
@@ -469,6 +472,7 @@ module warp_search (
             window[WIDTH-2] <= window_top + even_value;
             window[WIDTH-1] <= pair_sum;
             window_top <= odd_bearing;
+            window_limit <= pair_sum + ((pair_sum - window[2]) >>> 1);
         end
     end
 

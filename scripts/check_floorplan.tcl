@@ -20,9 +20,10 @@ proc um {value} {
 }
 
 # utilization
-# The outline is solved for 52% and then snapped to the site width and the
-# row height, which moves the starting utilization by less than 0.3 points.
-# Repair and timing buffers added at placement do not count against it.
+# The outline is solved for 52% of the cell area at RTL freeze and snapped
+# to the site width and the row height. A later netlist keeps that outline
+# and may move the starting utilization by up to half a point. Repair and
+# timing buffers added at placement do not count against it.
 set property [odb::dbDoubleProperty_find $block starting_area_um2]
 if {$property eq "NULL"} {
     report MISS utilization "the database carries no starting area from the floorplan"
