@@ -214,3 +214,26 @@ the test or run that covers it. A row whose test is still missing says so.
        frame 8,672 cycles; warp unit bench, scattered and alternating
        scenes (3,167 and 3,056 cycles against 1,114 and 92,630 before);
        control unit bench (frame order of the sequencer)
+   * - R20
+     - Input offered every cycle, every column of a straight street
+       present (curbs 4 m to either side, a box, a post and a wall 80 m
+       ahead), 2.5 m of forward motion a frame, the reset configuration,
+       and each set committed 67 cycles before the last column of the
+       frame before. Frames took 9,836 to 9,845 cycles at L = 6 against
+       7,680 + 1,100, and 6,050 to 6,059 at L = 12. The bisection gave
+       every source five or six bearing probes whatever the scene, which
+       the kalman hid when the set came early; with a late set most of the
+       warp ran alone after the forward pass, for about 3,100 cycles.
+     - serious
+     - The search keeps a window of 16 bearing sums that follows the
+       targets. A record inside it takes its target without a probe, one
+       just above it waits while the window slides up a pair a read, and
+       only the rest are searched by bisection. Along a street the warp
+       then takes about two cycles a source and ends inside the drain and
+       the backtrack. Where targets jump, a late set still delays the next
+       forward pass by up to about 3,700 cycles (Specification, Frame
+       schedule).
+     - bench workload run with the avenue case, each set committed in the
+       last 100 cycles of the forward pass before (longest frame 8,672
+       cycles; 4,832 at L = 12 with a hand-built copy of the bench); warp
+       unit bench, curbs scene (996 cycles against 2,950 before)

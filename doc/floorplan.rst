@@ -6,17 +6,19 @@ occupancy-fusion block to the south, so its outline is 3.5 times as wide as
 it is tall, with the measurement stream entering on the north edge and the
 boundary stream leaving on the south edge. The data flow runs north to
 south through three rows of SRAM macros laid along the long axis. The
-floorplan script (``flow/floorplan.tcl``) derives every size below from the
-synthesized netlist and finds the macros, clock multiplexers and pins by
-query. The figures in this document are those of the netlist of commit
-0dd3825 (59,165 cells with 913,899 um² of standard cells, scan flops included); a new netlist
-moves the outline and the rows with it.
+floorplan script (``flow/floorplan.tcl``) derives the outline from the cell
+area at RTL freeze, the netlist of commit 0dd3825 (59,165 cells with
+913,899 um² of standard cells, scan flops included), and keeps it for later
+netlists. It derives the bands and rows from the synthesized netlist and
+finds the macros, clock multiplexers and pins by query. The figures in this
+document are those of the netlist of commit 0dd3825.
 
 Outline
 -------
 
 The core holds the standard cells and the 14 macros at a starting
-utilization of 52%. The standard-cell area is the sum of the cell areas of
+utilization of 52% at RTL freeze. A later netlist must fit the same outline
+within 52 +- 0.5%, which the floorplan check holds. The standard-cell area is the sum of the cell areas of
 the netlist after the scan flops are in place. The macro area is
 1,040,437 um².
 

@@ -9,9 +9,9 @@ Interface document.
 Outline and pins
 ----------------
 
-The die is about 3,764 x 1,074 um (3.5:1, long edges north and south),
-computed by the floorplan script from 52% starting utilization. The exact
-figures follow each synthesis and are printed in the floorplan log.
+The die is 3,763.68 x 1,073.52 um (3.5:1, long edges north and south),
+the outline solved at RTL freeze for 52% starting utilization, which later
+netlists keep.
 
 ===== =================================================================================
 Edge  Pins, in order of increasing x (north, south) or y (west, east)

@@ -224,25 +224,39 @@ Frame ``n+1`` waits for its ego-motion set from the forward start of frame
 ``n`` and takes it as soon as one is pending. Its warp reads each column
 pair of bank ``n`` once the kalman of frame ``n`` has written it back, in a
 cycle that the kalman leaves free, and writes bank ``n+1``, which frame
-``n`` does not use. The warp's target search takes at most six bearing
-reads a source, and with the source fetches at most 3,129 bearing-port
-cycles a frame, whatever the scene and the motion (Units, Warp). The span
-fill takes one cycle for each source and each column inside a filled span,
-so a source costs the fill at most SPAN_CAP cycles. While SPAN_CAP is at
-most 96/L (16 at L = 6, 8 at L = 12, reset value 6), every stage of the warp
-keeps pace with the kalman, and the warp ends shortly after the last
-kalman write-back, inside the drain and the backtrack. A wider
-SPAN_CAP lets a scene with many wide spans delay the warp by the columns
-of those spans beyond 96/L.
+``n`` does not use. The warp's target search keeps a window of 16 bearing
+sums that follows the targets (Units, Warp). A source whose target lies in
+the window takes no bearing read, and any other takes at most six. With the
+window's fills and the source fetches, a source costs the bearing port at
+most about 7.6 cycles, whatever the scene and the motion. The span fill
+takes one cycle for each source and each column inside a filled span, so a
+source costs the fill at most SPAN_CAP cycles. While SPAN_CAP is at most
+96/L (16 at L = 6, 8 at L = 12, reset value 6), every stage of the warp
+keeps pace with the kalman, and the warp ends shortly after the last kalman
+write-back, inside the drain and the backtrack. A wider SPAN_CAP lets a
+scene with many wide spans delay the warp by the columns of those spans
+beyond 96/L.
+
+A set committed late in the forward pass of frame ``n`` starts the warp
+that late, and the warp then runs mostly on its own. Where consecutive
+targets lie a few columns apart, as along a street, nearly every target is
+in the window and the warp takes about two cycles a source, so it still
+ends inside the drain and the backtrack, even for a set committed in the
+last cycles of the forward pass. Where targets jump far from one source to
+the next, most sources are searched, and a warp that starts at the end of
+the forward pass takes up to about 3,700 cycles. The next forward pass then
+starts up to about 3,700 cycles after the last column, in place of about
+990.
 
 The forward pass of frame ``n+1`` starts when its warp has ended and the
-output of frame ``n`` has started. A set committed after the forward pass
-of frame ``n`` has ended starts the warp that late, and the warp then takes
-up to about 3,200 cycles. ``meas_ready`` is low during the clear, while a
-frame waits for its set, its warp or the backtrack of the frame before, and
-while accepting column ``c`` would let the array overwrite output-buffer
-entry ``c`` before bound_out has read it for the previous frame. Without
-backpressure, and with each set committed before the forward pass of the
-frame before ends, a frame takes 480 x 96/L + about 990 cycles (6,750 at
-L = 8), and the latency from the last column accepted to the first boundary
-word is about 1,070 cycles.
+output of frame ``n`` has started. ``meas_ready`` is low during the clear,
+while a frame waits for its set, its warp or the backtrack of the frame
+before, and while accepting column ``c`` would let the array overwrite
+output-buffer entry ``c`` before bound_out has read it for the previous
+frame. Without backpressure, with SPAN_CAP at most 96/L and with each set
+committed before the forward pass of the frame before ends, a frame takes
+480 x 96/L + about 990 cycles (6,750 at L = 8) in scenes whose consecutive
+targets lie a few columns apart. In other scenes it does so when the set
+is committed early enough for the warp to follow the kalman. The latency
+from the last column accepted to the first boundary word is about 1,070
+cycles.

@@ -139,29 +139,52 @@ warp_project  gated arithmetic  y, x1, y1 and the rotation, one source every two
                                 two 17x19 multipliers
 warp_divide   gated arithmetic  ``2Y*2^14 / X`` and the in-view limits, four radix-4 engines
                                 of eight cycles in turn
-warp_search   GROUP_WARP_SEARCH target by bisection, four records in flight
+warp_search   GROUP_WARP_SEARCH target from a window of 16 bearing sums, else by bisection,
+                                four records in flight
 warp_fill     GROUP_WARP_FILL   span test and the interior columns, one candidate a cycle
 warp_merge    GROUP_WARP_MERGE  read, z-test and write per parity, write queues of 2
 ============= ================= ===========================================================
 
 The projection and the divider run on their own clock gate (``advance_gate``)
 from the arithmetic group's clock. The gate is closed while the divider
-holds a result that the search queue cannot take, so both stages stand still
+holds a result that the search cannot take yet (its queue is full, or the
+record waits for the window), so both stages stand still
 and no record is lost. Reset and ``start`` open it. The source stage is not
 gated and stops issuing while the gate is closed.
 
-The search holds the midpoints ``M(t) = T(t-1) + T(t)`` of columns 64, 128,
-192, 256, 320, 384 and 448, the first three levels of a bisection of columns
-1 to 479, read at the start together with the outer pairs. A record takes
-its first three target bits from them and the other six (five at or above
-``M(448)``) from bearing probes, one read of each macro a probe. A search
-asks for its next probe in the cycle in which the data of the last one
-arrives, three cycles after the grant. Each of the four queue entries is a
-search, so the port can probe in every cycle, and records leave in order.
-The table loads have the bearing port first, then the source fetches, then
-the probes. A frame's port work is at most 9 loads, 240 fetches and six
-probes for each source in view: 3,129 cycles, or 6.52 a source, for every
-scene and motion.
+The search finds the target ``t``, the largest column whose midpoint
+``M(t) = T(t-1) + T(t)`` does not exceed the record's quotient. It keeps
+the midpoints of 16 consecutive columns from an even column ``b`` in a
+window, read from eight bearing pairs, with ``T(b+15)`` for the next pair's
+first midpoint. A record whose quotient lies between ``M(b)`` and
+``M(b+15)`` takes its target in the cycle it arrives, from the group of
+four midpoints that holds it and then the three inside that group. A
+record less than half a window above the window, judged by the slope
+across it, waits in the divider while no search is under way, and the
+window slides up one pair a read until the record lies inside it. Any
+other record is searched by bisection.
+
+The bisection holds the midpoints of columns 64, 128, 192, 256, 320, 384
+and 448, the first three levels of a bisection of columns 1 to 479, read at
+the start together with the outer pairs. A record takes its first three
+target bits from them and the other six (five at or above ``M(448)``) from
+bearing probes, one read of each macro a probe. A search asks for its next
+probe in the cycle in which the data of the last one arrives, three cycles
+after the grant. Each of the four queue entries is a search, so the port
+can probe in every cycle, and records leave in order.
+
+Each frame's window starts at column 2, since the sources come from column
+0 upwards. It follows the newest target found upwards, in cycles that
+nothing else wants, and keeps that target at most four columns above its
+lowest. When the target leaves the window downwards or runs more than two
+columns above it, the window is filled anew around it in nine reads, once
+two targets in a row lie within eight columns and at most once in eight
+records. The table loads have the bearing port first, then the source
+fetches, then a fill, then the probes, then the slides. A source thus
+costs the port at most six probes, or the slides that it waits for, and
+with one fill in eight records and the fetches at most about 7.6 cycles a
+source in every scene. With a bearing table whose steps change little over
+16 columns, a waiting record takes at most about four slides.
 
 The merge accepts a candidate for a state macro while at most two earlier
 candidates of that macro wait for their write. The newest of three is then
@@ -169,16 +192,20 @@ still in the read pipeline when the oldest write leaves, so the write queue
 of two entries never overflows.
 
 The warp of frame ``n+1`` follows the kalman of frame ``n`` at one column
-every 96/L cycles. It keeps pace while the search (at most 6.52 cycles a
-source), the projection (two cycles a source) and the fill (one cycle for a
-source and one for each column inside its span, at most SPAN_CAP) each stay
-within 96/L cycles a source, and then ends shortly after the last
+every 96/L cycles. It keeps pace while the search (at most about 7.6 cycles
+a source), the projection (two cycles a source) and the fill (one cycle for
+a source and one for each column inside its span, at most SPAN_CAP) each
+stay within 96/L cycles a source, and then ends shortly after the last
 write-back (Specification, Frame schedule). A warp whose set is committed
-after that forward pass has ended runs alone and takes about 3,100 cycles
-with every source in view (3,167 for the scattered scene of the warp unit
-bench, 3,056 for targets alternating across the field).
+late runs mostly alone. Along a street it takes about two cycles a source,
+bound by the merge (996 cycles for the curbs scene of the warp unit bench,
+a street after 2.5 m of forward motion). Where the targets jump it takes
+up to about 3,700 cycles (1,342 for the scattered scene, 2,759 for targets
+alternating across the field).
 
 The overhead is the frame time less 480 x 96/L. In the bench runs the
 longest frame is 8,672 cycles (overhead 992) wherever the output is not
-stalled, the jumps frames of the workload run included. The backpressure
-run's longest frame comes from its output stall, not from the warp.
+stalled, the avenue frames of the workload run included, whose sets are
+committed in the last 100 cycles of the forward pass before, and its jumps
+frames. The backpressure run's longest frame comes from its output stall,
+not from the warp.
