@@ -314,8 +314,10 @@ Mutant survivors
 ----------------
 
 The mutants below survive every run of the sign-off mutant check, whose
-runs start with every register and memory bit at one. None of them can change
-a port in functional mode from that start, for the reasons in the table.
+runs start with every register and memory bit at one. All but the last one
+in the table can change no port in functional mode from that start, for the
+reasons given. The last one can move a frame by a few cycles, which no run
+checks to the cycle, and has no test that catches it.
 
 A memory wrapper shows in cycle ``t+2`` on ``dout`` what its macro did in
 cycle ``t``, and the port takes one request a cycle. Every reader (warp
@@ -362,6 +364,12 @@ though ``dout`` no longer holds until the next read as the Units document
        return to functional mode. ``scan_out`` is tied low until the chains
        are stitched, so only a shift simulation of the stitched netlist can
        see group 3 shift four bits a period.
+   * - ``aimed`` inverted in its hold after ``start`` of the warp search
+     - ``warp_search.v`` line 410
+     - ``aimed`` then toggles in every cycle after a frame's start instead
+       of staying set, so a fill of the window can wait one cycle. The
+       targets are unchanged. A warp that runs late can end a few cycles
+       later, and a frame that waits for it starts as much later.
 
 Scan and reset simulation
 -------------------------
