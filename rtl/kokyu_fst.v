@@ -57,7 +57,7 @@ module kokyu_fst #(
     localparam GROUP_BACKTRACK_SELECT = 3;
     localparam GROUP_POINTER_PINS     = 3;
     localparam [23:0] GROUP_LANES     = 24'b00_00_00_00_11_11_11_10_10_01_00_00;
-    localparam [23:0] GROUP_HISTORY   = 24'b00_00_00_00_11_11_11_11_00_01_00_00;
+    localparam [23:0] GROUP_HISTORY   = 24'b00_00_00_00_11_11_11_11_00_10_00_00;
 
     // clocks, resets and scan enable
     wire [3:0]  clk_group;
