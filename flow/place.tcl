@@ -28,7 +28,10 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 # global placement
 # The bands hold cells at about 30% of their area, so a target density of
 # 0.55 leaves room without pulling the pin registers away from the macros.
-global_placement -timing_driven -routability_driven -density 0.55
+# Placement stops at 20% overflow. The second timing-driven round comes
+# just below it, and its repair of some 9,500 buffers has sent the
+# placement diverging (wire length up thirtyfold) on some netlists.
+global_placement -timing_driven -routability_driven -density 0.55 -overflow 0.2
 
 source [file join [file dirname [info script]] scan.tcl]
 
