@@ -44,6 +44,10 @@ foreach inst [$block getInsts] {
 }
 
 # electrical repair and legalisation
+# The buffers of the first timing-driven round were placed for a spread of
+# 63% overflow. Before the clock tree every buffer is a repair buffer, so
+# all go and the repair buffers the nets on the final positions.
+remove_buffers
 estimate_parasitics -placement
 repair_design
 
