@@ -28,10 +28,11 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 # global placement
 # The bands hold cells at about 30% of their area, so a target density of
 # 0.55 leaves room without pulling the pin registers away from the macros.
-# Placement stops at 20% overflow. The second timing-driven round comes
-# just below it, and its repair of some 9,500 buffers has sent the
-# placement diverging (wire length up thirtyfold) on some netlists.
-global_placement -timing_driven -routability_driven -density 0.55 -overflow 0.2
+# The second timing-driven round comes at 30% overflow and placement stops
+# at 20%. With the round at 20% its repair of some 9,500 buffers has sent
+# the placement diverging (wire length up thirtyfold) on some netlists.
+global_placement -timing_driven -routability_driven -density 0.55 -overflow 0.2 \
+    -timing_driven_net_reweight_overflow {64 30}
 
 source [file join [file dirname [info script]] scan.tcl]
 
@@ -44,10 +45,6 @@ foreach inst [$block getInsts] {
 }
 
 # electrical repair and legalisation
-# The buffers of the first timing-driven round were placed for a spread of
-# 63% overflow. Before the clock tree every buffer is a repair buffer, so
-# all go and the repair buffers the nets on the final positions.
-remove_buffers
 estimate_parasitics -placement
 repair_design
 
