@@ -82,3 +82,50 @@ shift 1.77 mV   1.94 mV
 
 Not run: clock tree, hold, routing and every sign-off check on a routed
 database.
+
+Global placement of the window netlist
+--------------------------------------
+
+The warp search's window (commits d269ab8 to 3c478c5) and the scan groups
+rebalanced for it (6f8d149) gave a netlist of 59,938 cells and
+924,047 um² after scan replacement, 52.37% of the outline kept from RTL
+freeze. Global placement of that netlist diverged. The second timing-driven
+round came at overflow 0.194, and its repair removed 9,553 buffers and
+inserted 6,907:
+
+.. code-block:: text
+
+   [INFO GPL-0100] Timing-driven iteration 2/2, virtual: false.
+   [INFO GPL-0101]    Iter: 1763, overflow: 0.194, keep resizer changes at: 1, HPWL: 4479265805
+        1770 |   0.1921 |  4.379791e+06 |   -2.17% |  1.21e-07 |
+        1830 |   0.2551 |  1.415209e+07 |  +21.30% |  5.43e-07 |
+        8420 |   0.2858 |  1.455418e+08 |   -0.42% |  1.35e-06 |
+
+The placer's revert on divergence did not fire, so the run went on past
+8,000 iterations with the wire length thirty times too long, on four and
+on eight threads alike. The netlist of 3c478c5 (before the rebalance) and
+release 1.1's netlist had ended at the same point only through that revert
+(``Revert to iter: 1627 overflow: 0.194``). Each of the placements below
+started from the same power grid of the 6f8d149 netlist, on four threads:
+
+===================================================== ========= ===========
+Global placement                                      WNS (ns)  TNS (ns)
+===================================================== ========= ===========
+default rounds (0.64 and 0.20), no stop               diverged  n/a
+stop at 0.2                                           -5.06     -1,274
+stop at 0.2, every buffer removed before the repair   -8.84     -5,065
+second round at 0.30, no stop                         -5.52     -497
+second round at 0.30, stop at 0.2 (flow at 25600b7)   -0.87     -65.5
+3c478c5's netlist, default rounds (for comparison)    -0.40     -21.7
+===================================================== ========= ===========
+
+With the stop alone, the buffers of the first round (placed at overflow
+0.63, 75,222 um²) stay on the nets. Removing every buffer and repairing
+electrically leaves fanout chains of ``buf_1`` on the search's window
+logic (15.5 ns from ``warp.divide.result_quotient`` to
+``warp.search.entry_target``). The flow now takes the second round at
+0.30, where it rebuilds those buffers, and stops at 0.2, before the point
+where the divergence began. Its worst path runs from
+``warp.divide.result_quotient`` through the window's comparisons, and
+the bridge and kalman stage paths follow. Not yet run on this placement:
+the clock tree, its repairs, routing and sign-off.

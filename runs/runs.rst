@@ -52,10 +52,15 @@ thirteenth pass, clean    31f4a12  final      +0.144    0         +0.067 0      
 fourteenth, first start   c5c3be9  final      -0.128    n/a       +0.202 0        n/a   design repairs, empty folder; capture-mode hold cells on backtrack.bin
 fourteenth, second start  29a806e  final      +0.130    0         +0.050 0        0     delay cells shortened; SIGNOFF PASS; kit-timing -0.038
 fourteenth pass           8e69d03  final      +0.304    0         +0.045 0        0     setup margin 0.15 ns; 72,538 cells; SIGNOFF PASS; 8 of 8 steps; release 1.1
+fifteenth, window         3c478c5  placement  -0.40     -21.7     n/a    n/a      n/a   924,047 (synthesis); group 2 at 28.6% of scan flops, stopped
+fifteenth, groups         6f8d149  placement  diverged  n/a       n/a    n/a      n/a   scan groups rebalanced; wire length 146 m after 8,000 iterations
+placement, stop at 0.2    8bbeb76  placement  -5.06     -1,274    n/a    n/a      n/a   first timing-driven round's buffers kept
+placement, no buffers     6dbac9c  placement  -8.84     -5,065    n/a    n/a      n/a   buf_1 fanout chains in the warp search
+placement, round at 0.30  25600b7  placement  -0.87     -65.5     n/a    n/a      n/a   924,047 (synthesis); 54.62% placed
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: First synthesis and the number of lanes (the cell count and L),
-Placement (the two placements), Clock tree and repair run record (the tree, its
+Placement (the two placements and the global placement of the window netlist), Clock tree and repair run record (the tree, its
 balance for the scan modes and the repairs, the fifth pass's far leaves
 and branches), Routing run record (global and detailed routing, ECO route trials),
 Sign-off run record (the first full sign-off, the second to thirteenth pass, the

@@ -15,7 +15,21 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Release 1.1: commit e319fb6**, the current release. Its figures come
+**Head of main: RTL ahead of the released layout.** Since release 1.1 the
+warp search keeps a window of 16 bearing sums that follows the targets
+(commits d269ab8, f066849 and 3c478c5; Design review R20), so a set
+committed in the last cycles of the forward pass before no longer
+lengthens frames along a street. The scan groups were rebalanced for it
+(aef052c, 6f8d149), the outline is again the one solved at RTL freeze
+(3,763.68 x 1,073.52 um, 52.37% starting utilization with this netlist)
+and global placement changed (25600b7, Placement run record). Its checks
+on the RTL pass: `signoff run --only lock,design,bench,mutants,coverage`
+of commit 6dbac9c (same RTL and bench as the head) ended with all five
+passed. No layout of it is signed off yet: its fifteenth pass is open
+(Sign-off run record), and the layout figures below are release 1.1's, of
+the RTL before the window.
+
+**Release 1.1: commit e319fb6**, the last released layout. Its figures come
 from the fourteenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
 SIGNOFF_THREADS=6` of commit 8e69d03 (Sign-off run record, fourteenth
 pass): its sign-off command ended `SIGNOFF PASS kokyu_fst: 29 passed`
@@ -61,12 +75,15 @@ mends above.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
-or a failing test, written in its commit message; ba0d2d2 and 4de4ee4 are
-such changes.
+or a failing test, written in its commit message; ba0d2d2, 4de4ee4,
+d269ab8, f066849, 3c478c5, aef052c and 6f8d149 are such changes.
 
 ## Targets
 
-Every figure is the fourteenth pass's (release 1.1): sign-off's from its
+The bench figures (latency, frame overhead, coverage, mutants) are the
+head's, from `signoff run --only` of commit 6dbac9c; release 1.1's are
+given beside them. Every other figure is the fourteenth pass's (release
+1.1), of the RTL before the window: sign-off's from its
 sign-off command (`runs/signoff.csv`), with the platform's standard-cell
 Liberty (revision 0.1.3), and the project's own checks from the same make,
 among them `kit-timing` with the kit's Liberty (revision 0.1.4) on
@@ -83,16 +100,16 @@ sign-off's parasitics.
 | Static IR drop, functional | 24 mV at 1.25 x power | 6.86 mV VDD, 7.45 mV VSS at 1.25 x 94.56 mW (own check); sign-off ir passes (3.96 mV at the workload's power) | own ir-drop check, sign-off ir | met |
 | Static IR drop, shift | 24 mV at 1.25 x power | 11.10 mV VDD, 14.15 mV VSS at 1.25 x 91.62 mW | own ir-drop check | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals | met |
-| Frame overhead beyond 480 x 96/L cycles | 1,100 cycles | 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6, the longest frame of the workload run, its frames with large target jumps included) | sign-off goals | met |
-| Outline at RTL freeze | 4,045,000 um² | 3,976,628 um² (3,730.56 x 1,065.96 um) | sign-off goals | met |
+| Frame overhead beyond 480 x 96/L cycles, without backpressure, SPAN_CAP at most 96/L and each set committed before the forward pass of the frame before ends; in scenes whose targets jump far, early enough for the warp to follow the kalman (Specification, Frame schedule) | 1,100 cycles | head: 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6, the longest frame of the workload run, with its avenue frames, each set committed in the last 100 cycles of the forward pass before, and its jumps frames); the jumps frames committed that late take up to 10,351 cycles (a bench copy, not a project run); release 1.1: 992 without the avenue frames, which take up to 9,845 cycles on its RTL | sign-off goals | met at the head; release 1.1 misses it with late sets |
+| Outline at RTL freeze | 4,045,000 um² | release 1.1: 3,976,628 um² (3,730.56 x 1,065.96 um); head: 4,040,390 um² (3,763.68 x 1,073.52 um, the outline of RTL freeze) | sign-off goals | met by release 1.1; head not yet signed off |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | First synthesis and the number of lanes (run record) | set |
-| Cells | about 30,000 (locked ceiling 60,000) | 56,916 synthesized; 72,538 placed (Cells by kind run record) | sign-off size | within the ceiling, far from the plan |
-| Starting utilization | 52% | 52.00% | floorplan | met |
+| Cells | about 30,000 (locked ceiling 60,000) | release 1.1: 56,916 synthesized, 72,538 placed (Cells by kind run record); head: 59,938 synthesized (scan group report) | sign-off size | release 1.1 within the ceiling, far from the plan; head not yet judged |
+| Starting utilization | 52% | release 1.1: 52.00%; head: 52.37% of the outline of RTL freeze | floorplan check (52 +- 0.5%) | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,732 / 1,745 / 1,702 / 1,692 flops; chains of 423 to 437 (3.3%) | placement | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist, with the hand-off scan description | own make scan-sim | met |
-| Testbench, gate-level runs | pass on RTL and netlists | pass | sign-off bench and gatesim | met |
-| Coverage | 90% of lines and branches | 97.09% lines, 95.25% branches | sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants | met |
+| Testbench, gate-level runs | pass on RTL and netlists | head: bench passes on the RTL, gate-level runs not yet run; release 1.1: pass | sign-off bench and gatesim | met by release 1.1 |
+| Coverage | 90% of lines and branches | head: 97.29% lines, 95.65% branches (release 1.1: 97.09%, 95.25%) | sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | head: 26 of 30, 17 of 20 (release 1.1: 26, 18) | sign-off mutants | met |
 | LVS | clean | pass | sign-off lvs | met |
 | DRC | clean | pass, the kit's deck (memories as the kit's black boxes; density not checked) | sign-off drc | met |
 | Power | none set | 94.56 mW in the functional workload at the typical corner | sign-off power | recorded |
@@ -223,6 +240,25 @@ sign-off command has run).
 
 ## Open items
 
+- The head's layout is not signed off. Its fifteenth pass (Sign-off run
+  record) was started after global placement of the window netlist had
+  diverged and the flow's placement was changed for it; its figures
+  exist up to the stage named there. Until it ends with `SIGNOFF PASS`
+  and every step passed, release 1.1 is the last signed-off layout, and
+  it does not hold the frame figure for sets committed late.
+- The head's synthesized netlist has 59,938 cells against the locked
+  ceiling of 60,000 (sign-off size, not yet run on it).
+- Where targets jump far from one source to the next, a set committed at
+  the end of the forward pass before still delays the next forward pass,
+  by up to about 3,700 cycles (Specification, Frame schedule). A copy of
+  the bench with the jumps case committed that late gave frames of up to
+  10,351 cycles (release 1.0.1 gave 10,911 on those frames however early
+  the set came).
+- The bound of about 7.6 bearing-port cycles a source, under which the
+  warp keeps pace with the kalman up to L = 12, assumes a bearing table
+  whose steps change little over 16 columns, so that a waiting record
+  takes at most about four slides; it is argued in Units, Warp, not
+  measured for other tables.
 - With the kit's Liberty (revision 0.1.4), capture hold at the fast
   corner is +0.0025 ns, and 10 endpoints, the measurement inputs into
   `meas_in` (worst `meas_data[26]` into `meas_in.head_r[10]`), keep less
@@ -233,11 +269,11 @@ sign-off command has run).
 - The warp keeps pace with the kalman while SPAN_CAP is at most 96/L
   (Specification, Frame schedule). A wider SPAN_CAP lets a scene with
   many wide spans delay the warp by the columns of those spans beyond
-  96/L; no bound is measured for that case. A set committed after the
-  forward pass of the frame before starts a warp of about 3,100 cycles.
+  96/L; no bound is measured for that case.
 - The block is built and signed off at L = 6 only. A copy of the bench
   built by hand with LANES = 12 (not one of the project's runs) gave
-  frames of 4,832 cycles (3,840 + 992) with every word correct.
+  frames of 4,832 cycles (3,840 + 992) with every word correct, the avenue
+  frames with late sets included (release 1.0.1: 4,851 to 4,858).
 - The flow's own report after the touch-up's route may count antenna
   diodes as loads of a net (on the thirteenth pass up to 12 diodes and 4
   cell inputs on one net), while sign-off's electrical check counts cell
@@ -250,6 +286,9 @@ sign-off command has run).
   passes that it names, not the fourteenth pass's; the hand-off views of
   the fourteenth pass were written and checked by its make (views step
   passed) but not read into that document.
-- Six mutants survive the sign-off mutant check, each argued in the
-  Verification document (section "Mutant survivors"); the bars pass with
-  them.
+- Seven mutants survive the sign-off mutant check at the head, listed
+  in the Verification document (section "Mutant survivors"); the bars
+  pass with them. Six cannot change a port. The seventh, the warp
+  search's `aimed` flag toggling after a frame's start, can move a late
+  warp's frame by a few cycles; no run checks frames to the cycle, and
+  it has no test that catches it.
