@@ -147,8 +147,8 @@ warp_merge    GROUP_WARP_MERGE  read, z-test and write per parity, write queues 
 
 The projection and the divider run on their own clock gate (``advance_gate``)
 from the arithmetic group's clock. The gate is closed while the divider
-holds a result that the search cannot take yet (its queue is full, or the
-record waits for the window), so both stages stand still
+holds a result that the search cannot take yet (its queue is full, or a
+parked record waits for the window), so both stages stand still
 and no record is lost. Reset and ``start`` open it. The source stage is not
 gated and stops issuing while the gate is closed.
 
@@ -160,9 +160,10 @@ first midpoint. A record whose quotient lies between ``M(b)`` and
 ``M(b+15)`` takes its target in the cycle it arrives, from the group of
 four midpoints that holds it and then the three inside that group. A
 record less than half a window above the window, judged by the slope
-across it, waits in the divider while no search is under way, and the
-window slides up one pair a read until the record lies inside it. Any
-other record is searched by bisection.
+across it, is parked in the queue if no search is under way. The search
+then takes no further record, and the window slides up one pair a read
+until the parked record lies inside it. Any other record is searched by
+bisection.
 
 The bisection holds the midpoints of columns 64, 128, 192, 256, 320, 384
 and 448, the first three levels of a bisection of columns 1 to 479, read at

@@ -132,11 +132,17 @@ module warp_search (
     wire               hit;
     wire [8:0]         hit_target;
     reg  signed [18:0] window_limit;
-    reg                waiting;
+    reg                parked;
+    reg  [1:0]         parked_slot;
+    reg  signed [16:0] parked_quotient;
+    wire signed [17:0] tested;
+    wire               parked_hit;
+    wire               parked_keep;
+    wire               parked_search;
     reg                found_late;
     reg  [8:0]         found_late_target;
     wire               near;
-    wire               wait_near;
+    wire               park;
     wire               outer;
     wire               window_active;
     wire               window_far;
@@ -192,14 +198,14 @@ module warp_search (
     assign below_middle = (quotient < first_middle);
     assign above_middle = (last_middle <= quotient);
     assign outer = below_middle | above_middle;
-    assign searching_write = ~(outer | hit);
+    assign searching_write = ~(outer | hit | park);
     assign space = (count != DEPTH);
-    assign write = record_valid & in_view & space & ~wait_near;
+    assign write = record_valid & in_view & space & ~parked;
 
-    // A record that finds the queue full, or that lies just above the
-    // window while the window slides towards it, stays in the divider,
-    // whose stages stand still with the projection until it can go on.
-    assign stall = record_valid & (~space | wait_near);
+    // A record that finds the queue full, or arrives while a parked record
+    // waits for the window, stays in the divider, whose stages stand still
+    // with the projection until it can go on.
+    assign stall = record_valid & (~space | parked);
 
     always @(posedge clk) begin
         if (rst | start) begin
@@ -214,36 +220,56 @@ module warp_search (
     assign window_base = {next_pair, 1'b0} - WIDTH;
     assign window_last = window_base + WIDTH - 9'd1;
 
+    // The window and the cached midpoints test the arriving record, or the
+    // parked one while a record is parked.
+    assign tested = parked ? {parked_quotient[16], parked_quotient} : quotient;
+
     // position in the window in two steps: the group of four sums from
     // M(b+4), M(b+8) and M(b+12), then the three sums inside the group
-    assign window_first_below = (window[0] <= quotient);
-    assign window_last_below = (window[WIDTH-1] <= quotient);
-    assign window_group = (window[12] <= quotient) ? 2'd3 : ((window[8] <= quotient) ? 2'd2 : ((window[4] <= quotient) ? 2'd1 : 2'd0));
+    assign window_first_below = (window[0] <= tested);
+    assign window_last_below = (window[WIDTH-1] <= tested);
+    assign window_group = (window[12] <= tested) ? 2'd3 : ((window[8] <= tested) ? 2'd2 : ((window[4] <= tested) ? 2'd1 : 2'd0));
 
     genvar place;
     generate
         for (place = 1; place < 4; place = place + 1) begin : grouped
-            assign window_inside[place] = (window[{window_group, 2'b00} + place] <= quotient);
+            assign window_inside[place] = (window[{window_group, 2'b00} + place] <= tested);
         end
     endgenerate
 
     assign window_offset = {window_group, window_inside[3] ? 2'd3 : (window_inside[2] ? 2'd2 : (window_inside[1] ? 2'd1 : 2'd0))};
 
-    assign hit = full & in_view & ~outer & window_first_below & ~window_last_below;
+    assign hit = ~parked & full & in_view & ~outer & window_first_below & ~window_last_below;
     assign hit_target = window_base + {5'd0, window_offset};
 
     // A record less than half a window above the window, judged by the
-    // slope across the window, waits for the window rather than search,
-    // if no search is under way. The window then only slides up, so the
-    // record finds its target there.
-    assign near = (quotient < window_limit);
-    assign wait_near = record_valid & full & ~(|searching) & (next_pair != 8'd240) & in_view & ~outer & window_last_below & near;
+    // slope across the window, is parked in the queue if no search is under
+    // way, and waits there for the window rather than search. The window
+    // then only slides up, so the record finds its target there; it is
+    // searched only if the window passes it.
+    assign near = (tested < window_limit);
+    assign park = record_valid & ~parked & full & ~(|searching) & (next_pair != 8'd240) & in_view & ~outer & window_last_below & near;
+    assign parked_hit = parked & full & window_first_below & ~window_last_below;
+    assign parked_keep = parked & full & window_last_below & near & (next_pair != 8'd240);
+    assign parked_search = parked & ~parked_hit & ~parked_keep;
+
+    always @(posedge clk) begin
+        if (rst | start) begin
+            parked <= 1'b0;
+        end else if (write & park) begin
+            parked <= 1'b1;
+            parked_slot <= write_pointer;
+            parked_quotient <= record_quotient[16:0];
+        end else if (parked_hit | parked_search) begin
+            parked <= 1'b0;
+        end
+    end
 
     // first three steps on the cached midpoints M(256), M(128), M(384),
     // M(64), M(192), M(320) and M(448)
-    assign coarse[2] = (cached_middle[0] <= quotient);
-    assign coarse[1] = coarse[2] ? (cached_middle[2] <= quotient) : (cached_middle[1] <= quotient);
-    assign coarse[0] = (cached_middle[{1'b0, coarse[2:1]} + 3'd3] <= quotient);
+    assign coarse[2] = (cached_middle[0] <= tested);
+    assign coarse[1] = coarse[2] ? (cached_middle[2] <= tested) : (cached_middle[1] <= tested);
+    assign coarse[0] = (cached_middle[{1'b0, coarse[2:1]} + 3'd3] <= tested);
     assign entry_start = below_middle ? 9'd0 : (above_middle ? 9'd479 : {coarse, 6'd0});
 
     // record queue, every entry a search context
@@ -279,6 +305,13 @@ module warp_search (
             entry_target[write_pointer] <= hit ? hit_target : entry_start;
             entry_level[write_pointer] <= (coarse == 3'b111) ? 3'd4 : 3'd5;
         end
+        if (parked_hit) begin
+            entry_target[parked_slot] <= hit_target;
+        end
+        if (parked_search) begin
+            entry_target[parked_slot] <= {coarse, 6'd0};
+            entry_level[parked_slot] <= (coarse == 3'b111) ? 3'd4 : 3'd5;
+        end
         if (probe_arrival) begin
             entry_target[arrival_slot] <= arrival_target;
             entry_level[arrival_slot] <= next_level;
@@ -291,6 +324,9 @@ module warp_search (
         end else begin
             if (write) begin
                 searching[write_pointer] <= searching_write;
+            end
+            if (parked_search) begin
+                searching[parked_slot] <= 1'b1;
             end
             if (probe_arrival & ~arrival_more) begin
                 searching[arrival_slot] <= 1'b0;
@@ -376,9 +412,9 @@ module warp_search (
     assign resolved_target = arrival_target;
     assign window_active = record_valid | (count != 3'd0) | records_pending;
     assign window_far = (aim < window_base) | (aim > window_last + REACH);
-    assign window_reload = aimed & close & (credit == 3'd7) & ~filling & (~full | window_far) & (pending == 2'd0) & ~wait_near;
+    assign window_reload = aimed & close & (credit == 3'd7) & ~filling & (~full | window_far) & (pending == 2'd0) & ~parked;
     assign window_slide = full & (pending != 2'd3) & (next_pair + {6'd0, pending} <= 8'd239)
-                        & (waiting | (~window_far & (aim > {next_pair + {6'd0, pending}, 1'b0} - WIDTH + LEAD)));
+                        & (parked | (~window_far & (aim > {next_pair + {6'd0, pending}, 1'b0} - WIDTH + LEAD)));
     assign window_request = window_active & ~loading & (filling ? ({1'b0, filled} + {3'd0, pending} <= PAIRS) & (pending != 2'd3) : window_slide);
     assign window_first = window_request & filling;
     assign window_granted = grant & ~loading & ~context_granted & window_request;
@@ -389,17 +425,15 @@ module warp_search (
     // no later record has hit the window.
     // A frame starts with the window at column 2, since the sources come in
     // column order from column 0.
-    assign found = (write & hit) | (resolved & ~hit_since[arrival_slot]);
-    assign found_target = (write & hit) ? hit_target : resolved_target;
+    assign found = (write & hit) | parked_hit | (resolved & ~hit_since[arrival_slot]);
+    assign found_target = ((write & hit) | parked_hit) ? hit_target : resolved_target;
     assign step = (found_late_target > aim) ? (found_late_target - aim) : (aim - found_late_target);
 
     always @(posedge clk) begin
         if (rst | start) begin
             found_late <= 1'b0;
-            waiting <= 1'b0;
         end else begin
             found_late <= found;
-            waiting <= wait_near;
         end
         found_late_target <= found_target;
     end
@@ -418,7 +452,7 @@ module warp_search (
     end
 
     always @(posedge clk) begin
-        if (write & hit) begin
+        if ((write & hit) | parked_hit) begin
             hit_since <= {DEPTH{1'b1}};
         end else if (write) begin
             hit_since[write_pointer] <= 1'b0;
@@ -526,7 +560,7 @@ module warp_search (
 
     // retire in order
     assign head_valid = (count != 3'd0);
-    assign out_valid = head_valid & ~searching[read_pointer];
+    assign out_valid = head_valid & ~searching[read_pointer] & ~(parked & (parked_slot == read_pointer));
     assign pop = out_valid & out_ready;
     assign out_target = entry_target[read_pointer];
     assign out_depth = entry_depth[read_pointer];
