@@ -314,10 +314,10 @@ Mutant survivors
 ----------------
 
 The mutants below survive every run of the sign-off mutant check, whose
-runs start with every register and memory bit at one. All but the last one
+runs start with every register and memory bit at one. All but the last two
 in the table can change no port in functional mode from that start, for the
-reasons given. The last one can move a frame by a few cycles, which no run
-checks to the cycle, and has no test that catches it.
+reasons given. The last two can move a frame by a few cycles, which no run
+checks to the cycle, and have no test that catches them.
 
 A memory wrapper shows in cycle ``t+2`` on ``dout`` what its macro did in
 cycle ``t``, and the port takes one request a cycle. Every reader (warp
@@ -365,11 +365,17 @@ though ``dout`` no longer holds until the next read as the Units document
        are stitched, so only a shift simulation of the stitched netlist can
        see group 3 shift four bits a period.
    * - ``aimed`` inverted in its hold after ``start`` of the warp search
-     - ``warp_search.v`` line 410
+     - ``warp_search.v`` line 444
      - ``aimed`` then toggles in every cycle after a frame's start instead
        of staying set, so a fill of the window can wait one cycle. The
        targets are unchanged. A warp that runs late can end a few cycles
        later, and a frame that waits for it starts as much later.
+   * - ``in_view`` stuck at 0 in the condition that parks a record
+     - ``warp_search.v`` line 251
+     - No record is parked, so a record just above the window is searched
+       by bisection and takes the same target. At L = 6 no bench run
+       showed a frame of another length; at L = 12 the avenue frames of a
+       copy of the bench depend on parking by a few tens of cycles.
 
 Scan and reset simulation
 -------------------------

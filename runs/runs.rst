@@ -57,6 +57,8 @@ fifteenth, groups         6f8d149  placement  diverged  n/a       n/a    n/a    
 placement, stop at 0.2    8bbeb76  placement  -5.06     -1,274    n/a    n/a      n/a   first timing-driven round's buffers kept
 placement, no buffers     6dbac9c  placement  -8.84     -5,065    n/a    n/a      n/a   buf_1 fanout chains in the warp search
 placement, round at 0.30  25600b7  placement  -0.87     -65.5     n/a    n/a      n/a   924,047 (synthesis); 54.62% placed
+fifteenth, tree           25600b7  tree       -1.20     -20.2     +0.03  n/a      n/a   search stall into warp.advance_gate enable; parked record in c2c941d
+fifteenth, parked record  c2c941d  placement  -1.38     n/a       n/a    n/a      n/a   925,081 (synthesis), 52.39%; warp.search.parked into entry_target
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: First synthesis and the number of lanes (the cell count and L),

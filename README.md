@@ -17,15 +17,14 @@ routed layout is in runs/kokyu_fst_route.png.
 
 **Head of main: RTL ahead of the released layout.** Since release 1.1 the
 warp search keeps a window of 16 bearing sums that follows the targets
-(commits d269ab8, f066849 and 3c478c5; Design review R20), so a set
+(commits d269ab8, f066849, 3c478c5 and c2c941d; Design review R20), so a set
 committed in the last cycles of the forward pass before no longer
 lengthens frames along a street. The scan groups were rebalanced for it
 (aef052c, 6f8d149), the outline is again the one solved at RTL freeze
 (3,763.68 x 1,073.52 um, 52.37% starting utilization with this netlist)
 and global placement changed (25600b7, Placement run record). Its checks
 on the RTL pass: `signoff run --only lock,design,bench,mutants,coverage`
-of commit 6dbac9c (same RTL and bench as the head) ended with all five
-passed. No layout of it is signed off yet: its fifteenth pass is open
+of commit c2c941d ended with all five passed. No layout of it is signed off yet: its fifteenth pass is open
 (Sign-off run record), and the layout figures below are release 1.1's, of
 the RTL before the window.
 
@@ -76,12 +75,12 @@ mends above.
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
 or a failing test, written in its commit message; ba0d2d2, 4de4ee4,
-d269ab8, f066849, 3c478c5, aef052c and 6f8d149 are such changes.
+d269ab8, f066849, 3c478c5, aef052c, 6f8d149 and c2c941d are such changes.
 
 ## Targets
 
 The bench figures (latency, frame overhead, coverage, mutants) are the
-head's, from `signoff run --only` of commit 6dbac9c; release 1.1's are
+head's, from `signoff run --only` of commit c2c941d; release 1.1's are
 given beside them. Every other figure is the fourteenth pass's (release
 1.1), of the RTL before the window: sign-off's from its
 sign-off command (`runs/signoff.csv`), with the platform's standard-cell
@@ -108,8 +107,8 @@ sign-off's parasitics.
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,732 / 1,745 / 1,702 / 1,692 flops; chains of 423 to 437 (3.3%) | placement | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist, with the hand-off scan description | own make scan-sim | met |
 | Testbench, gate-level runs | pass on RTL and netlists | head: bench passes on the RTL, gate-level runs not yet run; release 1.1: pass | sign-off bench and gatesim | met by release 1.1 |
-| Coverage | 90% of lines and branches | head: 97.29% lines, 95.65% branches (release 1.1: 97.09%, 95.25%) | sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | head: 26 of 30, 17 of 20 (release 1.1: 26, 18) | sign-off mutants | met |
+| Coverage | 90% of lines and branches | head: 96.97% lines, 95.21% branches (release 1.1: 97.09%, 95.25%) | sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | head: 26 of 30, 16 of 20 (release 1.1: 26, 18) | sign-off mutants | met |
 | LVS | clean | pass | sign-off lvs | met |
 | DRC | clean | pass, the kit's deck (memories as the kit's black boxes; density not checked) | sign-off drc | met |
 | Power | none set | 94.56 mW in the functional workload at the typical corner | sign-off power | recorded |
@@ -243,9 +242,13 @@ sign-off command has run).
 - The head's layout is not signed off. Its fifteenth pass (Sign-off run
   record) was started after global placement of the window netlist had
   diverged and the flow's placement was changed for it; its figures
-  exist up to the stage named there. Until it ends with `SIGNOFF PASS`
-  and every step passed, release 1.1 is the last signed-off layout, and
-  it does not hold the frame figure for sets committed late.
+  exist up to the stage named there. Its last start, at c2c941d, placed
+  at -1.38 ns with the worst path inside the warp search, from the
+  parked record's quotient through the window's comparisons to a queue
+  entry's target; that path may need a pipeline stage before the layout
+  closes. Until a pass ends with `SIGNOFF PASS` and every step passed,
+  release 1.1 is the last signed-off layout, and it does not hold the
+  frame figure for sets committed late.
 - The head's synthesized netlist has 59,938 cells against the locked
   ceiling of 60,000 (sign-off size, not yet run on it).
 - Where targets jump far from one source to the next, a set committed at
@@ -286,9 +289,9 @@ sign-off command has run).
   passes that it names, not the fourteenth pass's; the hand-off views of
   the fourteenth pass were written and checked by its make (views step
   passed) but not read into that document.
-- Seven mutants survive the sign-off mutant check at the head, listed
+- Eight mutants survive the sign-off mutant check at the head, listed
   in the Verification document (section "Mutant survivors"); the bars
-  pass with them. Six cannot change a port. The seventh, the warp
-  search's `aimed` flag toggling after a frame's start, can move a late
-  warp's frame by a few cycles; no run checks frames to the cycle, and
-  it has no test that catches it.
+  pass with them. Six cannot change a port. Two in the warp search (the
+  `aimed` flag toggling after a frame's start, and no record ever
+  parked) can move a late warp's frame by a few cycles; no run checks
+  frames to the cycle, and neither has a test that catches it yet.
