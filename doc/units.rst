@@ -147,22 +147,27 @@ warp_merge    GROUP_WARP_MERGE  read, z-test and write per parity, write queues 
 
 The projection and the divider run on their own clock gate (``advance_gate``)
 from the arithmetic group's clock. The gate is closed while the divider
-holds a result that the search cannot take yet (its queue is full, or a
-parked record waits for the window), so both stages stand still
-and no record is lost. Reset and ``start`` open it. The source stage is not
+holds a result that the search cannot take yet (its queue is full, or its
+stage register still holds the record before), so both stages stand still
+and no record is lost. Both conditions are registers. Reset and ``start`` open it. The source stage is not
 gated and stops issuing while the gate is closed.
 
 The search finds the target ``t``, the largest column whose midpoint
 ``M(t) = T(t-1) + T(t)`` does not exceed the record's quotient. It keeps
 the midpoints of 16 consecutive columns from an even column ``b`` in a
 window, read from eight bearing pairs, with ``T(b+15)`` for the next pair's
-first midpoint. A record whose quotient lies between ``M(b)`` and
-``M(b+15)`` takes its target in the cycle it arrives, from the group of
-four midpoints that holds it and then the three inside that group. A
-record less than half a window above the window, judged by the slope
-across it, is parked in the queue if no search is under way. The search
-then takes no further record, and the window slides up one pair a read
-until the parked record lies inside it. Any other record is searched by
+first midpoint. A record from the divider takes a free queue entry and
+waits one cycle in a stage register. As it arrives it is tested against
+the outer edges, the cached midpoints and the window's group heads
+``M(b+4)``, ``M(b+8)`` and ``M(b+12)``, as the window will stand in the
+stage cycle. In the stage its quotient is tested against the three sums
+inside that group and the window's ends. A record whose quotient lies
+between ``M(b)`` and ``M(b+15)`` takes its target there. A record less than
+half a window above the window, judged by the slope across it, is held in
+the stage if no search is under way. The search then takes no further
+record, and the window slides up one pair a read until the held record
+lies inside it; since the table increases strictly with the column, it
+then lies in the window's top group. Any other record is searched by
 bisection.
 
 The bisection holds the midpoints of columns 64, 128, 192, 256, 320, 384

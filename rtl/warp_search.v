@@ -61,6 +61,17 @@ module warp_search (
     reg  [1:0]         read_slot [0:2];
 
     wire               loading;
+    reg                stage_valid;
+    reg  [17:0]        stage_quotient;
+    reg                stage_in_view;
+    reg                stage_below_middle;
+    reg                stage_above_middle;
+    reg  [2:0]         stage_coarse;
+    wire signed [17:0] arriving_quotient;
+    wire               take;
+    wire               leave;
+    wire               hold;
+    reg                held;
     wire signed [17:0] quotient;
     wire               above_first;
     wire               below_last;
@@ -124,25 +135,21 @@ module warp_search (
     wire [7:0]         reload_pair;
     wire               window_first_below;
     wire               window_last_below;
+    wire [16:0]        head_sum [1:3];
+    wire [1:0]         arriving_group;
+    reg  [1:0]         stage_group;
     wire [1:0]         window_group;
     wire [3:1]         window_inside;
     wire [3:0]         window_offset;
+    wire [2:0]         middle_below;
     wire [8:0]         window_base;
     wire [8:0]         window_last;
     wire               hit;
     wire [8:0]         hit_target;
     reg  signed [18:0] window_limit;
-    reg                parked;
-    reg  [1:0]         parked_slot;
-    reg  signed [16:0] parked_quotient;
-    wire signed [17:0] tested;
-    wire               parked_hit;
-    wire               parked_keep;
-    wire               parked_search;
     reg                found_late;
     reg  [8:0]         found_late_target;
     wire               near;
-    wire               park;
     wire               outer;
     wire               window_active;
     wire               window_far;
@@ -188,30 +195,73 @@ module warp_search (
         end
     endfunction
 
+    // A record from the divider is tested against the edges and the cached
+    // midpoints as it arrives, and is taken into the free queue entry. It
+    // then waits one cycle in the stage register, where its quotient is
+    // tested against the window, and the entry is kept if it is in view. Records come at most every second
+    // cycle, so the stage is free again for the next one unless its record
+    // waits for the window. While the stage is busy or the queue is full
+    // the divider stands still, with the projection.
+    assign take = record_valid & ~stage_valid & space;
+    assign stall = record_valid & (stage_valid | ~space);
+    assign leave = stage_valid & ~hold;
+
+    always @(posedge clk) begin
+        if (rst | start) begin
+            stage_valid <= 1'b0;
+        end else if (take) begin
+            stage_valid <= 1'b1;
+        end else if (leave) begin
+            stage_valid <= 1'b0;
+        end
+    end
+
     // in-view test against the outer edges of columns 0 and 479; a record
     // left of the first midpoint or right of the last one needs no search
-    assign quotient = $signed(record_quotient);
-    assign above_first = (left_edge <= quotient);
-    assign below_last = (quotient < right_edge);
-    assign at_last = (quotient == right_edge);
+    assign arriving_quotient = $signed(record_quotient);
+    assign above_first = (left_edge <= arriving_quotient);
+    assign below_last = (arriving_quotient < right_edge);
+    assign at_last = (arriving_quotient == right_edge);
     assign in_view = record_in_range & above_first & (below_last | (at_last & record_exact));
-    assign below_middle = (quotient < first_middle);
-    assign above_middle = (last_middle <= quotient);
-    assign outer = below_middle | above_middle;
-    assign searching_write = ~(outer | hit | park);
-    assign space = (count != DEPTH);
-    assign write = record_valid & in_view & space & ~parked;
+    assign below_middle = (arriving_quotient < first_middle);
+    assign above_middle = (last_middle <= arriving_quotient);
 
-    // A record that finds the queue full, or arrives while a parked record
-    // waits for the window, stays in the divider, whose stages stand still
-    // with the projection until it can go on.
-    assign stall = record_valid & (~space | parked);
+    // first three steps on the cached midpoints M(256), M(128), M(384),
+    // M(64), M(192), M(320) and M(448): the first three at once, then the
+    // one of the last four below the two first steps
+    genvar place;
+    generate
+        for (place = 0; place < 3; place = place + 1) begin : middles
+            assign middle_below[place] = (cached_middle[place] <= arriving_quotient);
+        end
+    endgenerate
+
+    assign coarse[2] = middle_below[0];
+    assign coarse[1] = coarse[2] ? middle_below[2] : middle_below[1];
+    assign coarse[0] = (cached_middle[{1'b0, coarse[2:1]} + 3'd3] <= arriving_quotient);
+
+    always @(posedge clk) begin
+        if (take) begin
+            stage_quotient <= record_quotient;
+            stage_in_view <= in_view;
+            stage_below_middle <= below_middle;
+            stage_above_middle <= above_middle;
+            stage_coarse <= coarse;
+            stage_group <= arriving_group;
+        end
+    end
+
+    assign quotient = $signed(stage_quotient);
+    assign outer = stage_below_middle | stage_above_middle;
+    assign searching_write = ~(outer | hit);
+    assign space = (count != DEPTH);
+    assign write = leave & stage_in_view;
 
     always @(posedge clk) begin
         if (rst | start) begin
             last_in_view <= 1'b0;
-        end else if (record_valid & ~stall) begin
-            last_in_view <= in_view;
+        end else if (leave) begin
+            last_in_view <= stage_in_view;
         end
     end
 
@@ -220,57 +270,52 @@ module warp_search (
     assign window_base = {next_pair, 1'b0} - WIDTH;
     assign window_last = window_base + WIDTH - 9'd1;
 
-    // The window and the cached midpoints test the arriving record, or the
-    // parked one while a record is parked.
-    assign tested = parked ? {parked_quotient[16], parked_quotient} : quotient;
+    // Position in the window in two steps: the group of four sums from
+    // M(b+4), M(b+8) and M(b+12) as the record arrives, against the window
+    // as it will stand in the stage cycle, then the three sums inside the
+    // group in the stage. A held record lay above the window before its
+    // last slide, so it can only fall into the top group (the table
+    // increases strictly with the column).
+    generate
+        for (place = 1; place < 4; place = place + 1) begin : heads
+            assign head_sum[place] = window_arrival ? window[4 * place + 2] : window[4 * place];
+        end
+    endgenerate
 
-    // position in the window in two steps: the group of four sums from
-    // M(b+4), M(b+8) and M(b+12), then the three sums inside the group
-    assign window_first_below = (window[0] <= tested);
-    assign window_last_below = (window[WIDTH-1] <= tested);
-    assign window_group = (window[12] <= tested) ? 2'd3 : ((window[8] <= tested) ? 2'd2 : ((window[4] <= tested) ? 2'd1 : 2'd0));
+    assign arriving_group = ($signed(head_sum[3]) <= arriving_quotient) ? 2'd3
+                          : (($signed(head_sum[2]) <= arriving_quotient) ? 2'd2
+                          : (($signed(head_sum[1]) <= arriving_quotient) ? 2'd1 : 2'd0));
+    assign window_group = held ? 2'd3 : stage_group;
 
-    genvar place;
     generate
         for (place = 1; place < 4; place = place + 1) begin : grouped
-            assign window_inside[place] = (window[{window_group, 2'b00} + place] <= tested);
+            assign window_inside[place] = (window[{window_group, 2'b00} + place] <= quotient);
         end
     endgenerate
 
     assign window_offset = {window_group, window_inside[3] ? 2'd3 : (window_inside[2] ? 2'd2 : (window_inside[1] ? 2'd1 : 2'd0))};
-
-    assign hit = ~parked & full & in_view & ~outer & window_first_below & ~window_last_below;
+    assign window_first_below = (window[0] <= quotient);
+    assign window_last_below = (window[WIDTH-1] <= quotient);
+    assign hit = full & stage_in_view & ~outer & window_first_below & ~window_last_below;
     assign hit_target = window_base + {5'd0, window_offset};
 
     // A record less than half a window above the window, judged by the
-    // slope across the window, is parked in the queue if no search is under
+    // slope across the window, is held in the stage if no search is under
     // way, and waits there for the window rather than search. The window
     // then only slides up, so the record finds its target there; it is
     // searched only if the window passes it.
-    assign near = (tested < window_limit);
-    assign park = record_valid & ~parked & full & ~(|searching) & (next_pair != 8'd240) & in_view & ~outer & window_last_below & near;
-    assign parked_hit = parked & full & window_first_below & ~window_last_below;
-    assign parked_keep = parked & full & window_last_below & near & (next_pair != 8'd240);
-    assign parked_search = parked & ~parked_hit & ~parked_keep;
+    assign near = (quotient < window_limit);
+    assign hold = stage_valid & full & (held | ~(|searching)) & (next_pair != 8'd240) & stage_in_view & ~outer & window_last_below & near;
 
     always @(posedge clk) begin
         if (rst | start) begin
-            parked <= 1'b0;
-        end else if (write & park) begin
-            parked <= 1'b1;
-            parked_slot <= write_pointer;
-            parked_quotient <= record_quotient[16:0];
-        end else if (parked_hit | parked_search) begin
-            parked <= 1'b0;
+            held <= 1'b0;
+        end else begin
+            held <= hold;
         end
     end
 
-    // first three steps on the cached midpoints M(256), M(128), M(384),
-    // M(64), M(192), M(320) and M(448)
-    assign coarse[2] = (cached_middle[0] <= tested);
-    assign coarse[1] = coarse[2] ? (cached_middle[2] <= tested) : (cached_middle[1] <= tested);
-    assign coarse[0] = (cached_middle[{1'b0, coarse[2:1]} + 3'd3] <= tested);
-    assign entry_start = below_middle ? 9'd0 : (above_middle ? 9'd479 : {coarse, 6'd0});
+    assign entry_start = stage_below_middle ? 9'd0 : (stage_above_middle ? 9'd479 : {stage_coarse, 6'd0});
 
     // record queue, every entry a search context
     always @(posedge clk) begin
@@ -290,7 +335,7 @@ module warp_search (
     end
 
     always @(posedge clk) begin
-        if (write) begin
+        if (take) begin
             entry_quotient[write_pointer] <= record_quotient[16:0];
             entry_depth[write_pointer] <= record_depth;
             entry_variance[write_pointer] <= record_variance;
@@ -303,14 +348,7 @@ module warp_search (
     always @(posedge clk) begin
         if (write) begin
             entry_target[write_pointer] <= hit ? hit_target : entry_start;
-            entry_level[write_pointer] <= (coarse == 3'b111) ? 3'd4 : 3'd5;
-        end
-        if (parked_hit) begin
-            entry_target[parked_slot] <= hit_target;
-        end
-        if (parked_search) begin
-            entry_target[parked_slot] <= {coarse, 6'd0};
-            entry_level[parked_slot] <= (coarse == 3'b111) ? 3'd4 : 3'd5;
+            entry_level[write_pointer] <= (stage_coarse == 3'b111) ? 3'd4 : 3'd5;
         end
         if (probe_arrival) begin
             entry_target[arrival_slot] <= arrival_target;
@@ -324,9 +362,6 @@ module warp_search (
         end else begin
             if (write) begin
                 searching[write_pointer] <= searching_write;
-            end
-            if (parked_search) begin
-                searching[parked_slot] <= 1'b1;
             end
             if (probe_arrival & ~arrival_more) begin
                 searching[arrival_slot] <= 1'b0;
@@ -410,11 +445,11 @@ module warp_search (
     // the rest of the warp.
     assign resolved = probe_arrival & ~arrival_more;
     assign resolved_target = arrival_target;
-    assign window_active = record_valid | (count != 3'd0) | records_pending;
+    assign window_active = record_valid | stage_valid | (count != 3'd0) | records_pending;
     assign window_far = (aim < window_base) | (aim > window_last + REACH);
-    assign window_reload = aimed & close & (credit == 3'd7) & ~filling & (~full | window_far) & (pending == 2'd0) & ~parked;
+    assign window_reload = aimed & close & (credit == 3'd7) & ~filling & (~full | window_far) & (pending == 2'd0) & ~held;
     assign window_slide = full & (pending != 2'd3) & (next_pair + {6'd0, pending} <= 8'd239)
-                        & (parked | (~window_far & (aim > {next_pair + {6'd0, pending}, 1'b0} - WIDTH + LEAD)));
+                        & (held | (~window_far & (aim > {next_pair + {6'd0, pending}, 1'b0} - WIDTH + LEAD)));
     assign window_request = window_active & ~loading & (filling ? ({1'b0, filled} + {3'd0, pending} <= PAIRS) & (pending != 2'd3) : window_slide);
     assign window_first = window_request & filling;
     assign window_granted = grant & ~loading & ~context_granted & window_request;
@@ -425,8 +460,8 @@ module warp_search (
     // no later record has hit the window.
     // A frame starts with the window at column 2, since the sources come in
     // column order from column 0.
-    assign found = (write & hit) | parked_hit | (resolved & ~hit_since[arrival_slot]);
-    assign found_target = ((write & hit) | parked_hit) ? hit_target : resolved_target;
+    assign found = (write & hit) | (resolved & ~hit_since[arrival_slot]);
+    assign found_target = (write & hit) ? hit_target : resolved_target;
     assign step = (found_late_target > aim) ? (found_late_target - aim) : (aim - found_late_target);
 
     always @(posedge clk) begin
@@ -452,7 +487,7 @@ module warp_search (
     end
 
     always @(posedge clk) begin
-        if ((write & hit) | parked_hit) begin
+        if (write & hit) begin
             hit_since <= {DEPTH{1'b1}};
         end else if (write) begin
             hit_since[write_pointer] <= 1'b0;
@@ -560,13 +595,13 @@ module warp_search (
 
     // retire in order
     assign head_valid = (count != 3'd0);
-    assign out_valid = head_valid & ~searching[read_pointer] & ~(parked & (parked_slot == read_pointer));
+    assign out_valid = head_valid & ~searching[read_pointer];
     assign pop = out_valid & out_ready;
     assign out_target = entry_target[read_pointer];
     assign out_depth = entry_depth[read_pointer];
     assign out_variance = entry_variance[read_pointer];
     assign out_link = entry_link[read_pointer];
 
-    assign idle = ~loading & (count == 3'd0) & (read_valid == 3'b000);
+    assign idle = ~loading & ~stage_valid & (count == 3'd0) & (read_valid == 3'b000);
 
 endmodule
