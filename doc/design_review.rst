@@ -236,4 +236,4 @@ the test or run that covers it. A row whose test is still missing says so.
      - bench workload run with the avenue case, each set committed in the
        last 100 cycles of the forward pass before (longest frame 8,672
        cycles; 4,832 at L = 12 with a hand-built copy of the bench); warp
-       unit bench, curbs scene (996 cycles against 2,950 before)
+       unit bench, curbs scene (999 cycles against 2,950 before)

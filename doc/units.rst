@@ -204,9 +204,9 @@ a source and one for each column inside its span, at most SPAN_CAP) each
 stay within 96/L cycles a source, and then ends shortly after the last
 write-back (Specification, Frame schedule). A warp whose set is committed
 late runs mostly alone. Along a street it takes about two cycles a source,
-bound by the merge (996 cycles for the curbs scene of the warp unit bench,
+bound by the merge (999 cycles for the curbs scene of the warp unit bench,
 a street after 2.5 m of forward motion). Where the targets jump it takes
-up to about 3,700 cycles (1,342 for the scattered scene, 2,759 for targets
+up to about 3,700 cycles (1,363 for the scattered scene, 2,852 for targets
 alternating across the field).
 
 The overhead is the frame time less 480 x 96/L. In the bench runs the

@@ -314,10 +314,15 @@ Mutant survivors
 ----------------
 
 The mutants below survive every run of the sign-off mutant check, whose
-runs start with every register and memory bit at one. All but the last two
+runs start with every register and memory bit at one. All but the last one
 in the table can change no port in functional mode from that start, for the
-reasons given. The last two can move a frame by a few cycles, which no run
-checks to the cycle, and have no test that catches them.
+reasons given. The last one can move a frame by a few cycles, which no run
+of the top-level bench checks to the cycle. The warp unit bench
+(``tests/unit/warp``) catches it: ``make budget`` there fails a scene that
+takes more cycles than its figure in ``cycles_budget.txt``, and with this
+mutant applied by hand to a copy of the RTL of commit 666a9ff, 17 of its
+79 scenes ran over their budget (``random11`` by 127 cycles). The sign-off
+mutant check runs the top-level bench alone, so it still lists the mutant.
 
 A memory wrapper shows in cycle ``t+2`` on ``dout`` what its macro did in
 cycle ``t``, and the port takes one request a cycle. Every reader (warp
@@ -365,17 +370,12 @@ though ``dout`` no longer holds until the next read as the Units document
        are stitched, so only a shift simulation of the stitched netlist can
        see group 3 shift four bits a period.
    * - ``aimed`` inverted in its hold after ``start`` of the warp search
-     - ``warp_search.v`` line 444
+     - ``warp_search.v`` line 479
      - ``aimed`` then toggles in every cycle after a frame's start instead
        of staying set, so a fill of the window can wait one cycle. The
        targets are unchanged. A warp that runs late can end a few cycles
-       later, and a frame that waits for it starts as much later.
-   * - ``in_view`` stuck at 0 in the condition that parks a record
-     - ``warp_search.v`` line 251
-     - No record is parked, so a record just above the window is searched
-       by bisection and takes the same target. At L = 6 no bench run
-       showed a frame of another length; at L = 12 the avenue frames of a
-       copy of the bench depend on parking by a few tens of cycles.
+       later, and a frame that waits for it starts as much later. Caught by
+       the warp unit bench's cycle budget, which sign-off does not run.
 
 Scan and reset simulation
 -------------------------
