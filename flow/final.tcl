@@ -1,7 +1,7 @@
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $build/5_touch.odb
+read_db $build/5_fix.odb
 global_connect
 check_placement
 

@@ -31,7 +31,7 @@ PNR_ENV = BUILD_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) GROUPS=$(
 	CELL_LIB_FAST="$(CELL_LIB_FAST)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" THREADS=$(ROUTE_THREADS) \
 	KIT_GDS="$(KIT_GDS)"
 
-.PHONY: floorplan pdn place cts route eco touch final picture picture-final check-floorplan
+.PHONY: floorplan pdn place cts route eco touch fix final picture picture-final check-floorplan
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -40,6 +40,7 @@ cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_eco.odb
 touch: $(PNR_DIR)/5_touch.odb
+fix: $(PNR_DIR)/5_fix.odb
 final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 
 # a constraint that matches nothing fails the stage
@@ -75,9 +76,13 @@ $(PNR_DIR)/route.sha256: $(PNR_DIR)/cts.sha256 FORCE
 $(PNR_DIR)/detail.sha256: $(PNR_DIR)/route.sha256 FORCE
 	$(call stamp,flow/detail.tcl $(PNR_DIR)/route.sha256,$(ROUTE_THREADS))
 
-# the final stage starts from the touch-up's routed design
-$(PNR_DIR)/final.sha256: $(PNR_DIR)/touch.sha256 FORCE
-	$(call stamp,flow/final.tcl flow/final_report.tcl flow/extract.tcl flow/gds.py $(MODE_SDCS) $(PNR_DIR)/touch.sha256,$(SIGNOFF_CELL_LIB))
+# the last setup repair starts from the touch-up's routed design
+$(PNR_DIR)/fix.sha256: $(PNR_DIR)/touch.sha256 FORCE
+	$(call stamp,flow/eco_fix.tcl flow/eco_procs.tcl flow/extract.tcl $(MODE_SDCS) $(PNR_DIR)/touch.sha256,$(CELL_LIB) $(MACRO_LIBS) $(ROUTE_THREADS))
+
+# the final stage starts from the last setup repair's routed design
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/fix.sha256 FORCE
+	$(call stamp,flow/final.tcl flow/final_report.tcl flow/extract.tcl flow/gds.py $(MODE_SDCS) $(PNR_DIR)/fix.sha256,$(SIGNOFF_CELL_LIB))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256 $(NETLIST)
 	@mkdir -p $(PNR_DIR)
@@ -177,7 +182,11 @@ $(foreach step,skew setup func shift capture,$(PNR_DIR)/5_touch_$(step).odb): $(
 $(PNR_DIR)/5_touch.odb: $(PNR_DIR)/5_touch_capture.odb
 	$(PNR_ENV) TOUCH_STEP=route $(OPENROAD) -log $(PNR_DIR)/5_touch_route.log flow/eco_touch.tcl
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/5_touch.odb
+$(PNR_DIR)/5_fix.odb: $(PNR_DIR)/fix.sha256 $(PNR_DIR)/5_touch.odb
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/5_fix.log flow/eco_fix.tcl
+	$(call unmatched,$(PNR_DIR)/5_fix.log)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/final.sha256 $(PNR_DIR)/5_fix.odb
 	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
 	$(PNR_ENV) SIGNOFF_CELL_LIB=$(SIGNOFF_CELL_LIB) $(OPENROAD) -log $(PNR_DIR)/6_final_report.log flow/final_report.tcl
 	@grep -h '^worst slack' $(PNR_DIR)/6_final.log | sed 's/^/final, kit Liberty: /'

@@ -159,7 +159,8 @@ and scan check. CI calls it from `.ci/run`.
 | `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route, antenna rounds) |
 | `make eco` | `5_eco_structure.odb` (clock leaves, clock fanout, port buffers, slow nets), `5_eco_skew.odb` (shift skew of each group on the routed tree), `5_eco_guard.txt` (nets the scan-mode repairs leave alone), `5_eco_capture_slow.odb` to `5_eco_shift_fast.odb` (hold, one mode and corner a session), `5_eco_func.odb` (functional setup and hold, both corners), `5_eco.odb` (detailed route again), each on extracted parasitics |
 | `make touch` | `5_touch_skew.odb` (shift skew of each group on the routed tree: clock buffers above late leaves sized up, buffers ahead of early subtrees), `5_touch_setup.odb`, `5_touch_func.odb`, `5_touch_shift.odb`, `5_touch_capture.odb` (cells on failing setup paths sized up, delay cells at register inputs failing hold in each mode at the fast corner), `5_touch.odb` (route of the changed nets alone) |
-| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_touch.odb`, and the functional timing reports on the final extraction with the kit's and with sign-off's standard-cell Liberty |
+| `make fix` | `5_fix.odb`: memory inputs over 0.50 ns of slew get buffers along the line from their driver, memory outputs over 55 fF a buffer beside the pin, and on the worst path of each endpoint under 0.10 ns of functional setup a buffer far from its only driver moves beside it and stages of drive 1 on long or wide nets are sized up; the changed nets are routed again (flow/eco_fix.tcl) |
+| `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_fix.odb`, and the functional timing reports on the final extraction with the kit's and with sign-off's standard-cell Liberty |
 | `make views` | hand-off views in `build/kokyu_fst/views/` (after `make signoff-command`, whose parasitics they read): LEF, pin order, netlist, SPEF per corner, Liberty per corner (one session a corner), plain SDC per mode (timed against the mode SDC at the slow and fast corners), scan chain description, clock insertion delay at the port registers |
 | `make views-sdc-fault` | the hand-off SDC check on a copy of the shift SDC without one generated clock, which must fail |
 | `make views-latency` | the clock insertion delay table alone (`kokyu_fst_latency.txt`), also part of `make views` |
