@@ -59,6 +59,8 @@ placement, no buffers     6dbac9c  placement  -8.84     -5,065    n/a    n/a    
 placement, round at 0.30  25600b7  placement  -0.87     -65.5     n/a    n/a      n/a   924,047 (synthesis); 54.62% placed
 fifteenth, tree           25600b7  tree       -1.20     -20.2     +0.03  n/a      n/a   search stall into warp.advance_gate enable; parked record in c2c941d
 fifteenth, parked record  c2c941d  placement  -1.38     n/a       n/a    n/a      n/a   925,081 (synthesis), 52.39%; warp.search.parked into entry_target
+fifteenth, stage register 666a9ff  placement  -0.18     n/a       n/a    n/a      n/a   925,745 (synthesis), 52.41%; regs.enable into kalman.queue
+fifteenth, stage register 666a9ff  final      -0.18     -0.31     n/a    0        0     kit's Liberty (+0.097 sign-off's); sign-off electrical failed (memory pins)
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: First synthesis and the number of lanes (the cell count and L),

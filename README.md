@@ -17,16 +17,20 @@ routed layout is in runs/kokyu_fst_route.png.
 
 **Head of main: RTL ahead of the released layout.** Since release 1.1 the
 warp search keeps a window of 16 bearing sums that follows the targets
-(commits d269ab8, f066849, 3c478c5 and c2c941d; Design review R20), so a set
-committed in the last cycles of the forward pass before no longer
-lengthens frames along a street. The scan groups were rebalanced for it
-(aef052c, 6f8d149), the outline is again the one solved at RTL freeze
-(3,763.68 x 1,073.52 um, 52.37% starting utilization with this netlist)
-and global placement changed (25600b7, Placement run record). Its checks
-on the RTL pass: `signoff run --only lock,design,bench,mutants,coverage`
-of commit c2c941d ended with all five passed. No layout of it is signed off yet: its fifteenth pass is open
-(Sign-off run record), and the layout figures below are release 1.1's, of
-the RTL before the window.
+(commits d269ab8, f066849, 3c478c5, c2c941d and 666a9ff; Design review
+R20), so a set committed in the last cycles of the forward pass before no
+longer lengthens frames along a street. The scan groups were rebalanced
+for it (aef052c, 6f8d149), the outline is again the one solved at RTL
+freeze (3,763.68 x 1,073.52 um, 52.41% starting utilization with this
+netlist) and global placement changed (25600b7, Placement run record). Its
+checks on the RTL pass: `signoff run --only
+lock,design,bench,mutants,coverage` of commit 666a9ff ended with all five
+passed. No layout of it is signed off yet: its fifteenth pass is open
+(Sign-off run record). The layout of 666a9ff failed sign-off's electrical
+check on eight memory pins, and the flow's own timing with the kit's
+Liberty ended at -0.18 ns; commit 985fa0a adds a last repair stage
+(`make fix`) for both. The layout figures below are release 1.1's, of the
+RTL before the window.
 
 **Release 1.1: commit e319fb6**, the last released layout. Its figures come
 from the fourteenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
@@ -80,7 +84,7 @@ d269ab8, f066849, 3c478c5, aef052c, 6f8d149 and c2c941d are such changes.
 ## Targets
 
 The bench figures (latency, frame overhead, coverage, mutants) are the
-head's, from `signoff run --only` of commit c2c941d; release 1.1's are
+head's, from `signoff run --only` of commit 666a9ff; release 1.1's are
 given beside them. Every other figure is the fourteenth pass's (release
 1.1), of the RTL before the window: sign-off's from its
 sign-off command (`runs/signoff.csv`), with the platform's standard-cell
@@ -99,16 +103,16 @@ sign-off's parasitics.
 | Static IR drop, functional | 24 mV at 1.25 x power | 6.86 mV VDD, 7.45 mV VSS at 1.25 x 94.56 mW (own check); sign-off ir passes (3.96 mV at the workload's power) | own ir-drop check, sign-off ir | met |
 | Static IR drop, shift | 24 mV at 1.25 x power | 11.10 mV VDD, 14.15 mV VSS at 1.25 x 91.62 mW | own ir-drop check | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals | met |
-| Frame overhead beyond 480 x 96/L cycles, without backpressure, SPAN_CAP at most 96/L and each set committed before the forward pass of the frame before ends; in scenes whose targets jump far, early enough for the warp to follow the kalman (Specification, Frame schedule) | 1,100 cycles | head: 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6, the longest frame of the workload run, with its avenue frames, each set committed in the last 100 cycles of the forward pass before, and its jumps frames); the jumps frames committed that late take up to 10,351 cycles (a bench copy, not a project run); release 1.1: 992 without the avenue frames, which take up to 9,845 cycles on its RTL | sign-off goals | met at the head; release 1.1 misses it with late sets |
+| Frame overhead beyond 480 x 96/L cycles, without backpressure, SPAN_CAP at most 96/L and each set committed before the forward pass of the frame before ends; in scenes whose targets jump far, early enough for the warp to follow the kalman (Specification, Frame schedule) | 1,100 cycles | head: 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6, the longest frame of the workload run, with its avenue frames, each set committed in the last 100 cycles of the forward pass before, and its jumps frames); the jumps frames committed that late take up to 10,368 cycles (a bench copy of 666a9ff, not a project run); release 1.1: 992 without the avenue frames, which take up to 9,845 cycles on its RTL | sign-off goals | met at the head; release 1.1 misses it with late sets |
 | Outline at RTL freeze | 4,045,000 um² | release 1.1: 3,976,628 um² (3,730.56 x 1,065.96 um); head: 4,040,390 um² (3,763.68 x 1,073.52 um, the outline of RTL freeze) | sign-off goals | met by release 1.1; head not yet signed off |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | First synthesis and the number of lanes (run record) | set |
-| Cells | about 30,000 (locked ceiling 60,000) | release 1.1: 56,916 synthesized, 72,538 placed (Cells by kind run record); head: 59,938 synthesized (scan group report) | sign-off size | release 1.1 within the ceiling, far from the plan; head not yet judged |
-| Starting utilization | 52% | release 1.1: 52.00%; head: 52.37% of the outline of RTL freeze | floorplan check (52 +- 0.5%) | met |
-| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,732 / 1,745 / 1,702 / 1,692 flops; chains of 423 to 437 (3.3%) | placement | met |
+| Cells | about 30,000 (sign-off's planned figure 60,000, ceiling 1.5 times that, 90,000, buffers and ties aside) | release 1.1: 56,848 logic cells (56,916 synthesized), 72,538 placed (Cells by kind run record); head: 59,988 synthesized, sign-off size passed on the layout of 666a9ff | sign-off size | within the ceiling, far from the specification's plan |
+| Starting utilization | 52% | release 1.1: 52.00%; head: 52.41% of the outline of RTL freeze | floorplan check (52 +- 0.5%) | met |
+| Scan groups and chains | 23 to 27% each; 16 chains within 5% | release 1.1: 1,732 / 1,745 / 1,702 / 1,692 flops, chains of 423 to 437 (3.3%); head: 1,840 / 1,818 / 1,784 / 1,800 flops, chains of 450 to 460 (2.2%) | placement | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist, with the hand-off scan description | own make scan-sim | met |
 | Testbench, gate-level runs | pass on RTL and netlists | head: bench passes on the RTL, gate-level runs not yet run; release 1.1: pass | sign-off bench and gatesim | met by release 1.1 |
-| Coverage | 90% of lines and branches | head: 96.97% lines, 95.21% branches (release 1.1: 97.09%, 95.25%) | sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | head: 26 of 30, 16 of 20 (release 1.1: 26, 18) | sign-off mutants | met |
+| Coverage | 90% of lines and branches | head: 97.34% lines, 95.71% branches (release 1.1: 97.09%, 95.25%) | sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | head: 26 of 30, 17 of 20 (release 1.1: 26, 18) | sign-off mutants | met |
 | LVS | clean | pass | sign-off lvs | met |
 | DRC | clean | pass, the kit's deck (memories as the kit's black boxes; density not checked) | sign-off drc | met |
 | Power | none set | 94.56 mW in the functional workload at the typical corner | sign-off power | recorded |
@@ -241,23 +245,29 @@ sign-off command has run).
 ## Open items
 
 - The head's layout is not signed off. Its fifteenth pass (Sign-off run
-  record) was started after global placement of the window netlist had
-  diverged and the flow's placement was changed for it; its figures
-  exist up to the stage named there. Its last start, at c2c941d, placed
-  at -1.38 ns with the worst path inside the warp search, from the
-  parked record's quotient through the window's comparisons to a queue
-  entry's target; that path may need a pipeline stage before the layout
-  closes. Until a pass ends with `SIGNOFF PASS` and every step passed,
-  release 1.1 is the last signed-off layout, and it does not hold the
-  frame figure for sets committed late.
-- The head's synthesized netlist has 59,938 cells against the locked
-  ceiling of 60,000 (sign-off size, not yet run on it).
+  record) laid out 666a9ff to the GDS: sign-off failed its electrical
+  check on seven data inputs of `state_0_1` (slew up to 0.95 ns against
+  0.595 ns, drivers 1.7 mm away) and on `ptr_2`'s `A_DOUT[34]` (64.98 fF
+  against 64 fF), and the flow's timing with the kit's Liberty was
+  -0.18 ns at two endpoints (+0.097 ns with sign-off's). The `make fix`
+  stage of 985fa0a repairs both on the routed design; its make had not
+  ended when this was written. Until a pass ends with `SIGNOFF PASS` and
+  every step passed, release 1.1 is the last signed-off layout, and it
+  does not hold the frame figure for sets committed late.
+- The ECO's structure session and the touch-up's setup session buffer a
+  slow memory input beside its driver, which does not help when the wire
+  itself is long; the `make fix` stage now adds buffers along such wires
+  after them. The two sessions are unchanged.
+- The route of the changed nets in `flow/eco_fix.tcl` repeats the
+  touch-up's (`flow/eco_touch.tcl`, step route) rather than sharing it, so
+  that the touch-up's stamp, and the stages that this pass had built, did
+  not change.
 - Where targets jump far from one source to the next, a set committed at
   the end of the forward pass before still delays the next forward pass,
   by up to about 3,700 cycles (Specification, Frame schedule). A copy of
   the bench with the jumps case committed that late gave frames of up to
-  10,351 cycles (release 1.0.1 gave 10,911 on those frames however early
-  the set came).
+  10,368 cycles at 666a9ff (release 1.0.1 gave 10,911 on those frames
+  however early the set came).
 - The bound of about 7.6 bearing-port cycles a source, under which the
   warp keeps pace with the kalman up to L = 12, assumes a bearing table
   whose steps change little over 16 columns, so that a waiting record
@@ -276,8 +286,9 @@ sign-off command has run).
   96/L; no bound is measured for that case.
 - The block is built and signed off at L = 6 only. A copy of the bench
   built by hand with LANES = 12 (not one of the project's runs) gave
-  frames of 4,832 cycles (3,840 + 992) with every word correct, the avenue
-  frames with late sets included (release 1.0.1: 4,851 to 4,858).
+  frames of 4,832 cycles (3,840 + 992) with every word correct at
+  666a9ff, the avenue frames with late sets included (release 1.0.1:
+  4,851 to 4,858).
 - The flow's own report after the touch-up's route may count antenna
   diodes as loads of a net (on the thirteenth pass up to 12 diodes and 4
   cell inputs on one net), while sign-off's electrical check counts cell
@@ -290,9 +301,16 @@ sign-off command has run).
   passes that it names, not the fourteenth pass's; the hand-off views of
   the fourteenth pass were written and checked by its make (views step
   passed) but not read into that document.
-- Eight mutants survive the sign-off mutant check at the head, listed
+- Seven mutants survive the sign-off mutant check at the head, listed
   in the Verification document (section "Mutant survivors"); the bars
-  pass with them. Six cannot change a port. Two in the warp search (the
-  `aimed` flag toggling after a frame's start, and no record ever
-  parked) can move a late warp's frame by a few cycles; no run checks
-  frames to the cycle, and neither has a test that catches it yet.
+  pass with them. Six cannot change a port. One in the warp search (the
+  `aimed` flag toggling after a frame's start) can move a late warp's
+  frame by a few cycles; no run of the top-level bench checks frames to
+  the cycle. The warp unit bench's cycle budget (`make budget` in
+  `tests/unit/warp`) catches it, but sign-off runs the top-level bench
+  alone.
+- The stage register of 666a9ff costs the warp a few cycles where most
+  sources are searched: over the 79 warp unit scenes the sum of their
+  cycles rose by 378 against c2c941d (the most, 110 and 93 cycles, on
+  `random7` and `alternating`); the street and avenue frames are
+  unchanged.
