@@ -17,9 +17,12 @@ set_thread_count $::env(THREADS)
 # - a buffer that is the only load of its input net and lies more than
 #   $far um from that net's driver moves beside the driver, so that the
 #   buffer and not the gate drives the long wire;
-# - a stage of drive 1 whose net then still reaches more than $far um, or
-#   drives more than $fanout loads, takes the next drive strength (a
-#   buffer the next but one).
+# - a stage of drive 1 or 2 whose net then still reaches more than
+#   $reach um, or drives more than $fanout loads, takes the next drive
+#   strength (a buffer of drive 1 the next but one), once a round;
+#
+# in rounds, until no endpoint under the margin has such a stage left on
+# its worst path.
 #
 # Electrical limits first. On the same pass sign-off found seven data
 # inputs of state_0_1 at up to 0.95 ns of slew (limit 0.595 ns): their
@@ -28,7 +31,9 @@ set_thread_count $::env(THREADS)
 # memory output, ptr_2's A_DOUT[34], drove 64.98 fF against its 64 fF.
 #
 # - a memory input over $macro_slew ns gets a chain of buffers on the line
-#   from its driver to the memory, one each $segment um;
+#   from its driver to the memory, one each $segment um (the threshold of
+#   the ECO's structure session: with 0.50 ns, state_0_1's A_DIN[40] read
+#   0.489 ns here and 0.6017 ns at sign-off after the route);
 # - a memory output whose net carries more than $macro_load F gets a
 #   buffer beside its pin for its loads (the memories' Liberty limits their
 #   outputs to 64 fF at the slow corner).
@@ -41,8 +46,9 @@ set_thread_count $::env(THREADS)
 # the result.
 set margin 0.10
 set far 60.0
-set fanout 5
-set macro_slew 0.50
+set reach 30.0
+set fanout 3
+set macro_slew 0.40
 set macro_load 55e-15
 set segment 600.0
 set repeater sg13g2_buf_8
@@ -228,83 +234,95 @@ puts "$repeated memory inputs given repeaters, $isolated memory outputs buffered
 set moved {}
 set sized {}
 set done [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    puts [format "%s: slack %.3f ns" $endpoint [get_property $path slack]]
-    # the combinational stages of the path, as {database instance, timer name}
-    set stages {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-            continue
-        }
-        set name [file dirname [get_full_name $pin]]
-        set cell [get_cells $name]
-        set master [[ord::get_db] findMaster [get_property $cell ref_name]]
-        if {$master eq "NULL" || [$master isSequential] || [$master isBlock]} {
-            continue
-        }
-        lappend stages [list [fix_inst $block $name] $name]
-    }
-    # moves first, so that the sizes see the wires after them
-    foreach stage $stages {
-        lassign $stage inst timer_name
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $done $name] || ![string match sg13g2_buf_* $master]} {
-            continue
-        }
-        set input "NULL"
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input [$iterm getNet]
+# rounds until no endpoint under the margin has a stage left to edit:
+# sizes take effect on the extracted wires at once, and the next round
+# sees the next worst path of the same endpoint
+for {set round 1} {$round <= 6} {incr round} {
+    set edits [expr {[llength $moved] + [llength $sized]}]
+    set sized_now [dict create]
+    puts "round $round"
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        puts [format "%s: slack %.3f ns" $endpoint [get_property $path slack]]
+        # the combinational stages of the path, as {database instance, timer name}
+        set stages {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
             }
+            set name [file dirname [get_full_name $pin]]
+            set cell [get_cells $name]
+            set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+            if {$master eq "NULL" || [$master isSequential] || [$master isBlock]} {
+                continue
+            }
+            lappend stages [list [fix_inst $block $name] $name]
         }
-        if {$input eq "NULL" || [llength [fix_loads $input]] != 1 || [llength [$input getBTerms]]} {
-            continue
+        # moves first, so that the sizes see the wires after them
+        foreach stage $stages {
+            lassign $stage inst timer_name
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $done $name] || ![string match sg13g2_buf_* $master]} {
+                continue
+            }
+            set input "NULL"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input [$iterm getNet]
+                }
+            }
+            if {$input eq "NULL" || [llength [fix_loads $input]] != 1 || [llength [$input getBTerms]]} {
+                continue
+            }
+            set driver [fix_driver $input]
+            if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            lassign [fix_centre $driver] dx dy
+            lassign [fix_centre $inst] bx by
+            set distance [expr {abs($dx - $bx) + abs($dy - $by)}]
+            if {$distance <= $far} {
+                continue
+            }
+            lassign [$driver getLocation] x y
+            $inst setLocation $x $y
+            dict set done $name 1
+            lappend moved $name
+            puts [format "  %s (%s) moved %.0f um to its driver %s" $name $master $distance [$driver getName]]
         }
-        set driver [fix_driver $input]
-        if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
-            continue
+        foreach stage $stages {
+            lassign $stage inst timer_name
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $sized_now $name] || ![regexp {_[12]$} $master]} {
+                continue
+            }
+            set net [fix_output_net $inst]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set span [fix_reach $inst $net]
+            set loads [llength [fix_loads $net]]
+            if {$span <= $reach && $loads <= $fanout} {
+                continue
+            }
+            set new [fix_stronger $master]
+            if {$new eq ""} {
+                continue
+            }
+            replace_cell [get_cells $timer_name] [get_lib_cells */$new]
+            dict set sized_now $name 1
+            lappend sized $name
+            puts [format "  %s from %s to %s (%d loads, %.0f um)" $name $master $new $loads $span]
         }
-        lassign [fix_centre $driver] dx dy
-        lassign [fix_centre $inst] bx by
-        set distance [expr {abs($dx - $bx) + abs($dy - $by)}]
-        if {$distance <= $far} {
-            continue
-        }
-        lassign [$driver getLocation] x y
-        $inst setLocation $x $y
-        dict set done $name 1
-        lappend moved $name
-        puts [format "  %s (%s) moved %.0f um to its driver %s" $name $master $distance [$driver getName]]
     }
-    foreach stage $stages {
-        lassign $stage inst timer_name
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $done $name] || ![regexp {_1$} $master]} {
-            continue
-        }
-        set net [fix_output_net $inst]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set reach [fix_reach $inst $net]
-        set loads [llength [fix_loads $net]]
-        if {$reach <= $far && $loads <= $fanout} {
-            continue
-        }
-        set new [fix_stronger $master]
-        if {$new eq ""} {
-            continue
-        }
-        replace_cell [get_cells $timer_name] [get_lib_cells */$new]
-        dict set done $name 1
-        lappend sized $name
-        puts [format "  %s from %s to %s (%d loads, %.0f um)" $name $master $new $loads $reach]
+    if {[llength $moved] + [llength $sized] == $edits} {
+        break
     }
 }
+set sized [lsort -unique $sized]
 puts "[llength $moved] buffers moved, [llength $sized] stages sized"
 
 set changed [concat $moved [eco_changed_cells $block $cells_before]]

@@ -106,7 +106,7 @@ sign-off's parasitics.
 | Frame overhead beyond 480 x 96/L cycles, without backpressure, SPAN_CAP at most 96/L and each set committed before the forward pass of the frame before ends; in scenes whose targets jump far, early enough for the warp to follow the kalman (Specification, Frame schedule) | 1,100 cycles | head: 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6, the longest frame of the workload run, with its avenue frames, each set committed in the last 100 cycles of the forward pass before, and its jumps frames); the jumps frames committed that late take up to 10,368 cycles (a bench copy of 666a9ff, not a project run); release 1.1: 992 without the avenue frames, which take up to 9,845 cycles on its RTL | sign-off goals | met at the head; release 1.1 misses it with late sets |
 | Outline at RTL freeze | 4,045,000 um² | release 1.1: 3,976,628 um² (3,730.56 x 1,065.96 um); head: 4,040,390 um² (3,763.68 x 1,073.52 um, the outline of RTL freeze) | sign-off goals | met by release 1.1; head not yet signed off |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | First synthesis and the number of lanes (run record) | set |
-| Cells | about 30,000 (sign-off's planned figure 60,000, ceiling 1.5 times that, 90,000, buffers and ties aside) | release 1.1: 56,848 logic cells (56,916 synthesized), 72,538 placed (Cells by kind run record); head: 59,988 synthesized, sign-off size passed on the layout of 666a9ff | sign-off size | within the ceiling, far from the specification's plan |
+| Cells | about 30,000 (sign-off's planned figure 60,000, ceiling 1.5 times that, 90,000, buffers and ties aside) | release 1.1: 56,848 logic cells (56,916 synthesized), 72,538 placed (Cells by kind run record); head: 59,906 logic cells (59,974 synthesized), 77,670 placed, sign-off size passed on the layout of 666a9ff | sign-off size | within the ceiling, far from the specification's plan |
 | Starting utilization | 52% | release 1.1: 52.00%; head: 52.41% of the outline of RTL freeze | floorplan check (52 +- 0.5%) | met |
 | Scan groups and chains | 23 to 27% each; 16 chains within 5% | release 1.1: 1,732 / 1,745 / 1,702 / 1,692 flops, chains of 423 to 437 (3.3%); head: 1,840 / 1,818 / 1,784 / 1,800 flops, chains of 450 to 460 (2.2%) | placement | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist, with the hand-off scan description | own make scan-sim | met |
@@ -163,7 +163,7 @@ and scan check. CI calls it from `.ci/run`.
 | `make route` | `5_1_grt.odb` (global route, antennas), `5_route.odb` (fill, detailed route, antenna rounds) |
 | `make eco` | `5_eco_structure.odb` (clock leaves, clock fanout, port buffers, slow nets), `5_eco_skew.odb` (shift skew of each group on the routed tree), `5_eco_guard.txt` (nets the scan-mode repairs leave alone), `5_eco_capture_slow.odb` to `5_eco_shift_fast.odb` (hold, one mode and corner a session), `5_eco_func.odb` (functional setup and hold, both corners), `5_eco.odb` (detailed route again), each on extracted parasitics |
 | `make touch` | `5_touch_skew.odb` (shift skew of each group on the routed tree: clock buffers above late leaves sized up, buffers ahead of early subtrees), `5_touch_setup.odb`, `5_touch_func.odb`, `5_touch_shift.odb`, `5_touch_capture.odb` (cells on failing setup paths sized up, delay cells at register inputs failing hold in each mode at the fast corner), `5_touch.odb` (route of the changed nets alone) |
-| `make fix` | `5_fix.odb`: memory inputs over 0.50 ns of slew get buffers along the line from their driver, memory outputs over 55 fF a buffer beside the pin, and on the worst path of each endpoint under 0.10 ns of functional setup a buffer far from its only driver moves beside it and stages of drive 1 on long or wide nets are sized up; the changed nets are routed again (flow/eco_fix.tcl) |
+| `make fix` | `5_fix.odb`: memory inputs over 0.40 ns of slew get buffers along the line from their driver, memory outputs over 55 fF a buffer beside the pin, and on the worst path of each endpoint under 0.10 ns of functional setup a buffer far from its only driver moves beside it and stages of drive 1 or 2 on long or wide nets are sized up, in rounds; the changed nets are routed again (flow/eco_fix.tcl) |
 | `make final` | `6_final.odb`, `.def`, `.v` and `6_final.gds`, from `5_fix.odb`, and the functional timing reports on the final extraction with the kit's and with sign-off's standard-cell Liberty |
 | `make views` | hand-off views in `build/kokyu_fst/views/` (after `make signoff-command`, whose parasitics they read): LEF, pin order, netlist, SPEF per corner, Liberty per corner (one session a corner), plain SDC per mode (timed against the mode SDC at the slow and fast corners), scan chain description, clock insertion delay at the port registers |
 | `make views-sdc-fault` | the hand-off SDC check on a copy of the shift SDC without one generated clock, which must fail |
