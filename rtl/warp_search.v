@@ -66,7 +66,7 @@ module warp_search (
     reg                stage_in_view;
     reg                stage_below_middle;
     reg                stage_above_middle;
-    reg  [2:0]         stage_coarse;
+    reg  [2:1]         stage_coarse;
     wire signed [17:0] arriving_quotient;
     wire               take;
     wire               leave;
@@ -227,8 +227,9 @@ module warp_search (
     assign above_middle = (last_middle <= arriving_quotient);
 
     // first three steps on the cached midpoints M(256), M(128), M(384),
-    // M(64), M(192), M(320) and M(448): the first three at once, then the
-    // one of the last four below the two first steps
+    // M(64), M(192), M(320) and M(448): the first two from the first three
+    // at once as the record arrives, the third in the stage against the one
+    // of the last four below them
     genvar place;
     generate
         for (place = 0; place < 3; place = place + 1) begin : middles
@@ -238,7 +239,6 @@ module warp_search (
 
     assign coarse[2] = middle_below[0];
     assign coarse[1] = coarse[2] ? middle_below[2] : middle_below[1];
-    assign coarse[0] = (cached_middle[{1'b0, coarse[2:1]} + 3'd3] <= arriving_quotient);
 
     always @(posedge clk) begin
         if (take) begin
@@ -246,7 +246,7 @@ module warp_search (
             stage_in_view <= in_view;
             stage_below_middle <= below_middle;
             stage_above_middle <= above_middle;
-            stage_coarse <= coarse;
+            stage_coarse <= coarse[2:1];
             stage_group <= arriving_group;
         end
     end
@@ -315,7 +315,9 @@ module warp_search (
         end
     end
 
-    assign entry_start = stage_below_middle ? 9'd0 : (stage_above_middle ? 9'd479 : {stage_coarse, 6'd0});
+    // third step of the bisection on the cached midpoints
+    assign coarse[0] = (cached_middle[{1'b0, stage_coarse} + 3'd3] <= quotient);
+    assign entry_start = stage_below_middle ? 9'd0 : (stage_above_middle ? 9'd479 : {stage_coarse, coarse[0], 6'd0});
 
     // record queue, every entry a search context
     always @(posedge clk) begin
@@ -348,7 +350,7 @@ module warp_search (
     always @(posedge clk) begin
         if (write) begin
             entry_target[write_pointer] <= hit ? hit_target : entry_start;
-            entry_level[write_pointer] <= (stage_coarse == 3'b111) ? 3'd4 : 3'd5;
+            entry_level[write_pointer] <= ({stage_coarse, coarse[0]} == 3'b111) ? 3'd4 : 3'd5;
         end
         if (probe_arrival) begin
             entry_target[arrival_slot] <= arrival_target;
