@@ -158,10 +158,11 @@ the midpoints of 16 consecutive columns from an even column ``b`` in a
 window, read from eight bearing pairs, with ``T(b+15)`` for the next pair's
 first midpoint. A record from the divider takes a free queue entry and
 waits one cycle in a stage register. As it arrives it is tested against
-the outer edges, the cached midpoints and the window's group heads
-``M(b+4)``, ``M(b+8)`` and ``M(b+12)``, as the window will stand in the
-stage cycle. In the stage its quotient is tested against the three sums
-inside that group and the window's ends. A record whose quotient lies
+the outer edges, the first three cached midpoints (two steps of the
+bisection below) and the window's group heads ``M(b+4)``, ``M(b+8)`` and
+``M(b+12)``, as the window will stand in the stage cycle. In the stage its
+quotient is tested against the three sums inside that group, the window's
+ends and the cached midpoint of the third step. A record whose quotient lies
 between ``M(b)`` and ``M(b+15)`` takes its target there. A record less than
 half a window above the window, judged by the slope across it, is held in
 the stage if no search is under way. The search then takes no further

@@ -77,6 +77,8 @@ set flow_rules {
     {repair buffers}        max_cap*             {^max_cap\d+$}
     {repair buffers}        eco_drive_*          {^eco\d*_drive_\d+(_\d+)?$}
     {repair buffers}        touch_drive_*        {^touch_drive_\d+(_\d+)?$}
+    {repair buffers}        fix_repeat_*         {^fix_repeat_\d+_\d+(_\d+)?$}
+    {repair buffers}        fix_output_*         {^fix_output_\d+(_\d+)?$}
     {port buffers}          input*               {^input\d+$}
     {port buffers}          output*              {^output\d+$}
     {port buffers}          eco_port_*           {^eco\d*_port_\d+(_\d+)?$}
