@@ -61,6 +61,8 @@ fifteenth, tree           25600b7  tree       -1.20     -20.2     +0.03  n/a    
 fifteenth, parked record  c2c941d  placement  -1.38     n/a       n/a    n/a      n/a   925,081 (synthesis), 52.39%; warp.search.parked into entry_target
 fifteenth, stage register 666a9ff  placement  -0.18     n/a       n/a    n/a      n/a   925,745 (synthesis), 52.41%; regs.enable into kalman.queue
 fifteenth, stage register 666a9ff  final      -0.18     -0.31     n/a    0        0     kit's Liberty (+0.097 sign-off's); sign-off electrical failed (memory pins)
+fifteenth, fix stage      985fa0a  final      -0.09     n/a       n/a    0        n/a   kit's Liberty (+0.138 sign-off's); one memory pin 0.6017 ns at sign-off
+fix stage trial, rounds   95e4f6e  fix        -0.02     -0.02     n/a    0        0     666a9ff's touch-up database, four threads; stage_coarse[0]
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: First synthesis and the number of lanes (the cell count and L),

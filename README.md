@@ -17,20 +17,24 @@ routed layout is in runs/kokyu_fst_route.png.
 
 **Head of main: RTL ahead of the released layout.** Since release 1.1 the
 warp search keeps a window of 16 bearing sums that follows the targets
-(commits d269ab8, f066849, 3c478c5, c2c941d and 666a9ff; Design review
-R20), so a set committed in the last cycles of the forward pass before no
+(commits d269ab8, f066849, 3c478c5, c2c941d, 666a9ff and a4e1814; Design
+review R20), so a set committed in the last cycles of the forward pass before no
 longer lengthens frames along a street. The scan groups were rebalanced
 for it (aef052c, 6f8d149), the outline is again the one solved at RTL
 freeze (3,763.68 x 1,073.52 um, 52.41% starting utilization with this
 netlist) and global placement changed (25600b7, Placement run record). Its
 checks on the RTL pass: `signoff run --only
 lock,design,bench,mutants,coverage` of commit 666a9ff ended with all five
-passed. No layout of it is signed off yet: its fifteenth pass is open
+passed (a4e1814 changes only when the third bisection step on the cached
+midpoints is taken; its run of those checks had not ended when this was
+written). No layout of it is signed off yet: its fifteenth pass is open
 (Sign-off run record). The layout of 666a9ff failed sign-off's electrical
 check on eight memory pins, and the flow's own timing with the kit's
-Liberty ended at -0.18 ns; commit 985fa0a adds a last repair stage
-(`make fix`) for both. The layout figures below are release 1.1's, of the
-RTL before the window.
+Liberty ended at -0.18 ns. Commit 985fa0a adds a last repair stage (`make
+fix`, rounds and thresholds in 95e4f6e); on that layout it left one
+memory pin 6 ps over its slew limit and -0.09 ns with the kit's Liberty.
+A make of a4e1814 from an empty folder was running when this was written.
+The layout figures below are release 1.1's, of the RTL before the window.
 
 **Release 1.1: commit e319fb6**, the last released layout. Its figures come
 from the fourteenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
@@ -250,10 +254,14 @@ sign-off command has run).
   0.595 ns, drivers 1.7 mm away) and on `ptr_2`'s `A_DOUT[34]` (64.98 fF
   against 64 fF), and the flow's timing with the kit's Liberty was
   -0.18 ns at two endpoints (+0.097 ns with sign-off's). The `make fix`
-  stage of 985fa0a repairs both on the routed design; its make had not
-  ended when this was written. Until a pass ends with `SIGNOFF PASS` and
-  every step passed, release 1.1 is the last signed-off layout, and it
-  does not hold the frame figure for sets committed late.
+  stage of 985fa0a took that layout to one memory pin at 0.6017 ns against
+  0.5952 ns and -0.09 ns with the kit's Liberty (+0.138 ns with
+  sign-off's); 95e4f6e lowers its memory threshold to 0.40 ns and sizes
+  in rounds (a trial: -0.02 ns), and a4e1814 moves the remaining path's
+  last step into the warp search's stage. Until a pass ends with
+  `SIGNOFF PASS` and every step passed, release 1.1 is the last
+  signed-off layout, and it does not hold the frame figure for sets
+  committed late.
 - The ECO's structure session and the touch-up's setup session buffer a
   slow memory input beside its driver, which does not help when the wire
   itself is long; the `make fix` stage now adds buffers along such wires
