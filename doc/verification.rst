@@ -370,7 +370,7 @@ though ``dout`` no longer holds until the next read as the Units document
        are stitched, so only a shift simulation of the stitched netlist can
        see group 3 shift four bits a period.
    * - ``aimed`` inverted in its hold after ``start`` of the warp search
-     - ``warp_search.v`` line 479
+     - ``warp_search.v`` line 481
      - ``aimed`` then toggles in every cycle after a frame's start instead
        of staying set, so a fill of the window can wait one cycle. The
        targets are unchanged. A warp that runs late can end a few cycles

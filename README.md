@@ -25,9 +25,9 @@ freeze (3,763.68 x 1,073.52 um, 52.41% starting utilization with this
 netlist) and global placement changed (25600b7, Placement run record). Its
 checks on the RTL pass: `signoff run --only
 lock,design,bench,mutants,coverage` of commit 666a9ff ended with all five
-passed (a4e1814 changes only when the third bisection step on the cached
-midpoints is taken; its run of those checks had not ended when this was
-written). No layout of it is signed off yet: its fifteenth pass is open
+passed, and so did the same run of a4e1814 (which changes only when the
+third bisection step on the cached midpoints is taken), with the same
+coverage and mutant figures. No layout of it is signed off yet: its fifteenth pass is open
 (Sign-off run record). The layout of 666a9ff failed sign-off's electrical
 check on eight memory pins, and the flow's own timing with the kit's
 Liberty ended at -0.18 ns. Commit 985fa0a adds a last repair stage (`make
@@ -88,7 +88,8 @@ d269ab8, f066849, 3c478c5, aef052c, 6f8d149 and c2c941d are such changes.
 ## Targets
 
 The bench figures (latency, frame overhead, coverage, mutants) are the
-head's, from `signoff run --only` of commit 666a9ff; release 1.1's are
+head's, from `signoff run --only` of commits 666a9ff and a4e1814 (the
+same figures); release 1.1's are
 given beside them. Every other figure is the fourteenth pass's (release
 1.1), of the RTL before the window: sign-off's from its
 sign-off command (`runs/signoff.csv`), with the platform's standard-cell
