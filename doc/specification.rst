@@ -239,12 +239,14 @@ beyond 96/L.
 
 A set committed late in the forward pass of frame ``n`` starts the warp
 that late, and the warp then runs mostly on its own. Where consecutive
-targets lie a few columns apart, as along a street, nearly every target is
+targets lie a few columns apart, as along a street, and the bearing table's
+steps change little over 16 columns, as a lens gives, nearly every target is
 in the window and the warp takes about two cycles a source, so it still
 ends inside the drain and the backtrack, even for a set committed in the
 last cycles of the forward pass. Where targets jump far from one source to
-the next, most sources are searched, and a warp that starts at the end of
-the forward pass takes up to about 3,700 cycles. The next forward pass then
+the next, or the table's steps change much within 16 columns, most sources
+are searched, and a warp that starts at the end of the forward pass takes
+up to about 3,700 cycles. The next forward pass then
 starts up to about 3,700 cycles after the last column, in place of about
 990.
 
@@ -256,7 +258,8 @@ output-buffer entry ``c`` before bound_out has read it for the previous
 frame. Without backpressure, with SPAN_CAP at most 96/L and with each set
 committed before the forward pass of the frame before ends, a frame takes
 480 x 96/L + about 990 cycles (6,750 at L = 8) in scenes whose consecutive
-targets lie a few columns apart. In other scenes it does so when the set
-is committed early enough for the warp to follow the kalman. The latency
+targets lie a few columns apart, with such a bearing table. In other scenes,
+or with other tables, it does so when the set is committed early enough for
+the warp to follow the kalman. The latency
 from the last column accepted to the first boundary word is about 1,070
 cycles.

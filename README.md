@@ -108,7 +108,7 @@ sign-off's parasitics.
 | Static IR drop, functional | 24 mV at 1.25 x power | 6.86 mV VDD, 7.45 mV VSS at 1.25 x 94.56 mW (own check); sign-off ir passes (3.96 mV at the workload's power) | own ir-drop check, sign-off ir | met |
 | Static IR drop, shift | 24 mV at 1.25 x power | 11.10 mV VDD, 14.15 mV VSS at 1.25 x 91.62 mW | own ir-drop check | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals | met |
-| Frame overhead beyond 480 x 96/L cycles, without backpressure, SPAN_CAP at most 96/L and each set committed before the forward pass of the frame before ends; in scenes whose targets jump far, early enough for the warp to follow the kalman (Specification, Frame schedule) | 1,100 cycles | head: 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6, the longest frame of the workload run, with its avenue frames, each set committed in the last 100 cycles of the forward pass before, and its jumps frames); the jumps frames committed that late take up to 10,368 cycles (a bench copy of 666a9ff, not a project run); release 1.1: 992 without the avenue frames, which take up to 9,845 cycles on its RTL | sign-off goals | met at the head; release 1.1 misses it with late sets |
+| Frame overhead beyond 480 x 96/L cycles, without backpressure, SPAN_CAP at most 96/L and each set committed before the forward pass of the frame before ends; in scenes whose targets jump far, or with a bearing table whose steps change much within 16 columns, early enough for the warp to follow the kalman (Specification, Frame schedule) | 1,100 cycles | head: 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6, the longest frame of the workload run, with its avenue frames, each set committed in the last 100 cycles of the forward pass before, and its jumps frames); the jumps frames committed that late take up to 10,368 cycles (a bench copy of 666a9ff, not a project run); release 1.1: 992 without the avenue frames, which take up to 9,845 cycles on its RTL | sign-off goals | met at the head; release 1.1 misses it with late sets |
 | Outline at RTL freeze | 4,045,000 um² | release 1.1: 3,976,628 um² (3,730.56 x 1,065.96 um); head: 4,040,390 um² (3,763.68 x 1,073.52 um, the outline of RTL freeze) | sign-off goals | met by release 1.1; head not yet signed off |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | First synthesis and the number of lanes (run record) | set |
 | Cells | about 30,000 (sign-off's planned figure 60,000, ceiling 1.5 times that, 90,000, buffers and ties aside) | release 1.1: 56,848 logic cells (56,916 synthesized), 72,538 placed (Cells by kind run record); head: 59,906 logic cells (59,974 synthesized), 77,670 placed, sign-off size passed on the layout of 666a9ff | sign-off size | within the ceiling, far from the specification's plan |
@@ -271,8 +271,9 @@ sign-off command has run).
   touch-up's (`flow/eco_touch.tcl`, step route) rather than sharing it, so
   that the touch-up's stamp, and the stages that this pass had built, did
   not change.
-- Where targets jump far from one source to the next, a set committed at
-  the end of the forward pass before still delays the next forward pass,
+- Where targets jump far from one source to the next, or the bearing
+  table's steps change much within 16 columns, a set committed at the
+  end of the forward pass before still delays the next forward pass,
   by up to about 3,700 cycles (Specification, Frame schedule). A copy of
   the bench with the jumps case committed that late gave frames of up to
   10,368 cycles at 666a9ff (release 1.0.1 gave 10,911 on those frames
