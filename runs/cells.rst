@@ -6,7 +6,7 @@ final database into one kind and fails on a cell that fits none. Clock
 cells are found by the clock nets that they drive (the flow SDC leaves
 ``test_mode`` free, so every mode's tree is found in one pass), the
 repair, hold and port cells by the names that the flow gives them, and
-logic by its name in the synthesized netlist. The table compares the 59,012   909,622
+logic by its name in the synthesized netlist. The table compares the
 tenth pass, the clean build of commit 24402e1, whose placement shares the
 tie cells, the eleventh pass, the clean build of commit bf6a82c (release
 1.0), the twelfth pass, the clean build of commit 9d3b6e5 (a candidate
@@ -48,6 +48,43 @@ rounds), one more logic cell sized up for setup, and 20 antenna diodes
 more after its route. The thirteenth differs from the twelfth in the touch-up alone again
 (a held input at its longest allowed cell takes the next cell up the
 path): three hold cells more, 36 um² of them.
+
+Fifteenth pass
+--------------
+
+The fifteenth pass (release 1.2, ``make cell-kinds`` in the make of
+commit 9252fb3) lays out the RTL with the warp search's window, whose
+synthesis gives 59,949 standard cells, and the flow adds 17,132. Its
+script names the setup and electrical repair buffers "repair buffers",
+and counts the fix stage's repeaters and output buffers among them;
+two of the fix stage's repeaters stand on the clock nets of two memories
+and are counted as other buffers on clock nets. Areas are in um².
+
+=============================== ====== =========
+Kind                            Cells  Area
+=============================== ====== =========
+tie cells                        2,188    15,880
+clock tree buffers               2,445    57,671
+clock balance buffers            1,191    11,948
+other buffers on clock nets         10       327
+clock gates                         45     1,388
+clock multiplexers                   5       100
+hold cells                       2,162    34,789
+repair buffers                   8,731   104,727
+port buffers                       141     2,047
+antenna diodes                     246     1,339
+scan-out gates                      16       145
+resized logic                      165     5,057
+logic                           59,734   918,462
+standard cells                  77,079 1,153,879
+memories                            14 1,040,437
+=============================== ====== =========
+
+Of the repair buffers, 41 are the fix stage's repeaters on long memory
+input wires (``fix_repeat_*``) and 2 its buffers beside heavy memory
+outputs (``fix_output_*``). The 7,194 ``RESET_B`` pins of
+``sg13g2_sdfrbpq_1`` flops without a reset and 57 of ``sg13g2_sdfrbpq_2``
+are held by ``sg13g2_tiehi`` cells.
 
 Tie cells
 ---------

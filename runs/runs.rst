@@ -63,6 +63,9 @@ fifteenth, stage register 666a9ff  placement  -0.18     n/a       n/a    n/a    
 fifteenth, stage register 666a9ff  final      -0.18     -0.31     n/a    0        0     kit's Liberty (+0.097 sign-off's); sign-off electrical failed (memory pins)
 fifteenth, fix stage      985fa0a  final      -0.09     n/a       n/a    0        n/a   kit's Liberty (+0.138 sign-off's); one memory pin 0.6017 ns at sign-off
 fix stage trial, rounds   95e4f6e  fix        -0.02     -0.02     n/a    0        0     666a9ff's touch-up database, four threads; stage_coarse[0]
+fifteenth, third step     a4e1814  placement  -0.27     -1.22     n/a    n/a      n/a   924,370 (synthesis), 52.37%; bear_1.dout into warp.bear_o_addr
+fifteenth, third step     a4e1814  global     -0.90     -28.9     -0.68  0        n/a   hold slow; no timing repair at this stage
+release 1.2               9252fb3  final      +0.125    0         +0.010 0        0     kit's Liberty (+0.263, hold +0.056 sign-off's); SIGNOFF PASS, 8 of 8 steps
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: First synthesis and the number of lanes (the cell count and L),

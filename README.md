@@ -15,130 +15,120 @@ The picture is the placed database without its power grid: the three macro
 rows, the standard cells between them and the pins on all four edges. The
 routed layout is in runs/kokyu_fst_route.png.
 
-**Head of main: RTL ahead of the released layout.** Since release 1.1 the
-warp search keeps a window of 16 bearing sums that follows the targets
-(commits d269ab8, f066849, 3c478c5, c2c941d, 666a9ff and a4e1814; Design
-review R20), so a set committed in the last cycles of the forward pass before no
-longer lengthens frames along a street. The scan groups were rebalanced
-for it (aef052c, 6f8d149), the outline is again the one solved at RTL
-freeze (3,763.68 x 1,073.52 um, 52.41% starting utilization with this
-netlist) and global placement changed (25600b7, Placement run record). Its
-checks on the RTL pass: `signoff run --only
-lock,design,bench,mutants,coverage` of commit 666a9ff ended with all five
-passed, and so did the same run of a4e1814 (which changes only when the
-third bisection step on the cached midpoints is taken), with the same
-coverage and mutant figures. No layout of it is signed off yet: its fifteenth pass is open
-(Sign-off run record). The layout of 666a9ff failed sign-off's electrical
-check on eight memory pins, and the flow's own timing with the kit's
-Liberty ended at -0.18 ns. Commit 985fa0a adds a last repair stage (`make
-fix`, rounds and thresholds in 95e4f6e); on that layout it left one
-memory pin 6 ps over its slew limit and -0.09 ns with the kit's Liberty.
-A make of a4e1814 from an empty folder was running when this was written.
-The layout figures below are release 1.1's, of the RTL before the window.
+**Release 1.2: commit 42cc2af**, the signed-off layout of the RTL at the
+head. Its figures come from the fifteenth pass, `make signoff THREADS=4
+ROUTE_THREADS=12 SIGNOFF_THREADS=8` of commit 9252fb3, whose RTL is that
+of a4e1814 (Sign-off run record, fifteenth pass): its sign-off command
+ended `SIGNOFF PASS kokyu_fst: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record` and the make `8 passed, 0 failed`. The
+make ran in a fresh clone on the build folder that a make of a4e1814 had
+filled from empty up to global route in the session before: no input of
+those stages changed after a4e1814, so the make kept them and redid
+detailed routing and every stage after it. Commit 42cc2af adds that
+run's `runs/signoff.csv` and pictures to 9123f61, which changes only the
+README and the Specification after 9252fb3, so nothing that a stage reads
+changes. `make release` of 42cc2af in a fresh clone, its build folder
+linked to the fifteenth pass's, ended `SIGNOFF PASS kokyu_fst: 30
+passed; not applicable: frozen, rebuilt, levels, faults` in 18 min 19 s,
+with nothing else running, and nothing pending.
 
-**Release 1.1: commit e319fb6**, the last released layout. Its figures come
-from the fourteenth pass, `make signoff THREADS=4 ROUTE_THREADS=12
-SIGNOFF_THREADS=6` of commit 8e69d03 (Sign-off run record, fourteenth
-pass): its sign-off command ended `SIGNOFF PASS kokyu_fst: 29 passed`
-and the make `8 passed, 0 failed`. The make ran on a copy of a build folder that
-had been filled from empty by the same chain: every stage before the
-touch-up is content for content the one that commit c5c3be9 built,
-since no input of those stages changed after it, and the make redid the
-touch-up and everything after it. Commit e319fb6 adds that run's
-`runs/signoff.csv` and pictures to 8e69d03 and changes nothing that a
-stage reads. `make release` of e319fb6 in a fresh clone, its build folder linked to
-the fourteenth pass's, ended `SIGNOFF PASS kokyu_fst: 30 passed; not
-applicable: frozen, rebuilt, levels, faults` in about 31 minutes, beside
-the end of the second start's steps, with nothing pending.
+Against release 1.1 it mends the frame period for ego-motion sets
+committed late (Design review R20, Verification document):
 
-Against release 1.0.1 it mends four functional faults and one reset
-order, with a test for each in the testbench or a unit bench (Design
-review R19, Verification document):
+- Release 1.1 ran the warp of frame n+1 behind the kalman of frame n and
+  gave every source five or six bearing reads, so a set committed in the
+  last cycles of the forward pass before left the warp to run alone
+  after it, for about 3,100 cycles, and frames along a street took up to
+  9,845 cycles at L = 6 against the figure of 8,780.
+- The warp search now keeps a window of 16 bearing sums that follows the
+  targets (commits d269ab8, f066849, 3c478c5, c2c941d, 666a9ff and
+  a4e1814). A source whose target lies in the window takes no bearing
+  read, any other takes at most six, and along a street the warp takes
+  about two cycles a source, so it ends inside the drain and the
+  backtrack however late the set came.
+- The test: the top-level bench's workload run has avenue frames whose
+  sets are committed in the last 100 cycles of the forward pass before
+  (`+next_commit=end`). On release 1.1's RTL it fails with "avenue frame
+  1 period 9845 cycles over 8780 with its set committed 67 cycles before
+  the last column of frame 0"; on release 1.2 every frame of that run
+  takes 8,672 cycles.
+- Where targets jump far, or the bearing table's steps change much
+  within 16 columns, a set committed that late still delays the next
+  forward pass, by up to about 3,700 cycles (Specification, Frame
+  schedule; open items).
 
-- Boundary words take the bin centres of their own frame's NEAR and STEP,
-  from the array's copy, and not the next frame's.
-- A commit while CTRL.enable is 0 is ignored, so commit n after an enable
-  belongs to frame n.
-- The bearing select's assertion allows the warp's registered request in
-  the cycle after a disable.
-- The warp of frame n+1 runs during the forward pass of frame n, behind
-  the kalman's write-backs, and finds its targets by a bisection of at
-  most six bearing reads a source, so the frame overhead no longer grows
-  with the distance between targets (992 cycles on every bench run,
-  against 3,231 on the frames with large target jumps before).
-- No register access acts while a reset indication is set, so an
-  `hresetn` whose request toggle crosses one `clk` edge ahead of its
-  reset indication repeats no write.
+The scan groups were rebalanced for the larger warp (aef052c, 6f8d149),
+the outline is again the one solved at RTL freeze (3,763.68 x 1,073.52 um,
+52.37% starting utilization with this netlist), global placement changed
+(25600b7, Placement run record), and the flow has a last repair stage,
+`make fix` (985fa0a, 95e4f6e), which buffers long memory input wires and
+heavy memory outputs and repairs the last setup paths before the final
+stage.
 
-The RTL changed for these at commits ba0d2d2 and 4de4ee4, the outline
-shrank with the smaller warp (3,730.56 x 1,065.96 um against 3,763.68 x
-1,073.52 um), and the touch-up shortens delay cells on failing setup
-paths before it sizes a stage and keeps 0.15 ns of setup on its view.
-
-**Release 1.0.1: commit fd412e8**, the previous release, and **release
-1.0: commit b6f38f4**, the one before. Their figures came from the
-thirteenth and eleventh passes (Sign-off run record). Neither has the
-mends above.
+**Release 1.1: commit e319fb6**, the previous release, from the
+fourteenth pass (Sign-off run record). It mends four functional faults
+and one reset order of release 1.0.1 (Design review R19), and its warp
+runs behind the kalman, which is the cause of the late-set frames above.
+**Release 1.0.1: commit fd412e8**, and **release 1.0: commit b6f38f4**,
+the releases before it, came from the thirteenth and eleventh passes.
 
 **RTL freeze: commit 6a110d5.** The RTL under `rtl/` is frozen as it stands
 at that commit. A later change to it needs a reason from a report, a review
 or a failing test, written in its commit message; ba0d2d2, 4de4ee4,
-d269ab8, f066849, 3c478c5, aef052c, 6f8d149 and c2c941d are such changes.
+d269ab8, f066849, 3c478c5, aef052c, 6f8d149, c2c941d, 666a9ff and a4e1814
+are such changes.
 
 ## Targets
 
-The bench figures (latency, frame overhead, coverage, mutants) are the
-head's, from `signoff run --only` of commits 666a9ff and a4e1814 (the
-same figures); release 1.1's are
-given beside them. Every other figure is the fourteenth pass's (release
-1.1), of the RTL before the window: sign-off's from its
-sign-off command (`runs/signoff.csv`), with the platform's standard-cell
-Liberty (revision 0.1.3), and the project's own checks from the same make,
-among them `kit-timing` with the kit's Liberty (revision 0.1.4) on
-sign-off's parasitics.
+Every figure is the fifteenth pass's (release 1.2): sign-off's from its
+sign-off command (`runs/signoff.csv` and the command's report), with the
+platform's standard-cell Liberty (revision 0.1.3), and the project's own
+checks from the same make, among them `kit-timing` with the kit's Liberty
+(revision 0.1.4) on sign-off's parasitics. Release 1.1's figures are given
+where they differ in kind.
 
 | Target (specification) | Limit | Measured | Check | State |
 |---|---|---|---|---|
-| Setup, all modes, slow corner | met | sign-off (0.1.3): func +0.304 ns; shift and capture +2.93 ns; kit (0.1.4): func +0.148 ns (`warp.search.read_slot[2][0]` into `warp.bear_o_addr[4]`); shift and capture +2.85 ns | sign-off slack; own kit-timing | met, both revisions |
-| Hold, all modes, slow and fast | met, +0.03 ns kept | sign-off (0.1.3): fast: func +0.068 ns, shift +0.068 ns, capture +0.045 ns; slow: at least +0.203 ns; kit (0.1.4): fast: func +0.048 ns, shift +0.048 ns, capture +0.0025 ns (`meas_data[26]` into `meas_in.head_r[10]`, 10 endpoints under 0.03 ns); slow: at least +0.165 ns | sign-off slack; own kit-timing | met with both revisions; +0.03 ns kept with sign-off's, not in capture at the fast corner with the kit's (open items) |
+| Setup, all modes, slow corner | met | sign-off (0.1.3): func +0.263 ns; shift and capture +3.00 ns; kit (0.1.4): func +0.125 ns; shift and capture +2.95 ns; both on `frame_ctrl.warp_tag[0]` into `warp.merge.stored_variance[13]` | sign-off slack; own kit-timing | met, both revisions |
+| Hold, all modes, slow and fast | met, +0.03 ns kept | sign-off (0.1.3): fast: func +0.056 ns, shift and capture +0.073 ns; slow: at least +0.167 ns; kit (0.1.4): fast: func +0.0104 ns (`warp.merge.even_queue.entry_variance[0][14]` into `state_0_0`'s `A_DIN[30]`, 1 endpoint under 0.03 ns), shift +0.045 ns, capture +0.0134 ns (`cost_array.lanes[1].unit.candidate[4]` into `cost_array.quad_candidate[4]`, 2 endpoints under 0.03 ns); slow: at least +0.089 ns | sign-off slack; own kit-timing | met with both revisions; +0.03 ns kept with sign-off's, not in func and capture at the fast corner with the kit's (open items) |
 | Input and output delays | 2.9 / 5.5 / 9 ns | constraints pass sdc, constrained and exceptions; port registers within the skew limit in every mode and corner | sign-off | met |
-| Electrical limits | Liberty and SDC | slew, capacitance and fanout clean in every mode and corner | sign-off electrical | met |
-| Skew within each shift group | 0.6 ns | 0.439, 0.476, 0.455, 0.470 ns slow; 0.146 to 0.214 ns fast | own clock-skew check on sign-off's parasitics | met |
-| Hold buffers | 10% of cell area | 2.59% (1,753 cells) | own hold-buffers check | met |
-| Static IR drop, functional | 24 mV at 1.25 x power | 6.86 mV VDD, 7.45 mV VSS at 1.25 x 94.56 mW (own check); sign-off ir passes (3.96 mV at the workload's power) | own ir-drop check, sign-off ir | met |
-| Static IR drop, shift | 24 mV at 1.25 x power | 11.10 mV VDD, 14.15 mV VSS at 1.25 x 91.62 mW | own ir-drop check | met |
+| Electrical limits | Liberty and SDC | slew, capacitance and fanout clean in every mode and corner; worst slew `state_1_1`'s `A_BM[31]` 0.480 ns against 0.595 ns, worst load `ptr_3`'s `A_DOUT[4]` 54.6 fF against 64 fF (slow corner) | sign-off electrical | met |
+| Skew within each shift group | 0.6 ns | 0.484, 0.455, 0.467, 0.485 ns slow; 0.183 to 0.251 ns fast | own clock-skew check on sign-off's parasitics | met |
+| Hold buffers | 10% of cell area | 3.01% (2,162 cells) | own hold-buffers check | met |
+| Static IR drop, functional | 24 mV at 1.25 x power | 8.64 mV VDD, 10.35 mV VSS at 1.25 x 97.66 mW (own check); sign-off ir passes (3.71 mV VDD, 4.90 mV VSS at the workload's power) | own ir-drop check, sign-off ir | met |
+| Static IR drop, shift | 24 mV at 1.25 x power | 11.55 mV VDD, 14.41 mV VSS at 1.25 x 99.65 mW | own ir-drop check | met |
 | Latency, last column to first boundary word | 1,100 cycles | 1,070 cycles (`bench_max_latency_cycles`) | sign-off goals | met |
-| Frame overhead beyond 480 x 96/L cycles, without backpressure, SPAN_CAP at most 96/L and each set committed before the forward pass of the frame before ends; in scenes whose targets jump far, or with a bearing table whose steps change much within 16 columns, early enough for the warp to follow the kalman (Specification, Frame schedule) | 1,100 cycles | head: 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6, the longest frame of the workload run, with its avenue frames, each set committed in the last 100 cycles of the forward pass before, and its jumps frames); the jumps frames committed that late take up to 10,368 cycles (a bench copy of 666a9ff, not a project run); release 1.1: 992 without the avenue frames, which take up to 9,845 cycles on its RTL | sign-off goals | met at the head; release 1.1 misses it with late sets |
-| Outline at RTL freeze | 4,045,000 um² | release 1.1: 3,976,628 um² (3,730.56 x 1,065.96 um); head: 4,040,390 um² (3,763.68 x 1,073.52 um, the outline of RTL freeze) | sign-off goals | met by release 1.1; head not yet signed off |
+| Frame overhead beyond 480 x 96/L cycles, without backpressure, SPAN_CAP at most 96/L and each set committed before the forward pass of the frame before ends; in scenes whose targets jump far, or with a bearing table whose steps change much within 16 columns, early enough for the warp to follow the kalman (Specification, Frame schedule) | 1,100 cycles | 992 cycles (`frame_overhead_cycles`; `bench_frame_cycles` 8,672 at L = 6): every frame of the workload run takes 8,672 cycles, its avenue frames with each set committed in the last 100 cycles of the forward pass before, and its jumps frames (large target jumps) with each set committed 10 to 300 cycles after column 0 of the frame before; jumps frames committed in the last 100 cycles take up to 10,368 cycles (a bench copy of 666a9ff, not a project run); release 1.1: avenue frames up to 9,845 cycles | sign-off goals | met; release 1.1 misses it with late sets |
+| Outline at RTL freeze | 4,045,000 um² | 4,040,386 um² (3,763.68 x 1,073.52 um, the outline of RTL freeze); release 1.1: 3,976,628 um² | sign-off goals | met |
 | Lanes L | 6 to 12, nearest 30,000 cells | 6 | First synthesis and the number of lanes (run record) | set |
-| Cells | about 30,000 (sign-off's planned figure 60,000, ceiling 1.5 times that, 90,000, buffers and ties aside) | release 1.1: 56,848 logic cells (56,916 synthesized), 72,538 placed (Cells by kind run record); head: 59,906 logic cells (59,974 synthesized), 77,670 placed, sign-off size passed on the layout of 666a9ff | sign-off size | within the ceiling, far from the specification's plan |
-| Starting utilization | 52% | release 1.1: 52.00%; head: 52.41% of the outline of RTL freeze | floorplan check (52 +- 0.5%) | met |
-| Scan groups and chains | 23 to 27% each; 16 chains within 5% | release 1.1: 1,732 / 1,745 / 1,702 / 1,692 flops, chains of 423 to 437 (3.3%); head: 1,840 / 1,818 / 1,784 / 1,800 flops, chains of 450 to 460 (2.2%) | placement | met |
+| Cells | about 30,000 (sign-off's planned figure 60,000, ceiling 1.5 times that, 90,000, buffers and ties aside) | 59,881 logic cells (59,949 synthesized), 77,079 standard cells placed (Cells by kind run record); release 1.1: 56,848 logic cells | sign-off size | within the ceiling, far from the specification's plan |
+| Starting utilization | 52% | 52.37% of the outline of RTL freeze | floorplan check (52 +- 0.5%) | met |
+| Scan groups and chains | 23 to 27% each; 16 chains within 5% | 1,840 / 1,818 / 1,793 / 1,800 flops, chains of 448 to 460 (2.7%) | placement | met |
 | Scan shift, scan_en phases, four-state reset | pass | all pass on the final netlist, with the hand-off scan description | own make scan-sim | met |
-| Testbench, gate-level runs | pass on RTL and netlists | head: bench passes on the RTL, gate-level runs not yet run; release 1.1: pass | sign-off bench and gatesim | met by release 1.1 |
-| Coverage | 90% of lines and branches | head: 97.34% lines, 95.71% branches (release 1.1: 97.09%, 95.25%) | sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | head: 26 of 30, 17 of 20 (release 1.1: 26, 18) | sign-off mutants | met |
+| Testbench, gate-level runs | pass on RTL and netlists | bench 17 of 17 items, gatesim 24 of 24 | sign-off bench and gatesim | met |
+| Coverage | 90% of lines and branches | 97.34% lines, 95.71% branches (release 1.1: 97.09%, 95.25%) | sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (release 1.1: 26, 18) | sign-off mutants | met |
 | LVS | clean | pass | sign-off lvs | met |
 | DRC | clean | pass, the kit's deck (memories as the kit's black boxes; density not checked) | sign-off drc | met |
-| Power | none set | 94.56 mW in the functional workload at the typical corner | sign-off power | recorded |
+| Power | none set | 97.66 mW in the functional workload at the typical corner | sign-off power | recorded |
 
-Worst slack by mode and corner on the fourteenth pass's layout and sign-off's
+Worst slack by mode and corner on the fifteenth pass's layout and sign-off's
 parasitics, in ns: sign-off's figures with the platform's Liberty
 (revision 0.1.3), `make kit-timing` with the kit's (revision 0.1.4); hold
 includes the output ports.
 
 | Mode, corner | Setup 0.1.3 | Setup 0.1.4 | Hold 0.1.3 | Hold 0.1.4 |
 |---|---|---|---|---|
-| func, slow | +0.304 | +0.148 | +0.203 | +0.170 |
-| func, fast | +2.600 | +2.574 | +0.068 | +0.048 |
-| shift, slow | +2.930 | +2.852 | +0.222 | +0.189 |
-| shift, fast | +4.093 | +4.054 | +0.068 | +0.048 |
-| capture, slow | +2.930 | +2.852 | +0.222 | +0.165 |
-| capture, fast | +4.093 | +4.054 | +0.045 | +0.0025 |
+| func, slow | +0.263 | +0.125 | +0.167 | +0.089 |
+| func, fast | +2.619 | +2.575 | +0.056 | +0.0104 |
+| shift, slow | +3.001 | +2.945 | +0.225 | +0.170 |
+| shift, fast | +4.128 | +4.086 | +0.073 | +0.045 |
+| capture, slow | +3.001 | +2.945 | +0.225 | +0.149 |
+| capture, fast | +4.128 | +4.086 | +0.073 | +0.0134 |
 
-Release 1.0.1 (the thirteenth pass) had +0.144 ns of functional setup and
-+0.067 ns of capture hold with revision 0.1.3, and +0.036 ns of shift hold
-with revision 0.1.4, on the RTL before the mends.
+Release 1.1 (the fourteenth pass) had +0.304 ns of functional setup and
++0.045 ns of capture hold at the fast corner with revision 0.1.3, and
++0.0025 ns of capture hold at the fast corner with revision 0.1.4.
 
 ## Using the repository
 
@@ -192,6 +182,7 @@ THREADS=4 ROUTE_THREADS=12 SIGNOFF_THREADS=8` from an empty build folder:
 
 | Run | Conditions | GDS after | Sign-off command | Whole make |
 |---|---|---|---|---|
+| Fifteenth pass, commit 9252fb3 (release 1.2) | stages to global route from an empty folder in a make of a4e1814 in the session before (13:32 to 13:59); this make from detailed route on (14:46 to 17:12), nothing else running but single-thread sessions of a few minutes (Sign-off run record) | 89 min after this make's start | 51 min | 2 h 26 min (this make) |
 | Rebuild of commit b6f38f4 (release 1.0) from a clean clone | nothing else running | 88 min | 47 min | 2 h 21 min |
 | Fourteenth pass, commit 8e69d03 (release 1.1) | stages to the ECO from an empty folder in its first start (20:42 to 22:22); the last make on a copy of that folder from the touch-up on, beside the second start's sign-off steps (Sign-off run record) | 24 min after the last make's start (2 h 4 min for the first start's GDS) | 75 min | 1 h 51 min (last make) |
 | Thirteenth pass, commit 31f4a12 (release 1.0.1) | nothing else running but single-thread sessions of a few minutes (Sign-off run record) | 158 min | 74 min | 4 h 1 min |
@@ -226,9 +217,9 @@ that passed and failed. The sign-off command's verdict is the last
 `SIGNOFF` line of `build/steps/signoff-command.log`, and `--record` writes
 its figures to `runs/signoff.csv`. The block is signed off when that line
 reads `SIGNOFF PASS` and every step has passed. `make release` then
-applies the release bars to the same build (about 24 minutes, 1,422 s for release 1.0.1, since a
-release of this size leaves out the kit's extra DRC rules, which the
-sign-off command has run).
+applies the release bars to the same build (18 min 19 s for release 1.2,
+1,422 s for release 1.0.1, since a release of this size leaves out the
+kit's extra DRC rules, which the sign-off command has run).
 
 ## Layout of the repository
 
@@ -249,20 +240,17 @@ sign-off command has run).
 
 ## Open items
 
-- The head's layout is not signed off. Its fifteenth pass (Sign-off run
-  record) laid out 666a9ff to the GDS: sign-off failed its electrical
-  check on seven data inputs of `state_0_1` (slew up to 0.95 ns against
-  0.595 ns, drivers 1.7 mm away) and on `ptr_2`'s `A_DOUT[34]` (64.98 fF
-  against 64 fF), and the flow's timing with the kit's Liberty was
-  -0.18 ns at two endpoints (+0.097 ns with sign-off's). The `make fix`
-  stage of 985fa0a took that layout to one memory pin at 0.6017 ns against
-  0.5952 ns and -0.09 ns with the kit's Liberty (+0.138 ns with
-  sign-off's); 95e4f6e lowers its memory threshold to 0.40 ns and sizes
-  in rounds (a trial: -0.02 ns), and a4e1814 moves the remaining path's
-  last step into the warp search's stage. Until a pass ends with
-  `SIGNOFF PASS` and every step passed, release 1.1 is the last
-  signed-off layout, and it does not hold the frame figure for sets
-  committed late.
+- The `make fix` stage treats a memory's `A_CLK` like a data input: on
+  the fifteenth pass it put one repeater each on the clock nets of
+  `state_0_0` and `state_0_1` (0.45 and 0.51 ns of slew at the flow's
+  reading). The layout was timed and signed off with them, and the clock
+  skew check passed, but clock pins belong to the tree's sessions; the
+  stage is unchanged.
+- Global route (`5_1_grt.odb`) read functional setup at -0.90 ns and
+  hold at -0.68 ns on the fifteenth pass, against -0.64 and -0.64 ns on
+  666a9ff's, on the router's estimated parasitics; the ECO sessions, the
+  touch-up and the fix stage closed it (+0.13 ns with the kit's Liberty
+  before the final stage). Which paths made those figures was not read.
 - The ECO's structure session and the touch-up's setup session buffer a
   slow memory input beside its driver, which does not help when the wire
   itself is long; the `make fix` stage now adds buffers along such wires
@@ -283,13 +271,14 @@ sign-off command has run).
   whose steps change little over 16 columns, so that a waiting record
   takes at most about four slides; it is argued in Units, Warp, not
   measured for other tables.
-- With the kit's Liberty (revision 0.1.4), capture hold at the fast
-  corner is +0.0025 ns, and 10 endpoints, the measurement inputs into
-  `meas_in` (worst `meas_data[26]` into `meas_in.head_r[10]`), keep less
-  than the +0.03 ns that the block aims at; with sign-off's Liberty the
-  same mode and corner has +0.045 ns. The touch-up's capture session
-  ended at -0.01 ns on its own view on output ports, which it cannot
-  edit. Not yet repaired.
+- With the kit's Liberty (revision 0.1.4), hold at the fast corner is
+  +0.0104 ns in functional mode (one endpoint under +0.03 ns,
+  `warp.merge.even_queue.entry_variance[0][14]` into `state_0_0`'s
+  `A_DIN[30]`) and +0.0134 ns in capture mode (two endpoints,
+  `cost_array.lanes[1].unit.candidate[4]` into
+  `cost_array.quad_candidate[4]`), less than the +0.03 ns that the block
+  aims at; with sign-off's Liberty the same modes have +0.056 and
+  +0.073 ns. Not yet repaired.
 - The warp keeps pace with the kalman while SPAN_CAP is at most 96/L
   (Specification, Frame schedule). A wider SPAN_CAP lets a scene with
   many wide spans delay the warp by the columns of those spans beyond
@@ -299,17 +288,19 @@ sign-off command has run).
   frames of 4,832 cycles (3,840 + 992) with every word correct at
   666a9ff, the avenue frames with late sets included (release 1.0.1:
   4,851 to 4,858).
-- The flow's own report after the touch-up's route may count antenna
-  diodes as loads of a net (on the thirteenth pass up to 12 diodes and 4
-  cell inputs on one net), while sign-off's electrical check counts cell
-  loads and passes. Not read again on the fourteenth pass.
+- The flow's own fanout report counts antenna diodes as loads of a net:
+  on the fifteenth pass's final database it lists
+  `backtrack.select_bin[75]` (8 diodes and 5 cell inputs) and
+  `eco_drive_483` (8 diodes and 4 cell inputs) over the limit of 8, while
+  sign-off's electrical check counts the cell loads alone (5 and 4) and
+  passes.
 - Cells tied to a constant and a tie cell on the reset pin of every scan
   flop without a reset (Cells by kind run record) are left for area
   recovery.
 - The Integration document's measured figures (clock insertion delays,
   timing arcs, chain lengths, IR maps' pass) are still those of the
-  passes that it names, not the fourteenth pass's; the hand-off views of
-  the fourteenth pass were written and checked by its make (views step
+  passes that it names, not the fifteenth pass's; the hand-off views of
+  the fifteenth pass were written and checked by its make (views step
   passed) but not read into that document.
 - Seven mutants survive the sign-off mutant check at the head, listed
   in the Verification document (section "Mutant survivors"); the bars
