@@ -42,18 +42,19 @@ the two add.
 Power
 -----
 
-Power is given at the typical corner (1.2 V, 25 C). On the eleventh pass's
-layout the functional workload draws 95.90 mW, 44.12 mW of it in the clock
-network (sign-off's power check on its extraction). Scan shift with random
-data in every chain draws 92.16 mW (the project's own computation, with
-every scan flop toggling at 0.5 transitions per shift period and the
-functional inputs held), so the two modes need about the same supply. At
-1.25 times each mode's power, fed only at the five taps per rail, the
-worst static drop inside the block is 6.74 mV on VDD and 7.72 mV on VSS in
-functional mode and 9.58 mV and 13.55 mV in shift. ``make ir-drop`` writes
+Power is given at the typical corner (1.2 V, 25 C). On the fifteenth
+pass's layout (release 1.2, Sign-off run record) the functional workload
+draws 97.66 mW, 45.56 mW of it in the clock network (sign-off's power
+check on its extraction). Scan shift with random data in every chain
+draws 99.65 mW (the project's own computation, with every scan flop
+toggling at 0.5 transitions per shift period and the functional inputs
+held), so the two modes need about the same supply. At 1.25 times each
+mode's power, fed only at the five taps per rail, the worst static drop
+inside the block is 8.64 mV on VDD and 10.35 mV on VSS in functional mode
+and 11.55 mV and 14.41 mV in shift. ``make ir-drop`` writes
 the node voltages and the maps of both modes and rails
 (``build/checks/ir``, Verification document, section "Layout checks"), and
-``runs/ir`` keeps the maps of the eleventh pass. The memories are idle in both
+``runs/ir`` keeps the maps of the fifteenth pass. The memories are idle in both
 scan modes.
 
 Clocks and resets
@@ -75,32 +76,33 @@ insertion delay. The table gives the latency at the registers that
 launch to an output port or capture from an input port, midway between
 early and late arrival, from the clock pin of the block. ``make views``
 writes it for the run of record (``kokyu_fst_latency.txt``). The figures
-below are the eleventh pass's layout (commit bf6a82c, Sign-off run record),
-on sign-off's parasitics, written by the views of commit 818876b.
+below are the fifteenth pass's layout (release 1.2, ``make signoff`` of
+commit 9252fb3, Sign-off run record), on sign-off's parasitics, written by
+that make's views step.
 
 =========== ====== ===== ======= ======= ======= =================
 Clock       Corner Ports Min     Mean    Max     Mean, every flop
 =========== ====== ===== ======= ======= ======= =================
-clk         slow   148   4.475   4.638   4.933   4.704
-clk         typ    148   2.780   2.888   3.065   2.925
-clk         fast   148   1.865   1.938   2.054   1.957
-hclk        slow   94    0.821   0.830   0.839   0.830
-hclk        typ    94    0.506   0.512   0.518   0.512
-hclk        fast   94    0.332   0.336   0.339   0.336
-capture_clk slow   274   5.522   5.735   6.095   5.839
-capture_clk typ    274   3.468   3.600   3.836   3.672
-capture_clk fast   274   2.336   2.430   2.592   2.479
+clk         slow   148   4.507   4.722   4.956   4.609
+clk         typ    148   2.802   2.940   3.084   2.870
+clk         fast   148   1.884   1.976   2.071   1.924
+hclk        slow   94    0.784   0.789   0.797   0.789
+hclk        typ    94    0.484   0.488   0.494   0.488
+hclk        fast   94    0.319   0.322   0.326   0.322
+capture_clk slow   273   6.109   6.391   6.706   6.403
+capture_clk typ    273   3.847   3.976   4.178   4.007
+capture_clk fast   273   2.580   2.658   2.797   2.692
 =========== ====== ===== ======= ======= ======= =================
 
 Times are in ns from the ``clk``, ``hclk`` or ``test_clk`` pin. The four
-shift clocks are within 0.1 ns of ``capture_clk`` at each corner and are
+shift clocks are within 0.11 ns of ``capture_clk`` at each corner and are
 listed in the file. The timing models carry the same delay as clock tree
 path arcs, so a top that builds its trees from the models sees it.
 
 The top must deliver ``clk`` to the block's pin earlier than to the
-neighbours' registers by the block's mean (4.64 ns at the slow corner),
+neighbours' registers by the block's mean (4.72 ns at the slow corner),
 for example from a tap of its trunk ahead of the neighbours' leaves.
-``hclk`` needs only 0.83 ns. With the two balanced, the stereo matcher has
+``hclk`` needs only 0.79 ns. With the two balanced, the stereo matcher has
 2.9 ns of the 7.272 ns period from its register to the block's stream
 inputs, and the occupancy-fusion block has 2.9 ns from the block's stream
 outputs to its register, top wires and the top's skew included. The AHB
@@ -138,12 +140,12 @@ scan_en                 sampled once a period, at the ``test_clk`` edge that set
                         count to 3; it may change at any time
 empty periods           one 20 ns period without pulses after the last shift and one
                         after the capture, in which the flops' scan enable moves
-chains                  16, of 439 to 448 flops (eleventh pass; the lengths of the run of
+chains                  16, of 448 to 460 flops (fifteenth pass; the lengths of the run of
                         record are in ``kokyu_fst_scan.txt``)
 scan_in                 may change from 0 to 9 ns after the group's pulse
 scan_out                valid from 11 ns after the group's pulse to the next pulse
-pulse times             counted from the group's mean register clock arrival, 5.6 to
-                        6.0 ns after the ``test_clk`` edge at the slow corner
+pulse times             counted from the group's mean register clock arrival, 6.3 to
+                        6.5 ns after the ``test_clk`` edge at the slow corner
 ======================= ===============================================================
 
 A pattern is applied as follows:
@@ -307,9 +309,10 @@ the fast corner's pick on the twelfth pass's layout, and the check below
 failed; with the pick at both corners the largest distance on that layout
 is 5.0 ps (``shift_clk0``, late, fast corner) and every mode and corner of
 the check is within 1.1 ps (views of this change on the twelfth pass's
-database). On release 1.0.1's layout (thirteenth pass) the largest
-distance is 6.1 ps (``shift_clk1``, late, slow corner) and the check
-agrees within 2.0 ps. The head of each
+database). On release 1.2's layout (fifteenth pass) the largest
+distance is 7.3 ps (``shift_clk1``, late, slow corner) and the check
+agrees within 4.2 ps (capture hold at the slow corner, +0.1488 ns with
+the mode SDC and +0.1446 ns with the hand-off SDC). The head of each
 file states this, and the file starts with ``set_units -time ns
 -capacitance pF``. The register names are those of ``kokyu_fst.v``.
 
@@ -337,30 +340,26 @@ slowest clock-to-output arc and the largest setup arc of each model, and it
 fails unless every clock-to-output delay falls from the slow to the typical
 and from the typical to the fast model.
 
-On release 1.0.1's layout (the thirteenth pass, ``make signoff`` of commit
-31f4a12 from an empty build folder, Sign-off run record, whose views step
-wrote them) the three models gave these arcs, at the smallest load of each
-table (the slowest clock-to-output and the largest setup arc of the slow
-model, and the hold arc of the same pin):
+On release 1.2's layout (the fifteenth pass, ``make signoff`` of commit
+9252fb3, Sign-off run record, whose views step wrote them) the three
+models gave these arcs, at the smallest load of each table (the slowest
+clock-to-output and the largest setup arc of the slow model, and the hold
+arc of the same pin):
 
 ===== ======================= ===================== =========== ====== =====
-Model clk to bound_valid      setup hresetn to hclk hold, same  Arcs   Holds
+Model clk to bound_data[32]   setup hresetn to hclk hold, same  Arcs   Holds
 ===== ======================= ===================== =========== ====== =====
-slow  6.118 ns                3.011 ns              -1.089 ns   274    97
-typ   3.753 ns                1.872 ns              -0.677 ns   274    97
-fast  2.463 ns                1.224 ns              -0.450 ns   274    97
+slow  5.877 ns                2.973 ns              -1.117 ns   274    97
+typ   3.640 ns                1.850 ns              -0.695 ns   274    97
+fast  2.421 ns                1.202 ns              -0.451 ns   274    97
 ===== ======================= ===================== =========== ====== =====
 
 The clock-to-output figures include the block's clock insertion delay
 from the ``clk`` pin. Every clock-to-output entry falls from the slow to
 the typical and from the typical to the fast model (2,044 entries
 compared). The layout these views describe ended ``SIGNOFF PASS``
-(Sign-off run record, thirteenth pass), and its hand-off SDC check
-passed in every mode and corner, the largest difference 2.0 ps (shift
-hold at the fast corner, +0.0361 ns with the mode SDC and +0.0341 ns with
-the hand-off SDC). Release 1.0's models (the eleventh pass) gave
-6.153, 3.772 and 2.473 ns from ``clk`` to ``bound_valid`` and the same
-setup and hold arcs.
+(Sign-off run record, fifteenth pass), and its hand-off SDC check passed
+in every mode and corner.
 
 The views and the flow use the kit's standard-cell Liberty, revision
 0.1.4. Sign-off times the standard cells with the OpenROAD platform's copy
@@ -373,25 +372,27 @@ later as capture clocks, so both setup and hold are thinner than
 sign-off reads them (Sign-off run record, twelfth pass). ``make
 kit-timing`` times the final database in every mode at the slow and fast
 corner with revision 0.1.4 on sign-off's parasitics and fails on a
-negative slack. On release 1.0.1's layout (the thirteenth pass) it gives,
+negative slack. On release 1.2's layout (the fifteenth pass) it gives,
 beside sign-off's figures with revision 0.1.3:
 
 ============= ========= ========= ========= =========
 Mode, corner  Setup     Setup     Hold      Hold
 \              0.1.3     0.1.4     0.1.3     0.1.4
 ============= ========= ========= ========= =========
-func, slow    +0.144    +0.088    +0.154    +0.115
-func, fast    +2.561    +2.490    +0.079    +0.056
-shift, slow   +2.916    +2.842    +0.248    +0.199
-shift, fast   +4.087    +4.046    +0.079    +0.036
-capture, slow +2.916    +2.842    +0.248    +0.199
-capture, fast +4.087    +4.046    +0.067    +0.059
+func, slow    +0.263    +0.125    +0.167    +0.089
+func, fast    +2.619    +2.575    +0.056    +0.0104
+shift, slow   +3.001    +2.945    +0.225    +0.170
+shift, fast   +4.128    +4.086    +0.073    +0.045
+capture, slow +3.001    +2.945    +0.225    +0.149
+capture, fast +4.128    +4.086    +0.073    +0.0134
 ============= ========= ========= ========= =========
 
 A top timed flat with either revision sees no violation inside the
-block, and every hold is at least the +0.03 ns that the block aims to
-keep. The thinnest is shift hold with revision 0.1.4, +0.036 ns from
-``meas_data[31]`` into ``meas_in.tail_r[15]``. Release 1.0 (the eleventh
-pass) had -0.014 ns of capture hold at the fast corner with revision
-0.1.4 (``cost_array.base[1]`` into ``cost_array.lanes[4].unit.centre[1]``),
-which its sign-off with revision 0.1.3 did not show.
+block. With revision 0.1.3 every hold is at least +0.056 ns. With
+revision 0.1.4 two holds at the fast corner are thinner than the +0.03 ns
+that the block aims to keep: functional hold, +0.0104 ns from
+``warp.merge.even_queue.entry_variance[0][14]`` into ``state_0_0``'s
+``A_DIN[30]``, and capture hold, +0.0134 ns from
+``cost_array.lanes[1].unit.candidate[4]`` into
+``cost_array.quad_candidate[4]``. Both paths lie inside the block, so the
+top's clock balance does not change them.

@@ -297,11 +297,6 @@ kit's extra DRC rules, which the sign-off command has run).
 - Cells tied to a constant and a tie cell on the reset pin of every scan
   flop without a reset (Cells by kind run record) are left for area
   recovery.
-- The Integration document's measured figures (clock insertion delays,
-  timing arcs, chain lengths, IR maps' pass) are still those of the
-  passes that it names, not the fifteenth pass's; the hand-off views of
-  the fifteenth pass were written and checked by its make (views step
-  passed) but not read into that document.
 - Seven mutants survive the sign-off mutant check at the head, listed
   in the Verification document (section "Mutant survivors"); the bars
   pass with them. Six cannot change a port. One in the warp search (the
