@@ -85,7 +85,7 @@
       "+test=registers +case=gate +frames=5 +seed=6",
       "+test=stream +case=order +frames=3 +stall=10 +seed=7",
       "+test=stream +case=fold +frames=3 +next_case=reconfigure +next_frames=4 +commit_late",
-      "+test=stream +case=reversed +frames=4 +stall=20 +seed=9",
+      "+test=stream +case=reversed +frames=4 +stall=20 +seed=9 +next_case=distant +next_frames=2",
       "+test=stream +case=motion +frames=5 +stall=50 +seed=10",
       "+test=stream +case=empty +frames=4 +stall=15 +seed=11 +next_case=crowd +next_frames=3 +commit_late",
       "+test=stream +case=gate +frames=5 +stall=5 +seed=12 +hclk_phase_ns=4.4"

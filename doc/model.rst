@@ -41,7 +41,7 @@ position with no measurement. After each frame ``Tracker.record`` holds the
 frame's diagnostics: the columns with an order error, the gated columns, the
 edge flags, the sources that left the view on each side, the span counts
 (filled, capped, blocked at a depth edge, reversed) and the posterior, best and
-smoothed bin of every column.
+smoothed bin and the column minimum m(c) of every column.
 
 ``model/test_model.py`` checks the arithmetic that is easy to get wrong: the
 tie order of the back pointers, the decomposed column minimum against the
@@ -155,6 +155,13 @@ avenue       6      90-degree field and the reset configuration. A straight stre
                     to 5 cm and a variance of 8 + z²/4 steps of 1/256 m² at z
                     metres. Every column is a source, so the warp has its full
                     load whenever its set arrives.
+distant      2      every column 0.98 to 1 m beyond the centre of bin 95 (49.5 m),
+                    with a variance of 0.25 m², WEIGHT 255, P2 and P2_edge 255 and
+                    no motion. Each data cost is 255 but that of bin 95, 249 to
+                    254, so the column minimum m(c) stays at 249 to 254, the
+                    least lane candidate m(c-1) + m(c) at 498 to 508, and the best
+                    bin of every column is bin 95: the cost array's sums stand
+                    near the top of their range.
 ============ ====== ================================================================
 
 Regenerating the cases
@@ -186,5 +193,7 @@ case must fill at least 100 spans in each of frames 1 to 4 and have at least
 the avenue case, each column nearer than 40 m without a depth step of more
 than 2 m to a neighbour must be within 0.5 m plus that step of the scene, and
 the box and the post must each cover at least four columns, 90% of them
-within 0.5 m. A case that fails its check
+within 0.5 m. The distant case must have bin 95 as the best and the
+smoothed bin of every column, and m(c-1) and m(c) of at least 249 in every
+column from 1. A case that fails its check
 is reported, the program exits with status 1 and no file is written.

@@ -142,6 +142,7 @@ class FrameRecord:
         self.measured = 0
         self.posterior = [None] * COLUMNS
         self.best = [0] * COLUMNS
+        self.minimum = [0] * COLUMNS
         self.smoothed = [0] * COLUMNS
 
 
@@ -337,6 +338,7 @@ class Tracker:
         minimum = 0
         pointers = []
         best = []
+        minima = []
         for z, weight, edge, tracked, measured in posterior:
             data = data_costs(config, z, weight)
             jump = config.p2_edge if edge else config.p2
@@ -344,7 +346,9 @@ class Tracker:
                 previous, minimum, data, jump, config.p1)
             pointers.append(column_pointers)
             best.append(column_best)
+            minima.append(minimum)
         self.record.best = best
+        self.record.minimum = minima
         return pointers, best
 
     # backtrack

@@ -362,6 +362,21 @@ def motion():
     return case
 
 
+# Every column 49.5 to 49.6 m away, 0.98 to 1 m beyond the last bin centre,
+# with full weight and the largest jump penalty: each data cost is 255 but
+# that of bin 95, 249 to 254, so the cost array's sums stand near the top of
+# their range, m(c) at 249 to 254 and the least lane candidate m(c-1) + m(c)
+# at 498 to 508, while the best bin is the last one.
+def distant():
+    config = Config(p2=0xFF, p2_edge=0xFF, process_noise=0x10, weight=0xFF)
+    case = Case("distant", config, 22)
+    last = centre(config, 95)
+    words = [measurement_word(last + 250 + c % 6, 0x40, c, 1) for c in range(COLUMNS)]
+    for n in range(2):
+        case.add(list(words), ego_set(0.0))
+    return case
+
+
 # checks
 
 def near(depth, metres, tolerance):
@@ -544,6 +559,19 @@ def check_crowd(case, records, priors):
     return failures
 
 
+def check_distant(case, records, priors):
+    failures = []
+    for record in records:
+        for c in range(COLUMNS):
+            if record.best[c] != 95 or record.smoothed[c] != 95:
+                failures.append("frame %d column %d: best bin %d, smoothed bin %d"
+                                % (record.frame, c, record.best[c], record.smoothed[c]))
+            if c > 0 and min(record.minimum[c - 1], record.minimum[c]) < 249:
+                failures.append("frame %d column %d: m(c) %d after %d"
+                                % (record.frame, c, record.minimum[c], record.minimum[c - 1]))
+    return failures[:10]
+
+
 def boundary_depth(case, record, c):
     z, p, tracked, measured = record.posterior[c]
     b = record.smoothed[c]
@@ -660,7 +688,7 @@ def main():
                 (order, check_order), (empty, check_empty), (motion, check_motion),
                 (fence, check_fence), (reconfigure, check_reconfigure),
                 (jumps, check_jumps), (crowd, check_crowd),
-                (avenue, check_avenue)]
+                (avenue, check_avenue), (distant, check_distant)]
     results = []
     failed = False
     for build, check in builders:
