@@ -27,7 +27,7 @@ FLOW_SDC := constraints/flow.sdc
 GROUPS := $(SYNTH_DIR)/groups.txt
 
 .DELETE_ON_ERROR:
-.PHONY: all synth groups bench signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop cell-kinds kit-timing views taps release FORCE
+.PHONY: all synth groups bench lint signoff-ci early check ci signoff signoff-command scan-sim layout-checks clock-skew hold-buffers ir-drop cell-kinds kit-timing views taps release FORCE
 
 all: synth
 
@@ -120,6 +120,18 @@ bench:
 	  else echo "FAIL $$run ($(BENCH_DIR)/$$name.log)"; failed=1; fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
+
+# RTL lint: every bit select and part select of the RTL lies inside its
+# vector. A select outside it reads bits that do not exist, whose value each
+# simulator and synthesis picks for itself, so it is an error here.
+LINT_DIR := $(BUILD)/lint
+
+lint:
+	@mkdir -p $(LINT_DIR)
+	@if verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Werror-SELRANGE -DFUNCTIONAL -DUNIT_DELAY= \
+		--top-module $(DESIGN) $(RTL_FILES) $(KIT_MODELS) > $(LINT_DIR)/lint.log 2>&1; then \
+	  echo "lint: no select outside its vector"; \
+	else grep -A 3 '^%Error' $(LINT_DIR)/lint.log | head -40; echo "lint: failed ($(LINT_DIR)/lint.log)"; exit 1; fi
 
 # sign-off
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
@@ -285,7 +297,7 @@ release:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff_release
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-ci synth place early check
+CI_STEPS := lint signoff-ci synth place early check
 
 ci:
 	@passed=0; failed=0; \

@@ -265,9 +265,14 @@ backtrack shows as a longer frame.
        committed. Frame n+1 takes the new values during the forward pass of
        frame n, before frame n's output starts.
      - R1, configuration taken once a frame
-   * - ``+test=stream +case=reversed +frames=4 +stall=20 +seed=9``
+   * - ``+test=stream +case=reversed +frames=4 +stall=20 +seed=9 +next_case=distant +next_frames=2``
      - Post at 5 m, forward motion, span cap 6, stalls on both streams.
-     - R15
+       Then the distant case: every column just beyond the last bin centre
+       at full weight with P2 at 255, so that the column minimum stays at
+       249 to 254, the least lane candidate at 498 to 508 and the best bin
+       at bin 95 (Reference model, Cases).
+     - R15, the cost array's minimum over the lanes near the top of its
+       range
    * - ``+test=stream +case=motion +frames=5 +stall=50 +seed=10``
      - Yaw and lateral motion with sources leaving the view, heavy stalls.
      - warp view limits under stalls
@@ -376,6 +381,57 @@ though ``dout`` no longer holds until the next read as the Units document
        targets are unchanged. A warp that runs late can end a few cycles
        later, and a frame that waits for it starts as much later. Caught by
        the warp unit bench's cycle budget, which sign-off does not run.
+
+Selects outside a vector
+------------------------
+
+A fault can make the RTL read bits beyond the end of a vector. The change
+of ``2 * quad + 1 < PAIRS`` to ``2 * quad - 1 < PAIRS`` in
+``cost_array.v`` line 360 is one: at L = 6 (three pairs, two quads) quad
+1 then compares pair 2 with bits 39:30 of the 30-bit ``pair_candidate``
+and bits 35:27 of the 27-bit ``pair_data``, and takes its lane numbers
+from bits 15:12 of 12-bit vectors. Those bits do not exist, so their value
+is whatever a simulator or a synthesis tool makes of them.
+
+The sign-off bench builds the bench with Verilator's random values for
+unknown bits, and every run starts with seed 1. A copy of that build with
+a display of the four selects (not one of the project's runs) read 653 for
+the candidate, 337 for the data sum and 0 for both lane numbers at seed 1;
+at seeds 2 to 8 it read 463, 721, 538, 300, 425, 374 and 625 for the
+candidate and 353, 379, 199, 222, 428, 413 and 281 for the data sum. At
+the values of seed 1 no input can make the fault show at a port:
+
+* The least lane candidate of a column is at most m(c-1) + 255, since the
+  bin with the least cost of column c-1 offers m(c-1) and a data cost is at
+  most 255. m(c) itself is at most 255: the reduced term A - m(c-1) is at
+  most the data cost of that bin. So the least candidate is at most 510,
+  and a fixed entry of 653 never wins the minimum over the lanes.
+* The data sum decides m(c) or best(c) only where it lies at or below the
+  reduced term, at most 255, so a fixed entry of 337 never wins either.
+
+The quad's value then differs only where pair 2 is above 653 or 337 and
+is not the column's minimum, which nothing reads. Two checks catch the
+fault:
+
+* ``make lint``, the first step of ``make ci``, lints the RTL with
+  Verilator and fails on every constant select outside its vector. On this
+  fault it fails with four SELRANGE errors (lines 364, 365, 373 and 374)
+  whatever values a simulator would give. It does not see an index that is
+  computed at run time.
+* The distant case (in the reversed run) keeps every column's least
+  candidate at 498 to 508 and m(c) at 249 to 254, with the best bin at 95,
+  so an entry below those values wins with a lane of bins 0 to 15 and
+  moves the best bin. The sign-off build of the bench with this fault
+  applied, run on the distant case alone (not one of the project's runs),
+  fails at seeds 2, 4, 5, 6 and 7 ("mismatch frame 0 column 0: expected
+  0x0e00005f327a seen 0x0e0000000200" at seed 2) and passes at seeds 1, 3
+  and 8, whose values all lie above both bounds. ``make bench``, whose
+  Verilator build reads the missing bits as zero, fails 11 of its 12 runs
+  on this fault without the distant case.
+
+The sign-off mutant check and the sign-off bench, which start every run
+at seed 1, therefore cannot see this fault at the ports; ``make lint``
+in CI does.
 
 Scan and reset simulation
 -------------------------

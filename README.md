@@ -32,6 +32,13 @@ linked to the fifteenth pass's, ended `SIGNOFF PASS kokyu_fst: 30
 passed; not applicable: frozen, rebuilt, levels, faults` in 18 min 19 s,
 with nothing else running, and nothing pending.
 
+After release 1.2 the head changes tests alone: CI lints the RTL for
+selects outside their vectors (`make lint`), and the bench's reversed run
+goes on to the distant case, whose cost-array sums stand near the top of
+their range (Verification document, section "Selects outside a vector").
+The RTL, constraints and flow are those of the release; the fifteenth
+pass's gate-level runs did not include the distant case.
+
 Against release 1.1 it mends the frame period for ego-motion sets
 committed late (Design review R20, Verification document):
 
@@ -145,7 +152,8 @@ The test command is
 
     make ci
 
-which runs `signoff run signoff/kokyu_fst.toml --only lock,design,bench,mutants,coverage`,
+which runs the RTL lint (`make lint`: every constant select inside its
+vector), `signoff run signoff/kokyu_fst.toml --only lock,design,bench,mutants,coverage`,
 synthesis with the scan group report, the flow through placement and scan
 stitching, `signoff run --early` on the placed database, and the floorplan
 and scan check. CI calls it from `.ci/run`.
@@ -175,6 +183,7 @@ and scan check. CI calls it from `.ci/run`.
 | `make release` | `signoff run --release` on what the build folder holds, in `build/signoff_release` (it builds nothing) |
 | `make picture`, `picture-final` | `runs/kokyu_fst_place.png`, `runs/kokyu_fst_route.png` |
 | `make bench` | the testbench under Verilator, outside signoff |
+| `make lint` | Verilator's lint of the RTL at the top's parameters, failing on a bit or part select outside its vector (`build/lint/lint.log`) |
 
 Each stage is redone when the content of its inputs changes. `make signoff`
 runs outside CI. Its wall time on this machine (15 cores) with `make signoff
@@ -305,6 +314,15 @@ kit's extra DRC rules, which the sign-off command has run).
   the cycle. The warp unit bench's cycle budget (`make budget` in
   `tests/unit/warp`) catches it, but sign-off runs the top-level bench
   alone.
+- A fault that reads bits beyond the end of a vector, such as
+  `2 * quad - 1 < PAIRS` for `2 * quad + 1 < PAIRS` in `cost_array.v`
+  line 360, passes the sign-off bench: its Verilator build gives the
+  missing bits fixed random values (653 and 337 there at seed 1, the only
+  seed it runs), which lie above every value the cost array's minimum
+  can take, so no input shows it at a port. `make lint` in CI fails on
+  it. The distant case shows it at the ports where those values lie lower
+  (seeds 2, 4, 5, 6 and 7 of a copy of that build). Verification
+  document, section "Selects outside a vector".
 - The stage register of 666a9ff costs the warp a few cycles where most
   sources are searched: over the 79 warp unit scenes the sum of their
   cycles rose by 378 against c2c941d (the most, 110 and 93 cycles, on
