@@ -429,9 +429,11 @@ fault:
   Verilator build reads the missing bits as zero, fails 11 of its 12 runs
   on this fault without the distant case.
 
-The sign-off mutant check and the sign-off bench, which start every run
-at seed 1, therefore cannot see this fault at the ports; ``make lint``
-in CI does.
+The sign-off bench, which starts every run at seed 1, therefore cannot
+show this fault at a port, and its runs with the registers started at
+ones or zeros read the same values. The sign-off mutant check also runs
+at seed 1, from a build of its own, which was not probed. ``make lint``
+in CI fails on the fault.
 
 Scan and reset simulation
 -------------------------
