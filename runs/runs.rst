@@ -66,6 +66,7 @@ fix stage trial, rounds   95e4f6e  fix        -0.02     -0.02     n/a    0      
 fifteenth, third step     a4e1814  placement  -0.27     -1.22     n/a    n/a      n/a   924,370 (synthesis), 52.37%; bear_1.dout into warp.bear_o_addr
 fifteenth, third step     a4e1814  global     -0.90     -28.9     -0.68  0        n/a   hold slow; no timing repair at this stage
 release 1.2               9252fb3  final      +0.125    0         +0.010 0        0     kit's Liberty (+0.263, hold +0.056 sign-off's); SIGNOFF PASS, 8 of 8 steps
+rebuild from empty        4222e0a  final      +0.125    0         +0.010 0        0     head's bench; layout and figures as release 1.2; SIGNOFF PASS, 8 of 8 steps
 ========================= ======== ========== ========= ========= ====== ======== ===== ================================
 
 Records: First synthesis and the number of lanes (the cell count and L),

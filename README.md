@@ -36,8 +36,12 @@ After release 1.2 the head changes tests alone: CI lints the RTL for
 selects outside their vectors (`make lint`), and the bench's reversed run
 goes on to the distant case, whose cost-array sums stand near the top of
 their range (Verification document, section "Selects outside a vector").
-The RTL, constraints and flow are those of the release; the fifteenth
-pass's gate-level runs did not include the distant case.
+The RTL, constraints and flow are those of the release. `make signoff` of
+4222e0a from an empty build folder (the sixteenth pass, Sign-off run
+record) rebuilt the release's layout with the same figures, wrote a
+`runs/signoff.csv` equal to the committed one, and ended `SIGNOFF PASS
+kokyu_fst: 29 passed` with 8 of 8 steps passed; its gate-level runs
+include the distant case.
 
 Against release 1.1 it mends the frame period for ego-motion sets
 committed late (Design review R20, Verification document):
@@ -191,6 +195,7 @@ THREADS=4 ROUTE_THREADS=12 SIGNOFF_THREADS=8` from an empty build folder:
 
 | Run | Conditions | GDS after | Sign-off command | Whole make |
 |---|---|---|---|---|
+| Sixteenth pass, commit 4222e0a (the release's layout, the head's bench) | from an empty folder in a fresh clone: a make of the GDS (02:05 to 04:17), beside CI for its first 20 minutes, then `make signoff` on that folder, which kept every stage (04:18 to 05:33) | 2 h 12 min | 68 min | 3 h 28 min (both makes) |
 | Fifteenth pass, commit 9252fb3 (release 1.2) | stages to global route from an empty folder in a make of a4e1814 in the session before (13:32 to 13:59); this make from detailed route on (14:46 to 17:12), nothing else running but single-thread sessions of a few minutes (Sign-off run record) | 89 min after this make's start | 51 min | 2 h 26 min (this make) |
 | Rebuild of commit b6f38f4 (release 1.0) from a clean clone | nothing else running | 88 min | 47 min | 2 h 21 min |
 | Fourteenth pass, commit 8e69d03 (release 1.1) | stages to the ECO from an empty folder in its first start (20:42 to 22:22); the last make on a copy of that folder from the touch-up on, beside the second start's sign-off steps (Sign-off run record) | 24 min after the last make's start (2 h 4 min for the first start's GDS) | 75 min | 1 h 51 min (last make) |
